@@ -1,0 +1,337 @@
+Embedded framebuffer block: specification
+=========================================
+
+The embedded framebuffer (``efb_top``) is one of the GPU's eight render
+backends. It holds one 64 x 64 pixel screen tile at four samples per pixel in
+32 single-port SRAM banks, tests and blends 2x2 quads into it at up to 8
+pixels per clock, and resolves the finished tile to memory over AXI4 while it
+clears the banks for the next one. The ports and registers are specified in
+:doc:`interface`. This note specifies the structure behind them, its timing
+and the sizes and margins that the implementation is built to.
+
+The block is built as a top level that holds two hardened partitions: the
+slice ``efb_slice``, placed four times (``u_slice0`` to ``u_slice3``), and the
+resolve engine ``efb_resolve``, placed once (``u_resolve``). The kit is ASAP7
+and the core clock is 1.1 GHz (909 ps) at SS, 0.63 V, 100 C.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Logic
+   * - ``core_clk``
+     - 909 ps
+     - slices, resolve, dispatch, register storage, AXI4, rasterizer bus
+   * - ``fabric_clk``
+     - 2.0 ns, asynchronous
+     - AHB-Lite slave interface only
+
+We have two modes. In ``func`` the inputs ``scan_en`` and ``test_mode`` are 0.
+In ``shift`` both are 1 and both clock ports carry the 100 MHz tester clock.
+The clock names are the same in both modes.
+
+Resets:
+
+- ``core_rst_n`` is asserted asynchronously and released through a two-flop
+  synchronizer (``efb_reset_sync``) whose flops are cleared asynchronously.
+  Its output is the synchronous reset of the whole core domain, so every
+  functional flop is a plain scan flop. The synchronizer output also gates the
+  valid outputs of AXI4 and the rasterizer bus and the quad ready outputs, so
+  they fall at the assertion and not two cycles later. In ``test_mode`` the
+  reset pin bypasses the synchronizer.
+- ``fabric_rst_n`` is the AHB-Lite HRESETn. The fabric releases it
+  synchronously to ``fabric_clk``, so the AHB-Lite interface uses it without a
+  synchronizer and takes a transfer in the first cycle after the release. It
+  is timed as an input on ``fabric_clk`` with the AHB-Lite budget
+  (0 to 1.0 ns).
+
+Each reset acts alone. Their effects at the ports are given in
+:doc:`interface`. Inside the block:
+
+- ``core_rst_n`` resets all core logic, the register file, the tile
+  controller, the dispatch credits, the slices' FIFOs and trackers and the
+  resolve engine. The tile memory contents are not reset; the automatic clear
+  after the release overwrites them.
+- ``fabric_rst_n`` resets the AHB-Lite state machine only. Its held address
+  and data flops have no reset, so a request that the core has already
+  sampled completes once with its own data. After the release the interface
+  waits until the acknowledge is low before it raises a new request.
+
+Tile memory
+-----------
+
+A quad at (qx, qy) in the tile, qx and qy from 0 to 31, is stored in
+
+- slice ``s = (qx + qy) mod 4``, so four neighbours in a row or a column go to
+  four slices;
+- bank row ``r = 8 qy + qx div 4`` (256 rows);
+- bank ``b = p`` for pixel p, so a quad is one row in all eight banks of its
+  slice.
+
+Each slice has four color banks and four depth/stencil banks, each a
+``fakeram_256x128``. The row of bank b holds pixel b's four samples, sample s
+at bits 32s+31:32s. In a color bank a sample is RGBA8 in the layout of the
+quad word. In a depth/stencil bank a sample holds depth in bits 23:0 and
+stencil in bits 31:24.
+
+The resolve reads, in each cycle, the same row r and the same bank pair
+h (banks 2h and 2h+1) in all four slices. With r = 8 qy + k this gives pixels
+x = 8k to 8k+7 of screen row y = 2 qy + h: slice s holds the quad
+qx = 4k + ((s - qy) mod 4), so a rotation by ``qy mod 4`` puts the four
+slices' pixels in screen order. One read cycle is exactly one 256-bit AXI4
+beat, and a tile is 256 rows x 2 pairs = 512 cycles.
+
+Data flow and tile protocol
+---------------------------
+
+Normal operation:
+
+1. A quad is taken on either port into that port's two-entry input stage. The
+   ready output is registered, and two entries let it be so without losing a
+   quad.
+2. The head of each input stage looks up its render state and computes its
+   slice and row. The dispatch sends it to that slice over the slice's bus
+   when it holds a credit for the slice and the slice's arbiter grants the
+   port. The arbiter alternates between the ports when both ask in one cycle.
+3. The slice takes the entry into its four-entry FIFO and returns a registered
+   credit when the entry leaves the FIFO. The FIFO head issues a read of its
+   row when the hazard tracker allows it, tests, blends and writes back.
+4. An end-of-tile marker on port p is sent as a token entry (marker bit set,
+   port bit p) on all four slice buses, behind all of p's earlier quads. Each
+   slice is sent its token as soon as it has a credit and grants the port; the
+   marker leaves the input stage when all four have been sent. From the
+   marker's acceptance the port is closed.
+5. A slice is drained when it holds both ports' tokens and its FIFO, pipeline
+   and tracker are empty (its last color write is done).
+6. The tile controller starts the resolve when all four slices are drained, no
+   pass is running in the banks, no clear is waiting to start, and the
+   tile-done queue holds fewer than two entries, queued and reserved
+   together. The start reserves one entry and latches the clear values, the
+   render-target registers and the tile index.
+7. The resolve pass reads each row and pair once and writes the clear value
+   into the pair read in the cycle before (513 cycles). Each slice reduces the
+   depth bounds from the depth pair it reads. When the last row is cleared
+   both ports reopen.
+8. The resolve averages, stages and writes the tile as 64 bursts. It counts
+   the write responses per tile, in order. At a tile's 64th response its
+   tile-done message, with the depth bounds and the error flag, becomes a
+   queued entry for the rasterizer.
+
+A clear request (``CONTROL.CLEAR``) is held until neither port has a marker
+pending. It then closes both ports, waits until every credit is back, every
+slice is idle and no pass is running, and runs a 256-cycle clear pass that
+writes all eight banks of one row per cycle. The automatic clear after core
+reset is the same pass with the registers' reset values.
+
+Order and ownership rules that follow from this protocol, and that the
+testbench and the models check:
+
+- A quad of tile T+1 never reaches the banks before tile T's pass has cleared
+  its row, because its port is closed from T's marker to the end of the pass.
+- Quads of one port reach each slice in port order, because one input stage
+  feeds all four buses in order and each bus is in order.
+- No tile-done message is lost, because every resolve that starts owns a queue
+  entry until the rasterizer takes it.
+
+The protocol was model-checked before the RTL was trusted; :doc:`models`
+gives the models, their sizes and what they found.
+
+Units
+-----
+
+Top (``efb_top``):
+
+- two quad input stages with render-state lookup (``efb_quad_port``);
+- the dispatch, a 2-to-4 crossbar with one round-robin arbiter and four
+  credit counters per slice (``efb_dispatch``), whose slice-bus registers are
+  the top's side of the slice boundary;
+- the AHB-Lite slave on ``fabric_clk`` (``efb_ahb_slave``) and the
+  request/acknowledge crossing into the core-domain register file
+  (``efb_regfile``);
+- the tile controller (``efb_tile_ctrl``): markers, drain, resolve and clear
+  start, the two-entry tile-done queue with reservations, depth-bound
+  combine and the rasterizer bus;
+- register slices on the AXI4 channels at the south pins;
+- the reset synchronizer and the scan and clock-gate wrappers.
+
+Slice (``efb_slice``):
+
+- the four-entry input FIFO with credit return;
+- the row-hazard tracker, eight entries of (row, bank mask), compared with
+  the FIFO head in one cycle;
+- four lanes, each a color bank and a depth/stencil bank with its wrapper;
+- the depth/stencil test array, 16 samples in one cycle;
+- the blend array, ``BLEND_SAMPLES`` samples per cycle (4 by default, 2
+  accepted), RGBA8;
+- the resolve read port (256 bits per cycle) and the depth-bound reduction
+  (8 samples per cycle).
+
+Resolve (``efb_resolve``):
+
+- the pass sequencer, which drives the four slices' read and clear requests;
+- the 1,024-bit input register, the rotation by ``qy mod 4``, the four-sample
+  average and the format conversion;
+- the staging ping-pong over two ``fakeram7_64x256`` macros;
+- the AXI4 write master (AW, W and B) with its per-tile response count.
+
+SRAMs sit behind ``efb_bank`` and ``efb_staging_ram``, clock gates behind
+``efb_clock_gate`` (the kit's ICG with its test enable on ``scan_en``) and
+synchronizers behind ``efb_sync`` and ``efb_reset_sync``.
+
+Partition interfaces
+--------------------
+
+Every partition port is registered on both sides, so a boundary path is a
+flop, a wire and a flop. The partitions take ``core_clk``, ``core_rst_n``
+(the synchronized reset), ``scan_en``, ``test_mode`` and their scan chains.
+
+Slice bus
+~~~~~~~~~
+
+``quad_valid`` and ``quad_data[596:0]`` come from the dispatch, and
+``quad_credit`` goes back to it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 535:0
+     - Quad word bits 535:0 (color, coverage, depth, stencil reference)
+   * - 543:536
+     - Bank row ``8 qy + qx div 4``
+   * - 569:544
+     - ``STATE_DS`` bits 25:0 of the quad's render state
+   * - 594:570
+     - ``STATE_CB`` bits 24:0
+   * - 595
+     - Marker token (the other fields are zero)
+   * - 596
+     - Port that sent the entry
+
+Credit loop. The dispatch sends at edge t from its bus register. The slice
+captures the entry at t+1, writes its FIFO at t+1 and can issue it at t+2.
+Its credit leaves its flop one edge after the pop, and the dispatch's credit
+flop adds it one edge later, for use at the next send. An entry that issues at
+once therefore returns its credit for a send at t+5. At one quad per slice
+every 2 cycles the loop needs ``ceil(5 / 2) + 1 = 4`` credits, and four FIFO
+entries cover a stall of the FIFO head for a hazard (8 cycles) at the cost of
+a bubble, not a loss. A run with all quads to one slice measures it.
+
+Resolve requests
+~~~~~~~~~~~~~~~~
+
+The resolve drives, per slice, ``rb_start`` (a pulse at the start of a pass),
+``rb_read_en``, ``rb_read_row[7:0]``, ``rb_read_pair``, ``rb_read_last``,
+``rb_clear_en``, ``rb_clear_row[7:0]`` and ``rb_clear_mask[3:0]`` (one bit per
+bank pair member: 0011 pair 0, 1100 pair 1, 1111 the whole row). The slice
+registers them at the next edge and presents them to the banks at the edge
+after, color and depth banks alike. The read data of the color pair is
+registered at the following edge and leaves on ``rb_data[255:0]`` (pixel 2h
+in bits 127:0, pixel 2h+1 in 255:128) with ``rb_data_valid``. A read request
+at edge E gives data at the slice output after E+3. The depth pair of the same
+read feeds the reduction, and ``zb_valid`` pulses once the read that carried
+``rb_read_last`` has been reduced, with ``zb_min`` and ``zb_max`` held until
+the next ``rb_start``. The slice never receives a quad during a pass.
+
+Tile control
+~~~~~~~~~~~~
+
+The top drives ``tile_start``, ``tile_clear_only`` and ``tile_index[8:0]`` to
+the resolve, with ``cfg_format``, ``cfg_base`` and ``cfg_pitch`` that the
+resolve samples at the start. The resolve returns ``tile_busy`` (a pass runs in
+the banks), ``tile_pass_done`` (a pulse once the last clear request has left),
+and ``tile_done`` with ``tile_done_index`` and ``tile_done_error`` at the 64th
+write response of a tile. The slices return ``drained`` and ``idle``.
+
+Slice pipeline
+--------------
+
+The banks run a two-cycle schedule from a free-running phase flop: reads on
+even edges, writes on odd edges. With R the edge at which the banks capture a
+quad's read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Action
+   * - R
+     - Banks of the quad's row capture the read; the tracker takes an entry
+   * - R+1
+     - Read data registered; blend pass 0 starts beside the depth test
+   * - R+2
+     - Depth and stencil results registered
+   * - R+3
+     - Depth/stencil banks capture the write
+   * - R+1 to R+6
+     - Blend passes, two stages each, and the select of blended or old color
+       by the test result
+   * - R+7
+     - Color banks capture the write; the tracker entry retires
+
+Read-to-write-back is 7 cycles, within the tracker's eight entries. A write
+enables only the banks of pixels with coverage, so two quads on the same row
+but disjoint pixels do not stall each other, and the tracker compares bank
+masks as well as rows. The FIFO head issues at an even edge when no valid
+tracker entry has its row and an overlapping mask. A quad behind a same-row
+quad read at R therefore reads at R+8, after the color write at R+7.
+
+An unblended quad reads every 2 cycles. At ``BLEND_SAMPLES`` = 4 a blended
+quad occupies the blend array for 4 cycles, so the next blended quad reads 4
+cycles later. At ``BLEND_SAMPLES`` = 2 a blended quad is split into its two
+pixel rows, each read and written on its own bank pair on the same schedule,
+8 cycles per quad. The parameter takes only 2 or 4, because 16 samples do not
+divide by 3.
+
+Throughput
+----------
+
+Each slice takes one unblended quad every 2 cycles, so four slices take 2
+quads (8 pixels) per cycle, which the two ports supply at one quad per cycle
+each. Blended fill is one quad every 16 / ``BLEND_SAMPLES`` cycles per slice,
+4 pixels per cycle at 4 and 2 at 2. Bank-row stalls lower these figures. A
+tile resolves in 512 cycles of W beats.
+
+The workload run of the testbench measures ``unblended_pixels_per_cycle``,
+``blended_pixels_per_cycle`` and ``resolve_cycles`` (cycles from the first to
+the last W beat of one tile, both counted, with a slave that never stalls).
+
+Test
+----
+
+Full scan: 8 chains per slice, 6 in the resolve and 6 in the top, one of them
+on ``fabric_clk``, so 44 at the top. Chains never mix domains or end on a
+synchronizer's first stage. The scan ports are declared in the RTL of every
+level, with the outputs tied low until the flow stitches the chains. Clock
+gates use the kit's ICG with its test enable on ``scan_en``.
+
+Physical plan
+-------------
+
+The floorplan, the power grid and the clock structure are derived in
+:doc:`floorplan`, and the constraints and boundary budgets in
+:doc:`constraints`.
+
+Sizes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Planned cells
+     - First synthesis
+   * - efb_slice
+     - 26,000
+     - pending
+   * - efb_resolve
+     - 18,000
+     - pending
+   * - efb_top (own logic)
+     - 9,000
+     - pending
