@@ -1,0 +1,20 @@
+// Resolve staging RAM, one 64 x 256 single-port SRAM macro.
+module efb_staging_ram (
+  input  logic         clk,
+  input  logic         ce_in,
+  input  logic         we_in,
+  input  logic [5:0]   addr_in,
+  input  logic [255:0] wd_in,
+  output logic [255:0] rd_out
+);
+
+  fakeram7_64x256 u_sram (
+    .rd_out  (rd_out),
+    .addr_in (addr_in),
+    .we_in   (we_in),
+    .wd_in   (wd_in),
+    .clk     (clk),
+    .ce_in   (ce_in)
+  );
+
+endmodule
