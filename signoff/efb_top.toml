@@ -1,0 +1,46 @@
+include = "signoff/efb_top.limits.toml"
+name = "efb_top-$variant"
+design = "design.json"
+patience = 4
+
+[vars]
+variant = "base"
+
+[files]
+synth = "build/efb_top/$variant/synth.v"
+def = "build/efb_top/$variant/results/final.def"
+gds = "build/efb_top/$variant/results/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/efb_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/efb_top_shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/models/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "efb_slice"
+lef = "build/efb_slice/views/efb_slice.lef"
+gds = "build/efb_slice/results/6_final.gds"
+lib = { slow = "build/efb_slice/views/efb_slice_slow.lib", typical = "build/efb_slice/views/efb_slice_typical.lib", fast = "build/efb_slice/views/efb_slice_fast.lib" }
+
+[[macro]]
+name = "efb_resolve"
+lef = "build/efb_resolve/views/efb_resolve.lef"
+gds = "build/efb_resolve/results/6_final.gds"
+lib = { slow = "build/efb_resolve/views/efb_resolve_slow.lib", typical = "build/efb_resolve/views/efb_resolve_typical.lib", fast = "build/efb_resolve/views/efb_resolve_fast.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and the chains stitched after the floorplan"
