@@ -76,7 +76,8 @@
    "+test=axi_backpressure",
    "+test=registers",
    "+test=random",
-   "+test=vectors"
+   "+test=vectors",
+   "+test=random +seed=2"
   ]
  },
  "spec": "doc/spec.rst",

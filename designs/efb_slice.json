@@ -71,7 +71,8 @@
    "+test=axi_backpressure",
    "+test=registers",
    "+test=random",
-   "+test=vectors"
+   "+test=vectors",
+   "+test=random +seed=2"
   ],
   "instance": "dut.u_slice0"
  },

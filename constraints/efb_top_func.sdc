@@ -1,0 +1,109 @@
+# CLOCKS
+create_clock -name core_clk -period 909 [get_ports core_clk]
+create_clock -name fabric_clk -period 2000 [get_ports fabric_clk]
+set_clock_uncertainty -setup 27 [get_clocks {core_clk fabric_clk}]
+set_clock_uncertainty -hold 10 [get_clocks {core_clk fabric_clk}]
+
+# MODE
+# Scan shift off and the reset bypass closed.
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+
+# DERATES
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# PORT DRIVE AND LOAD
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R [all_inputs]
+set_load 10 [all_outputs]
+
+# PORT BUDGETS
+source /opt/signoff/sdc.tcl
+set core_edge [at_mean_arrival core_clk]
+set fabric_edge [at_mean_arrival fabric_clk]
+
+proc port_inputs {edge delay ports} {
+    set_input_delay {*}$edge -max $delay $ports
+    set_input_delay {*}$edge -min 0 $ports
+}
+proc port_outputs {edge delay ports} {
+    set_output_delay {*}$edge -max $delay $ports
+    set_output_delay {*}$edge -min 0 $ports
+}
+
+# QUAD PORTS
+port_inputs $core_edge 360 [get_ports {quad0_valid quad0_data[*] quad1_valid quad1_data[*]}]
+port_outputs $core_edge 360 [get_ports {quad0_ready quad1_ready}]
+
+# RASTERIZER BUS
+port_inputs $core_edge 360 [get_ports rast_ready]
+port_outputs $core_edge 360 [get_ports {rast_valid rast_data[*]}]
+
+# AXI4 WRITE PORT
+port_inputs $core_edge 500 [get_ports {axi_awready axi_wready axi_bvalid axi_bresp[*]}]
+port_outputs $core_edge 500 [get_ports {axi_awvalid axi_awaddr[*] axi_awlen[*] axi_awsize[*] axi_awburst[*] axi_wvalid axi_wdata[*] axi_wstrb[*] axi_wlast axi_bready}]
+
+# AHB-LITE
+# HRESETn is released by the fabric on its own clock, so it is an AHB input.
+port_inputs $fabric_edge 1000 [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready fabric_rst_n}]
+port_outputs $fabric_edge 1000 [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata[*]}]
+
+# SCAN
+# The scan pins carry nothing in this mode, but keep a bound so that every
+# path from them stays timed. 100 ps outside the block leaves the rest of the
+# period for the routes between the west edge and the far slices. Chain 43
+# is on the fabric clock.
+set core_scan_in {}
+set core_scan_out {}
+for {set chain 0} {$chain < 43} {incr chain} {
+    lappend core_scan_in "scan_in\[$chain\]"
+    lappend core_scan_out "scan_out\[$chain\]"
+}
+port_inputs $core_edge 100 [get_ports $core_scan_in]
+port_outputs $core_edge 100 [get_ports $core_scan_out]
+port_inputs $fabric_edge 100 [get_ports {scan_in[43]}]
+port_outputs $fabric_edge 100 [get_ports {scan_out[43]}]
+
+# CORE RESET
+# The reset is asserted at any time and released through the two-flop
+# synchronizer, whose flops it clears directly. Its pin keeps a bound of one
+# core period into them instead of recovery and removal checks.
+set reset_flops [get_cells -hierarchical {u_reset_sync*stage*}]
+set_max_delay 909 -ignore_clock_latency -from [get_ports core_rst_n] -to $reset_flops
+# The removal check is cut, because the synchronizer resamples the release.
+set_false_path -hold -from [get_ports core_rst_n] -to $reset_flops
+
+# REGISTER CROSSING
+# The AHB slave raises its request and holds address, write flag and write
+# data until the acknowledge returns, and the register file holds the read
+# data while it acknowledges. The register file loads the held request on
+# the third core edge after the synchronizer first samples it, and the slave
+# loads the read data on the third fabric edge after the acknowledge is
+# sampled, so held data has two periods of the receiving clock. Held data
+# into the core keeps a bound of 1.5 core periods, and half a period for the
+# difference in tree latency that the bound ignores. The other paths keep
+# one core period.
+set fabric_held [get_cells -hierarchical {u_ahb_slave*request_*}]
+set core_held [get_cells -hierarchical {u_regfile*read_data*}]
+set to_core_sync [get_cells -hierarchical {u_regfile*u_req_sync*stage1*}]
+set to_fabric_sync [get_cells -hierarchical {u_ahb_slave*u_ack_sync*stage1* u_ahb_slave*u_ready_sync*stage1*}]
+
+# Request into the core synchronizer.
+set_max_delay 909 -ignore_clock_latency -from [get_clocks fabric_clk] -to $to_core_sync
+# A synchronizer's first stage has no hold relation to the sending clock.
+set_false_path -hold -from [get_clocks fabric_clk] -to $to_core_sync
+
+# Held address, write flag and write data into the core domain.
+set_max_delay 1363 -ignore_clock_latency -from $fabric_held -to [get_clocks core_clk]
+# Hold is cut, because the receiving registers load only behind the synchronizer.
+set_false_path -hold -from $fabric_held -to [get_clocks core_clk]
+
+# Read data back to the fabric domain.
+set_max_delay 909 -ignore_clock_latency -from $core_held -to [get_clocks fabric_clk]
+# Hold is cut, because hrdata loads only behind the acknowledge synchronizer.
+set_false_path -hold -from $core_held -to [get_clocks fabric_clk]
+
+# Acknowledge and core ready into the fabric synchronizers.
+set_max_delay 909 -ignore_clock_latency -from [get_clocks core_clk] -to $to_fabric_sync
+# A synchronizer's first stage has no hold relation to the sending clock.
+set_false_path -hold -from [get_clocks core_clk] -to $to_fabric_sync

@@ -1,0 +1,214 @@
+Timing constraints
+==================
+
+Each level has one SDC per mode in ``constraints/``, named
+``LEVEL_MODE.sdc``. Each of these stands alone, because the flow copies it
+before it reads it. Times are in ps and loads in fF, the units of the ASAP7
+standard-cell libraries. Each file is arranged by clock, mode, derates, port
+drive and then one section per interface.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``core_clk``
+     - ``fabric_clk``
+     - ``scan_en``, ``test_mode``
+   * - func
+     - 909 ps
+     - 2,000 ps, asynchronous
+     - 0
+   * - shift
+     - 10,000 ps
+     - 10,000 ps, the same tester clock
+     - 1
+
+Setup uncertainty is 27 ps and hold uncertainty 10 ps on both clocks in both
+modes. Cells and nets take a 5% derate early and late. The SRAM macros have a
+typical view only, so ``fakeram_256x128`` (slice) and ``fakeram7_64x256``
+(resolve) take 10% on their cell delays. The top holds no macro of its own,
+so its SDC has no macro derate. A flat run across the hierarchy reads
+``efb_top_flat.sdc`` after the top's SDC, which adds the two partitions'
+macro derates.
+
+Every input is driven by ``BUFx4_ASAP7_75t_R`` and every output carries
+10 fF. The partition SDCs leave the driver off the clock port when the Tcl
+variable ``::abstract_views`` is 1. Abstract timing views are written in that
+state, because a view counts the clock port's driver into every one of its
+arcs.
+
+Port delays count from the mean clock arrival at the registers. Each SDC
+sources the sign-off helper (``/opt/signoff/sdc.tcl``) and takes the clock
+arguments from ``at_mean_arrival``. Before the clock tree is built this gives
+the plain clock. Minimum delays are 0 everywhere.
+
+Top-level budgets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - func, in and out
+     - shift, in and out
+   * - ``quad0_*``, ``quad1_*``
+     - ``core_clk``
+     - 360 ps
+     - 5,000 ps
+   * - ``rast_*``
+     - ``core_clk``
+     - 360 ps
+     - 5,000 ps
+   * - ``axi_*``
+     - ``core_clk``
+     - 500 ps
+     - 5,000 ps
+   * - ``ahb_*``, ``fabric_rst_n``
+     - ``fabric_clk``
+     - 1,000 ps
+     - 5,000 ps
+   * - ``scan_in[42:0]``, ``scan_out[42:0]``
+     - ``core_clk``
+     - 100 ps
+     - 5,000 ps
+   * - ``scan_in[43]``, ``scan_out[43]``
+     - ``fabric_clk``
+     - 100 ps
+     - 5,000 ps
+   * - ``core_rst_n``
+     - ``core_clk``
+     - bounded, see below
+     - 5,000 ps (input)
+
+``fabric_rst_n`` is released by the fabric on its own clock, so it is timed
+as an AHB-Lite input. In shift the tester drives and strobes every pin, and
+we give the world outside the block half of the 10 ns period on each. The
+scan pins carry nothing in func, but they keep a bound so that no path from
+them is left untimed. 100 ps outside leaves the rest of the period for the
+route between the west pins and the far slices, about 400 um.
+
+The locked limits give the func budgets of the quad, rasterizer, AXI4 and
+AHB-Lite ports. The top's own configuration adds ``[[timing.port]]`` entries
+for the rest: ``fabric_rst_n`` with ``input_ns`` [0, 1.0] and ``scan_*`` with
+[0, 0.1] in func, and every port with [0, 5.0] in shift.
+
+Partition boundary
+------------------
+
+Every partition port is registered on both sides, so a boundary path is a
+flop, a wire and a flop. The partition keeps at most a quarter of the period
+between its flop and its pin, and the rest of the cycle belongs to the far
+side. With period T and setup uncertainty u, the delay outside the partition
+is therefore
+
+.. math::
+
+   d = T - u - T/4 = 909 - 27 - 227.25 = 654.75 \text{ ps}
+
+We round it up to 655 ps, so the partition keeps 227 ps. The same rule at the
+tester period gives 10,000 - 27 - 2,500 = 7,473 ps in shift. Both figures are
+input and output delays on every partition port except the clock, with the
+minimum at 0. The ``clr_`` inputs of the slice and the ``cfg_`` inputs of the
+resolve are stable through a pass, but they are timed as ordinary boundary
+paths, with no exception.
+
+The top's own share follows from the same split:
+
+- from a top flop to a partition input, or from a partition output to a top
+  flop, the top has 655 ps for clock to output and wire;
+- from a slice's ``rb_data`` to the resolve's ``rbN_data``, both ends are
+  partitions, and the wire across the channel has
+  909 - 27 - 2 x 227 = 428 ps.
+
+Sign-off takes these budgets from ``[[timing.port]]`` entries in each
+partition's configuration (``input_ns`` and ``output_ns`` of [0, 0.655] in
+func and [0, 7.473] in shift), with the driver and load above.
+
+Core reset
+----------
+
+``core_rst_n`` is asserted at any time and released through the two-flop
+synchronizer ``u_reset_sync``, whose flops it clears directly. In func the pin
+has no input delay. A ``set_max_delay`` of 909 ps with
+``-ignore_clock_latency`` bounds it into the two synchronizer flops, and their
+removal check is cut, because the release is resampled by the synchronizer.
+In shift ``test_mode`` routes the pin around the synchronizer to every core
+flop, and the tester holds it steady, so it is a plain input.
+
+Register crossing
+-----------------
+
+The AHB-Lite slave (``u_ahb_slave``, on ``fabric_clk``) raises a request and
+holds the address, write flag and write data until the acknowledge returns.
+The register file (``u_regfile``, on ``core_clk``) holds the read data while
+it acknowledges. The request, the acknowledge and the core's ready flag each
+cross through a two-flop ``efb_sync``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - From
+     - To
+     - Bound
+   * - any ``fabric_clk`` register
+     - first stage of ``u_regfile.u_req_sync``
+     - 909 ps
+   * - ``u_ahb_slave`` held address, write flag and write data
+     - any ``core_clk`` register
+     - 1,363 ps
+   * - ``u_regfile`` read data
+     - any ``fabric_clk`` register
+     - 909 ps
+   * - any ``core_clk`` register
+     - first stage of ``u_ack_sync`` and ``u_ready_sync``
+     - 909 ps
+
+Every bound is a ``set_max_delay -ignore_clock_latency`` with a matching
+``set_false_path -hold``. The held data bound follows from the handshake:
+
+- the request and the held data leave their flops on the same fabric edge;
+- the synchronizer first samples the request at core edge E1, its output
+  rises at E2, and the register file loads or reads the held data at E3;
+- so the held data has at least two core periods, 1,818 ps, from its launch
+  to the edge that uses it.
+
+The bound takes 1.5 core periods (1,363 ps) and leaves half a period for the
+difference in tree latency between the two domains, which
+``-ignore_clock_latency`` leaves out. The read data has two fabric periods
+by the same count on the other side, and keeps one core period. The
+synchronizer inputs keep one core period, to leave their second stage most
+of a cycle to settle.
+
+The exceptions name the sending registers or the synchronizer stages by
+query, so a crossing that the RTL adds later, outside these, is timed as a
+synchronous path and fails where it should. In shift both clock ports carry
+one tester clock, but the two trees are not balanced to each other. The
+crossing paths end on functional data pins, which ``scan_en`` deselects
+through the whole shift, so shift keeps the same bounds and cuts their hold
+as well.
+
+What was checked
+----------------
+
+We ran ``signoff run --early`` in both modes on the synthesized netlists of
+all three levels, the top with its partitions as black boxes. The sdc,
+constrained and exceptions checks passed with the port entries above. At the
+top, sign-off counts 22 exceptions over both modes, case analysis included,
+and 3,972 excepted endpoints, all behind the register crossing and the reset
+synchronizer.
+
+A second early run on the placed top, with timing views of the placed
+partitions, fails constrained on 64 endpoints in both modes: the write-strobe
+bits of the top's AXI4 register slice (``u_axi_slice.w_entry0`` and
+``w_entry1``, bits 256 to 287). The resolve engine drives ``axi_wstrb`` with
+a constant, so its view has no arc to those pins and nothing reaches the
+registers behind them. No constraint can time a constant, and none is
+written for it. The write strobe must be tied at the top instead of passing
+through the register slice.
+
+Slack was not judged by these runs. The placed figures are in
+:doc:`floorplan`.

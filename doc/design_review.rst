@@ -1,0 +1,162 @@
+Design review
+=============
+
+The plan was reviewed before design work by working concrete cases through
+it: area and pin counts against the floorplan, timing budgets across
+boundaries and corners, the clock and power plans, and the design's own
+hazards. A second reading of the plan and the requirements added DR-13 to
+DR-18. Every finding below is fixed in the specification; the last column
+names the testbench run (``+test=NAME``), model or flow run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - A quad stalls behind a same-row quad read at R, so it reads at R+8.
+       With the slice's ready in a flop and the bus registered both ways,
+       three quads are already committed when the top sees ready fall, and a
+       two-entry skid holds one. Quads are lost, or the slice drops to one
+       quad per 3 cycles.
+     - high
+     - Credit flow control with four credits per slice and a four-entry FIFO;
+       the tracker stalls only the FIFO head. Loop sizes are derived in the
+       specification (Partition interfaces).
+     - ``hazard`` run; ``workload`` figures; slice pipeline model
+   * - DR-2
+     - Port 0's last quad is in the top's bus flop when its marker lands, and
+       the slice's idle flag is two flops old, so the resolve reads and
+       clears row 0 before the quad writes it.
+     - high
+     - Markers travel as tokens behind each port's quads on all four slice
+       buses; a slice is drained after both tokens and its last write; each
+       port is closed from its marker to the end of the pass.
+     - ``markers`` run; tile protocol model
+   * - DR-3
+     - Core reset in the middle of an 8-beat burst leaves the fabric waiting
+       for beats, so later bursts shift and a stale response ends a tile
+       early.
+     - high
+     - ``core_rst_n`` also resets the fabric's AXI4 port and the rasterizer's
+       port; the valid outputs fall at the assertion; responses are counted
+       per tile.
+     - ``core_reset`` run
+   * - DR-4
+     - At 30 um the north strip gives about 1,094 tracks on M4 and M6 for
+       1,264 wires crossing the vertical midline.
+     - high
+     - The strip height is derived from the midline cut at 70% use (about
+       50 um); the outline follows.
+     - Top global route and congestion map (not yet run)
+   * - DR-5
+     - A fabric reset 0.1 ns after a write request cannot stop the core from
+       sampling it; a reset held-data register would write a value nobody
+       issued.
+     - high
+     - A sampled write completes once with its own data, any other is not
+       done; held address and data have no reset; after reset the interface
+       waits for the acknowledge to be low.
+     - ``fabric_reset`` run
+   * - DR-6
+     - With a synchronizer on the fabric reset, a write in the first cycle
+       after release completes with OKAY while the interface still sees
+       reset, so it is lost.
+     - medium
+     - ``fabric_rst_n`` is the bus reset, released synchronously, used
+       without a synchronizer.
+     - ``fabric_reset`` run
+   * - DR-7
+     - After reset the only clear uses the reset values, so with reverse
+       depth the first tile renders nothing; a clear-value write is not
+       ordered against a resolve start.
+     - medium
+     - Clear command register with a busy status; stated reset values; clear
+       values latched at the start of every pass.
+     - ``clear`` run
+   * - DR-8
+     - With ``rast_ready`` low, tile N+2's bounds overwrite tile N+1's.
+     - medium
+     - A resolve starts only with a free entry in the two-entry tile-done
+       queue; each entry completes on its own tile's last response.
+     - ``rast_backpressure`` run; tile protocol model
+   * - DR-9
+     - Both 632-bit slice buses of S0 and S2 come down M7 over the same
+       104 um of S0's read-data window.
+     - medium
+     - Quad pins spread along the whole interface edge; read-data and clock
+       pins only where the slice faces the resolve; S2 and S3 buses cross over
+       the resolve and the side top logic.
+     - Top global route (not yet run)
+   * - DR-10
+     - 8 x 16.72 um of macros leave 56.24 um of a 190 um slice, so 16 um lane
+       gaps do not fit.
+     - low
+     - Lane gaps of 12 to 14 um.
+     - Floorplan check in CI
+   * - DR-11
+     - Top rows in the north strip and band have horizontal rails and M8
+       above, with no vertical layer between, so their supply is unconnected.
+     - low
+     - Top cell regions get the partitions' M1, M2, M5 and M6 grid, joined by
+       M7 straps to M8.
+     - Grid check at the top (not yet run)
+   * - DR-12
+     - The top's registers, selects and port buffers alone reach about 9,000
+       cells.
+     - low
+     - The first synthesis decides the figure; the plan is corrected from it.
+     - Cell count table in the README
+   * - DR-13
+     - With ``rast_ready`` low and one free queue entry, tile B starts; its
+       pass ends and the ports reopen while its responses are outstanding.
+       Tile C has only markers, drains at once and starts because the entry
+       still looks free. B's response then fills the queue and C's message
+       has no entry.
+     - high
+     - A resolve start reserves its queue entry; the start needs queued plus
+       reserved entries below two.
+     - ``rast_backpressure`` run; tile protocol model with the reservation
+       removed fails
+   * - DR-14
+     - A core reset alone forgets port 0's marker of tile 7 while port 1 is
+       still sending tile 7, so the ports stay one tile apart for good.
+     - high
+     - ``core_rst_n`` is also the reset of both shader export pipes, which
+       restart at the start of a tile; the ready outputs fall at the
+       assertion.
+     - ``core_reset`` run
+   * - DR-15
+     - The clear command has no order against quads or a running resolve; a
+       clear of one row per cycle overtakes a resolve reading one row per two
+       cycles; an AHB access during a commanded clear faults.
+     - medium
+     - The clear waits for a tile boundary, closes both ports, waits for
+       accepted quads and any pass, then clears; ERROR only in reset and the
+       clear after it.
+     - ``clear`` run
+   * - DR-16
+     - The address of a resolved tile is undefined, and a base written during
+       a pass moves the rest of the tile.
+     - medium
+     - Address formula from ``RT_BASE``, ``RT_PITCH`` and the tile index;
+       base, pitch, format and tile index latched at the resolve start.
+     - ``workload``, ``vectors`` and ``random`` runs
+   * - DR-17
+     - Quads of the two ports on the same pixel can reach the slice in either
+       order, so the image depends on arbitration.
+     - medium
+     - Order is kept within a port and free between ports; the reference
+       model takes either order.
+     - ``random`` run (overlap only within a port)
+   * - DR-18
+     - ``fabric_rst_n`` is a timed synchronous input without a budget, so its
+       paths go unchecked.
+     - medium
+     - It is constrained on ``fabric_clk`` with the AHB-Lite budget of 0 to
+       1.0 ns.
+     - Constraints and ``signoff --early`` in CI

@@ -1,0 +1,294 @@
+Top-level floorplan
+===================
+
+The top holds the four slices and the resolve engine as placed blocks, in
+three rows. The slices sit in the corners and face the middle band, where
+the resolve engine lies between two regions of the top's own logic. A strip
+along the north edge holds the quad input registers, the render-state lookup
+and the dispatch. In the base revision a second strip along the east edge
+holds only top-level cells and the rasterizer pins.
+
+.. image:: images/efb_top_placed.png
+   :width: 400
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Block
+     - Place (um)
+     - Orientation
+     - Pin edge faces
+   * - ``u_slice0``
+     - ``efb_slice``
+     - 2.160, 242.460
+     - R0
+     - south
+   * - ``u_slice1``
+     - ``efb_slice``
+     - 204.040, 242.460
+     - MY
+     - south
+   * - ``u_slice2``
+     - ``efb_slice``
+     - 2.160, 2.160
+     - MX
+     - north
+   * - ``u_slice3``
+     - ``efb_slice``
+     - 204.040, 2.160
+     - R180
+     - north
+   * - ``u_resolve``
+     - ``efb_resolve``
+     - 94.272, 181.440
+     - R0
+     - north and south
+
+Every slice has its pins on its own south edge, so each orientation turns
+that edge towards the middle band. Its read-data window and its clock pin lie
+on the part of the edge that faces the resolve. The scripts in
+``flow/efb_top/`` compute all places and sizes from the partitions' own
+outlines (``DIE_AREA`` in ``flow/efb_slice/config.mk`` and
+``flow/efb_resolve/config.mk``), so the figures below follow those outlines.
+They are given for a slice of 189.92 x 167.40 um and a resolve engine of
+207.576 x 49.14 um.
+
+Sizes
+-----
+
+North strip. Every bit of both ports' slice-bus words reaches slices on both
+halves of the block, so 2 x 597 = 1,194 wires cross the vertical midline.
+Over the partitions the top has only M7, which runs vertically, so the
+crossing uses M4 and M6 in the strip (M2 serves the cells):
+
+- M4 at 48 nm pitch and M6 at 64 nm give 20.83 + 15.63 = 36.46 tracks per um;
+- at 70% use that is 25.52 wires per um;
+- 1,194 / 25.52 = 46.79 um, rounded up to 174 rows, so the strip is
+  46.98 um tall.
+
+Columns. The core starts 2.16 um (8 rows) inside the die on every side.
+Slice pins are on M5, and a copy of a slice is placed so that its pins fall
+on the top's M5 tracks (48 nm). The west slices sit at x = 2.160. The east
+slices are mirrored, which puts their M5 grid in phase only for x = 0.024 -
+189.92 on the 48 nm pitch, so they sit at x = 204.040 and the channel
+between the columns is 11.96 um. The resolve engine is centred on that
+channel at x = 94.272.
+
+Width. The narrow revision ends one margin east of the eastern slices:
+
+.. math::
+
+   W_{narrow,min} = 204.04 + 189.92 + 2.16 = 396.12 \text{ um}
+
+The base adds the east strip, which is 6% of the base width, so
+W_base = 396.12 / 0.94 = 421.40 um. We round it up to 421.45 um (50 nm), so
+that the narrow width 0.94 x 421.45 = 396.163 um falls on the database grid.
+The east strip is then 25.287 um wide.
+
+Height. From the south:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Height (um)
+   * - Core margin
+     - 2.16
+   * - ``u_slice2``, ``u_slice3``
+     - 167.40
+   * - Channel
+     - 11.88
+   * - Middle band (resolve engine)
+     - 49.14
+   * - Channel
+     - 11.88
+   * - ``u_slice0``, ``u_slice1``
+     - 167.40
+   * - North strip
+     - 46.98
+   * - Core margin
+     - 2.16
+   * - Total
+     - 459.00
+
+The channels are 44 rows, so every plain channel is under 12 um. The base
+outline is 421.45 x 459.00 um (width over height 0.92) and the narrow outline
+396.163 x 459.00 um (0.86). The slice came out taller than planned (167.40
+against 151 um), which is what moves the block away from square.
+
+Top-level logic has these regions, outside the blocks and a halo of 1.08 um:
+
+- the north strip, 46.98 um over the full core width;
+- west and east of the resolve engine in the middle band, 92.1 um each;
+- the two horizontal channels;
+- the east strip, in the base revision only.
+
+Rows narrower than 14 um are removed, so the vertical channel between the
+slice columns holds no cells and serves routing only.
+
+Pins
+----
+
+All signal pins use every second track of their layer. Pins are spread
+evenly over their range in the order given.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Range (um)
+     - Pins, in order
+   * - north
+     - M5
+     - x 2.16 to 198.06
+     - ``quad0_data[0]`` to ``[279]``, ``quad0_valid``, ``quad0_ready``,
+       ``quad0_data[280]`` to ``[559]``
+   * - north
+     - M5
+     - x 198.06 to 393.96
+     - the same for ``quad1_``
+   * - south
+     - M7
+     - x 0 to 2.16
+     - ``core_clk``
+   * - south
+     - M7
+     - x 2.16 to 393.96
+     - AW (valid, ready, addr, len, size, burst), W (valid, ready, data,
+       strb, last), B (valid, ready, resp)
+   * - west
+     - M4
+     - y 169.56 to 242.46
+     - ``scan_in[k]``, ``scan_out[k]`` for k = 0 to 43, ``test_mode``,
+       ``scan_en``, ``core_rst_n``, ``fabric_rst_n``, ``fabric_clk``, then
+       AHB-Lite (hsel, haddr, htrans, hwrite, hsize, hwdata, hready,
+       hreadyout, hresp, hrdata)
+   * - east
+     - M4
+     - y 181.44 to 230.58
+     - ``rast_valid``, ``rast_ready``, ``rast_data[0]`` to ``[63]``
+
+Buses run from bit 0 in the direction of increasing x (north, south) or y
+(west, east). Port 0 takes the west half of the north edge and port 1 the
+east half, in the same order, so bit i of the two ports lies exactly half
+the span apart and each bit's crossbar wires are equally long. Valid and
+ready sit in the middle of their port, closest to all of its flops.
+
+The clock pin is at the south-west corner, west of the slices, so that its
+trunk can run up the west margin to the middle band, where the partitions'
+clock pins face it. The west pins all lie beside the middle band and its
+channels, where the AHB-Lite slave and the register crossing are placed.
+The east pins lie level with the resolve engine. No north, west or south pin
+lies in the east 6% of the base width.
+
+Narrow revision
+---------------
+
+The narrow revision removes the east 25.287 um of the base, over the full
+height. The partitions keep their places and orientations. The north, west
+and south pins are placed from the partitions' places alone, so they keep
+position and layer. The east pins keep their layer, height and order on the
+new east edge. ``scripts/check_pins_moved.py`` compares the pins of two
+DEFs and fails on any north, west or south pin that moved or changed layer,
+and on an east pin that changed height, layer or order:
+
+.. code-block:: sh
+
+   make -f flow/efb_top/top.mk top-pins-check
+
+It was seen to fail on ``tests/cases/pins_narrow_moved.def`` against
+``tests/cases/pins_base.def``, where one north pin is moved by one slot and
+two east pins swap heights.
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Where
+     - Width (um)
+     - Pitch of a VDD and VSS pair (um)
+   * - M1, M2
+     - followpins in the top's rows
+     - 0.018
+     - 0.54
+   * - M5
+     - top regions
+     - 0.12
+     - 5.4
+   * - M6
+     - top regions
+     - 0.288
+     - 5.4
+   * - M7
+     - whole core, over the partitions too
+     - 0.544
+     - 10.8
+   * - M8
+     - whole core
+     - 1.6
+     - 25
+   * - M9
+     - whole core, the block's supply pins
+     - 1.6
+     - 50
+
+The top's regions get the partitions' own grid, and the M7 straps join the
+M6 straps of the regions and the partitions' M6 supply pins to the M8 and
+M9 mesh. The package's bumps sit on the M9 straps, 50 um apart along a strap
+and between straps of one rail, with VSS 25 um above VDD. The grid step
+writes them as sign-off feed points to
+``build/efb_top/VARIANT/results/power_sources.toml`` (a ``[power]`` table
+with ``sources.VDD`` and ``sources.VSS``), 72 VDD and 81 VSS points in the
+base.
+
+Placement
+---------
+
+The top is placed with the partitions as blocks, from an abstract LEF
+(``write_abstract_lef -bloat_occupied_layers``, so M1 to M6 are blocked over
+each partition) and one timing view a corner (``write_timing_model``, from
+each partition's placed DEF with placement parasitics and without the clock
+driver). Figures at the slow corner after placement and the flow's setup
+repair, with ideal clocks. They rest on typical-only SRAM views inside the
+partitions and on unrouted partitions, so they are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - WNS (ps)
+     - TNS (ps)
+     - Top cell area (um2)
+   * - base
+     - -164.4
+     - -33,289
+     - 4,476
+   * - narrow
+     - -134.1
+     - -21,171
+     - 4,730
+
+The same groups fail in both revisions, in a different order (in the narrow
+one the dispatch is worst at -134 ps). The failing paths come from the top's
+RTL structure more than from the distances of the floorplan:
+
+- ``axi_wdata``, ``axi_wstrb`` and the AXI4 valids leave the register slice
+  through a read-pointer multiplexer, so a 256-bit select tree and the wire
+  over ``u_slice2`` and ``u_slice3`` to the south pins share the 409 ps left
+  after the 500 ps budget (-164 ps);
+- ``quad0_ready`` and ``quad1_ready`` are gated with the synchronized reset,
+  which reaches the north edge through the whole reset buffer tree (-63 ps);
+- the dispatch slice-bus registers are fed from the input stages' read
+  pointer through a 597-bit multiplexer, the state lookup and the crossbar
+  in one cycle (-63 ps in the base, -134 ps in the narrow revision);
+- the register file's read multiplexer over the 16 render states takes
+  about 1.3 ns from the held AHB-Lite address (-8.5 ps against its 1.363 ns
+  bound) and 0.9 ns from the core's status (-70 ps).
+
+Not done yet: clock tree, routing, scan stitching of the top's own chains,
+and the IR-drop run. The views come from placed, not routed, partitions.
