@@ -51,7 +51,7 @@ boundary_inputs $core_edge $outside [get_ports {tile_start tile_clear_only tile_
 boundary_outputs $core_edge $outside [get_ports {tile_busy tile_pass_done tile_done tile_done_index[*] tile_done_error}]
 
 # AXI4 WRITE MASTER
-boundary_outputs $core_edge $outside [get_ports {axi_awvalid axi_awaddr[*] axi_awlen[*] axi_awsize[*] axi_awburst[*] axi_wvalid axi_wdata[*] axi_wstrb[*] axi_wlast axi_bready}]
+boundary_outputs $core_edge $outside [get_ports {axi_awvalid axi_awaddr[*] axi_wvalid axi_wdata[*] axi_wlast axi_bready}]
 boundary_inputs $core_edge $outside [get_ports {axi_awready axi_wready axi_bvalid axi_bresp[*]}]
 
 # RESET AND SCAN

@@ -6,6 +6,26 @@ synth = "build/efb_resolve/synth.v"
 def = "build/efb_resolve/results/final.def"
 gds = "build/efb_resolve/results/6_final.gds"
 
+# BOUNDARY BUDGETS
+# Every partition port is registered on both sides and keeps 227 ps of the
+# period inside the partition, so the outside takes 909 - 27 - 227 = 655 ps in
+# func and 10,000 - 27 - 2,500 = 7,473 ps in shift.
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.655]
+output_ns = [0.0, 0.655]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 7.473]
+output_ns = [0.0, 7.473]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
 [[mode]]
 name = "func"
 sdc = ["constraints/efb_resolve_func.sdc"]

@@ -11,6 +11,21 @@ synth = "build/efb_top/$variant/synth.v"
 def = "build/efb_top/$variant/results/final.def"
 gds = "build/efb_top/$variant/results/6_final.gds"
 
+# BUDGETS BEYOND THE LOCKED ONES
+# fabric_rst_n is the AHB-Lite HRESETn, released synchronously to fabric_clk,
+# so it takes the AHB-Lite budget. Scan pins are static in func and get a
+# short budget there; in shift every pin takes half the tester period.
+[[timing.port]]
+name = "fabric_rst_n"
+modes = ["func"]
+input_ns = [0.0, 1.0]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/efb_top_func.sdc"]

@@ -1,0 +1,40 @@
+export DESIGN_NAME = efb_top
+export PLATFORM = asap7
+
+LEVEL_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+COMMON_DIR := $(abspath $(LEVEL_DIR)/../common)
+ROOT_DIR := $(abspath $(LEVEL_DIR)/../..)
+EFB_VARIANT ?= base
+VIEWS_DIR ?= $(ROOT_DIR)/build/efb_top/views
+
+# NETLIST AND CONSTRAINTS
+export VERILOG_FILES = $(ROOT_DIR)/rtl/efb_top.sv
+export SDC_FILE = $(ROOT_DIR)/constraints/efb_top_func.sdc
+
+# PARTITIONS
+# Abstract LEF and timing views of the placed partitions, one view a corner.
+export ADDITIONAL_LEFS = $(VIEWS_DIR)/efb_slice.lef $(VIEWS_DIR)/efb_resolve.lef
+export ADDITIONAL_LIBS = $(VIEWS_DIR)/efb_slice_slow.lib $(VIEWS_DIR)/efb_resolve_slow.lib
+
+# CORNERS
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(VIEWS_DIR)/efb_slice_fast.lib $(VIEWS_DIR)/efb_resolve_fast.lib
+
+# FLOORPLAN
+export DIE_AREA := $(shell tclsh $(LEVEL_DIR)/outline.tcl die $(EFB_VARIANT))
+export CORE_AREA := $(shell tclsh $(LEVEL_DIR)/outline.tcl core $(EFB_VARIANT))
+export FOOTPRINT_TCL = $(LEVEL_DIR)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/partitions.tcl
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+export TAPCELL_TCL = $(LEVEL_DIR)/tapcell.tcl
+export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
+export POST_PDN_TCL = $(LEVEL_DIR)/bumps.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# PLACEMENT
+export PLACE_DENSITY = 0.45
+export POST_DETAIL_PLACE_TCL = $(COMMON_DIR)/place_repair.tcl

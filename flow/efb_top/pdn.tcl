@@ -1,0 +1,34 @@
+# SUPPLY NETS
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# TOP CELL REGIONS AND MESH
+# The north strip, the middle band, the channels and the east strip get the
+# partitions' own grid: followpins on M1 and M2, straps on M5 and M6. M7
+# straps run over everything and join the M6 straps, inside the partitions
+# too, to the M8 and M9 mesh. The M9 straps are the block's supply pins.
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.7
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 10.9 -pitch 25.0 -offset 6.25
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 23.4 -pitch 50.0 -offset 12.5
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+# Cuts on V6 and V8 are spread wider than pdngen's default arrays, which
+# break the kit's cut spacing rules on these layers.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# PARTITIONS
+# Their supply pins are M6 straps, and each M7 strap that crosses one gets
+# a via.
+define_pdn_grid -name partitions -voltage_domains CORE -macro -cells {efb_slice efb_resolve} \
+  -halo {1.08 1.08 1.08 1.08}
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078

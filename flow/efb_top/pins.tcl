@@ -1,0 +1,69 @@
+source [file join [file dirname [info script]] .. common pins.tcl]
+source [file join [file dirname [info script]] outline.tcl]
+
+# Every edge but the east one is placed from the partitions' places alone, so
+# the north, west and south pins are the same in both revisions.
+set outline [outline::top base]
+lassign [dict get [dict get $outline places] u_slice0] west_x north_y
+lassign [dict get [dict get $outline places] u_slice1] east_x
+lassign [dict get [dict get $outline places] u_resolve] resolve_x resolve_y
+lassign [outline::partition_size efb_slice] slice_width slice_height
+lassign [outline::partition_size efb_resolve] resolve_width resolve_height
+set span_west $west_x
+set span_east [expr { $east_x + $slice_width }]
+set midline [expr { ($span_west + $span_east) / 2.0 }]
+set band_south [expr { $outline::edge_margin + $slice_height }]
+set band_north $north_y
+
+# NORTH: QUAD PORTS
+# Port 0 takes the west half and port 1 the east half, in the same order, so
+# that bit i of the two ports lies exactly half the span apart. Valid and
+# ready sit in the middle of their port, nearest to all of its flops.
+proc quad_order { port } {
+  set names {}
+  for { set bit 0 } { $bit < 280 } { incr bit } {
+    lappend names "${port}_data\[$bit\]"
+  }
+  lappend names ${port}_valid ${port}_ready
+  for { set bit 280 } { $bit < 560 } { incr bit } {
+    lappend names "${port}_data\[$bit\]"
+  }
+  return $names
+}
+spread_pins [quad_order quad0] top $span_west $midline M5
+spread_pins [quad_order quad1] top $midline $span_east M5
+
+# SOUTH: CLOCK AND AXI4
+# The clock pin takes the south-west corner, west of the slices, so that its
+# trunk can run north along the edge margin.
+spread_pins core_clk bottom 0.0 $outline::edge_margin M7
+set axi_order [concat \
+  axi_awvalid axi_awready [ports_like axi_awaddr*] [ports_like axi_awlen*] \
+  [ports_like axi_awsize*] [ports_like axi_awburst*] \
+  axi_wvalid axi_wready [ports_like axi_wdata*] [ports_like axi_wstrb*] axi_wlast \
+  axi_bvalid axi_bready [ports_like axi_bresp*]]
+spread_pins $axi_order bottom $span_west $span_east M7
+
+# WEST: SCAN, CONTROL AND AHB-LITE
+# All within the middle band and its channels, where the top's own logic
+# lies west of the resolve.
+set scan_order {}
+for { set chain 0 } { $chain < [llength [ports_like scan_in*]] } { incr chain } {
+  lappend scan_order "scan_in\[$chain\]" "scan_out\[$chain\]"
+}
+set control_order {test_mode scan_en core_rst_n fabric_rst_n fabric_clk}
+set ahb_order [concat \
+  ahb_hsel [ports_like ahb_haddr*] [ports_like ahb_htrans*] ahb_hwrite \
+  [ports_like ahb_hsize*] [ports_like ahb_hwdata*] ahb_hready \
+  ahb_hreadyout ahb_hresp [ports_like ahb_hrdata*]]
+spread_pins [concat $scan_order $control_order $ahb_order] left $band_south $band_north M4
+
+# EAST: RASTERIZER BUS
+# Level with the resolve, on the die's east edge in either revision.
+set rast_order [concat rast_valid rast_ready [ports_like rast_data*]]
+spread_pins $rast_order right $resolve_y [expr { $resolve_y + $resolve_height }] M4
+
+set leftover [unplaced_ports]
+if { [llength $leftover] > 0 } {
+  utl::error FLW 751 "Ports without a place: [lrange $leftover 0 9]"
+}

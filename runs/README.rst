@@ -1,0 +1,11 @@
+Runs
+====
+
+``runs.csv`` has one line per layout run. Slack is at the slow corner for
+setup and over both corners for hold, in ps. At ``3_place`` the clocks are
+ideal and hold is only indicative; from ``4_cts`` on the tree is propagated.
+``overflow`` is the placer's final overflow at ``3_place`` and the global
+router's overflowing tracks at ``5_1_grt``. ``area_um2`` counts cells and
+macros without taps, ``cells`` the placed cells without taps and macros.
+Empty fields were not measured in that run. Each run that decided something
+has a record named in the last column.

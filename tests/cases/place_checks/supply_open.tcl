@@ -1,0 +1,7 @@
+# One flop's VDD pin leaves its net.
+foreach inst [[ord::get_db_block] getInsts] {
+  if { [string match SDF* [[$inst getMaster] getName]] } {
+    [$inst findITerm VDD] disconnect
+    break
+  }
+}
