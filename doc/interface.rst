@@ -325,9 +325,9 @@ without blending.
 Render state and quads in flight
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A quad takes its render state when it leaves the port's input stage for its
-slice. A write to a state that quads in flight still use is therefore applied
-to some of them and not to others, in an order that is free. Software changes
+A quad takes its render state in the cycle its port takes it. A write to a
+state that quads in flight still use is therefore applied to some of them and
+not to others, in an order that is free. Software changes
 a state that is in use only between tiles, after the tile-done of the last
 tile that used it, or writes a different index.
 
@@ -412,7 +412,8 @@ Resolve formats (each channel averaged over the pixel's four samples):
 
 The resolve pass also writes the clear values into every sample, so the next
 tile starts clear. ``STATUS.RESOLVE_BUSY`` is set while the pass runs in the
-tile memory (513 cycles). The quad ports reopen when it ends.
+tile memory: 513 cycles, or longer when AXI4 back-pressure fills the staging
+and the pass waits between reads. The quad ports reopen when it ends.
 
 Rasterizer bus
 --------------

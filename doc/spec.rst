@@ -260,33 +260,138 @@ quad's read:
 
    * - Edge
      - Action
+   * - R-1
+     - Bank address and enable registers of every lane load the FIFO head's
+       row and mask; the hazard compare decides between R-1 and R
    * - R
-     - Banks of the quad's row capture the read; the tracker takes an entry
+     - Banks capture the read; the FIFO pops; the tracker takes the entry;
+       the stage-0 quad register loads
    * - R+1
-     - Read data registered; blend pass 0 starts beside the depth test
+     - Read data registered; the blend units load source, factors and the
+       sample of pass 0
    * - R+2
      - Depth and stencil results registered
    * - R+3
-     - Depth/stencil banks capture the write
-   * - R+1 to R+6
-     - Blend passes, two stages each, and the select of blended or old color
-       by the test result
+     - Depth/stencil banks capture the write; the color hold register loads
+   * - R+1+k to R+3+k
+     - Blend pass k (k = 0 to 3): operand, product, then the rounded and
+       clamped sample into the color write register
+   * - R+5
+     - An unblended quad's merged color moves into the color write register
    * - R+7
      - Color banks capture the write; the tracker entry retires
 
-Read-to-write-back is 7 cycles, within the tracker's eight entries. A write
-enables only the banks of pixels with coverage, so two quads on the same row
-but disjoint pixels do not stall each other, and the tracker compares bank
-masks as well as rows. The FIFO head issues at an even edge when no valid
-tracker entry has its row and an overlapping mask. A quad behind a same-row
-quad read at R therefore reads at R+8, after the color write at R+7.
+The bank read is prepared from the FIFO head whether or not the head then
+issues, so every bank input comes straight from a flop. A read that the
+tracker blocks is discarded. Marker tokens pop at even edges like quads, so a
+token takes one read slot.
 
-An unblended quad reads every 2 cycles. At ``BLEND_SAMPLES`` = 4 a blended
-quad occupies the blend array for 4 cycles, so the next blended quad reads 4
-cycles later. At ``BLEND_SAMPLES`` = 2 a blended quad is split into its two
-pixel rows, each read and written on its own bank pair on the same schedule,
-8 cycles per quad. The parameter takes only 2 or 4, because 16 samples do not
-divide by 3.
+Read-to-write-back is 7 cycles. A write enables only the banks of pixels with
+coverage, so two quads on the same row but disjoint pixels do not stall each
+other, and the tracker compares bank masks as well as rows. A quad behind a
+same-row quad read at R therefore reads at R+8, after the color write at R+7.
+
+Hazard tracker. The requirement is a one-cycle compare of the incoming row and
+bank against the eight writes that can be in flight, which are the depth and
+the color write of each of four quads between read and write-back. Because
+reads fall only on even edges, those four quads are the one being issued and
+the three read 2, 4 and 6 cycles earlier, so the tracker keeps its entries by
+age and compares the head with the three older ones in one cycle. A quad with
+no coverage takes a slot and an entry with an empty mask, and writes nothing.
+
+Blend rate. An unblended quad reads every 2 cycles. Each lane has one color
+write register, so a blended quad reads only when no read was issued at the
+previous read edge, which is 4 cycles after any read. At ``BLEND_SAMPLES`` =
+4 each lane blends one of its pixel's samples per cycle. At ``BLEND_SAMPLES``
+= 2 one blend unit serves lanes u and u+2, and a blended quad is split into
+its two pixel rows, each read and written on its own bank pair on the same
+schedule, 8 cycles per quad. The parameter takes only 2 or 4, because 16
+samples do not divide by 3.
+
+``idle`` is high from the edge after the last color write while the FIFO is
+empty. The token flags and the bound registers are cleared straight from the
+``rb_start`` input, so ``drained`` falls one edge after it.
+
+Resolve engine
+--------------
+
+The resolve registers ``tile_start``, ``tile_clear_only``, ``tile_index`` and
+the ``cfg_`` inputs on arrival. If the top's start flop loads at edge T,
+``tile_busy`` rises after T+2 and the first request, with ``rb_start``, leaves
+after T+3. ``tile_pass_done`` is high in exactly the cycle of the last clear
+request, and ``tile_busy`` falls at the following edge.
+
+Pipeline, with E the edge that loads a read request into the ``rbN`` flops:
+slice data at E+3, the 1,024-bit input register at E+4, the four-sample sums
+at E+5, the staging write registers (after rotation and format) at E+6, and
+the staging macro write at E+7. The first W beat leaves about 73 cycles after
+the first read request.
+
+Staging. Chunk c holds quad rows 4c to 4c+3 (64 beats, screen rows 8c to
+8c+7) in macro c mod 2 at address ``8 (y mod 8) + k``. The reader drains a
+whole chunk in address order, so bursts leave in screen-row order. An address
+is written only after it has been read: a new chunk may start writing low
+addresses of a macro while the reader is still in its last eight, which keeps
+the stream at one beat per cycle without a ninth chunk of buffering.
+
+Back-pressure. A read cycle waits, with no read, clear or start request, when
+the staging cannot take its data. Let lead be the chunk of the read minus the
+reader's chunk, modulo 8. The read may go when lead is at most 1, or when lead
+is 2, the reader's next address is at least 58, the read's beat is below 48,
+and W credits did not hold the reader in the previous cycle. The bound 58
+follows from the seven-edge write latency. Clear requests and clear-only
+passes never wait.
+
+AXI4 side:
+
+- W has five credits (the output register and a four-entry buffer), returned
+  from the registered handshake, so ``axi_wready`` only selects precomputed
+  next states.
+- An AW may issue while fewer than 16 bursts have an AW but no accepted
+  WLAST. AW issues at most every other cycle.
+- ``axi_bready`` is high from the first edge after reset. ``tile_done``
+  pulses two edges after a tile's 64th response, and any BRESP other than
+  OKAY (EXOKAY too) sets ``tile_done_error``.
+- Two tile contexts (index, format, origin, pitch, error) are held in order.
+  The origin is ``base + 64 ty pitch + 256 tx``, computed in two stages at
+  the start.
+
+Top
+---
+
+Tile control follows the protocol above. The rules that it adds are:
+
+- A clear request closes the ports only when no marker is pending and none is
+  being taken at the same edge, so one port is never left marked while its
+  partner is closed. A clear that still waits for markers does not block a
+  resolve start, or the two would wait for each other.
+- A ``CONTROL.CLEAR`` write merges with a clear that is still pending. A
+  write during a running clear pass gives one more pass.
+- The tile index is taken from port 0's marker.
+- The depth bounds are captured when all four slices' ``zb_valid`` pulse
+  (they pulse together), combined over two stages and written into the
+  tile's record. Clear-only passes reserve no record.
+- ``tile_done`` completes the oldest record that is not done.
+- ``STATUS.AXI_ERROR`` is set by any response other than OKAY seen at the
+  pins. A set wins over ``ERROR_CLEAR`` in the same cycle.
+- The core performs an AHB access only while ``STATUS.READY`` is 1, so a
+  request left over from a core reset is never done, and the fabric side
+  answers it with ERROR.
+- After a fabric reset the AHB side raises no request in its first two
+  cycles and until the acknowledge is low, because an acknowledge of a request
+  cut short by the reset can still be in the synchronizer.
+- The AHB address phase is captured into flops without reset and copied with
+  the write data into the held request flops only when the request rises, so
+  the held values never change while the core may still act on a request.
+- ``axi_bready`` is gated with the reset like the valid outputs.
+
+Latencies at the top, with E the edge at which a handshake or pulse is
+sampled: a quad taken at E is on its slice bus after E+1 when the credit and
+the grant are there; a credit pulse is captured one edge later and used for a
+send in the next cycle; ``tile_start`` follows the last ``drained`` by two
+edges; the ports reopen and ``STATUS.READY`` is set two edges after
+``tile_pass_done``; ``rast_valid`` rises two edges after ``tile_done``; an
+AHB access takes 4 to 6 wait states, and an ERROR response 2 cycles.
 
 Throughput
 ----------
