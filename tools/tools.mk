@@ -34,3 +34,10 @@ python3 $(ROOT)/tools/eqcheck_run.py --top $(1) --netlist $(2) --folder $(3) \
   --stages $(BUILD)/$(1)/stages --rtl $(RTL_FILES) --libs $(SS_LIBS) $(MACRO_LIBS_$(1)) \
   --threads $(THREADS) > $(3).log 2>&1 || (tail -30 $(3).log; exit 1)
 endef
+
+# TOOLS PRESENT
+.PHONY: tools-check
+tools-check:
+	@for tool in $(SYNTH_EXE) $(PNR_EXE) $(EQCHECK_EXE) poppy; do \
+	  command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done
