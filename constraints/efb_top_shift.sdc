@@ -76,9 +76,9 @@ port_inputs $core_edge $outside [get_ports core_rst_n]
 # scan_en deselects through the whole shift, so they keep only the bound of
 # the functional mode.
 set fabric_held [get_cells -hierarchical {u_ahb_slave*request_*}]
-set core_held [get_cells -hierarchical {u_regfile*read_data*}]
+set core_held [get_cells -hierarchical {u_regfile*read_data* u_regfile*answer_error*}]
 set to_core_sync [get_cells -hierarchical {u_regfile*u_req_sync*stage1*}]
-set to_fabric_sync [get_cells -hierarchical {u_ahb_slave*u_ack_sync*stage1* u_ahb_slave*u_ready_sync*stage1*}]
+set to_fabric_sync [get_cells -hierarchical {u_ahb_slave*u_ack_sync*stage1* u_ahb_slave*u_core_sync*stage1*}]
 
 # Request into the core synchronizer.
 set_max_delay 909 -ignore_clock_latency -from [get_clocks fabric_clk] -to $to_core_sync

@@ -1,6 +1,7 @@
 {
  "top": "efb_resolve",
  "files": [
+  "rtl/efb_clock_gate.sv",
   "rtl/efb_staging_ram.sv",
   "rtl/efb_resolve_seq.sv",
   "rtl/efb_resolve_avg.sv",
@@ -24,8 +25,8 @@
  "bench": {
   "top": "efb_tb",
   "files": [
+   "tb/models/fakeram_256x128.sv",
    "rtl/efb_bank.sv",
-   "rtl/efb_clock_gate.sv",
    "rtl/efb_slice_fifo.sv",
    "rtl/efb_hazard_tracker.sv",
    "rtl/efb_depth_test.sv",

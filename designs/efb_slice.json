@@ -27,6 +27,7 @@
  "bench": {
   "top": "efb_tb",
   "files": [
+   "tb/models/fakeram7_64x256.sv",
    "rtl/efb_staging_ram.sv",
    "rtl/efb_resolve_seq.sv",
    "rtl/efb_resolve_avg.sv",

@@ -164,7 +164,7 @@ cross through a two-flop ``efb_sync``.
      - any ``fabric_clk`` register
      - 909 ps
    * - any ``core_clk`` register
-     - first stage of ``u_ack_sync`` and ``u_ready_sync``
+     - first stage of ``u_ack_sync`` and ``u_core_sync``
      - 909 ps
 
 Every bound is a ``set_max_delay -ignore_clock_latency`` with a matching

@@ -108,7 +108,7 @@ Normal operation:
 5. A slice is drained when it holds both ports' tokens and its FIFO, pipeline
    and tracker are empty (its last color write is done).
 6. The tile controller starts the resolve when all four slices are drained, no
-   pass is running in the banks, no clear is waiting to start, and the
+   pass is running in the banks, no clear has closed the ports, and the
    tile-done queue holds fewer than two entries, queued and reserved
    together. The start reserves one entry and latches the clear values, the
    render-target registers and the tile index.
@@ -122,9 +122,12 @@ Normal operation:
    queued entry for the rasterizer.
 
 A clear request (``CONTROL.CLEAR``) is held until neither port has a marker
-pending. It then closes both ports, waits until every credit is back, every
-slice is idle and no pass is running, and runs a 256-cycle clear pass that
-writes all eight banks of one row per cycle. The automatic clear after core
+pending. It then closes both ports, waits until both ready outputs are low,
+both input stages are empty, every credit is back, every slice is idle and no
+pass is running, and runs a 256-cycle clear pass that writes all eight banks
+of one row per cycle. Waiting for the ready outputs matters: a port whose
+registered ready was still high in the cycle the clear closed it can take one
+more quad, which must reach its bank before the clear starts. The automatic clear after core
 reset is the same pass with the registers' reset values.
 
 Order and ownership rules that follow from this protocol, and that the

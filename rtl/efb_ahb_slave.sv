@@ -22,7 +22,8 @@ module efb_ahb_slave (
   output logic [31:0] request_wdata,
   input  logic        acknowledge,       // core domain
   input  logic [31:0] read_data,         // core domain, held while acknowledge is high
-  input  logic        core_ready         // core domain, STATUS.READY
+  input  logic        answer_error,      // core domain, held while acknowledge is high
+  input  logic        core_rst_n         // core domain, the synchronized core reset
 );
 
   typedef enum logic [2:0] {
@@ -35,7 +36,7 @@ module efb_ahb_slave (
 
   state_t     state;
   logic       acknowledge_sync;
-  logic       ready_sync;
+  logic       core_active;
   logic       transfer;
   logic       illegal;
   logic [9:0] phase_address;
@@ -49,10 +50,10 @@ module efb_ahb_slave (
     .q   (acknowledge_sync)
   );
 
-  efb_sync u_ready_sync (
+  efb_sync u_core_sync (
     .clk (fabric_clk),
-    .d   (core_ready),
-    .q   (ready_sync)
+    .d   (core_rst_n),
+    .q   (core_active)
   );
 
   // ADDRESS PHASE
@@ -86,7 +87,7 @@ module efb_ahb_slave (
     end else begin
       case (state)
         IDLE, ERROR2: begin
-          if (transfer && (illegal || !ready_sync)) begin
+          if (transfer && (illegal || !core_active)) begin
             state     <= ERROR1;
             hreadyout <= 1'b0;
             hresp     <= 1'b1;
@@ -101,7 +102,7 @@ module efb_ahb_slave (
           end
         end
         DATA: begin
-          if (!ready_sync) begin
+          if (!core_active) begin
             state <= ERROR1;
             hresp <= 1'b1;
           end else if (!acknowledge_sync && settle[1]) begin
@@ -109,8 +110,14 @@ module efb_ahb_slave (
             request <= 1'b1;
           end
         end
+        // A core in reset does not answer, so its reset is checked here. While STATUS.READY is 0
+        // the core answers with an error itself.
         WAIT: begin
-          if (!ready_sync) begin
+          if (!core_active) begin
+            state   <= ERROR1;
+            hresp   <= 1'b1;
+            request <= 1'b0;
+          end else if (acknowledge_sync && answer_error) begin
             state   <= ERROR1;
             hresp   <= 1'b1;
             request <= 1'b0;
@@ -135,7 +142,7 @@ module efb_ahb_slave (
 
   // HELD REQUEST AND READ DATA
   always_ff @(posedge fabric_clk) begin
-    if (state == DATA && ready_sync && !acknowledge_sync && settle[1]) begin
+    if (state == DATA && core_active && !acknowledge_sync && settle[1]) begin
       request_address <= phase_address;
       request_write   <= phase_write;
       request_wdata   <= hwdata;

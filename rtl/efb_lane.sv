@@ -191,7 +191,15 @@ module efb_lane (
   end
 
   // ASSERTIONS
-  no_bank_conflict: assert property (@(posedge core_clk) disable iff (!core_rst_n)
+  // The checks wait for a reset to have acted, because a random start can hold any state. The flag
+  // feeds only the assertions, so synthesis removes it.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) reset_seen <= 1'b1;
+  end
+
+  no_bank_conflict: assert property (@(posedge core_clk) disable iff (!core_rst_n || !reset_seen)
                                      !(resolve_ce_q && (color_ce_q || depth_ce_q)));
 
 endmodule

@@ -1,4 +1,4 @@
-// Two-entry input stage of one quad port, with render-state lookup at its head.
+// Two-entry input stage of one quad port, which looks up the render state as a quad is taken.
 module efb_quad_port (
   input  logic         core_clk,
   input  logic         rst_n,
@@ -26,49 +26,61 @@ module efb_quad_port (
   input  logic         pop
 );
 
+  // An entry holds the marker bit, the slice and the slice bus fields 594:0.
   logic         push;
-  logic [1:0]   write_enable;
-  logic [1:0]   entry_clk;
-  logic [550:0] entry0;
-  logic [550:0] entry1;
-  logic         write_pointer;
-  logic         read_pointer;
+  logic [3:0]   state_index;
+  logic [597:0] incoming;
   logic [1:0]   count;
   logic [1:0]   count_next;
-  logic [550:0] head;
-  logic [3:0]   state_index;
-  logic [25:0]  head_ds;
-  logic [24:0]  head_cb;
+  logic         head_load;
+  logic         second_load;
+  logic         head_clk;
+  logic         second_clk;
+  logic [597:0] head;
+  logic [597:0] second;
+
+  // RENDER STATE LOOKUP
+  assign state_index = quad_data[539:536];
+
+  assign incoming = {quad_data[550],
+                     quad_data[541:540] + quad_data[546:545],
+                     state_cb[25*state_index +: 25],
+                     state_ds[26*state_index +: 26],
+                     quad_data[549:545],
+                     quad_data[544:542],
+                     quad_data[535:0]};
 
   // ENTRY STORAGE
-  assign push            = quad_valid & quad_ready;
-  assign marker_taken    = push & quad_data[550];
-  assign write_enable[0] = push & !write_pointer;
-  assign write_enable[1] = push & write_pointer;
+  // Entry 0 is always the head. It takes the incoming quad when it is empty or leaves in the
+  // same cycle, and the second entry when that one moves up.
+  assign push         = quad_valid && quad_ready;
+  assign marker_taken = push && quad_data[550];
+  assign head_load    = (push && (count == 2'd0 || pop)) || (pop && count == 2'd2);
+  assign second_load  = push && count == 2'd1 && !pop;
 
-  efb_clock_gate u_entry0_gate (
+  efb_clock_gate u_head_gate (
     .clk       (core_clk),
-    .enable    (write_enable[0]),
+    .enable    (head_load),
     .scan_en   (scan_en),
-    .gated_clk (entry_clk[0])
+    .gated_clk (head_clk)
   );
 
-  efb_clock_gate u_entry1_gate (
+  efb_clock_gate u_second_gate (
     .clk       (core_clk),
-    .enable    (write_enable[1]),
+    .enable    (second_load),
     .scan_en   (scan_en),
-    .gated_clk (entry_clk[1])
+    .gated_clk (second_clk)
   );
 
-  always_ff @(posedge entry_clk[0]) begin
-    entry0 <= quad_data;
+  always_ff @(posedge head_clk) begin
+    head <= count == 2'd2 ? second : incoming;
   end
 
-  always_ff @(posedge entry_clk[1]) begin
-    entry1 <= quad_data;
+  always_ff @(posedge second_clk) begin
+    second <= incoming;
   end
 
-  // POINTERS AND READY
+  // COUNT AND READY
   always_comb begin
     count_next = count;
     if (push && !pop) begin
@@ -80,17 +92,9 @@ module efb_quad_port (
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
-      write_pointer <= 1'b0;
-      read_pointer  <= 1'b0;
-      count         <= 2'd0;
-      quad_ready    <= 1'b0;
+      count      <= 2'd0;
+      quad_ready <= 1'b0;
     end else begin
-      if (push) begin
-        write_pointer <= !write_pointer;
-      end
-      if (pop) begin
-        read_pointer <= !read_pointer;
-      end
       count      <= count_next;
       quad_ready <= open_next && count_next != 2'd2;
     end
@@ -99,16 +103,9 @@ module efb_quad_port (
   assign empty = count == 2'd0;
 
   // HEAD
-  assign head        = read_pointer ? entry1 : entry0;
   assign head_valid  = !empty;
-  assign head_marker = head[550];
-  assign head_slice  = head[541:540] + head[546:545];
-
-  // RENDER STATE LOOKUP
-  assign state_index = head[539:536];
-  assign head_ds     = state_ds[state_index * 26 +: 26];
-  assign head_cb     = state_cb[state_index * 25 +: 25];
-
-  assign head_entry = {head_cb, head_ds, head[549:545], head[544:542], head[535:0]};
+  assign head_marker = head[597];
+  assign head_slice  = head[596:595];
+  assign head_entry  = head[594:0];
 
 endmodule

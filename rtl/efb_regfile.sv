@@ -11,6 +11,7 @@ module efb_regfile (
   input  logic [31:0]  request_wdata,
   output logic         acknowledge,
   output logic [31:0]  read_data,        // held for the fabric
+  output logic         answer_error,     // held for the fabric, STATUS.READY was 0
 
   // STATUS AND CONTROL
   input  logic [6:0]   tile_status,
@@ -28,6 +29,7 @@ module efb_regfile (
 );
 
   logic        request_sync;
+  logic        request_seen;
   logic        access;
   logic        write;
   logic        state_select;
@@ -37,6 +39,9 @@ module efb_regfile (
   logic        axi_error;
   logic [31:0] status;
   logic [31:0] read_value;
+  logic        read_clk;
+  logic [31:0] read_stage;
+  logic        stage_ready;
 
   // CROSSING
   efb_sync u_req_sync (
@@ -46,18 +51,20 @@ module efb_regfile (
   );
 
   // The address and data are held in the fabric domain while the synchronized request is high.
-  assign access = request_sync && !acknowledge && tile_status[0];
-  assign write  = access && request_write;
-
+  // The request is taken one edge after it is synchronized, so that the read value below is
+  // registered from a settled address first.
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
-      acknowledge <= 1'b0;
-    end else if (!request_sync) begin
-      acknowledge <= 1'b0;
-    end else if (access) begin
-      acknowledge <= 1'b1;
+      request_seen <= 1'b0;
+      acknowledge  <= 1'b0;
+    end else begin
+      request_seen <= request_sync;
+      acknowledge  <= request_seen;
     end
   end
+
+  assign access = request_seen && !acknowledge;
+  assign write  = access && request_write && stage_ready;
 
   // CONTROL AND STATUS
   always_ff @(posedge core_clk) begin
@@ -116,10 +123,16 @@ module efb_regfile (
         state_cb[25*n +: 25] <= 25'h1E00000;
       end
     end else if (state_write) begin
-      if (request_address[0]) begin
-        state_cb[25*state_number +: 25] <= request_wdata[24:0];
-      end else begin
-        state_ds[26*state_number +: 26] <= request_wdata[25:0];
+      // Write through constant slices. Yosys turns a part-select write at a variable base into a
+      // select at a negative offset, which Verilator evaluates wrongly in the flattened netlist.
+      for (int n = 0; n < 16; n++) begin
+        if (state_number == 4'(n)) begin
+          if (request_address[0]) begin
+            state_cb[25*n +: 25] <= request_wdata[24:0];
+          end else begin
+            state_ds[26*n +: 26] <= request_wdata[25:0];
+          end
+        end
       end
     end
   end
@@ -147,9 +160,24 @@ module efb_regfile (
     end
   end
 
+  // The value and the READY bit are registered together, so an answer is OKAY exactly when the
+  // value read was taken with READY set.
+  efb_clock_gate u_read_gate (
+    .clk       (core_clk),
+    .enable    (request_sync),
+    .scan_en   (scan_en),
+    .gated_clk (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    read_stage  <= read_value;
+    stage_ready <= tile_status[0];
+  end
+
   always_ff @(posedge core_clk) begin
     if (access) begin
-      read_data <= read_value;
+      read_data    <= read_stage;
+      answer_error <= !stage_ready;
     end
   end
 

@@ -64,14 +64,10 @@ module efb_resolve (
   output logic         tile_done_error,
 
   output logic         axi_awvalid,
-  output logic [31:0]  axi_awaddr,
-  output logic [7:0]   axi_awlen,
-  output logic [2:0]   axi_awsize,
-  output logic [1:0]   axi_awburst,
+  output logic [31:8]  axi_awaddr,
   input  logic         axi_awready,
   output logic         axi_wvalid,
   output logic [255:0] axi_wdata,
-  output logic [31:0]  axi_wstrb,
   output logic         axi_wlast,
   input  logic         axi_wready,
   input  logic         axi_bvalid,
@@ -80,6 +76,35 @@ module efb_resolve (
 );
 
   assign scan_out = 6'b000000;
+
+  // RESET
+  // The reset pin is registered here and drives the tree of the partition from this flop.
+  logic rst_n;
+
+  always_ff @(posedge core_clk) begin
+    rst_n <= core_rst_n;
+  end
+
+  // TILE INPUTS
+  logic        start;
+  logic        start_clear_only;
+  logic [8:0]  start_index;
+  logic [1:0]  start_format;
+  logic [23:0] start_base;
+  logic [23:0] start_pitch;
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) start <= 1'b0;
+    else             start <= tile_start;
+  end
+
+  always_ff @(posedge core_clk) begin
+    start_clear_only <= tile_clear_only;
+    start_index      <= tile_index;
+    start_format     <= cfg_format;
+    start_base       <= cfg_base[31:8];
+    start_pitch      <= cfg_pitch[31:8];
+  end
 
   // PASS SEQUENCER
   logic [2:0]  drain_chunk;
@@ -97,9 +122,9 @@ module efb_resolve (
 
   efb_resolve_seq u_seq (
     .core_clk        (core_clk),
-    .core_rst_n      (core_rst_n),
-    .tile_start      (tile_start),
-    .tile_clear_only (tile_clear_only),
+    .core_rst_n      (rst_n),
+    .start           (start),
+    .start_clear_only(start_clear_only),
     .tile_busy       (tile_busy),
     .tile_pass_done  (tile_pass_done),
     .drain_chunk     (drain_chunk),
@@ -162,7 +187,7 @@ module efb_resolve (
 
   efb_resolve_avg u_avg (
     .core_clk       (core_clk),
-    .core_rst_n     (core_rst_n),
+    .core_rst_n     (rst_n),
     .scan_en        (scan_en),
     .capture_enable (capture_enable),
     .read_data      ({rb3_data, rb2_data, rb1_data, rb0_data}),
@@ -180,7 +205,7 @@ module efb_resolve (
 
   efb_resolve_stage u_stage (
     .core_clk      (core_clk),
-    .core_rst_n    (core_rst_n),
+    .core_rst_n    (rst_n),
     .scan_en       (scan_en),
     .write_next    (write_next),
     .fill_next     (fill_next),
@@ -193,7 +218,6 @@ module efb_resolve (
     .burst_done    (burst_done),
     .axi_wvalid    (axi_wvalid),
     .axi_wdata     (axi_wdata),
-    .axi_wstrb     (axi_wstrb),
     .axi_wlast     (axi_wlast),
     .axi_wready    (axi_wready)
   );
@@ -201,13 +225,13 @@ module efb_resolve (
   // WRITE ADDRESS AND RESPONSES
   efb_resolve_axi u_axi (
     .core_clk        (core_clk),
-    .core_rst_n      (core_rst_n),
-    .tile_start      (tile_start),
-    .tile_clear_only (tile_clear_only),
-    .tile_index      (tile_index),
-    .cfg_format      (cfg_format),
-    .cfg_base        (cfg_base),
-    .cfg_pitch       (cfg_pitch),
+    .core_rst_n      (rst_n),
+    .start           (start),
+    .start_clear_only(start_clear_only),
+    .start_index     (start_index),
+    .start_format    (start_format),
+    .start_base      (start_base),
+    .start_pitch     (start_pitch),
     .tile_done       (tile_done),
     .tile_done_index (tile_done_index),
     .tile_done_error (tile_done_error),
@@ -215,9 +239,6 @@ module efb_resolve (
     .burst_done      (burst_done),
     .axi_awvalid     (axi_awvalid),
     .axi_awaddr      (axi_awaddr),
-    .axi_awlen       (axi_awlen),
-    .axi_awsize      (axi_awsize),
-    .axi_awburst     (axi_awburst),
     .axi_awready     (axi_awready),
     .axi_bvalid      (axi_bvalid),
     .axi_bresp       (axi_bresp),

@@ -19,6 +19,7 @@ module efb_resolve_avg (
   // INPUT REGISTER
   logic          input_clk;
   logic [1023:0] input_data;
+  logic [3:0]    input_ready;      // data valid of each slice
   logic          input_valid;
   logic [8:0]    input_beat;
   logic          input_slot;
@@ -34,13 +35,15 @@ module efb_resolve_avg (
     input_data <= read_data;
   end
 
+  assign input_valid = &input_ready;
+
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
-      input_valid <= 1'b0;
+      input_ready <= 4'b0000;
       input_beat  <= 9'd0;
       input_slot  <= 1'b0;
     end else begin
-      input_valid <= &read_valid;
+      input_ready <= read_valid;
       if (input_valid) begin
         input_beat <= input_beat + 9'd1;
         if (input_beat == 9'd511) input_slot <= !input_slot;

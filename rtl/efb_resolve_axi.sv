@@ -3,12 +3,12 @@ module efb_resolve_axi (
   input  logic        core_clk,
   input  logic        core_rst_n,
 
-  input  logic        tile_start,
-  input  logic        tile_clear_only,
-  input  logic [8:0]  tile_index,
-  input  logic [1:0]  cfg_format,
-  input  logic [31:0] cfg_base,
-  input  logic [31:0] cfg_pitch,
+  input  logic        start,
+  input  logic        start_clear_only,
+  input  logic [8:0]  start_index,
+  input  logic [1:0]  start_format,
+  input  logic [23:0] start_base,       // address bits 31:8
+  input  logic [23:0] start_pitch,      // pitch bits 31:8
   output logic        tile_done,
   output logic [8:0]  tile_done_index,
   output logic        tile_done_error,
@@ -17,24 +17,23 @@ module efb_resolve_axi (
   input  logic        burst_done,
 
   output logic        axi_awvalid,
-  output logic [31:0] axi_awaddr,
-  output logic [7:0]  axi_awlen,
-  output logic [2:0]  axi_awsize,
-  output logic [1:0]  axi_awburst,
+  output logic [31:8] axi_awaddr,
   input  logic        axi_awready,
   input  logic        axi_bvalid,
   input  logic [1:0]  axi_bresp,
   output logic        axi_bready
 );
 
-  // AW may lead the W bursts by what the two staging macros hold.
-  localparam logic [4:0] AW_LEAD = 5'd16;
+  // AW may lead the W bursts by what the two staging macros hold. W can also run ahead of AW
+  // while the slave stalls AW, by at most the two tiles that hold a context, so the lead is
+  // signed and goes down to -128.
+  localparam logic signed [8:0] AW_LEAD = 9'sd16;
 
   // TILE CONTEXTS
   // Two slots, filled in start order. The tile controller starts a tile only
   // when at most one is still waiting for responses.
   logic [8:0]  slot_index [2];
-  logic [1:0]  slot_fmt [2];
+  logic [1:0]  stored_format [2];
   logic [23:0] slot_origin [2];    // address bits 31:8 of row 0
   logic [23:0] slot_pitch [2];     // pitch bits 31:8
   logic        fill_slot;
@@ -44,15 +43,15 @@ module efb_resolve_axi (
   logic [17:0] row_offset;         // ty * pitch, address bits 23:6 of the offset
   logic        open_tile;
 
-  assign open_tile   = tile_start && !tile_clear_only;
-  assign slot_format = {slot_fmt[1], slot_fmt[0]};
+  assign open_tile   = start && !start_clear_only;
+  assign slot_format = {stored_format[1], stored_format[0]};
 
   always_ff @(posedge core_clk) begin
     if (open_tile) begin
-      slot_index[fill_slot]  <= tile_index;
-      slot_fmt[fill_slot]    <= cfg_format;
-      slot_pitch[fill_slot]  <= cfg_pitch[31:8];
-      slot_origin[fill_slot] <= cfg_base[31:8];
+      slot_index[fill_slot]  <= start_index;
+      stored_format[fill_slot]    <= start_format;
+      slot_pitch[fill_slot]  <= start_pitch;
+      slot_origin[fill_slot] <= start_base;
     end else if (setup[1]) begin
       slot_origin[fill_slot] <= slot_origin[fill_slot] +
                                 {row_offset, 1'b0, slot_index[fill_slot][4:0]};
@@ -75,24 +74,26 @@ module efb_resolve_axi (
   logic [5:0]  address_row;
   logic [23:0] address_next;
   logic [1:0]  address_waiting;    // contexts ready for their first burst
-  logic [4:0]  address_lead;       // bursts issued and not yet written
+  logic signed [8:0] address_lead; // bursts issued less bursts written
   logic        address_take;
   logic        address_load;
 
   assign address_take = !address_active && (address_waiting != 2'd0);
-  assign address_load = address_active && (!axi_awvalid || axi_awready) &&
-                        (address_lead < AW_LEAD);
+  // A burst every other cycle at most, which is far above the W rate, so
+  // that awready only clears the valid.
+  assign address_load = address_active && !axi_awvalid && (address_lead < AW_LEAD);
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       address_active  <= 1'b0;
       address_slot    <= 1'b0;
       address_waiting <= 2'd0;
-      address_lead    <= 5'd0;
+      address_lead    <= 9'sd0;
       axi_awvalid     <= 1'b0;
     end else begin
       address_waiting <= address_waiting + 2'(setup[1]) - 2'(address_take);
-      address_lead    <= address_lead + 5'(address_load) - 5'(burst_done);
+      if (address_load && !burst_done) address_lead <= address_lead + 9'sd1;
+      else if (burst_done && !address_load) address_lead <= address_lead - 9'sd1;
       if (address_take) begin
         address_active <= 1'b1;
       end else if (address_load && (address_row == 6'd63)) begin
@@ -112,20 +113,25 @@ module efb_resolve_axi (
       address_row  <= address_row + 6'd1;
       address_next <= address_next + slot_pitch[address_slot];
     end
-    if (address_load) axi_awaddr[31:8] <= address_next;
+    if (address_load) axi_awaddr <= address_next;
   end
 
-  assign axi_awaddr[7:0] = 8'h00;
-  assign axi_awlen       = 8'd7;
-  assign axi_awsize      = 3'd5;
-  assign axi_awburst     = 2'd1;
-
   // WRITE RESPONSES
+  // bready is high outside reset, so every bvalid is a response and is
+  // registered before it is counted.
   logic       response_fire;
+  logic [1:0] response_code;
   logic [5:0] response_count;
   logic       response_error;
 
-  assign response_fire = axi_bvalid && axi_bready;
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) response_fire <= 1'b0;
+    else             response_fire <= axi_bvalid && axi_bready;
+  end
+
+  always_ff @(posedge core_clk) begin
+    response_code <= axi_bresp;
+  end
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
@@ -143,7 +149,7 @@ module efb_resolve_axi (
           response_error <= 1'b0;
           response_slot  <= !response_slot;
         end else begin
-          response_error <= response_error || (axi_bresp != 2'b00);
+          response_error <= response_error || (response_code != 2'b00);
         end
       end
     end
@@ -152,7 +158,7 @@ module efb_resolve_axi (
   always_ff @(posedge core_clk) begin
     if (response_fire && (response_count == 6'd63)) begin
       tile_done_index <= slot_index[response_slot];
-      tile_done_error <= response_error || (axi_bresp != 2'b00);
+      tile_done_error <= response_error || (response_code != 2'b00);
     end
   end
 

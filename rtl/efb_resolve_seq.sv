@@ -3,8 +3,8 @@ module efb_resolve_seq (
   input  logic        core_clk,
   input  logic        core_rst_n,
 
-  input  logic        tile_start,
-  input  logic        tile_clear_only,
+  input  logic        start,
+  input  logic        start_clear_only,
   output logic        tile_busy,
   output logic        tile_pass_done,
 
@@ -22,6 +22,10 @@ module efb_resolve_seq (
   output logic [31:0] rb_clear_row,
   output logic [15:0] rb_clear_mask
 );
+
+  // The mask is 0011, 1100 or 1111, so each slice holds one flop per pair.
+  logic [3:0] clear_low;
+  logic [3:0] clear_high;
 
   // A read issued at edge E is written into the staging at E+7. A chunk may
   // start into the macro that the reader still drains when the reader has at
@@ -63,9 +67,9 @@ module efb_resolve_seq (
       active     <= 1'b0;
       clear_only <= 1'b0;
       step       <= 10'd0;
-    end else if (tile_start && !active) begin
+    end else if (start && !active) begin
       active     <= 1'b1;
-      clear_only <= tile_clear_only;
+      clear_only <= start_clear_only;
       step       <= 10'd0;
     end else if (advance) begin
       step <= step + 10'd1;
@@ -79,7 +83,7 @@ module efb_resolve_seq (
       tile_pass_done <= 1'b0;
     end else begin
       tile_pass_done <= advance && last;
-      if (tile_start) tile_busy <= 1'b1;
+      if (start) tile_busy <= 1'b1;
       else if (tile_pass_done) tile_busy <= 1'b0;
     end
   end
@@ -93,7 +97,8 @@ module efb_resolve_seq (
   logic       next_read_last;
   logic       next_clear_en;
   logic [7:0] next_clear_row;
-  logic [3:0] next_clear_mask;
+  logic       next_clear_low;
+  logic       next_clear_high;
 
   assign previous       = step[8:0] - 9'd1;
   assign next_start     = advance && (step == 10'd0);
@@ -106,10 +111,12 @@ module efb_resolve_seq (
   always_comb begin
     if (clear_only) begin
       next_clear_row  = step[7:0];
-      next_clear_mask = 4'b1111;
+      next_clear_low  = 1'b1;
+      next_clear_high = 1'b1;
     end else begin
       next_clear_row  = previous[8:1];
-      next_clear_mask = previous[0] ? 4'b1100 : 4'b0011;
+      next_clear_low  = !previous[0];
+      next_clear_high = previous[0];
     end
   end
 
@@ -134,8 +141,11 @@ module efb_resolve_seq (
       rb_read_row[8*n +: 8]   <= next_read_row;
       rb_read_pair[n]         <= next_read_pair;
       rb_clear_row[8*n +: 8]  <= next_clear_row;
-      rb_clear_mask[4*n +: 4] <= next_clear_mask;
+      clear_low[n]            <= next_clear_low;
+      clear_high[n]           <= next_clear_high;
     end
+
+    assign rb_clear_mask[4*n +: 4] = {clear_high[n], clear_high[n], clear_low[n], clear_low[n]};
   end
 
   // INPUT REGISTER WINDOW
@@ -151,5 +161,17 @@ module efb_resolve_seq (
       capture_enable <= next_read_en || (capture_hold != 4'd0);
     end
   end
+
+  // ASSERTIONS
+  // The checks wait for a reset to have acted, because a random start can hold any state. The flag
+  // feeds only the assertions, so synthesis removes it.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) reset_seen <= 1'b1;
+  end
+
+  a_start_idle: assert property (@(posedge core_clk) disable iff (!core_rst_n || !reset_seen)
+    start |-> !active);
 
 endmodule

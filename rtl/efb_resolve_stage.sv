@@ -17,7 +17,6 @@ module efb_resolve_stage (
 
   output logic         axi_wvalid,
   output logic [255:0] axi_wdata,
-  output logic [31:0]  axi_wstrb,
   output logic         axi_wlast,
   input  logic         axi_wready
 );
@@ -25,7 +24,7 @@ module efb_resolve_stage (
   // READER
   // A chunk is read in address order once all 64 of its beats are written.
   // The reader yields to a staging write on the same macro and holds a
-  // credit for each beat between its read and the W handshake.
+  // credit for each beat from its read until the registered W handshake.
   logic [1:0] full;
   logic [2:0] credit;
   logic       drain_macro;
@@ -33,23 +32,27 @@ module efb_resolve_stage (
   logic       credit_ok;
   logic       drain;
   logic       w_fire;
+  logic       w_fired;
 
   assign drain_macro = drain_chunk[0];
   assign w_fire      = axi_wvalid && axi_wready;
   assign want        = full[drain_macro] && !write_next[drain_macro];
-  assign credit_ok   = (credit != 3'd0) || w_fire;
+  assign credit_ok   = (credit != 3'd0) || w_fired;
   assign drain       = want && credit_ok;
-  assign burst_done  = w_fire && axi_wlast;
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       drain_chunk   <= 3'd0;
       drain_address <= 6'd0;
       drain_blocked <= 1'b0;
-      credit        <= 3'd4;
+      credit        <= 3'd5;
+      w_fired       <= 1'b0;
+      burst_done    <= 1'b0;
     end else begin
+      w_fired       <= w_fire;
+      burst_done    <= w_fire && axi_wlast;
       drain_blocked <= want && !credit_ok;
-      credit        <= credit - 3'(drain) + 3'(w_fire);
+      credit        <= credit - 3'(drain) + 3'(w_fired);
       if (drain) begin
         drain_address <= drain_address + 6'd1;
         if (drain_address == 6'd63) drain_chunk <= drain_chunk + 3'd1;
@@ -134,33 +137,31 @@ module efb_resolve_stage (
   end
 
   // W BUFFER
-  // Three entries behind the output register hold the four credits. A
+  // Four entries behind the output register hold the five credits. A
   // captured beat is always written at the write pointer, which the credits
   // keep free, and is counted only when the output register does not take it.
   logic         out_free;
   logic         take_fifo;
   logic         take_capture;
-  logic         push;
-  logic [1:0]   fifo_count;
+  logic [2:0]   fifo_count;
   logic [1:0]   fifo_read;
   logic [1:0]   fifo_write;
-  logic [256:0] fifo_entry [3];
-  logic [2:0]   fifo_clk;
+  logic [256:0] fifo_entry [4];
+  logic [3:0]   fifo_clk;
 
   assign out_free     = !axi_wvalid || axi_wready;
-  assign take_fifo    = out_free && (fifo_count != 2'd0);
-  assign take_capture = out_free && (fifo_count == 2'd0) && capture_valid;
-  assign push         = capture_valid && !take_capture;
+  assign take_fifo    = out_free && (fifo_count != 3'd0);
+  assign take_capture = out_free && (fifo_count == 3'd0) && capture_valid;
 
-  for (genvar e = 0; e < 3; e++) begin : g_entry
+  for (genvar e = 0; e < 4; e++) begin : g_entry
+    logic [256:0] entry;
+
     efb_clock_gate u_entry_gate (
       .clk       (core_clk),
       .enable    (capture_valid && (fifo_write == 2'(e))),
       .scan_en   (scan_en),
       .gated_clk (fifo_clk[e])
     );
-
-    logic [256:0] entry;
 
     always_ff @(posedge fifo_clk[e]) begin
       entry <= {capture_last, capture_data};
@@ -169,38 +170,70 @@ module efb_resolve_stage (
     assign fifo_entry[e] = entry;
   end
 
+  // Both outcomes of the handshake are formed from flops, and wready only
+  // chooses between them.
+  logic       fifo_filled;
+  logic [2:0] count_free;
+  logic [2:0] count_held;
+  logic [1:0] write_free;
+  logic [1:0] write_held;
+
+  assign fifo_filled = fifo_count != 3'd0;
+  assign count_free  = fifo_filled ? fifo_count + 3'(capture_valid) - 3'd1 : 3'd0;
+  assign count_held  = fifo_count + 3'(capture_valid);
+  assign write_free  = fifo_write + 2'(capture_valid && fifo_filled);
+  assign write_held  = fifo_write + 2'(capture_valid);
+
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
-      fifo_count <= 2'd0;
+      fifo_count <= 3'd0;
       fifo_read  <= 2'd0;
       fifo_write <= 2'd0;
+    end else if (out_free) begin
+      fifo_count <= count_free;
+      fifo_write <= write_free;
+      fifo_read  <= fifo_read + 2'(fifo_filled);
     end else begin
-      fifo_count <= fifo_count + 2'(push) - 2'(take_fifo);
-      if (push) fifo_write <= (fifo_write == 2'd2) ? 2'd0 : fifo_write + 2'd1;
-      if (take_fifo) fifo_read <= (fifo_read == 2'd2) ? 2'd0 : fifo_read + 2'd1;
+      fifo_count <= count_held;
+      fifo_write <= write_held;
     end
   end
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) axi_wvalid <= 1'b0;
-    else if (out_free) axi_wvalid <= (fifo_count != 2'd0) || capture_valid;
+    else if (out_free) axi_wvalid <= (fifo_count != 3'd0) || capture_valid;
   end
 
-  logic [256:0] fifo_head;
+  // The output register loads through a clock gate, so that wready drives
+  // one enable pin and not the select of every data bit.
+  logic         out_clk;
+  logic         out_load;
+  logic [256:0] out_source;
 
-  always_comb begin
-    case (fifo_read)
-      2'd1:    fifo_head = fifo_entry[1];
-      2'd2:    fifo_head = fifo_entry[2];
-      default: fifo_head = fifo_entry[0];
-    endcase
+  assign out_load   = take_fifo || take_capture;
+  assign out_source = (fifo_count != 3'd0) ? fifo_entry[fifo_read] : {capture_last, capture_data};
+
+  efb_clock_gate u_out_gate (
+    .clk       (core_clk),
+    .enable    (out_load),
+    .scan_en   (scan_en),
+    .gated_clk (out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
+    {axi_wlast, axi_wdata} <= out_source;
   end
+
+  // ASSERTIONS
+  // The checks wait for a reset to have acted, because a random start can hold any state. The flag
+  // feeds only the assertions, so synthesis removes it.
+  logic reset_seen = 1'b0;
 
   always_ff @(posedge core_clk) begin
-    if (take_fifo) {axi_wlast, axi_wdata} <= fifo_head;
-    else if (take_capture) {axi_wlast, axi_wdata} <= {capture_last, capture_data};
+    if (!core_rst_n) reset_seen <= 1'b1;
   end
 
-  assign axi_wstrb = '1;
+  a_single_port: assert property (@(posedge core_clk) disable iff (!core_rst_n || !reset_seen)
+    (write_enable & read_enable) == 2'b00);
 
 endmodule

@@ -36,11 +36,19 @@ module efb_slice #(
     end
   endfunction
 
+  // RESET
+  // The reset pin is registered here and drives the tree of the partition from this flop.
+  logic rst_n;
+
+  always_ff @(posedge core_clk) begin
+    rst_n <= core_rst_n;
+  end
+
   // PHASE
   logic read_cycle;  // the coming edge is a bank read edge
 
   always_ff @(posedge core_clk) begin
-    if (!core_rst_n) read_cycle <= 1'b0;
+    if (!rst_n) read_cycle <= 1'b0;
     else read_cycle <= !read_cycle;
   end
 
@@ -52,7 +60,7 @@ module efb_slice #(
 
   efb_slice_fifo u_fifo (
     .core_clk   (core_clk),
-    .core_rst_n (core_rst_n),
+    .core_rst_n (rst_n),
     .scan_en    (scan_en),
     .push       (quad_valid),
     .push_data  (quad_data),
@@ -63,8 +71,6 @@ module efb_slice #(
   );
 
   // CANDIDATE ENTRY
-  // An entry arriving at an empty FIFO is taken from the bus, so its read can be
-  // prepared at the edge that writes it.
   logic         candidate_present;
   logic [7:0]   candidate_row;
   logic [15:0]  candidate_coverage;
@@ -76,10 +82,10 @@ module efb_slice #(
   logic [3:0]   candidate_mask;
   logic         half;  // the second pixel row of a split quad is next
 
-  assign candidate_present = !fifo_empty || quad_valid;
-  assign candidate_row = fifo_empty ? quad_data[543:536] : head[543:536];
-  assign candidate_coverage = fifo_empty ? quad_data[143:128] : head[143:128];
-  assign candidate_blend = fifo_empty ? quad_data[578] : head[578];
+  assign candidate_present = !fifo_empty;
+  assign candidate_row = head[543:536];
+  assign candidate_coverage = head[143:128];
+  assign candidate_blend = head[578];
   assign candidate_marker = head[595];
   assign candidate_port = head[596];
   assign candidate_split = BLEND_SAMPLES == 2 && candidate_blend;
@@ -95,17 +101,24 @@ module efb_slice #(
   logic [7:0]  color_write_row;
   logic [3:0]  color_write_mask;
   logic        hazard;
+  logic        prepared;
   logic        issue;
   logic        token_pop;
 
+  // A head issues only if it was already in the FIFO when its read was prepared.
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) prepared <= 1'b0;
+    else prepared <= !fifo_empty;
+  end
+
   // A blended read waits until no read was issued at the previous read edge.
-  assign issue = read_cycle && !fifo_empty && !candidate_marker && !hazard && !(candidate_blend && slot_valid[1]);
+  assign issue = read_cycle && prepared && !candidate_marker && !hazard && !(candidate_blend && slot_valid[1]);
   assign token_pop = read_cycle && !fifo_empty && candidate_marker;
   assign fifo_pop = token_pop || (issue && !(candidate_split && !half));
 
   efb_hazard_tracker u_tracker (
     .core_clk         (core_clk),
-    .core_rst_n       (core_rst_n),
+    .core_rst_n       (rst_n),
     .insert           (issue),
     .insert_row       (candidate_row),
     .insert_mask      (candidate_mask),
@@ -127,7 +140,7 @@ module efb_slice #(
     logic [5:0] half_slot;
 
     always_ff @(posedge core_clk) begin
-      if (!core_rst_n) half <= 1'b0;
+      if (!rst_n) half <= 1'b0;
       else if (issue && candidate_split) half <= !half;
     end
 
@@ -214,7 +227,7 @@ module efb_slice #(
   logic fetch_last;
 
   always_ff @(posedge core_clk) begin
-    if (!core_rst_n) begin
+    if (!rst_n) begin
       read_request <= 1'b0;
       fetch <= 1'b0;
     end else begin
@@ -265,7 +278,7 @@ module efb_slice #(
 
   efb_lane u_lane0 (
     .core_clk          (core_clk),
-    .core_rst_n        (core_rst_n),
+    .core_rst_n        (rst_n),
     .scan_en           (scan_en),
     .color_ce          (color_ce[0]),
     .color_we          (color_we[0]),
@@ -303,7 +316,7 @@ module efb_slice #(
 
   efb_lane u_lane1 (
     .core_clk          (core_clk),
-    .core_rst_n        (core_rst_n),
+    .core_rst_n        (rst_n),
     .scan_en           (scan_en),
     .color_ce          (color_ce[1]),
     .color_we          (color_we[1]),
@@ -341,7 +354,7 @@ module efb_slice #(
 
   efb_lane u_lane2 (
     .core_clk          (core_clk),
-    .core_rst_n        (core_rst_n),
+    .core_rst_n        (rst_n),
     .scan_en           (scan_en),
     .color_ce          (color_ce[2]),
     .color_we          (color_we[2]),
@@ -379,7 +392,7 @@ module efb_slice #(
 
   efb_lane u_lane3 (
     .core_clk          (core_clk),
-    .core_rst_n        (core_rst_n),
+    .core_rst_n        (rst_n),
     .scan_en           (scan_en),
     .color_ce          (color_ce[3]),
     .color_we          (color_we[3]),
@@ -482,7 +495,7 @@ module efb_slice #(
   end
 
   always_ff @(posedge core_clk) begin
-    if (!core_rst_n) rb_data_valid <= 1'b0;
+    if (!rst_n) rb_data_valid <= 1'b0;
     else rb_data_valid <= fetch;
   end
 
@@ -504,7 +517,7 @@ module efb_slice #(
 
   efb_bound_reduce u_bound_reduce (
     .core_clk   (core_clk),
-    .core_rst_n (core_rst_n),
+    .core_rst_n (rst_n),
     .start      (rb_start),
     .valid      (rb_data_valid),
     .last       (bound_last),
@@ -524,7 +537,7 @@ module efb_slice #(
   assign idle_next = fifo_empty_next && !issue && !(|slot_valid[5:0]);
 
   always_ff @(posedge core_clk) begin
-    if (!core_rst_n) begin
+    if (!rst_n) begin
       token <= 2'b00;
       idle <= 1'b1;
       drained <= 1'b0;
@@ -541,7 +554,15 @@ module efb_slice #(
   assign scan_out = 8'h00;
 
   // ASSERTIONS
+  // The checks wait for a reset to have acted, because a random start can hold any state. The flag
+  // feeds only the assertions, so synthesis removes it.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) reset_seen <= 1'b1;
+  end
+
   legal_blend_samples: assert property (@(posedge core_clk) BLEND_SAMPLES == 2 || BLEND_SAMPLES == 4);
-  disjoint_resolve: assert property (@(posedge core_clk) disable iff (!core_rst_n) !(|(resolve_read & resolve_clear)));
+  disjoint_resolve: assert property (@(posedge core_clk) disable iff (!rst_n || !reset_seen) !(|(resolve_read & resolve_clear)));
 
 endmodule

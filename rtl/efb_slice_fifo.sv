@@ -59,7 +59,15 @@ module efb_slice_fifo (
   assign head = entry[read_pointer];
 
   // ASSERTIONS
-  no_overflow: assert property (@(posedge core_clk) disable iff (!core_rst_n) push |-> count != 3'd4);
-  no_underflow: assert property (@(posedge core_clk) disable iff (!core_rst_n) pop |-> count != 3'd0);
+  // The checks wait for a reset to have acted, because a random start can hold any count. The flag
+  // feeds only the assertions, so synthesis removes it.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) reset_seen <= 1'b1;
+  end
+
+  no_overflow: assert property (@(posedge core_clk) disable iff (!core_rst_n || !reset_seen) push |-> count != 3'd4);
+  no_underflow: assert property (@(posedge core_clk) disable iff (!core_rst_n || !reset_seen) pop |-> count != 3'd0);
 
 endmodule

@@ -288,8 +288,20 @@ module efb_tile_ctrl (
                    marked, pass_active && !pass_clear, clear_request || (pass_active && pass_clear), ready};
 
   // CHECKS
-  assert property (@(posedge core_clk) disable iff (!rst_n) done_q |-> record_used[done_target] && !record_done[done_target]);
-  assert property (@(posedge core_clk) disable iff (!rst_n) done_q |-> done_index_q == record_index[done_target]);
-  assert property (@(posedge core_clk) disable iff (!rst_n) |zb_valid_q |-> &zb_valid_q);
+  // The checks wait for a reset to have acted, because a random start can hold any state. The flag
+  // feeds only the assertions, so synthesis removes it.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) reset_seen <= 1'b1;
+  end
+
+  assert property (@(posedge core_clk) disable iff (!rst_n || !reset_seen) done_q |-> record_used[done_target] && !record_done[done_target]);
+  assert property (@(posedge core_clk) disable iff (!rst_n || !reset_seen) done_q |-> done_index_q == record_index[done_target]);
+  assert property (@(posedge core_clk) disable iff (!rst_n || !reset_seen) |zb_valid_q |-> &zb_valid_q);
+
+  // The resolve runs a pass only when this controller has started one.
+  assert property (@(posedge core_clk) disable iff (!rst_n || !reset_seen) busy_q |-> pass_active);
+  assert property (@(posedge core_clk) disable iff (!rst_n || !reset_seen) pass_done_q |-> pass_active);
 
 endmodule

@@ -51,14 +51,40 @@ module efb_top (
   output logic [31:0]  ahb_hrdata
 );
 
-  // RESET
+  // RESETS
+  // Each group of gated outputs has a synchronizer of its own, so that its gates are driven by a
+  // flop with a small fanout rather than through the reset tree.
   logic rst_n;
+  logic north_rst_n;
+  logic south_rst_n;
+  logic east_rst_n;
 
   efb_reset_sync u_reset_sync (
     .clk       (core_clk),
     .rst_n_in  (core_rst_n),
     .test_mode (test_mode),
     .rst_n_out (rst_n)
+  );
+
+  efb_reset_sync u_reset_sync_north (
+    .clk       (core_clk),
+    .rst_n_in  (core_rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (north_rst_n)
+  );
+
+  efb_reset_sync u_reset_sync_south (
+    .clk       (core_clk),
+    .rst_n_in  (core_rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (south_rst_n)
+  );
+
+  efb_reset_sync u_reset_sync_east (
+    .clk       (core_clk),
+    .rst_n_in  (core_rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (east_rst_n)
   );
 
   // REGISTER FILE AND AHB-LITE
@@ -68,6 +94,7 @@ module efb_top (
   logic [31:0]  request_wdata;
   logic         acknowledge;
   logic [31:0]  read_data;
+  logic         answer_error;
   logic [6:0]   tile_status;
   logic         bresp_error;
   logic         clear_command;
@@ -98,7 +125,8 @@ module efb_top (
     .request_wdata   (request_wdata),
     .acknowledge     (acknowledge),
     .read_data       (read_data),
-    .core_ready      (tile_status[0])
+    .answer_error    (answer_error),
+    .core_rst_n      (rst_n)
   );
 
   efb_regfile u_regfile (
@@ -111,6 +139,7 @@ module efb_top (
     .request_wdata   (request_wdata),
     .acknowledge     (acknowledge),
     .read_data       (read_data),
+    .answer_error    (answer_error),
     .tile_status     (tile_status),
     .axi_error_set   (bresp_error),
     .clear_command   (clear_command),
@@ -175,8 +204,8 @@ module efb_top (
   );
 
   // The synchronizer output drops at the reset assertion, ahead of the flops behind these outputs.
-  assign quad0_ready = port_ready[0] && rst_n;
-  assign quad1_ready = port_ready[1] && rst_n;
+  assign quad0_ready = port_ready[0] && north_rst_n;
+  assign quad1_ready = port_ready[1] && north_rst_n;
 
   // DISPATCH
   logic [3:0]    quad_valid;
@@ -388,18 +417,14 @@ module efb_top (
     .rast_ready      (rast_ready)
   );
 
-  assign rast_valid = rast_valid_reg && rst_n;
+  assign rast_valid = rast_valid_reg && east_rst_n;
 
   // RESOLVE
   logic         resolve_awvalid;
-  logic [31:0]  resolve_awaddr;
-  logic [7:0]   resolve_awlen;
-  logic [2:0]   resolve_awsize;
-  logic [1:0]   resolve_awburst;
+  logic [31:8]  resolve_awaddr;
   logic         resolve_awready;
   logic         resolve_wvalid;
   logic [255:0] resolve_wdata;
-  logic [31:0]  resolve_wstrb;
   logic         resolve_wlast;
   logic         resolve_wready;
   logic         resolve_bvalid;
@@ -466,13 +491,9 @@ module efb_top (
     .tile_done_error (tile_done_error),
     .axi_awvalid     (resolve_awvalid),
     .axi_awaddr      (resolve_awaddr),
-    .axi_awlen       (resolve_awlen),
-    .axi_awsize      (resolve_awsize),
-    .axi_awburst     (resolve_awburst),
     .axi_awready     (resolve_awready),
     .axi_wvalid      (resolve_wvalid),
     .axi_wdata       (resolve_wdata),
-    .axi_wstrb       (resolve_wstrb),
     .axi_wlast       (resolve_wlast),
     .axi_wready      (resolve_wready),
     .axi_bvalid      (resolve_bvalid),
@@ -491,27 +512,19 @@ module efb_top (
     .scan_en         (scan_en),
     .resolve_awvalid (resolve_awvalid),
     .resolve_awaddr  (resolve_awaddr),
-    .resolve_awlen   (resolve_awlen),
-    .resolve_awsize  (resolve_awsize),
-    .resolve_awburst (resolve_awburst),
     .resolve_awready (resolve_awready),
     .resolve_wvalid  (resolve_wvalid),
     .resolve_wdata   (resolve_wdata),
-    .resolve_wstrb   (resolve_wstrb),
     .resolve_wlast   (resolve_wlast),
     .resolve_wready  (resolve_wready),
     .resolve_bvalid  (resolve_bvalid),
     .resolve_bresp   (resolve_bresp),
     .resolve_bready  (resolve_bready),
     .axi_awvalid     (aw_valid),
-    .axi_awaddr      (axi_awaddr),
-    .axi_awlen       (axi_awlen),
-    .axi_awsize      (axi_awsize),
-    .axi_awburst     (axi_awburst),
+    .axi_awaddr      (axi_awaddr[31:8]),
     .axi_awready     (axi_awready),
     .axi_wvalid      (w_valid),
     .axi_wdata       (axi_wdata),
-    .axi_wstrb       (axi_wstrb),
     .axi_wlast       (axi_wlast),
     .axi_wready      (axi_wready),
     .axi_bvalid      (axi_bvalid),
@@ -520,9 +533,16 @@ module efb_top (
     .bresp_error     (bresp_error)
   );
 
-  assign axi_awvalid = aw_valid && rst_n;
-  assign axi_wvalid  = w_valid && rst_n;
-  assign axi_bready  = b_ready && rst_n;
+  assign axi_awvalid = aw_valid && south_rst_n;
+  assign axi_wvalid  = w_valid && south_rst_n;
+  assign axi_bready  = b_ready && south_rst_n;
+
+  // FIXED AXI4 FIELDS
+  assign axi_awaddr[7:0] = 8'h00;
+  assign axi_awlen       = 8'd7;
+  assign axi_awsize      = 3'd5;
+  assign axi_awburst     = 2'd1;
+  assign axi_wstrb       = '1;
 
   // SCAN
   assign scan_out[43:38] = 6'd0;
