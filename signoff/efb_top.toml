@@ -21,6 +21,12 @@ modes = ["func"]
 input_ns = [0.0, 1.0]
 
 [[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.1]
+output_ns = [0.0, 0.1]
+
+[[timing.port]]
 name = "*"
 modes = ["shift"]
 input_ns = [0.0, 5.0]
