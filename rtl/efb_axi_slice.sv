@@ -32,18 +32,24 @@ module efb_axi_slice (
 );
 
   // AW SLICE
-  // The pins always see the main register. The skid register takes the one address that
-  // arrives while the main register is stalled, and the ready flop is low while it is full.
-  logic        aw_load;
-  logic        aw_main_enable;
-  logic        aw_skid_load;
-  logic        aw_clk;
-  logic        aw_skid_clk;
-  logic [31:8] aw_skid;
+  // The pins always see the main register. The skid register takes every address that arrives,
+  // and the ready flop is low while it holds one that came during a stall.
+  logic                    aw_load;
+  logic                    aw_main_enable;
+  logic                    aw_skid_load;
+  logic                    aw_clk;
+  logic                    aw_skid_clk;
+  logic [31:8]             aw_skid;
+  (* keep *) logic [31:8]  aw_source;
+  (* keep *) logic [31:8]  aw_shown;
 
+  // The clock gates open from flops alone, and awready only selects the data pins behind them.
+  // An enable from the pin would be timed against the gate's clock near the root of the tree.
   assign aw_load        = !axi_awvalid || axi_awready;
-  assign aw_main_enable = aw_load && (!resolve_awready || resolve_awvalid);
-  assign aw_skid_load   = !aw_load && resolve_awready && resolve_awvalid;
+  assign aw_main_enable = !resolve_awready || resolve_awvalid;
+  assign aw_skid_load   = resolve_awready && resolve_awvalid;
+  assign aw_source      = resolve_awready ? resolve_awaddr : aw_skid;
+  assign aw_shown       = axi_awvalid ? axi_awaddr : aw_source;
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
@@ -72,7 +78,7 @@ module efb_axi_slice (
   );
 
   always_ff @(posedge aw_clk) begin
-    axi_awaddr <= resolve_awready ? resolve_awaddr : aw_skid;
+    axi_awaddr <= axi_awready ? aw_source : aw_shown;
   end
 
   always_ff @(posedge aw_skid_clk) begin
@@ -80,16 +86,20 @@ module efb_axi_slice (
   end
 
   // W SLICE
-  logic         w_load;
-  logic         w_main_enable;
-  logic         w_skid_load;
-  logic         w_clk;
-  logic         w_skid_clk;
-  logic [256:0] w_skid;
+  logic                    w_load;
+  logic                    w_main_enable;
+  logic                    w_skid_load;
+  logic                    w_clk;
+  logic                    w_skid_clk;
+  logic [256:0]            w_skid;
+  (* keep *) logic [256:0] w_source;
+  (* keep *) logic [256:0] w_shown;
 
   assign w_load        = !axi_wvalid || axi_wready;
-  assign w_main_enable = w_load && (!resolve_wready || resolve_wvalid);
-  assign w_skid_load   = !w_load && resolve_wready && resolve_wvalid;
+  assign w_main_enable = !resolve_wready || resolve_wvalid;
+  assign w_skid_load   = resolve_wready && resolve_wvalid;
+  assign w_source      = resolve_wready ? {resolve_wlast, resolve_wdata} : w_skid;
+  assign w_shown       = axi_wvalid ? {axi_wlast, axi_wdata} : w_source;
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
@@ -118,7 +128,7 @@ module efb_axi_slice (
   );
 
   always_ff @(posedge w_clk) begin
-    {axi_wlast, axi_wdata} <= resolve_wready ? {resolve_wlast, resolve_wdata} : w_skid;
+    {axi_wlast, axi_wdata} <= axi_wready ? w_source : w_shown;
   end
 
   always_ff @(posedge w_skid_clk) begin

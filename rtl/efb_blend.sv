@@ -13,7 +13,8 @@ module efb_blend (
 
   // Factors are formed when the source is loaded. Only DST_ALPHA and its
   // complement change from pass to pass, so for them the stored value is the
-  // complement mask and the sample's alpha is applied in stage 1.
+  // complement mask, and the sample's alpha is applied as the operand of the
+  // pass is registered.
   function automatic logic [7:0] factor(input logic [2:0] code, input logic [7:0] source_alpha, input logic [7:0] source_channel);
     logic [7:0] base;
     case (code[2:1])
@@ -33,11 +34,19 @@ module efb_blend (
   logic [3:0]  destination_uses_alpha;
   logic [3:0]  channel_mask;
   logic [31:0] destination_operand;
+  logic [7:0]  source_multiplier [4];
+  logic [7:0]  destination_multiplier [4];
   logic [3:0]  pass_flags;
 
+  // The pass-0 operand is registered at the same edge as the factors, so it
+  // takes them from the source on its way in.
   for (genvar c = 0; c < 4; c++) begin : g_factor
     logic [2:0] source_code;
     logic [2:0] destination_code;
+    logic [7:0] source_factor_now;
+    logic [7:0] destination_factor_now;
+    logic       source_alpha_now;
+    logic       destination_alpha_now;
 
     assign source_code = c == 3 ? factors[8:6] : factors[2:0];
     assign destination_code = c == 3 ? factors[11:9] : factors[5:3];
@@ -49,6 +58,17 @@ module efb_blend (
         source_uses_alpha[c] <= source_code[2:1] == 2'd2;
         destination_uses_alpha[c] <= destination_code[2:1] == 2'd2;
       end
+    end
+
+    assign source_factor_now = source_load ? factor(source_code, source[31:24], source[8*c +: 8]) : source_factor[c];
+    assign destination_factor_now = source_load ? factor(destination_code, source[31:24], source[8*c +: 8])
+                                                : destination_factor[c];
+    assign source_alpha_now = source_load ? source_code[2:1] == 2'd2 : source_uses_alpha[c];
+    assign destination_alpha_now = source_load ? destination_code[2:1] == 2'd2 : destination_uses_alpha[c];
+
+    always_ff @(posedge core_clk) begin
+      source_multiplier[c] <= source_factor_now ^ ({8{source_alpha_now}} & destination[31:24]);
+      destination_multiplier[c] <= destination_factor_now ^ ({8{destination_alpha_now}} & destination[31:24]);
     end
   end
 
@@ -75,15 +95,9 @@ module efb_blend (
   end
 
   for (genvar c = 0; c < 4; c++) begin : g_product
-    logic [7:0] source_multiplier;
-    logic [7:0] destination_multiplier;
-
-    assign source_multiplier = source_factor[c] ^ ({8{source_uses_alpha[c]}} & destination_operand[31:24]);
-    assign destination_multiplier = destination_factor[c] ^ ({8{destination_uses_alpha[c]}} & destination_operand[31:24]);
-
     always_ff @(posedge core_clk) begin
-      source_product[c] <= source_operand[8*c +: 8] * source_multiplier + 16'd128;
-      destination_product[c] <= destination_operand[8*c +: 8] * destination_multiplier + 16'd128;
+      source_product[c] <= source_operand[8*c +: 8] * source_multiplier[c] + 16'd128;
+      destination_product[c] <= destination_operand[8*c +: 8] * destination_multiplier[c] + 16'd128;
     end
   end
 

@@ -44,12 +44,12 @@ module efb_hazard_tracker (
   assign color_write_mask = {4{slot_valid[5]}} & mask[5];
 
   // HEAD COMPARE
-  // Reads fall on even edges only, so while a read is being decided the valid
-  // entries sit in slots 1, 3 and 5.
+  // Reads fall on even edges only and are decided two edges ahead, so the
+  // entries to compare then sit in slots 0, 2 and 4.
   logic [2:0] match;
 
   for (genvar i = 0; i < 3; i++) begin : g_compare
-    assign match[i] = slot_valid[2*i+1] && row[2*i+1] == head_row && |(mask[2*i+1] & head_mask);
+    assign match[i] = slot_valid[2*i] && row[2*i] == head_row && |(mask[2*i] & head_mask);
   end
 
   assign hazard = |match;

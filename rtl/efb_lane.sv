@@ -10,7 +10,7 @@ module efb_lane (
   input  logic         depth_ce,
   input  logic         depth_we,
   input  logic [7:0]   depth_row,
-  // RESOLVE BANK ACCESS AT THE NEXT EDGE
+  // RESOLVE BANK ACCESS AT THIS EDGE
   input  logic         resolve_ce,
   input  logic         resolve_we,
   input  logic [7:0]   resolve_row,
@@ -49,9 +49,6 @@ module efb_lane (
   logic       depth_ce_q;
   logic       depth_we_q;
   logic [7:0] depth_row_q;
-  logic       resolve_ce_q;
-  logic       resolve_we_q;
-  logic [7:0] resolve_row_q;
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
@@ -59,22 +56,17 @@ module efb_lane (
       color_we_q <= 1'b0;
       depth_ce_q <= 1'b0;
       depth_we_q <= 1'b0;
-      resolve_ce_q <= 1'b0;
-      resolve_we_q <= 1'b0;
     end else begin
       color_ce_q <= color_ce;
       color_we_q <= color_we;
       depth_ce_q <= depth_ce;
       depth_we_q <= depth_we;
-      resolve_ce_q <= resolve_ce;
-      resolve_we_q <= resolve_we;
     end
   end
 
   always_ff @(posedge core_clk) begin
     color_row_q <= color_row;
     depth_row_q <= depth_row;
-    resolve_row_q <= resolve_row;
   end
 
   // BANKS
@@ -84,19 +76,19 @@ module efb_lane (
 
   efb_bank u_color_bank (
     .clk     (core_clk),
-    .ce_in   (color_ce_q || resolve_ce_q),
-    .we_in   (resolve_ce_q ? resolve_we_q : color_we_q),
-    .addr_in (resolve_ce_q ? resolve_row_q : color_row_q),
-    .wd_in   (resolve_ce_q ? {4{clear_color}} : color_out),
+    .ce_in   (color_ce_q || resolve_ce),
+    .we_in   (resolve_ce ? resolve_we : color_we_q),
+    .addr_in (resolve_ce ? resolve_row : color_row_q),
+    .wd_in   (resolve_ce ? {4{clear_color}} : color_out),
     .rd_out  (color_bank_data)
   );
 
   efb_bank u_depth_bank (
     .clk     (core_clk),
-    .ce_in   (depth_ce_q || resolve_ce_q),
-    .we_in   (resolve_ce_q ? resolve_we_q : depth_we_q),
-    .addr_in (resolve_ce_q ? resolve_row_q : depth_row_q),
-    .wd_in   (resolve_ce_q ? {4{clear_zs}} : depth_out),
+    .ce_in   (depth_ce_q || resolve_ce),
+    .we_in   (resolve_ce ? resolve_we : depth_we_q),
+    .addr_in (resolve_ce ? resolve_row : depth_row_q),
+    .wd_in   (resolve_ce ? {4{clear_zs}} : depth_out),
     .rd_out  (depth_bank_data)
   );
 
@@ -200,6 +192,6 @@ module efb_lane (
   end
 
   no_bank_conflict: assert property (@(posedge core_clk) disable iff (!core_rst_n || !reset_seen)
-                                     !(resolve_ce_q && (color_ce_q || depth_ce_q)));
+                                     !(resolve_ce && (color_ce_q || depth_ce_q)));
 
 endmodule

@@ -141,17 +141,13 @@ module efb_resolve_stage (
   // captured beat is always written at the write pointer, which the credits
   // keep free, and is counted only when the output register does not take it.
   logic         out_free;
-  logic         take_fifo;
-  logic         take_capture;
   logic [2:0]   fifo_count;
   logic [1:0]   fifo_read;
   logic [1:0]   fifo_write;
   logic [256:0] fifo_entry [4];
   logic [3:0]   fifo_clk;
 
-  assign out_free     = !axi_wvalid || axi_wready;
-  assign take_fifo    = out_free && (fifo_count != 3'd0);
-  assign take_capture = out_free && (fifo_count == 3'd0) && capture_valid;
+  assign out_free = !axi_wvalid || axi_wready;
 
   for (genvar e = 0; e < 4; e++) begin : g_entry
     logic [256:0] entry;
@@ -204,24 +200,29 @@ module efb_resolve_stage (
     else if (out_free) axi_wvalid <= (fifo_count != 3'd0) || capture_valid;
   end
 
-  // The output register loads through a clock gate, so that wready drives
-  // one enable pin and not the select of every data bit.
-  logic         out_clk;
-  logic         out_load;
-  logic [256:0] out_source;
+  // The clock gate opens on a waiting beat, known from flops, and wready only
+  // selects the data pins inside it. An enable from wready would be timed
+  // against the gate's clock near the root of the tree, 200 ps early. Both
+  // choices are kept as nets, so that synthesis does not fold wready into
+  // the entry multiplexer and the select stays the last gate before the flops.
+  logic                    out_clk;
+  logic                    out_waiting;
+  (* keep *) logic [256:0] out_source;
+  (* keep *) logic [256:0] out_shown;
 
-  assign out_load   = take_fifo || take_capture;
-  assign out_source = (fifo_count != 3'd0) ? fifo_entry[fifo_read] : {capture_last, capture_data};
+  assign out_waiting = fifo_filled || capture_valid;
+  assign out_source  = fifo_filled ? fifo_entry[fifo_read] : {capture_last, capture_data};
+  assign out_shown   = axi_wvalid ? {axi_wlast, axi_wdata} : out_source;
 
   efb_clock_gate u_out_gate (
     .clk       (core_clk),
-    .enable    (out_load),
+    .enable    (out_waiting),
     .scan_en   (scan_en),
     .gated_clk (out_clk)
   );
 
   always_ff @(posedge out_clk) begin
-    {axi_wlast, axi_wdata} <= out_source;
+    {axi_wlast, axi_wdata} <= axi_wready ? out_source : out_shown;
   end
 
   // ASSERTIONS

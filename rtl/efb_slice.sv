@@ -93,6 +93,8 @@ module efb_slice #(
   assign candidate_mask = candidate_present ? pixel_mask(candidate_coverage) & candidate_rows : 4'b0000;
 
   // ISSUE
+  // A read at R is decided between R-2 and R-1 and registered at R-1, so the
+  // FIFO pop, the tracker and the stage-0 clock gate at R start from a flop.
   logic [5:0]  slot_valid;
   logic [5:0]  slot_blend;
   logic [5:0]  slot_half;
@@ -101,18 +103,19 @@ module efb_slice #(
   logic [7:0]  color_write_row;
   logic [3:0]  color_write_mask;
   logic        hazard;
-  logic        prepared;
+  logic        issue_next;
   logic        issue;
   logic        token_pop;
 
-  // A head issues only if it was already in the FIFO when its read was prepared.
+  // A blended read waits until no read was issued at the previous read edge.
+  assign issue_next = !read_cycle && candidate_present && !candidate_marker && !hazard
+                   && !(candidate_blend && slot_valid[0]);
+
   always_ff @(posedge core_clk) begin
-    if (!rst_n) prepared <= 1'b0;
-    else prepared <= !fifo_empty;
+    if (!rst_n) issue <= 1'b0;
+    else issue <= issue_next;
   end
 
-  // A blended read waits until no read was issued at the previous read edge.
-  assign issue = read_cycle && prepared && !candidate_marker && !hazard && !(candidate_blend && slot_valid[1]);
   assign token_pop = read_cycle && !fifo_empty && candidate_marker;
   assign fifo_pop = token_pop || (issue && !(candidate_split && !half));
 
@@ -202,43 +205,53 @@ module efb_slice #(
   assign color_row = read_cycle ? color_write_row : candidate_row;
 
   // RESOLVE REQUESTS
-  logic [3:0]  resolve_read;
-  logic [3:0]  resolve_clear;
-  logic [7:0]  resolve_row [4];
+  // Every request pin goes straight into a flop without reset, because the
+  // resolve holds its request flops at zero while the reset is on. The lanes
+  // decode the registered request on the way to the banks.
+  logic        start;
+  logic        read_request;
+  logic        read_request_pair;
+  logic        read_request_last;
+  logic [7:0]  read_request_row;
+  logic        clear_request;
+  logic [7:0]  clear_request_row;
+  logic [3:0]  clear_request_mask;
   logic [31:0] clear_color;
   logic [31:0] clear_zs;
 
-  for (genvar p = 0; p < 4; p++) begin : g_resolve
-    assign resolve_read[p] = rb_read_en && rb_read_pair == (p >= 2);
-    assign resolve_clear[p] = rb_clear_en && rb_clear_mask[p];
-    assign resolve_row[p] = resolve_clear[p] ? rb_clear_row : rb_read_row;
-  end
-
   always_ff @(posedge core_clk) begin
+    start <= rb_start;
+    read_request <= rb_read_en;
+    read_request_pair <= rb_read_pair;
+    read_request_last <= rb_read_last;
+    read_request_row <= rb_read_row;
+    clear_request <= rb_clear_en;
+    clear_request_row <= rb_clear_row;
+    clear_request_mask <= rb_clear_mask;
     clear_color <= clr_color;
     clear_zs <= clr_zs;
   end
 
-  logic read_request;
-  logic read_request_pair;
-  logic read_request_last;
+  logic [3:0]  resolve_read;
+  logic [3:0]  resolve_clear;
+  logic [7:0]  resolve_row [4];
+
+  for (genvar p = 0; p < 4; p++) begin : g_resolve
+    assign resolve_read[p] = read_request && read_request_pair == (p >= 2);
+    assign resolve_clear[p] = clear_request && clear_request_mask[p];
+    assign resolve_row[p] = resolve_clear[p] ? clear_request_row : read_request_row;
+  end
+
   logic fetch;
   logic fetch_pair;
   logic fetch_last;
 
   always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
-      read_request <= 1'b0;
-      fetch <= 1'b0;
-    end else begin
-      read_request <= rb_read_en;
-      fetch <= read_request;
-    end
+    if (!rst_n) fetch <= 1'b0;
+    else fetch <= read_request;
   end
 
   always_ff @(posedge core_clk) begin
-    read_request_pair <= rb_read_pair;
-    read_request_last <= rb_read_last;
     fetch_pair <= read_request_pair;
     fetch_last <= read_request_last;
   end
@@ -518,7 +531,7 @@ module efb_slice #(
   efb_bound_reduce u_bound_reduce (
     .core_clk   (core_clk),
     .core_rst_n (rst_n),
-    .start      (rb_start),
+    .start      (start),
     .valid      (rb_data_valid),
     .last       (bound_last),
     .pair       (bound_pair),
@@ -533,7 +546,7 @@ module efb_slice #(
   logic [1:0] token_next;
   logic       idle_next;
 
-  assign token_next = rb_start ? 2'b00 : token | {token_pop && candidate_port, token_pop && !candidate_port};
+  assign token_next = start ? 2'b00 : token | {token_pop && candidate_port, token_pop && !candidate_port};
   assign idle_next = fifo_empty_next && !issue && !(|slot_valid[5:0]);
 
   always_ff @(posedge core_clk) begin
