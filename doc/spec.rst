@@ -41,8 +41,13 @@ Resets:
   Its output is the synchronous reset of the whole core domain, so every
   functional flop is a plain scan flop. The synchronizer output also gates the
   valid outputs of AXI4 and the rasterizer bus and the quad ready outputs, so
-  they fall at the assertion and not two cycles later. In ``test_mode`` the
-  reset pin bypasses the synchronizer.
+  they fall at the assertion and not two cycles later. Each edge of the block
+  has its own copy of the synchronizer for that gating (north for the quad
+  ports, south for AXI4, east for the rasterizer), so a gate is driven by a
+  flop with a fanout of a few rather than by the reset tree. In ``test_mode``
+  the reset pin bypasses every copy. Each partition registers the reset once
+  at its input, so the partitions enter and leave reset one edge after the
+  top.
 - ``fabric_rst_n`` is the AHB-Lite HRESETn. The fabric releases it
   synchronously to ``fabric_clk``, so the AHB-Lite interface uses it without a
   synchronizer and takes a transfer in the first cycle after the release. It
@@ -90,13 +95,13 @@ Data flow and tile protocol
 
 Normal operation:
 
-1. A quad is taken on either port into that port's two-entry input stage. The
+1. A quad is taken on either port into that port's two-entry input stage,
+   and its render state, slice and row are looked up as it is taken. The
    ready output is registered, and two entries let it be so without losing a
-   quad.
-2. The head of each input stage looks up its render state and computes its
-   slice and row. The dispatch sends it to that slice over the slice's bus
-   when it holds a credit for the slice and the slice's arbiter grants the
-   port. The arbiter alternates between the ports when both ask in one cycle.
+   quad. The head of the stage is a fixed register.
+2. The dispatch sends the head to its slice over the slice's bus when it
+   holds a credit for the slice and the slice's arbiter grants the port. The
+   arbiter alternates between the ports when both ask in one cycle.
 3. The slice takes the entry into its four-entry FIFO and returns a registered
    credit when the entry leaves the FIFO. The FIFO head issues a read of its
    row when the hazard tracker allows it, tests, blends and writes back.
@@ -217,13 +222,13 @@ Slice bus
      - Port that sent the entry
 
 Credit loop. The dispatch sends at edge t from its bus register. The slice
-captures the entry at t+1, writes its FIFO at t+1 and can issue it at t+2.
-Its credit leaves its flop one edge after the pop, and the dispatch's credit
-flop adds it one edge later, for use at the next send. An entry that issues at
-once therefore returns its credit for a send at t+5. At one quad per slice
-every 2 cycles the loop needs ``ceil(5 / 2) + 1 = 4`` credits, and four FIFO
-entries cover a stall of the FIFO head for a hazard (8 cycles) at the cost of
-a bubble, not a loss. A run with all quads to one slice measures it.
+writes the entry into its FIFO at t+1, and the FIFO head can first issue at
+t+3, or t+4 in the other bank phase. The credit flop is set at the pop edge
+and the dispatch's credit flop one edge later, so the credit is used again
+for a send at t+5 or t+6. At one quad per slice every 2 cycles the loop needs
+``ceil(6 / 2) + 1 = 4`` credits, and four FIFO entries cover a stall of the
+FIFO head for a hazard (8 cycles) at the cost of a bubble, not a loss. The
+``hazard`` run sends all quads to one slice and measures it.
 
 Resolve requests
 ~~~~~~~~~~~~~~~~
@@ -251,6 +256,14 @@ the banks), ``tile_pass_done`` (a pulse once the last clear request has left),
 and ``tile_done`` with ``tile_done_index`` and ``tile_done_error`` at the 64th
 write response of a tile. The slices return ``drained`` and ``idle``.
 
+AXI4 between the resolve and the pins. The resolve drives ``axi_awvalid``,
+``axi_awaddr[31:8]``, ``axi_wvalid``, ``axi_wdata``, ``axi_wlast`` and
+``axi_bready``, and takes ``axi_awready``, ``axi_wready``, ``axi_bvalid`` and
+``axi_bresp``. The fields that never change (AWLEN, AWSIZE, AWBURST, WSTRB and
+address bits 7:0) are tied at the top and never cross the boundary. The top's
+register slices keep a main and a skid register per channel, so the pins come
+straight from flops and the ready back to the resolve is a flop.
+
 Slice pipeline
 --------------
 
@@ -263,9 +276,12 @@ quad's read:
 
    * - Edge
      - Action
+   * - R-2 to R-1
+     - The hazard compare of the FIFO head against the tracker, registered
+       at R-1 as the issue decision
    * - R-1
-     - Bank address and enable registers of every lane load the FIFO head's
-       row and mask; the hazard compare decides between R-1 and R
+     - Bank address and enable registers of every lane load the head's row
+       and mask; the issue flop opens the stage-0 clock gate
    * - R
      - Banks capture the read; the FIFO pops; the tracker takes the entry;
        the stage-0 quad register loads
@@ -284,10 +300,13 @@ quad's read:
    * - R+7
      - Color banks capture the write; the tracker entry retires
 
-The bank read is prepared from the FIFO head whether or not the head then
-issues, so every bank input comes straight from a flop. A read that the
-tracker blocks is discarded. Marker tokens pop at even edges like quads, so a
-token takes one read slot.
+Every bank input comes straight from a flop, and every clock-gate enable in
+the slice comes from flops, because a gate sits near the root of the clock
+tree and sees the clock about 200 ps before the registers do. The slice
+registers ``quad_valid`` and every resolve request pin before any logic.
+``quad_data`` is written into the next free FIFO entry at every edge, valid
+or not, and the registered valid then advances the pointer. Marker tokens pop
+at even edges like quads, so a token takes one read slot.
 
 Read-to-write-back is 7 cycles. A write enables only the banks of pixels with
 coverage, so two quads on the same row but disjoint pixels do not stall each
@@ -302,6 +321,10 @@ the three read 2, 4 and 6 cycles earlier, so the tracker keeps its entries by
 age and compares the head with the three older ones in one cycle. A quad with
 no coverage takes a slot and an entry with an empty mask, and writes nothing.
 
+Blend stages. The factor of each operand, XORed with the destination alpha
+where the factor needs it, is registered with the operand, so the product
+stage holds only the 8 x 8 multiply and the rounding constant.
+
 Blend rate. An unblended quad reads every 2 cycles. Each lane has one color
 write register, so a blended quad reads only when no read was issued at the
 previous read edge, which is 4 cycles after any read. At ``BLEND_SAMPLES`` =
@@ -312,8 +335,10 @@ schedule, 8 cycles per quad. The parameter takes only 2 or 4, because 16
 samples do not divide by 3.
 
 ``idle`` is high from the edge after the last color write while the FIFO is
-empty. The token flags and the bound registers are cleared straight from the
-``rb_start`` input, so ``drained`` falls one edge after it.
+empty, and falls one edge after a quad is captured. The token flags and the
+bound registers are cleared from the registered ``rb_start``, so ``drained``
+falls two edges after it. The tile controller does not start a second pass in
+that window, because its own pass flag is still set.
 
 Resolve engine
 --------------
@@ -377,9 +402,14 @@ Tile control follows the protocol above. The rules that it adds are:
 - ``tile_done`` completes the oldest record that is not done.
 - ``STATUS.AXI_ERROR`` is set by any response other than OKAY seen at the
   pins. A set wins over ``ERROR_CLEAR`` in the same cycle.
-- The core performs an AHB access only while ``STATUS.READY`` is 1, so a
-  request left over from a core reset is never done, and the fabric side
-  answers it with ERROR.
+- The core answers every legal AHB access itself, OKAY or ERROR, from a
+  register that it loads with ``STATUS.READY`` and the read data one cycle
+  after the synchronized request. It performs a write only with READY set, so
+  OKAY always means done. The fabric side answers ERROR on its own only while
+  it sees the core in reset through its own synchronizer of the core reset.
+  A transfer started after READY is set therefore completes with OKAY.
+- The register file reads in two stages: the read multiplexer over the 16
+  render states is registered before the held read data.
 - After a fabric reset the AHB side raises no request in its first two
   cycles and until the acknowledge is low, because an acknowledge of a request
   cut short by the reset can still be in the synchronizer.

@@ -146,8 +146,8 @@ $(addprefix figures-,$(LEVELS)): figures-%:
 	cat $(BUILD)/$*/reports/$(TIMING_STAGE)_figures.txt
 
 # PICTURE
-# The resolve is flat, and its cells vanish in a narrow picture.
-IMAGE_WIDTH_efb_slice = 640
+# Cells vanish from a picture much narrower than 1000 pixels.
+IMAGE_WIDTH_efb_slice = 1000
 IMAGE_WIDTH_efb_resolve = 1000
 $(addprefix image-,$(LEVELS)): image-%:
 	mkdir -p $(ROOT)/doc/images

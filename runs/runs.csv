@@ -12,3 +12,19 @@ resolve_place_02,efb_resolve,3_place,-10.2,-1338,0.0,0.100,,5174,11849,efb_resol
 resolve_place_03,efb_resolve,3_place,13.5,0,0.0,0.100,,5260,11917,efb_resolve_place.rst
 resolve_cts_01,efb_resolve,4_cts,-63.6,-63.6,-40.1,,,5516,14672,efb_resolve_place.rst
 resolve_cts_02,efb_resolve,4_cts,-63.6,-63.6,6.0,,,5660,16513,efb_resolve_place.rst
+resolve_place_04,efb_resolve,3_place,-13.6,-1147,,0.099,,,,efb_resolve_place_2.rst
+resolve_place_05,efb_resolve,3_place,23.5,0,0.6,0.098,,5342,12912,efb_resolve_place_2.rst
+resolve_cts_03,efb_resolve,4_cts,10.9,0,6.6,,,5775,17899,efb_resolve_place_2.rst
+top_base_place_01,efb_top,3_place,-225.3,-40223,-3.4,0.099,,142351,36784,efb_top_place.rst
+top_narrow_place_01,efb_top,3_place,-402.5,-68092,-4.6,0.099,,142560,37852,efb_top_place.rst
+top_base_place_02,efb_top,3_place,-236.1,-93775,-4.3,0.098,,142361,37330,efb_top_place.rst
+top_narrow_place_02,efb_top,3_place,-416.4,-99033,-4.2,0.099,,142591,38163,efb_top_place.rst
+top_base_place_03,efb_top,3_place,-244.1,-86777,-4.7,0.100,,142435,37199,efb_top_place.rst
+top_narrow_place_03,efb_top,3_place,-110.8,-29761,-4.5,0.100,,142527,36177,efb_top_place.rst
+top_base_place_04,efb_top,3_place,-233.8,-67210,-10.0,0.083,,142295,36156,efb_top_place.rst
+top_narrow_place_04,efb_top,3_place,-195.6,-66314,-4.8,0.098,,142284,35333,efb_top_place.rst
+slice_place_04,efb_slice,3_place,13.9,0,-12.6,,,16632,33794,efb_slice_place_2.rst
+slice_cts_04,efb_slice,4_cts,-155.9,-617,6.1,,,17520,44027,efb_slice_place_2.rst
+slice_place_05,efb_slice,3_place,16.0,0,-11.3,0.100,,16706,34105,efb_slice_place_2.rst
+slice_cts_05,efb_slice,4_cts,6.0,0,6.7,,,17703,45467,efb_slice_place_2.rst
+slice_grt_03,efb_slice,5_1_grt,9.2,0,6.2,55,,17837,46819,efb_slice_place_2.rst
