@@ -49,7 +49,9 @@ tile after it. From the assertion of ``core_rst_n``:
 - ``axi_awvalid``, ``axi_wvalid``, ``rast_valid``, ``quad0_ready`` and
   ``quad1_ready`` are low (gated by the asynchronously cleared synchronizer);
 - every AHB-Lite access completes with an ERROR response until
-  ``STATUS.READY`` is set again.
+  ``STATUS.READY`` is set again. While ``core_rst_n`` is low the response
+  does not wait for the core: a transfer completes with ERROR within 8
+  cycles of ``fabric_clk``.
 
 After the release the block clears the tile memory with the reset values of
 ``CLEAR_COLOR`` and ``CLEAR_DEPTH_STENCIL`` (256 cycles). The quad ports take
@@ -325,7 +327,7 @@ without blending.
 Render state and quads in flight
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A quad takes its render state in the cycle its port takes it. A write to a
+A quad takes its render state in the cycle after its port takes it. A write to a
 state that quads in flight still use is therefore applied to some of them and
 not to others, in an order that is free. Software changes
 a state that is in use only between tiles, after the tile-done of the last

@@ -95,10 +95,11 @@ Data flow and tile protocol
 
 Normal operation:
 
-1. A quad is taken on either port into that port's two-entry input stage,
-   and its render state, slice and row are looked up as it is taken. The
-   ready output is registered, and two entries let it be so without losing a
-   quad. The head of the stage is a fixed register.
+1. A quad is taken on either port into a raw register at the north edge. In
+   the next cycle its render state, slice and row are looked up into a
+   two-entry buffer with a fixed head. The ready output is registered, and
+   the raw register plus two entries let it be so at one quad per cycle
+   without losing a quad.
 2. The dispatch sends the head to its slice over the slice's bus when it
    holds a credit for the slice and the slice's arbiter grants the port. The
    arbiter alternates between the ports when both ask in one cycle.
@@ -458,18 +459,42 @@ The floorplan, the power grid and the clock structure are derived in
 Sizes
 -----
 
+Cell counts are from synthesis at SS with registers kept by name, before
+scan, placement repair and the clock tree. The plan's estimates were first
+figures; the corrected figures below replace them.
+
 .. list-table::
    :header-rows: 1
 
    * - Level
      - Planned cells
-     - First synthesis
+     - Synthesized
+     - Corrected plan
    * - efb_slice
      - 26,000
-     - pending
+     - 29,726
+     - 30,000
    * - efb_resolve
      - 18,000
-     - pending
+     - 10,775
+     - 11,000
    * - efb_top (own logic)
      - 9,000
-     - pending
+     - TOP_CELLS
+     - TOP_PLAN
+
+Two things set these figures. Every flop of the kit has an inverted output,
+and registers keep their stored polarity so that scan and the equivalence
+check can pair them with the RTL, which adds an inverter to most registers
+(about 5,300 in the top alone). Clock gates replace the load multiplexers of
+wide registers, which took the slice from 38,358 cells at its first synthesis
+to under 30,000.
+
+``BLEND_SAMPLES`` stays at 4. At 2 the slice would lose two of its four blend
+units (about 5,000 cells) and come nearer its planned size, but blended fill
+would drop to 2 pixels per cycle, below the 4 that the block owes. The slice's
+planned size is corrected instead.
+
+Placement adds repair and hold buffers: the slice had 34,105 cells placed and
+45,467 after the clock tree, most of the increase being hold buffers on the
+bank inputs, whose 50 ps hold time the tree's early macro clocks make hard.

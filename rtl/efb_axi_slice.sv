@@ -17,10 +17,10 @@ module efb_axi_slice (
   input  logic         resolve_bready,
 
   // PINS
-  output logic         axi_awvalid,
+  output logic         axi_awvalid,      // copy for the pin only
   output logic [31:8]  axi_awaddr,
   input  logic         axi_awready,
-  output logic         axi_wvalid,
+  output logic         axi_wvalid,       // copy for the pin only
   output logic [255:0] axi_wdata,
   output logic         axi_wlast,
   input  logic         axi_wready,
@@ -34,6 +34,7 @@ module efb_axi_slice (
   // AW SLICE
   // The pins always see the main register. The skid register takes every address that arrives,
   // and the ready flop is low while it holds one that came during a stall.
+  logic                    aw_valid;
   logic                    aw_load;
   logic                    aw_main_enable;
   logic                    aw_skid_load;
@@ -41,21 +42,23 @@ module efb_axi_slice (
   logic                    aw_skid_clk;
   logic [31:8]             aw_skid;
   (* keep *) logic [31:8]  aw_source;
-  (* keep *) logic [31:8]  aw_shown;
+  (* keep *) logic         aw_advance;
 
   // The clock gates open from flops alone, and awready only selects the data pins behind them.
   // An enable from the pin would be timed against the gate's clock near the root of the tree.
-  assign aw_load        = !axi_awvalid || axi_awready;
+  assign aw_load        = !aw_valid || axi_awready;
   assign aw_main_enable = !resolve_awready || resolve_awvalid;
   assign aw_skid_load   = resolve_awready && resolve_awvalid;
   assign aw_source      = resolve_awready ? resolve_awaddr : aw_skid;
-  assign aw_shown       = axi_awvalid ? axi_awaddr : aw_source;
+  assign aw_advance     = axi_awready || !aw_valid;
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
+      aw_valid        <= 1'b0;
       axi_awvalid     <= 1'b0;
       resolve_awready <= 1'b1;
     end else if (aw_load) begin
+      aw_valid        <= !resolve_awready || resolve_awvalid;
       axi_awvalid     <= !resolve_awready || resolve_awvalid;
       resolve_awready <= 1'b1;
     end else if (aw_skid_load) begin
@@ -78,7 +81,7 @@ module efb_axi_slice (
   );
 
   always_ff @(posedge aw_clk) begin
-    axi_awaddr <= axi_awready ? aw_source : aw_shown;
+    axi_awaddr <= aw_advance ? aw_source : axi_awaddr;
   end
 
   always_ff @(posedge aw_skid_clk) begin
@@ -86,26 +89,37 @@ module efb_axi_slice (
   end
 
   // W SLICE
-  logic                    w_load;
-  logic                    w_main_enable;
-  logic                    w_skid_load;
-  logic                    w_clk;
-  logic                    w_skid_clk;
-  logic [256:0]            w_skid;
-  (* keep *) logic [256:0] w_source;
-  (* keep *) logic [256:0] w_shown;
+  // Each group of 32 data bits has its own copy of the valid flop and its own advance gate, so
+  // wready drives nine gates, each beside its group, rather than 257 selects.
+  localparam int W_GROUPS = 9;
 
-  assign w_load        = !axi_wvalid || axi_wready;
+  logic                            w_valid;
+  logic [W_GROUPS-1:0]             w_valid_group;
+  logic                            w_load;
+  logic                            w_main_enable;
+  logic                            w_skid_load;
+  logic                            w_clk;
+  logic                            w_skid_clk;
+  logic [256:0]                    w_skid;
+  logic [256:0]                    w_main;
+  (* keep *) logic [256:0]         w_source;
+  (* keep *) logic [W_GROUPS-1:0]  w_advance;
+
+  assign w_load        = !w_valid || axi_wready;
   assign w_main_enable = !resolve_wready || resolve_wvalid;
   assign w_skid_load   = resolve_wready && resolve_wvalid;
   assign w_source      = resolve_wready ? {resolve_wlast, resolve_wdata} : w_skid;
-  assign w_shown       = axi_wvalid ? {axi_wlast, axi_wdata} : w_source;
+  assign w_advance     = {W_GROUPS{axi_wready}} | ~w_valid_group;
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
+      w_valid        <= 1'b0;
+      w_valid_group  <= '0;
       axi_wvalid     <= 1'b0;
       resolve_wready <= 1'b1;
     end else if (w_load) begin
+      w_valid        <= !resolve_wready || resolve_wvalid;
+      w_valid_group  <= {W_GROUPS{!resolve_wready || resolve_wvalid}};
       axi_wvalid     <= !resolve_wready || resolve_wvalid;
       resolve_wready <= 1'b1;
     end else if (w_skid_load) begin
@@ -127,9 +141,17 @@ module efb_axi_slice (
     .gated_clk (w_skid_clk)
   );
 
-  always_ff @(posedge w_clk) begin
-    {axi_wlast, axi_wdata} <= axi_wready ? w_source : w_shown;
+  // Group g holds data bits 32g+31:32g, and the last group holds wlast alone.
+  for (genvar g = 0; g < W_GROUPS; g++) begin : g_w_group
+    localparam int LOW   = 32 * g;
+    localparam int WIDTH = g == W_GROUPS - 1 ? 1 : 32;
+
+    always_ff @(posedge w_clk) begin
+      w_main[LOW +: WIDTH] <= w_advance[g] ? w_source[LOW +: WIDTH] : w_main[LOW +: WIDTH];
+    end
   end
+
+  assign {axi_wlast, axi_wdata} = w_main;
 
   always_ff @(posedge w_skid_clk) begin
     w_skid <= {resolve_wlast, resolve_wdata};

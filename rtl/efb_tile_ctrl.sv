@@ -158,13 +158,22 @@ module efb_tile_ctrl (
 
   assign start = clear_start || resolve_start;
 
+  // The pass registers load one edge after the decision, from a flop, and tile_start follows
+  // them, so the resolve samples them at the edge after tile_start as before.
+  logic pass_load;
+  logic pass_load_clear;
+
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
-      tile_start  <= 1'b0;
-      pass_active <= 1'b0;
-      pass_clear  <= 1'b0;
+      pass_load       <= 1'b0;
+      pass_load_clear <= 1'b0;
+      tile_start      <= 1'b0;
+      pass_active     <= 1'b0;
+      pass_clear      <= 1'b0;
     end else begin
-      tile_start <= start;
+      pass_load       <= start;
+      pass_load_clear <= clear_start;
+      tile_start      <= pass_load;
       if (start) begin
         pass_active <= 1'b1;
         pass_clear  <= clear_start;
@@ -174,7 +183,8 @@ module efb_tile_ctrl (
     end
   end
 
-  // Pass values are latched at the start, so a register write at the same edge applies to the next pass.
+  // Pass values are latched one edge after the start, so a register write up to that edge applies
+  // to this pass. The ports are closed from the start, so the tile index cannot change meanwhile.
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       tile_clear_only <= 1'b0;
@@ -184,8 +194,8 @@ module efb_tile_ctrl (
       cfg_pitch[23:8] <= 16'd0;
       clr_color       <= 32'd0;
       clr_zs          <= 32'd0;
-    end else if (start) begin
-      tile_clear_only <= clear_start;
+    end else if (pass_load) begin
+      tile_clear_only <= pass_load_clear;
       tile_index      <= next_tile;
       cfg_format      <= resolve_format;
       cfg_base[31:8]  <= rt_base;

@@ -52,12 +52,12 @@ module efb_top (
 );
 
   // RESETS
-  // Each group of gated outputs has a synchronizer of its own, so that its gates are driven by a
-  // flop with a small fanout rather than through the reset tree.
-  logic rst_n;
-  logic north_rst_n;
-  logic south_rst_n;
-  logic east_rst_n;
+  // Every gated output has a synchronizer of its own, placed beside its pin, so that its gate is
+  // driven by a flop next to it rather than through the reset tree.
+  logic       rst_n;
+  logic [1:0] quad_rst_n;
+  logic [2:0] axi_rst_n;                 // AW, W, B
+  logic       east_rst_n;
 
   efb_reset_sync u_reset_sync (
     .clk       (core_clk),
@@ -66,18 +66,39 @@ module efb_top (
     .rst_n_out (rst_n)
   );
 
-  efb_reset_sync u_reset_sync_north (
+  efb_reset_sync u_reset_sync_quad0 (
     .clk       (core_clk),
     .rst_n_in  (core_rst_n),
     .test_mode (test_mode),
-    .rst_n_out (north_rst_n)
+    .rst_n_out (quad_rst_n[0])
   );
 
-  efb_reset_sync u_reset_sync_south (
+  efb_reset_sync u_reset_sync_quad1 (
     .clk       (core_clk),
     .rst_n_in  (core_rst_n),
     .test_mode (test_mode),
-    .rst_n_out (south_rst_n)
+    .rst_n_out (quad_rst_n[1])
+  );
+
+  efb_reset_sync u_reset_sync_aw (
+    .clk       (core_clk),
+    .rst_n_in  (core_rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (axi_rst_n[0])
+  );
+
+  efb_reset_sync u_reset_sync_w (
+    .clk       (core_clk),
+    .rst_n_in  (core_rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (axi_rst_n[1])
+  );
+
+  efb_reset_sync u_reset_sync_b (
+    .clk       (core_clk),
+    .rst_n_in  (core_rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (axi_rst_n[2])
   );
 
   efb_reset_sync u_reset_sync_east (
@@ -204,8 +225,8 @@ module efb_top (
   );
 
   // The synchronizer output drops at the reset assertion, ahead of the flops behind these outputs.
-  assign quad0_ready = port_ready[0] && north_rst_n;
-  assign quad1_ready = port_ready[1] && north_rst_n;
+  assign quad0_ready = port_ready[0] && quad_rst_n[0];
+  assign quad1_ready = port_ready[1] && quad_rst_n[1];
 
   // DISPATCH
   logic [3:0]    quad_valid;
@@ -533,9 +554,9 @@ module efb_top (
     .bresp_error     (bresp_error)
   );
 
-  assign axi_awvalid = aw_valid && south_rst_n;
-  assign axi_wvalid  = w_valid && south_rst_n;
-  assign axi_bready  = b_ready && south_rst_n;
+  assign axi_awvalid = aw_valid && axi_rst_n[0];
+  assign axi_wvalid  = w_valid && axi_rst_n[1];
+  assign axi_bready  = b_ready && axi_rst_n[2];
 
   // FIXED AXI4 FIELDS
   assign axi_awaddr[7:0] = 8'h00;
