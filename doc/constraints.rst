@@ -131,13 +131,19 @@ func and [0, 7.473] in shift), with the driver and load above.
 Core reset
 ----------
 
-``core_rst_n`` is asserted at any time and released through the two-flop
-synchronizer ``u_reset_sync``, whose flops it clears directly. In func the pin
-has no input delay. A ``set_max_delay`` of 909 ps with
-``-ignore_clock_latency`` bounds it into the two synchronizer flops, and their
-removal check is cut, because the release is resampled by the synchronizer.
-In shift ``test_mode`` routes the pin around the synchronizer to every core
-flop, and the tester holds it steady, so it is a plain input.
+``core_rst_n`` is asserted at any time and released through seven two-flop
+synchronizers, whose flops it clears directly. ``u_reset_sync`` resets the
+core, and each gated output has its own copy: ``u_reset_sync_quad0`` and
+``u_reset_sync_quad1`` for the quad readys, ``u_reset_sync_aw``,
+``u_reset_sync_w`` and ``u_reset_sync_b`` for ``axi_awvalid``,
+``axi_wvalid`` and ``axi_bready``, and ``u_reset_sync_east`` for
+``rast_valid``. In func the pin has no input delay. A ``set_max_delay`` of
+909 ps with ``-ignore_clock_latency`` bounds it into the flops of all seven
+(``u_reset_sync*stage*``), and their removal check is cut, because the
+release is resampled by the synchronizer. In shift ``test_mode`` routes the
+pin around the synchronizers to every core flop, and the tester holds it
+steady, so it is a plain input. Each partition registers the reset it
+receives, and that register is timed as an ordinary boundary input.
 
 Register crossing
 -----------------
@@ -202,13 +208,15 @@ and 3,972 excepted endpoints, all behind the register crossing and the reset
 synchronizer.
 
 A second early run on the placed top, with timing views of the placed
-partitions, fails constrained on 64 endpoints in both modes: the write-strobe
-bits of the top's AXI4 register slice (``u_axi_slice.w_entry0`` and
-``w_entry1``, bits 256 to 287). The resolve engine drives ``axi_wstrb`` with
-a constant, so its view has no arc to those pins and nothing reaches the
-registers behind them. No constraint can time a constant, and none is
-written for it. The write strobe must be tied at the top instead of passing
-through the register slice.
+partitions, failed constrained on 64 endpoints in both modes: the write-strobe
+bits of the top's AXI4 register slice. The resolve engine drove
+``axi_wstrb`` with a constant, so nothing reached the registers behind those
+pins. The fixed AXI4 fields (``axi_awaddr[7:0]``, ``axi_awlen``,
+``axi_awsize``, ``axi_awburst`` and ``axi_wstrb``) are now tied at the top
+and no longer cross the resolve's boundary. Their pins keep their output
+delays but carry no path. On ``top_narrow_place_03`` the placer's
+``check_setup`` finds no unconstrained endpoint, and the sign-off run was not
+repeated.
 
 Slack was not judged by these runs. The placed figures are in
 :doc:`floorplan`.

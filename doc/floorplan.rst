@@ -5,7 +5,8 @@ The top holds the four slices and the resolve engine as placed blocks, in
 three rows. The slices sit in the corners and face the middle band, where
 the resolve engine lies between two regions of the top's own logic. A strip
 along the north edge holds the quad input registers, the render-state lookup
-and the dispatch. In the base revision a second strip along the east edge
+and the dispatch. The AXI4 register slice lies in the channel under the
+resolve engine. In the base revision a second strip along the east edge
 holds only top-level cells and the rasterizer pins.
 
 .. image:: images/efb_top_placed.png
@@ -41,7 +42,7 @@ holds only top-level cells and the rasterizer pins.
      - north
    * - ``u_resolve``
      - ``efb_resolve``
-     - 94.272, 181.440
+     - 92.256, 181.440
      - R0
      - north and south
 
@@ -52,7 +53,7 @@ on the part of the edge that faces the resolve. The scripts in
 outlines (``DIE_AREA`` in ``flow/efb_slice/config.mk`` and
 ``flow/efb_resolve/config.mk``), so the figures below follow those outlines.
 They are given for a slice of 189.92 x 167.40 um and a resolve engine of
-207.576 x 49.14 um.
+211.626 x 49.14 um.
 
 Sizes
 -----
@@ -73,7 +74,7 @@ on the top's M5 tracks (48 nm). The west slices sit at x = 2.160. The east
 slices are mirrored, which puts their M5 grid in phase only for x = 0.024 -
 189.92 on the 48 nm pitch, so they sit at x = 204.040 and the channel
 between the columns is 11.96 um. The resolve engine is centred on that
-channel at x = 94.272.
+channel at x = 92.256.
 
 Width. The narrow revision ends one margin east of the eastern slices:
 
@@ -122,10 +123,13 @@ Top-level logic has these regions, outside the blocks and a halo of 1.08 um:
 - the north strip, 46.98 um over the full core width;
 - west and east of the resolve engine in the middle band, 92.1 um each;
 - the two horizontal channels;
-- the east strip, in the base revision only.
+- the east strip north of the lower channel, in the base revision only.
 
 Rows narrower than 14 um are removed, so the vertical channel between the
-slice columns holds no cells and serves routing only.
+slice columns holds no cells and serves routing only. The rows of the east
+strip south of the lower channel are removed as well. They lie next to no pin
+of their own, and the placer drew the AXI4 port buffers into them, 200 um
+east of their pins.
 
 Pins
 ----
@@ -155,9 +159,12 @@ evenly over their range in the order given.
      - ``core_clk``
    * - south
      - M7
-     - x 2.16 to 393.96
-     - AW (valid, ready, addr, len, size, burst), W (valid, ready, data,
-       strb, last), B (valid, ready, resp)
+     - x 92.256 to 303.882
+     - ``axi_awlen``, ``axi_awsize``, ``axi_awburst``, ``axi_awaddr[7:0]``,
+       ``axi_awaddr[19:8]``, ``axi_awvalid``, ``axi_awready``,
+       ``axi_awaddr[31:20]``, ``axi_wdata[127:0]``, ``axi_wvalid``,
+       ``axi_wready``, ``axi_wdata[255:128]``, ``axi_wlast``, ``axi_bvalid``,
+       ``axi_bready``, ``axi_bresp``, ``axi_wstrb``
    * - west
      - M4
      - y 169.56 to 242.46
@@ -178,8 +185,14 @@ ready sit in the middle of their port, closest to all of its flops.
 
 The clock pin is at the south-west corner, west of the slices, so that its
 trunk can run up the west margin to the middle band, where the partitions'
-clock pins face it. The west pins all lie beside the middle band and its
-channels, where the AHB-Lite slave and the register crossing are placed.
+clock pins face it. The AXI4 pins lie under the resolve engine. No cell can
+be placed between the lower channel and the south edge, so every AXI4 path
+crosses ``u_slice2`` or ``u_slice3`` on M7 without a buffer (about 170 um),
+and a pin straight below the resolve keeps the rest of the path short. The
+tied AXI4 fields take the two ends of the range, and each channel's valid and
+ready sit in the middle of its data, nearest to the registers that they
+steer. The west pins all lie beside the middle band and its channels, where
+the AHB-Lite slave and the register crossing are placed.
 The east pins lie level with the resolve engine. No north, west or south pin
 lies in the east 6% of the base width.
 
@@ -255,40 +268,89 @@ each partition) and one timing view a corner (``write_timing_model``, from
 each partition's placed DEF with placement parasitics and without the clock
 driver). Figures at the slow corner after placement and the flow's setup
 repair, with ideal clocks. They rest on typical-only SRAM views inside the
-partitions and on unrouted partitions, so they are estimates.
+partitions and on unrouted partitions, so they are estimates. Each run is a
+line in ``runs/runs.csv``, and ``runs/efb_top_place.rst`` has the failing
+paths.
 
 .. list-table::
    :header-rows: 1
 
-   * - Revision
+   * - Run
+     - Revision
      - WNS (ps)
-     - TNS (ps)
-     - Top cell area (um2)
-   * - base
-     - -164.4
-     - -33,289
-     - 4,476
-   * - narrow
-     - -134.1
-     - -21,171
-     - 4,730
+     - TNS (ns)
+     - SLVT (% of cells)
+     - Utilization (%)
+   * - ``top_base_place_01``
+     - base
+     - -225.3
+     - -40.2
+     - 11.5
+     - 75.1
+   * - ``top_narrow_place_01``
+     - narrow
+     - -402.5
+     - -68.1
+     - 4.0
+     - 80.0
+   * - ``top_base_place_07``
+     - base
+     - -138.4
+     - -26.4
+     - 7.0
+     - 75.5
+   * - ``top_narrow_place_07``
+     - narrow
+     - -69.1
+     - -5.7
+     - 4.7
+     - 80.5
 
-The same groups fail in both revisions, in a different order (in the narrow
-one the dispatch is worst at -134 ps). The failing paths come from the top's
-RTL structure more than from the distances of the floorplan:
+Utilization counts cells and partitions over the core. SLVT stays far under
+the limit of 35%. The plain channels are 11.88 um (horizontal) and 11.96 um
+(vertical) wide, under 12 um.
 
-- ``axi_wdata``, ``axi_wstrb`` and the AXI4 valids leave the register slice
-  through a read-pointer multiplexer, so a 256-bit select tree and the wire
-  over ``u_slice2`` and ``u_slice3`` to the south pins share the 409 ps left
-  after the 500 ps budget (-164 ps);
-- ``quad0_ready`` and ``quad1_ready`` are gated with the synchronized reset,
-  which reaches the north edge through the whole reset buffer tree (-63 ps);
-- the dispatch slice-bus registers are fed from the input stages' read
-  pointer through a 597-bit multiplexer, the state lookup and the crossbar
-  in one cycle (-63 ps in the base, -134 ps in the narrow revision);
-- the register file's read multiplexer over the 16 render states takes
-  about 1.3 ns from the held AHB-Lite address (-8.5 ps against its 1.363 ns
-  bound) and 0.9 ns from the core's status (-70 ps).
+AXI4 register slice. Every AXI4 path crosses a slice between the channel and
+its pin, on about 170 um of unbuffered M7, which the placement estimate
+puts at 97 to 182 ps. Of the 382 ps that the port budget leaves, the rest
+must cover the flop and the gates, so nothing may also run along the
+channel. Two hooks keep it short:
+
+- ``flow/efb_top/regions.tcl`` (at the partition placement) puts the AXI4
+  slice, the synchronizers of its valid outputs and every gate on one of
+  their nets (nets of more than 40 pins excepted) into a region over the
+  channel under the resolve engine, the same box in both revisions.
+- ``flow/efb_top/pin_registers.tcl`` (before global placement) fixes the 302
+  flops that drive or take an AXI4 pin in the lowest eight rows of that
+  channel, each straight above its pin. The valid copies of the W groups sit
+  above the middle of their 32 data pins. These flops are kept from resizing,
+  so that the fixed rows stay legal.
+
+Only registers keep their names through synthesis, which is why the region
+adds the gates by their nets. With registers alone (``top_base_place_05``)
+their inverters and selects were placed as far as the upper channel.
+
+The earlier placements failed on three more groups, which the RTL has since
+removed:
+
+- The render-state lookup took 51 bits out of 16 states, selected by the
+  index pins, before the head register (-244.1 ps in ``top_base_place_03``).
+  Each port now registers the quad at the pins first and looks up its state
+  as it leaves that register, and the group no longer fails.
+- ``u_tile_ctrl.pass_active`` fed the load enable of the 115 pass registers
+  through the start decision (-416.4 ps in ``top_narrow_place_02``). The
+  decision is now registered and the registers load from that flop.
+- One synchronizer gated all AXI4 outputs and one both quad readys, so each
+  sat far from some of its pins. Every gated output now has its own.
+
+The AXI4 paths still fail in both revisions, by up to 138.4 ps (base) and
+69.1 ps (narrow). The repair builds chains of three or four buffers between
+the fixed flop and the wire to the pin, the port buffer of ``axi_wready``
+is placed after the hooks and is not fixed, and the estimate takes the lower
+layers' resistance for the M7 wire over the slice. In the base,
+``quad0_valid`` also fails by 74.2 ps into both ports' ready flops, through
+the marker and the clear's closing. ``runs/efb_top_place.rst`` has the
+paths.
 
 Not done yet: clock tree, routing, scan stitching of the top's own chains,
 and the IR-drop run. The views come from placed, not routed, partitions.

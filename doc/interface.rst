@@ -47,7 +47,7 @@ and of both shader export pipes. The exporters restart at the beginning of a
 tile after it. From the assertion of ``core_rst_n``:
 
 - ``axi_awvalid``, ``axi_wvalid``, ``rast_valid``, ``quad0_ready`` and
-  ``quad1_ready`` are low (gated by the asynchronously cleared synchronizer);
+  ``quad1_ready`` are low (each gated by an asynchronously cleared reset synchronizer of its own);
 - every AHB-Lite access completes with an ERROR response until
   ``STATUS.READY`` is set again. While ``core_rst_n`` is low the response
   does not wait for the core: a transfer completes with ERROR within 8

@@ -41,10 +41,10 @@ Resets:
   Its output is the synchronous reset of the whole core domain, so every
   functional flop is a plain scan flop. The synchronizer output also gates the
   valid outputs of AXI4 and the rasterizer bus and the quad ready outputs, so
-  they fall at the assertion and not two cycles later. Each edge of the block
-  has its own copy of the synchronizer for that gating (north for the quad
-  ports, south for AXI4, east for the rasterizer), so a gate is driven by a
-  flop with a fanout of a few rather than by the reset tree. In ``test_mode``
+  they fall at the assertion and not two cycles later. Each gated output
+  group has its own copy of the synchronizer (each quad port, AXI4 AW, W and
+  B, and the rasterizer bus), so a gate is driven by a flop with a fanout of
+  a few rather than by the reset tree. In ``test_mode``
   the reset pin bypasses every copy. Each partition registers the reset once
   at its input, so the partitions enter and leave reset one edge after the
   top.

@@ -28,3 +28,9 @@ slice_cts_04,efb_slice,4_cts,-155.9,-617,6.1,,,17520,44027,efb_slice_place_2.rst
 slice_place_05,efb_slice,3_place,16.0,0,-11.3,0.100,,16706,34105,efb_slice_place_2.rst
 slice_cts_05,efb_slice,4_cts,6.0,0,6.7,,,17703,45467,efb_slice_place_2.rst
 slice_grt_03,efb_slice,5_1_grt,9.2,0,6.2,55,,17837,46819,efb_slice_place_2.rst
+top_base_place_05,efb_top,3_place,-333.8,-62007,,,,,36776,efb_top_place.rst
+top_narrow_place_05,efb_top,3_place,-160.0,-40448,,,,,35869,efb_top_place.rst
+top_base_place_06,efb_top,3_place,-312.3,-89843,-21.3,0.098,,142687,37025,efb_top_place.rst
+top_narrow_place_06,efb_top,3_place,-128.0,-28821,-5.9,0.099,,142683,35644,efb_top_place.rst
+top_base_place_07,efb_top,3_place,-138.4,-26372,-21.4,0.079,,142613,35747,efb_top_place.rst
+top_narrow_place_07,efb_top,3_place,-69.1,-5654,-21.0,0.089,,142570,35267,efb_top_place.rst

@@ -37,4 +37,5 @@ export MAX_ROUTING_LAYER = M7
 
 # PLACEMENT
 export PLACE_DENSITY = 0.45
+export PRE_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/pin_registers.tcl
 export POST_DETAIL_PLACE_TCL = $(COMMON_DIR)/place_repair.tcl

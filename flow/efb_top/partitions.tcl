@@ -42,3 +42,6 @@ if { $strip < $outline::strip_height - 0.001 } {
   utl::error FLW 763 "North strip of [format %.2f $strip] um is below $outline::strip_height um."
 }
 utl::info FLW 764 "Partitions placed; north strip [format %.2f $strip] um."
+
+# REGIONS
+source [file join [file dirname [info script]] regions.tcl]

@@ -37,12 +37,25 @@ spread_pins [quad_order quad1] top $midline $span_east M5
 # The clock pin takes the south-west corner, west of the slices, so that its
 # trunk can run north along the edge margin.
 spread_pins core_clk bottom 0.0 $outline::edge_margin M7
+
+# The AXI4 pins lie under the resolve, because no cell can be placed between
+# the channel and the south edge. A pin spread over the whole edge was up to
+# 260 um from its register, on top of the 170 um over the slice. The tied
+# fields take the two ends, and each channel's valid and ready sit in the
+# middle of its data, nearest to the registers that they steer.
+proc bits { port from to } {
+  set names {}
+  for { set bit $from } { $bit <= $to } { incr bit } {
+    lappend names "${port}\[$bit\]"
+  }
+  return $names
+}
 set axi_order [concat \
-  axi_awvalid axi_awready [ports_like axi_awaddr*] [ports_like axi_awlen*] \
-  [ports_like axi_awsize*] [ports_like axi_awburst*] \
-  axi_wvalid axi_wready [ports_like axi_wdata*] [ports_like axi_wstrb*] axi_wlast \
-  axi_bvalid axi_bready [ports_like axi_bresp*]]
-spread_pins $axi_order bottom $span_west $span_east M7
+  [ports_like axi_awlen*] [ports_like axi_awsize*] [ports_like axi_awburst*] [bits axi_awaddr 0 7] \
+  [bits axi_awaddr 8 19] axi_awvalid axi_awready [bits axi_awaddr 20 31] \
+  [bits axi_wdata 0 127] axi_wvalid axi_wready [bits axi_wdata 128 255] axi_wlast \
+  axi_bvalid axi_bready [ports_like axi_bresp*] [ports_like axi_wstrb*]]
+spread_pins $axi_order bottom $resolve_x [expr { $resolve_x + $resolve_width }] M7
 
 # WEST: SCAN, CONTROL AND AHB-LITE
 # All within the middle band and its channels, where the top's own logic
