@@ -480,8 +480,8 @@ figures; the corrected figures below replace them.
      - 11,000
    * - efb_top (own logic)
      - 9,000
-     - TOP_CELLS
-     - TOP_PLAN
+     - 22,971
+     - 23,000
 
 Two things set these figures. Every flop of the kit has an inverted output,
 and registers keep their stored polarity so that scan and the equivalence
