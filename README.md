@@ -68,7 +68,7 @@ so all slack figures are estimates until extraction and sign-off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | What CI runs (through `.ci/run`): the lock check, design, bench, coverage and mutant checks of the sign-off command at every level, the reference model's tests, the slice through global placement with its floorplan, constraint and equivalence checks, and the early sign-off of the resolve and the top |
+| `make ci` | What CI runs (through `.ci/run`): the lock check and the sign-off command's design and bench checks at every level, with coverage and mutants at the top, the reference model's tests, the slice through global placement with its floorplan, constraint and equivalence checks, and the early sign-off of the resolve and the top |
 | `make bench` | Every testbench run in Verilator, as the sign-off command runs it |
 | `make sim` | Every testbench run in the simulator |
 | `make model` | The protocol models (needs the Debian package `rumur`; outside CI) |
