@@ -101,7 +101,8 @@ module efb_axi_slice (
   logic                            w_clk;
   logic                            w_skid_clk;
   logic [256:0]                    w_skid;
-  logic [256:0]                    w_main;
+  logic [255:0]                    w_main;
+  logic                            w_main_last;
   (* keep *) logic [256:0]         w_source;
   (* keep *) logic [W_GROUPS-1:0]  w_advance;
 
@@ -141,17 +142,24 @@ module efb_axi_slice (
     .gated_clk (w_skid_clk)
   );
 
-  // Group g holds data bits 32g+31:32g, and the last group holds wlast alone.
-  for (genvar g = 0; g < W_GROUPS; g++) begin : g_w_group
-    localparam int LOW   = 32 * g;
-    localparam int WIDTH = g == W_GROUPS - 1 ? 1 : 32;
-
+  // Group g holds data bits 32g+31:32g.
+  for (genvar g = 0; g < W_GROUPS - 1; g++) begin : g_w_group
     always_ff @(posedge w_clk) begin
-      w_main[LOW +: WIDTH] <= w_advance[g] ? w_source[LOW +: WIDTH] : w_main[LOW +: WIDTH];
+      w_main[32*g +: 32] <= w_advance[g] ? w_source[32*g +: 32] : w_main[32*g +: 32];
     end
   end
 
-  assign {axi_wlast, axi_wdata} = w_main;
+  // The last group holds wlast alone. It is reset, so the pin is known while no beat is offered.
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      w_main_last <= 1'b0;
+    end else if (w_main_enable && w_advance[W_GROUPS-1]) begin
+      w_main_last <= w_source[256];
+    end
+  end
+
+  assign axi_wdata = w_main;
+  assign axi_wlast = w_main_last;
 
   always_ff @(posedge w_skid_clk) begin
     w_skid <= {resolve_wlast, resolve_wdata};
