@@ -53,9 +53,8 @@ so all slack figures are estimates until extraction and sign-off.
   quad-port reset synchronizer, the fabric side's synchronizer of the core
   reset, a blend rounding bit, and a bank enable held high (which changes
   only power).
-- The four-state reset check (`make -f tests/xcheck/xcheck.mk xcheck`)
-  fails: `axi_wlast` is unknown while no W beat is offered, because its
-  register has no reset.
+- The four-state reset check (`make -f tests/xcheck/xcheck.mk xcheck`) runs
+  on the RTL only, not yet on the netlists, and is not in CI.
 - Testbench cases derived from the protocol models' counterexamples
   (listed in `doc/models.rst`) are not yet in the bench.
 - Scan: the partitions' chains are stitched; the top's own six chains, the
