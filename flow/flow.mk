@@ -19,7 +19,7 @@ FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* ICG*
 
 include $(ROOT)/tools/tools.mk
 
-.PHONY: $(foreach step,synth floorplan global-place place check-floorplan image equivalence early timing-groups figures cts global-route, \
+.PHONY: $(foreach step,synth floorplan global-place place check-floorplan image equivalence early timing-groups figures cts global-route route final, \
           $(addprefix $(step)-,$(LEVELS))) ci-place test-check-floorplan test-place-checks
 
 # SYNTHESIS
@@ -105,6 +105,17 @@ $(addprefix cts-,$(LEVELS)): cts-%: place-%
 $(addprefix global-route-,$(LEVELS)): global-route-%: cts-%
 	$(call orfs,$*) $(call results,$*)/5_1_grt.odb
 	$(MAKE) -f $(ROOT)/flow/flow.mk $(call results,$*)/5_1_grt.def
+
+# DETAILED ROUTE AND FINISH
+# The routed database, then fill, the final report with extraction, the
+# final netlist and the merged GDS. final.def is what sign-off reads.
+$(addprefix route-,$(LEVELS)): route-%: global-route-%
+	$(call orfs,$*) route
+	$(MAKE) -f $(ROOT)/flow/flow.mk $(call results,$*)/5_route.def
+
+$(addprefix final-,$(LEVELS)): final-%: route-%
+	$(call orfs,$*) finish
+	cp $(call results,$*)/6_final.def $(call results,$*)/final.def
 
 # CHECKS
 # The placed design if there is one, else the globally placed one.

@@ -1,7 +1,8 @@
 # FIGURES OF A STAGE
 # Slack over both corners: at ideal clocks with the placement's parasitics
-# for 3_place, with the built tree for 4_cts, and with the global routes'
-# parasitics for 5_1_grt (TIMING_STAGE).
+# for 3_place, with the built tree for 4_cts, with the global routes'
+# parasitics for 5_1_grt, and with the extraction for 6_final (TIMING_STAGE).
+# Taps and fill count neither as cells nor as area.
 set stage 3_place
 if { [info exists ::env(TIMING_STAGE)] } {
   set stage $::env(TIMING_STAGE)
@@ -13,6 +14,10 @@ if { $stage != "3_place" } {
 }
 if { $stage == "5_1_grt" } {
   estimate_parasitics -global_routing
+} elseif { $stage == "6_final" } {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
+  }
 } else {
   estimate_parasitics -placement
 }
@@ -23,7 +28,7 @@ set area 0.0
 set cells 0
 foreach inst [[ord::get_db_block] getInsts] {
   set master [$inst getMaster]
-  if { [$master getType] == "CORE_WELLTAP" } {
+  if { [$master getType] in {CORE_WELLTAP CORE_SPACER} } {
     continue
   }
   set area [expr { $area + [$master getWidth] * [$master getHeight] / 1e6 }]
