@@ -57,7 +57,7 @@ foreach inst $macros {
 
 # SUPPLIES
 # Every supply pin is on its net, each net's grid is one piece, and each macro
-# has vias from its M4 supply bars up to the grid.
+# has vias from the layer of its supply pins up to the grid.
 foreach inst [$block getInsts] {
   foreach iterm [$inst getITerms] {
     set type [[$iterm getMTerm] getSigType]
@@ -80,6 +80,17 @@ foreach net [$block getNets] {
 }
 foreach inst $macros {
   set box [$inst getBBox]
+  set pin_layers {}
+  foreach mterm [[$inst getMaster] getMTerms] {
+    if { [$mterm getSigType] ni {POWER GROUND} } {
+      continue
+    }
+    foreach mpin [$mterm getMPins] {
+      foreach shape [$mpin getGeometry] {
+        lappend pin_layers [[$shape getTechLayer] getName]
+      }
+    }
+  }
   set vias 0
   foreach net [$block getNets] {
     if { [$net getSigType] ni {POWER GROUND} } {
@@ -94,7 +105,7 @@ foreach inst $macros {
         if { $via == "NULL" } {
           set via [$wire getBlockVia]
         }
-        if { [[$via getBottomLayer] getName] != "M4" } {
+        if { [[$via getBottomLayer] getName] ni $pin_layers } {
           continue
         }
         if { [$wire xMin] >= [$box xMin] && [$wire xMax] <= [$box xMax]

@@ -7,11 +7,31 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 set scan_enable [[$block findBTerm scan_en] getNet]
 
+# Flops with an asynchronous set or reset have no scan twin. Where a level
+# names them in SCAN_UNSCANNED_CELLS (the reset synchronizers, which test_mode
+# bypasses), they stay out of the chains; anywhere else they stop the flow.
+set keep_out {}
+if { [info exists ::env(SCAN_UNSCANNED_CELLS)] } {
+  set keep_out $::env(SCAN_UNSCANNED_CELLS)
+}
+
 set swapped 0
+set kept 0
 set unscanned {}
 foreach inst [$block getInsts] {
   set cell [[$inst getMaster] getName]
   if { ![regexp {^(DFF|ASYNC|DHL|DLL)} $cell] } {
+    continue
+  }
+  set listed 0
+  foreach pattern $keep_out {
+    if { [string match $pattern $cell] } {
+      set listed 1
+    }
+  }
+  if { $listed } {
+    utl::info FLW 722 "Left out of scan: [$inst getName] ($cell)."
+    incr kept
     continue
   }
   if { ![regexp {^DFF([HL])QNx([123])_ASAP7_75t_(\w+)$} $cell -> edge drive vt] } {
@@ -33,7 +53,7 @@ foreach inst [$block getInsts] {
   incr swapped
 }
 
-utl::info FLW 720 "Scan swap: $swapped flops replaced by scan flops."
+utl::info FLW 720 "Scan swap: $swapped flops replaced by scan flops, $kept left out."
 if { [llength $unscanned] > 0 } {
   utl::error FLW 721 "Flops without a scan twin: [lrange $unscanned 0 9]"
 }

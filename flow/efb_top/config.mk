@@ -35,7 +35,24 @@ export POST_PDN_TCL = $(LEVEL_DIR)/bumps.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
+# SCAN
+# Six chains of the top's own flops, one of them in the fabric domain. The
+# reset synchronizers have asynchronous resets and no scan twin, and test_mode
+# bypasses them.
+export POST_FLOORPLAN_TCL = $(COMMON_DIR)/scan_swap.tcl
+export SCAN_UNSCANNED_CELLS = DFFASRHQN*
+export SCAN_CHAINS = 38 39 40 41 42 43
+export SCAN_DOMAIN_CHAINS = fabric_clk 43
+
 # PLACEMENT
 export PLACE_DENSITY = 0.45
 export PRE_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/pin_registers.tcl
+export POST_GLOBAL_PLACE_TCL = $(COMMON_DIR)/global_place_post.tcl
 export POST_DETAIL_PLACE_TCL = $(COMMON_DIR)/place_repair.tcl
+
+# CLOCK TREE
+export PRE_CTS_TCL = $(COMMON_DIR)/cts_pre.tcl
+export POST_CTS_TCL = $(COMMON_DIR)/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST = BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R
+export HOLD_SLACK_MARGIN = 6

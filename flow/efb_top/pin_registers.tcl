@@ -100,7 +100,7 @@ proc fix_named { name x } {
 for { set bit 0 } { $bit < 256 } { incr bit } {
   fix_named "u_axi_slice.w_main\[$bit\]" [pin_x "axi_wdata\[$bit\]"]
 }
-fix_named "u_axi_slice.w_main\[256\]" [pin_x axi_wlast]
+fix_named "u_axi_slice.w_main_last" [pin_x axi_wlast]
 for { set bit 8 } { $bit < 32 } { incr bit } {
   fix_named "u_axi_slice.axi_awaddr\[$bit\]" [pin_x "axi_awaddr\[$bit\]"]
 }
