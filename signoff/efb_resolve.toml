@@ -43,3 +43,14 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and the chains stitched after the floorplan"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_base[0]", "cfg_base[1]", "cfg_base[2]", "cfg_base[3]", "cfg_base[4]", "cfg_base[5]", "cfg_base[6]", "cfg_base[7]",
+         "cfg_pitch[0]", "cfg_pitch[1]", "cfg_pitch[2]", "cfg_pitch[3]", "cfg_pitch[4]", "cfg_pitch[5]", "cfg_pitch[6]", "cfg_pitch[7]"]
+reason = "RT_BASE and RT_PITCH are 256-byte aligned, so their low bytes read 0 and the address arithmetic starts at bit 8"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the resolve has no reset synchronizer or other logic that test mode bypasses, and the pin is kept so that every level has the same test ports"

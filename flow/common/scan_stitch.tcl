@@ -151,11 +151,20 @@ proc stitch_chains { block flops chains } {
       $inst setDoNotTouch $held
     }
 
-    # The RTL ties scan_out low; that tie goes once the port has its chain.
+    # The RTL ties scan_out low, and that tie goes once the port has its
+    # chain. The last flop's output also feeds logic, so the port gets a
+    # buffer of its own, placed at the flop.
     set port [$block findBTerm "scan_out\[$k\]"]
     set old [$port getNet]
     $port disconnect
-    $port connect $from
+    set last [lindex $order end 2]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] scan_out_buffer_$k]
+    set port_net [odb::dbNet_create $block scan_out_net_$k]
+    [$buffer findITerm A] connect $from
+    [$buffer findITerm Y] connect $port_net
+    $port connect $port_net
+    $buffer setLocation {*}[$last getLocation]
+    $buffer setPlacementStatus PLACED
     if { $old != "NULL" && [llength [$old getBTerms]] == 0 } {
       foreach iterm [$old getITerms] {
         set driver [$iterm getInst]
@@ -180,3 +189,6 @@ foreach { port chains } $domain_chains {
 if { [dict exists $groups ""] } {
   stitch_chains $block [dict get $groups ""] $other_chains
 }
+
+# The port buffers join the supply nets.
+global_connect

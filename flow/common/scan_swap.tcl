@@ -57,3 +57,8 @@ utl::info FLW 720 "Scan swap: $swapped flops replaced by scan flops, $kept left 
 if { [llength $unscanned] > 0 } {
   utl::error FLW 721 "Flops without a scan twin: [lrange $unscanned 0 9]"
 }
+
+# CONSTRAINTS AGAIN
+# Exceptions that name a swapped flop were dropped with the old instance, so
+# the constraints are read again to bind them to the scan flop of that name.
+read_sdc $::env(RESULTS_DIR)/1_synth.sdc

@@ -46,3 +46,8 @@ export POST_CTS_TCL = $(COMMON_DIR)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST = BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R
 export HOLD_SLACK_MARGIN = 6
+
+# REPAIR MARGINS
+# Slews are repaired to 80% of their limit, because sign-off's extraction
+# read slews up to 8% over the limit on nets that the flow had passed.
+export SLEW_MARGIN = 20

@@ -19,14 +19,31 @@ set window [expr { ($width - 12.0) / 2.0 }]
 spread_pins core_clk bottom [expr { $middle - 0.5 }] [expr { $middle + 0.5 }] M5
 
 # SLICE PORTS
+# The eastern slices are mirrored (S1 MY, S3 R180), so their read ports run
+# east to west, and the resolve's copies of them run the same way.
 spread_pins [ports_like rb0_*] top $clear $window M5
-spread_pins [ports_like rb1_*] top [expr { $width - $window }] [expr { $width - $clear }] M5
+spread_pins [lreverse [ports_like rb1_*]] top [expr { $width - $window }] [expr { $width - $clear }] M5
 spread_pins [ports_like rb2_*] bottom $clear $window M5
-spread_pins [ports_like rb3_*] bottom [expr { $width - $window }] [expr { $width - $clear }] M5
+spread_pins [lreverse [ports_like rb3_*]] bottom [expr { $width - $window }] [expr { $width - $clear }] M5
 
 # AXI4
-# AW, W and B leave south towards the block's south pins.
-spread_pins [ports_like axi_*] bottom $clear [expr { $width - $clear }] M5
+# AW, W and B leave south towards the block's south pins, in the order of
+# those pins.
+proc bits { port from to } {
+  set names {}
+  for { set bit $from } { $bit <= $to } { incr bit } {
+    lappend names "${port}\[$bit\]"
+  }
+  return $names
+}
+set axi_order [concat \
+  [bits axi_awaddr 8 19] axi_awvalid axi_awready [bits axi_awaddr 20 31] \
+  [bits axi_wdata 0 127] axi_wvalid axi_wready [bits axi_wdata 128 255] axi_wlast \
+  axi_bvalid axi_bready [ports_like axi_bresp*]]
+if { [lsort $axi_order] ne [lsort [ports_like axi_*]] } {
+  utl::error FLW 715 "The AXI4 pin order does not match the ports."
+}
+spread_pins $axi_order bottom $clear [expr { $width - $clear }] M5
 
 # SCAN
 set chains [llength [ports_like scan_in*]]
