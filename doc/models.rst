@@ -369,7 +369,10 @@ Testbench cases
 ---------------
 
 Every trace above becomes a case of the top-level testbench. Quad positions
-are given as (qx, qy) and bank row r = 8 qy + qx div 4.
+are given as (qx, qy) and bank row r = 8 qy + qx div 4. The last column names
+the run and the task of ``tb/efb_tb_tests.svh`` that holds the case. Each such
+task runs as a process of its own (see the note at the top of that file),
+which keeps the bench's Verilator compile short.
 
 .. list-table::
    :header-rows: 1
@@ -377,6 +380,7 @@ are given as (qx, qy) and bank row r = 8 qy + qx div 4.
    * - Case
      - Stimulus
      - Expected outcome
+     - Run
    * - ``clear_ready_race``
      - No marker pending, both ports open. Write ``CONTROL.CLEAR`` and keep
        ``quad0_valid`` high with quads from that cycle on.
@@ -384,6 +388,7 @@ are given as (qx, qy) and bank row r = 8 qy + qx div 4.
        the clear. The clear pass starts only after both readys are low. The
        next resolve shows the clear value at their pixels. No quad is lost
        after the ports reopen.
+     - ``clear``, ``clear_race``
    * - ``clear_held_at_marker``
      - Hold ``rast_ready`` low until two tile-done messages are queued. Send
        both markers of the next tile and let it drain. Write
@@ -391,6 +396,7 @@ are given as (qx, qy) and bank row r = 8 qy + qx div 4.
      - The tile resolves once a queue entry is free, then the clear runs.
        ``STATUS.CLEAR_BUSY`` falls and every tile-done arrives. The block
        never hangs.
+     - ``clear``, ``clear_behind_full_queue``
    * - ``tile_done_three_tiles``
      - Hold ``rast_ready`` low and hold back every AXI4 write response. Send
        tile A and tile B with quads and tile C with markers only, then release
@@ -398,22 +404,27 @@ are given as (qx, qy) and bank row r = 8 qy + qx div 4.
      - C's resolve starts only after the rasterizer has taken A's message.
        Messages A, B and C arrive in that order, once each, each with its own
        index and bounds (C's bounds are the clear depth).
+     - ``rast_backpressure``, ``rast_reservations_held``
    * - ``marker_behind_stalled_quad``
      - On each port, the last quad of the tile follows a quad on the same
        row and slice, so it waits 8 cycles in the tracker. The port's marker
        follows in the next cycle.
      - The resolve starts only after that quad's color write. The quad is in
        the tile's output, and the next tile shows the clear value there.
+     - ``markers``, ``markers_behind_stalled_quad``
    * - ``next_tile_last_row``
      - During tile T's resolve, offer on port 0 the first quad of tile T+1
        on row 255, for example (28, 31), from the cycle after the marker.
      - ``quad0_ready`` rises only after the pass has cleared row 255. The
        quad is in tile T+1's output and not in tile T's.
+     - ``markers``, ``markers_next_tile_last_row``, through the quad's depth
+       test and blend
    * - ``same_row_back_to_back``
      - Two unblended quads on the same position, both covering pixel 0, from
        one port in consecutive cycles.
      - The second reads 8 cycles after the first. Its depth test and color
        see the first quad's results.
+     - ``hazard``, ``hazard_same_row_back_to_back``
    * - ``one_bank_stream``
      - A stream of quads into one slice, all covering pixel 0, on alternating
        rows, for example (0, 0), (4, 0), (0, 0), (4, 0), with both ports
@@ -421,12 +432,15 @@ are given as (qx, qy) and bank row r = 8 qy + qx div 4.
      - Results match the reference model. No bank takes two accesses at one
        edge (checked at the bank wrapper), and the same-row quads are 8 cycles
        apart.
+     - ``hazard``, ``hazard_one_bank_stream``, without a check at the bank
+       wrapper
    * - ``blended_back_to_back``
      - Two fully covered blended quads into one slice on different rows, at
        ``BLEND_SAMPLES`` = 4 and again at 2.
      - At 4 the second reads 4 cycles after the first. At 2 the two pixel
        rows of a quad read 4 cycles apart and the quads 8 cycles apart.
        Results match the reference model.
+     - ``hazard``, ``hazard_blended_back_to_back``, at 4 only
 
 Run times
 ---------

@@ -8,9 +8,11 @@ module efb_ahb_master (
   output logic        hwrite,
   output logic [2:0]  hsize,
   output logic [31:0] hwdata,
+  input  logic        hready,
   input  logic        hreadyout,
   input  logic        hresp,
-  input  logic [31:0] hrdata
+  input  logic [31:0] hrdata,
+  output logic        foreign_wait
 );
 
   // REQUEST AND RESPONSE
@@ -30,6 +32,12 @@ module efb_ahb_master (
   int          idle_errors     = 0;   // HREADYOUT low or HRESP high outside a data phase
   bit          previous_error_cycle;
 
+  // A transfer to another slave of the bus can go first, with its data phase stretched for
+  // foreign_cycles. The bus HREADY is low then, and the request's address phase waits behind it.
+  int          foreign_cycles  = 0;
+  bit [31:0]   foreign_data    = 32'hBAD0_0BAD;
+  int          foreign_errors  = 0;   // this slave not ready or in error while unselected
+
   initial begin
     hsel   = 1'b0;
     haddr  = '0;
@@ -37,6 +45,7 @@ module efb_ahb_master (
     hwrite = 1'b0;
     hsize  = 3'd2;
     hwdata = '0;
+    foreign_wait = 1'b0;
     forever begin
       @(posedge clk);
       if (hresetn && (!hreadyout || hresp)) idle_errors++;
@@ -47,13 +56,33 @@ module efb_ahb_master (
         wait_states = 0;
         previous_error_cycle = 1'b0;
 
+        // write to another slave, whose data phase holds HREADY low
+        if (foreign_cycles > 0) begin
+          hsel   <= 1'b0;
+          htrans <= 2'b10;
+          haddr  <= ~request_address;
+          hwrite <= 1'b1;
+          hsize  <= 3'd2;
+          @(posedge clk);
+          foreign_wait <= 1'b1;
+          hwdata <= foreign_data;
+        end
+
         // address phase, extended while the previous data phase waits
         hsel   <= 1'b1;
         htrans <= request_trans;
         haddr  <= request_address;
         hwrite <= request_write;
         hsize  <= request_size;
-        do @(posedge clk); while (hresetn && !hreadyout);
+        if (foreign_cycles > 0) begin
+          repeat (foreign_cycles) begin
+            @(posedge clk);
+            if (!hreadyout || hresp) foreign_errors++;
+          end
+          foreign_wait <= 1'b0;
+          foreign_cycles = 0;
+        end
+        do @(posedge clk); while (hresetn && !hready);
         if (hresetn && hresp) idle_errors++;
 
         // data phase
@@ -70,7 +99,7 @@ module efb_ahb_master (
         while (!response_aborted) begin
           @(posedge clk);
           if (!hresetn) response_aborted = 1'b1;
-          else if (hreadyout) break;
+          else if (hready) break;
           else begin
             previous_error_cycle = hresp;
             wait_states++;

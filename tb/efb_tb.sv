@@ -151,22 +151,26 @@ module efb_tb;
     .bready           (axi_bready)
   );
 
+  logic foreign_wait;
+
   efb_ahb_master u_ahb (
-    .clk       (fabric_clk),
-    .hresetn   (fabric_rst_n),
-    .hsel      (ahb_hsel),
-    .haddr     (ahb_haddr),
-    .htrans    (ahb_htrans),
-    .hwrite    (ahb_hwrite),
-    .hsize     (ahb_hsize),
-    .hwdata    (ahb_hwdata),
-    .hreadyout (ahb_hreadyout),
-    .hresp     (ahb_hresp),
-    .hrdata    (ahb_hrdata)
+    .clk          (fabric_clk),
+    .hresetn      (fabric_rst_n),
+    .hsel         (ahb_hsel),
+    .haddr        (ahb_haddr),
+    .htrans       (ahb_htrans),
+    .hwrite       (ahb_hwrite),
+    .hsize        (ahb_hsize),
+    .hwdata       (ahb_hwdata),
+    .hready       (ahb_hready),
+    .hreadyout    (ahb_hreadyout),
+    .hresp        (ahb_hresp),
+    .hrdata       (ahb_hrdata),
+    .foreign_wait (foreign_wait)
   );
 
-  // Single slave, so the bus HREADY is the slave's own
-  assign ahb_hready = ahb_hreadyout;
+  // The bus HREADY is this slave's own, except while another slave stretches its data phase.
+  assign ahb_hready = ahb_hreadyout && !foreign_wait;
 
   // RUN STATE
   efb_scoreboard model = new();
@@ -225,15 +229,27 @@ module efb_tb;
   longint meter_first = 0;
   longint meter_last = 0;
   int     meter_quads = 0;
+  longint meter_cycles [$];
+
+  // beats kept for a test to judge, in place of the model's
+  bit         capture_beats = 1'b0;
+  bit [255:0] captured_beat [$];
 
   // AHB-Lite
   int ahb_transfers = 0;
 
   // CHECKING
+  // Checks call fail from many places and Verilator inlines each call, so the report is a
+  // function of its own that it keeps out of line.
   function automatic void fail(string message);
     errors++;
-    $display("BENCH FAIL %s (cycle %0d, time %0t)", message, cycle, $time);
-    if (errors >= max_errors) begin
+    report_failure(message, cycle, $time, errors >= max_errors);
+  endfunction
+
+  function automatic void report_failure(string message, longint at_cycle, time at_time, bit last);
+    /*verilator no_inline_task*/
+    $display("BENCH FAIL %s (cycle %0d, time %0t)", message, at_cycle, at_time);
+    if (last) begin
       $error("%s", message);
       $finish;
     end
@@ -273,6 +289,7 @@ module efb_tb;
         if (meter_quads == 0) meter_first = cycle;
         meter_last = cycle;
         meter_quads++;
+        meter_cycles.push_back(cycle);
       end
     end
   endfunction
@@ -349,7 +366,10 @@ module efb_tb;
       if (w_waiting && (!axi_wvalid || axi_wdata !== w_held || axi_wlast !== w_last_held)) fail("W changed before it was taken");
       if (axi_wvalid && axi_wready) begin
         if (model.expected_beat.size() == 0) fail("W beat with no beat expected");
-        else check_equal($sformatf("W beat %0d (row %0d, beat %0d)", beat_count, (beat_count % 512) / 8, beat_count % 8),
+        else if (capture_beats) begin
+          void'(model.expected_beat.pop_front());
+          captured_beat.push_back(axi_wdata);
+        end else check_equal($sformatf("W beat %0d (row %0d, beat %0d)", beat_count, (beat_count % 512) / 8, beat_count % 8),
                          axi_wdata, model.expected_beat.pop_front());
         check_equal("WSTRB", axi_wstrb, 32'hFFFF_FFFF);
         check_equal($sformatf("WLAST of beat %0d", beat_count), axi_wlast, beat_count % 8 == 7);
@@ -510,15 +530,37 @@ module efb_tb;
     ahb_transfers++;
   endfunction
 
-  task automatic ahb_access(bit write, bit [11:0] address, bit [31:0] data, bit [2:0] size,
-                            output bit [31:0] read_data, output bit error, input bit [1:0] trans = 2'b10);
-    ahb_start(write, address, data, size, trans);
+  // The transfers of ahb_access run in one process of their own, so that the bench holds one
+  // copy of a transfer and its checks, not one in every place that asks for a transfer.
+  bit        access_pending = 1'b0;
+  bit        access_write;
+  bit [11:0] access_address;
+  bit [31:0] access_data;
+  bit [2:0]  access_size;
+  bit [1:0]  access_trans;
+
+  initial forever begin
+    wait (access_pending);
+    ahb_start(access_write, access_address, access_data, access_size, access_trans);
     wait (!u_ahb.request_pending);
-    read_data = u_ahb.response_data;
-    error = u_ahb.response_error;
     if (u_ahb.response_aborted) fail("AHB-Lite transfer aborted without a fabric reset");
     if (u_ahb.protocol_errors != 0) fail("AHB-Lite ERROR response not in two cycles");
     if (u_ahb.idle_errors != 0) fail("AHB-Lite HREADYOUT low or HRESP high outside a data phase");
+    access_pending = 1'b0;
+  end
+
+  task automatic ahb_access(bit write, bit [11:0] address, bit [31:0] data, bit [2:0] size,
+                            output bit [31:0] read_data, output bit error, input bit [1:0] trans = 2'b10);
+    wait (!access_pending);
+    access_write = write;
+    access_address = address;
+    access_data = data;
+    access_size = size;
+    access_trans = trans;
+    access_pending = 1'b1;
+    wait (!access_pending);
+    read_data = u_ahb.response_data;
+    error = u_ahb.response_error;
   endtask
 
   task automatic reg_write(bit [11:0] address, bit [31:0] data, bit expect_error = 1'b0);
@@ -662,6 +704,14 @@ module efb_tb;
   function automatic void meter_start();
     meter_on = 1'b1;
     meter_quads = 0;
+    meter_cycles.delete();
+  endfunction
+
+  // Rate once the input stages, buses and FIFOs have filled, from the take of quad skip on
+  function automatic real meter_steady_rate(int skip);
+    meter_on = 1'b0;
+    if (meter_cycles.size() < skip + 2) return 0.0;
+    return real'(meter_cycles.size() - 1 - skip) / real'(meter_cycles[$] - meter_cycles[skip]);
   endfunction
 
   function automatic real meter_quads_per_cycle();

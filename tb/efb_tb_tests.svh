@@ -1,3 +1,10 @@
+// PROCESSES
+// The bench's tasks are inlined by Verilator into the process that calls them, and each
+// process becomes one C++ coroutine, which takes long to compile when it is large.
+// So the later cases of a test, and the larger steps within them, are tasks called in a
+// one-branch fork ... join: each runs as a process of its own, and the caller waits for it as
+// for a plain task call. Loops that Verilator would unroll hold no large bodies either.
+
 // WORKLOAD
 // Each port offers one quad per cycle and every slice gets one quad every
 // two cycles, alternating between the ports, with no location repeated.
@@ -56,8 +63,9 @@ task automatic test_hazard();
   real        distinct_rate;
   real        pair_rate;
   real        disjoint_rate;
+  real        pair_steady;
 
-  watchdog_cycles = 12000;
+  watchdog_cycles = 16000;
   wait_ready();
   reg_write(REG_STATE_BASE + 12'h010, state_ds_word(1'b0, 3'd0, 1'b0, 1'b1, 3'd7, 3'd0, 3'd0, 3'd6, 8'hFF));
   reg_write(REG_STATE_BASE + 12'h014, state_cb_word(8'hFF, 1'b1, 3'd1, 3'd1, 3'd1, 3'd1, 4'hF));
@@ -85,6 +93,7 @@ task automatic test_hazard();
     push_quad(0, stimulus.quad(qx, qy, 16'hFFFF, 4'd0, 8'h00, 9'h005));
   end
   wait_ports_empty();
+  pair_steady = meter_steady_rate(16);
   pair_rate = meter_quads_per_cycle();
   wait_cycles(30);
 
@@ -122,11 +131,103 @@ task automatic test_hazard();
   wait_pass_end();
   wait_outputs();
 
-  $display("hazard: distinct rows %0.3f, same-row pairs %0.3f, disjoint same-row pairs %0.3f quads per cycle",
-           distinct_rate, pair_rate, disjoint_rate);
+  $display("hazard: distinct rows %0.3f, same-row pairs %0.3f (steady %0.3f), disjoint same-row pairs %0.3f quads per cycle",
+           distinct_rate, pair_rate, pair_steady, disjoint_rate);
   if (distinct_rate < 0.48) fail($sformatf("one slice took %0.3f quads per cycle on distinct rows, not 0.5", distinct_rate));
   if (pair_rate < 0.19) fail($sformatf("same-row pairs ran at %0.3f quads per cycle, not 0.2", pair_rate));
+  if (pair_steady > 0.205) fail($sformatf("same-row pairs ran at %0.3f quads per cycle, faster than one pair in 10 cycles", pair_steady));
   if (disjoint_rate < 0.48) fail($sformatf("disjoint same-row pairs ran at %0.3f quads per cycle, not 0.5", disjoint_rate));
+
+  fork hazard_same_row_back_to_back(); join
+  fork hazard_one_bank_stream(); join
+  fork hazard_blended_back_to_back(); join
+  push_markers(9'h006);
+  wait_pass_end();
+  wait_outputs();
+endtask
+
+// A quad word with every sample at one depth.
+function automatic quad_word_t at_depth(quad_word_t word, bit [23:0] depth);
+  for (int s = 0; s < 16; s++) word[DEPTH_LSB + 24*s +: 24] = depth;
+  return word;
+endfunction
+
+// Render state n from its two words.
+task automatic set_state(int n, bit [31:0] ds, bit [31:0] cb);
+  reg_write(REG_STATE_BASE + 12'(8 * n), ds);
+  reg_write(REG_STATE_BASE + 12'(8 * n + 4), cb);
+endtask
+
+// Two quads from port 0 in consecutive cycles, then a quiet gap.
+task automatic back_to_back(quad_word_t first, quad_word_t second);
+  push_quad(0, first);
+  push_quad(0, second);
+  wait_ports_empty();
+  wait_cycles(20);
+endtask
+
+// SAME ROW BACK TO BACK
+// Pixel 0 of each pair is read by the second quad 8 cycles after the first, and its depth
+// test, color merge and stencil test depend on what the first wrote.
+task automatic hazard_same_row_back_to_back();
+  quad_word_t word;
+  quad_word_t second;
+
+  set_state(4, state_ds_word(1'b0, 3'd0, 1'b0, 1'b1, 3'd2, 3'd0, 3'd0, 3'd6, 8'hFF),
+               state_cb_word(8'hFF, 1'b0, 3'd0, 3'd0, 3'd0, 3'd0, 4'hF));
+  set_state(5, state_ds_word(1'b1, 3'd1, 1'b1, 1'b0, 3'd0, 3'd0, 3'd0, 3'd0, 8'hFF),
+               state_cb_word(8'hFF, 1'b0, 3'd0, 3'd0, 3'd0, 3'd0, 4'hF));
+  set_state(6, state_ds_word(1'b0, 3'd0, 1'b0, 1'b0, 3'd0, 3'd0, 3'd0, 3'd0, 8'hFF),
+               state_cb_word(8'hFF, 1'b0, 3'd0, 3'd0, 3'd0, 3'd0, 4'h1));
+
+  word = at_depth(stimulus.quad(5'd8, 5'd2, 16'h000F, 4'd5, 8'h00, 9'h006), 24'h000100);
+  second = at_depth(word, 24'h000200);
+  second[31:0] = ~word[31:0];
+  back_to_back(word, second);
+  word = stimulus.quad(5'd9, 5'd2, 16'h000F, 4'd0, 8'h00, 9'h006);
+  second = stimulus.quad(5'd9, 5'd2, 16'h000F, 4'd6, 8'h00, 9'h006);
+  back_to_back(word, second);
+  word = stimulus.quad(5'd10, 5'd2, 16'h000F, 4'd4, 8'h00, 9'h006);
+  second = stimulus.quad(5'd10, 5'd2, 16'h000F, 4'd4, 8'h01, 9'h006);
+  back_to_back(word, second);
+endtask
+
+// ONE BANK STREAM
+// Port 0 draws on row 0 and port 1 on row 1 of slice 0, both on pixel 0. The arbiter
+// alternates, so the rows alternate and each same-row read waits for the write 8 cycles back.
+// A quad passes the stencil test only if the previous quad's stencil write is visible.
+task automatic hazard_one_bank_stream();
+  real rate;
+
+  meter_start();
+  for (int k = 0; k < 96; k++) begin
+    push_quad(0, stimulus.quad(5'd0, 5'd0, 16'h000F, 4'd4, 8'(k), 9'h006));
+    push_quad(1, stimulus.quad(5'd4, 5'd0, 16'h000F, 4'd4, 8'(k), 9'h006));
+  end
+  wait_ports_empty();
+  rate = meter_steady_rate(16);
+  wait_cycles(30);
+  $display("hazard: one-bank stream %0.3f quads per cycle", rate);
+  if (rate < 0.245 || rate > 0.255)
+    fail($sformatf("alternating rows in one bank ran at %0.3f quads per cycle, not 0.25", rate));
+endtask
+
+// BLENDED BACK TO BACK
+task automatic hazard_blended_back_to_back();
+  bit [4:0] qx;
+  bit [4:0] qy;
+  real      rate;
+
+  meter_start();
+  for (int r = 32; r < 96; r++) begin
+    row_location(0, r, qx, qy);
+    push_quad(0, stimulus.quad(qx, qy, 16'hFFFF, 4'd2, 8'h00, 9'h006));
+  end
+  wait_ports_empty();
+  rate = meter_steady_rate(16);
+  $display("hazard: blended stream %0.3f quads per cycle", rate);
+  if (rate < 0.245 || rate > 0.255)
+    fail($sformatf("blended quads on distinct rows of one slice ran at %0.3f quads per cycle, not 0.25", rate));
 endtask
 
 // MARKERS
@@ -182,6 +283,44 @@ task automatic test_markers();
 
   wait_pass_end(40000);
   wait_outputs();
+
+  fork markers_behind_stalled_quad(); join
+  fork markers_next_tile_last_row(); join
+endtask
+
+// Colors low enough that a blend with them cannot saturate.
+function automatic quad_word_t dim(quad_word_t word);
+  word[127:0] = word[127:0] & {4{32'h3F3F_3F3F}};
+  return word;
+endfunction
+
+// Tile 6: each port's last quad waits in the tracker behind a quad on the same row, and the
+// marker follows it at once. Port 1 also leaves depth 0x10 at (28, 31).
+task automatic markers_behind_stalled_quad();
+  quad_word_t word;
+
+  set_state(4, state_ds_word(1'b1, 3'd1, 1'b1, 1'b0, 3'd0, 3'd0, 3'd0, 3'd0, 8'hFF),
+               state_cb_word(8'hFF, 1'b0, 3'd0, 3'd0, 3'd0, 3'd0, 4'hF));
+  set_state(5, state_ds_word(1'b1, 3'd1, 1'b1, 1'b0, 3'd0, 3'd0, 3'd0, 3'd0, 8'hFF),
+               state_cb_word(8'hFF, 1'b1, 3'd1, 3'd1, 3'd1, 3'd1, 4'hF));
+  set_state(6, 32'h0000_0000, state_cb_word(8'hFF, 1'b0, 3'd0, 3'd0, 3'd0, 3'd0, 4'hF));
+  word = dim(at_depth(stimulus.quad(5'd28, 5'd31, 16'hFFFF, 4'd4, 8'h00, 9'h016), 24'h000010));
+  push_quad(1, word);
+  wait_ports_empty();
+  for (int port = 0; port < 2; port++) begin
+    push_quad(port, stimulus.quad(5'(port), 5'd0, 16'hFFFF, 4'd6, 8'h00, 9'h016));
+    push_quad(port, stimulus.quad(5'(port), 5'd0, 16'hFFFF, 4'd6, 8'h00, 9'h016));
+  end
+  push_markers(9'h016);
+endtask
+
+// Tile 7: its first quad on port 0 is offered from the cycle after tile 6's marker, on row 255.
+// It passes its depth test and blends with the clear color only if row 255 was cleared first.
+task automatic markers_next_tile_last_row();
+  push_quad(0, dim(at_depth(stimulus.quad(5'd28, 5'd31, 16'hFFFF, 4'd5, 8'h00, 9'h017), 24'h000020)));
+  push_markers(9'h017);
+  wait_pass_end();
+  wait_outputs();
 endtask
 
 // CORE RESET
@@ -190,7 +329,7 @@ task automatic test_core_reset();
   int        taken;
   bit        write_done;
 
-  watchdog_cycles = 22000;
+  watchdog_cycles = 30000;
 
   // reset while a write crosses, early and late in its data phase
   wait_ready();
@@ -271,6 +410,44 @@ task automatic test_core_reset();
   wait_ready();
   random_tile(60, 9'h045, 16'h0001);
   wait_outputs();
+
+  fork core_reset_during_clear(); join
+  fork core_reset_clear_at_marker(); join
+endtask
+
+// Core reset, then the ERROR answers until READY, and the ports open.
+task automatic reset_to_ready(int hold_cycles);
+  assert_core_reset(hold_cycles);
+  poll_until_ready();
+  wait_ready();
+  status_check(32'h0000_0001);
+endtask
+
+// Reset in the middle of a commanded clear pass.
+task automatic core_reset_during_clear();
+  reg_write(REG_CLEAR_COLOR, 32'h6A6A_6A6A);
+  reg_write(REG_CLEAR_DEPTH_STENCIL, 32'h3300_0400);
+  reg_write(REG_CONTROL, 32'h1);
+  status_check(32'h0000_0003);
+  wait_cycles(60);
+  reset_to_ready(6);
+  reg_check(REG_CLEAR_COLOR);
+  reg_check(REG_CLEAR_DEPTH_STENCIL);
+  random_tile(60, 9'h046, 16'h0001);
+  wait_outputs();
+endtask
+
+// Reset while a clear request waits for port 0's marker.
+task automatic core_reset_clear_at_marker();
+  u_port0.push(stimulus.marker(9'h047), 0);
+  wait_ports_empty();
+  reg_write(REG_CLEAR_COLOR, 32'h2B2B_2B2B);
+  reg_write(REG_CONTROL, 32'h1);
+  status_check(32'h0000_000B);
+  reset_to_ready(6);
+  program_states(0, 3);
+  random_tile(60, 9'h047, 16'h000F);
+  wait_outputs();
 endtask
 
 // FABRIC RESET
@@ -346,7 +523,7 @@ task automatic test_clear();
   bit [31:0] status;
   int        taken;
 
-  watchdog_cycles = 22000;
+  watchdog_cycles = 32000;
   wait_ready();
 
   // clear command after reset with new values
@@ -412,13 +589,168 @@ task automatic test_clear();
   end
   random_tile(40, 9'h109, 16'h000F);
   wait_outputs();
+
+  // clear request while port 0 takes a quad in every cycle
+  reg_write(REG_CLEAR_COLOR, 32'h3C5A_7896);
+  reg_write(REG_CLEAR_DEPTH_STENCIL, 32'h0480_0000);
+  fork clear_race(); join
+
+  // clear request behind a drained tile that waits for a free tile-done entry
+  fork clear_behind_full_queue(); join
+endtask
+
+// A clear request against an idle block, with port 0 offering quads from about the cycle in
+// which the clear closes it. The offset sweeps across that cycle. The first quad of each try is
+// on row 0, which the clear pass writes first.
+task automatic clear_race();
+  int latency;
+  int hits;
+  int location;
+  bit hit;
+
+  fork clear_close_latency(latency); join
+  hits = 0;
+  location = 0;
+  for (int offset = latency - 8; offset <= latency + 3; offset++) begin
+    fork clear_race_try(offset, location, hit); join
+    if (hit) hits++;
+  end
+  $display("clear race: write to port closure %0d cycles, %0d of 12 offsets took a quad in the last ready cycle",
+           latency, hits);
+  if (hits == 0) fail("no quad was taken in the last ready cycle before a clear");
+  push_markers(9'h10A);
+  wait_pass_end();
+  wait_outputs();
+endtask
+
+// Cycles from the start of a clear request's write to the fall of quad0_ready, with no quads.
+task automatic clear_close_latency(output int latency);
+  latency = 0;
+  fork
+    reg_write(REG_CONTROL, 32'h1);
+  join_none
+  while (quad0_ready) begin
+    @(posedge core_clk);
+    latency++;
+  end
+  while (!quad0_ready || !quad1_ready) @(posedge core_clk);
+  wait_cycles(20);
+endtask
+
+// Quads for port 0 from row 0 on, each try on fresh locations of the rows below it.
+function automatic void race_quads(inout int location);
+  push_quad(0, stimulus.quad(5'd0, 5'd0, 16'hFFFF, 4'd0, 8'h00, 9'h10A));
+  for (int n = 0; n < 24; n++) begin
+    push_quad(0, stimulus.quad(5'(location % 32), 5'(location / 32 + 1), 16'(random32()) | 16'h1111,
+                               4'(random_below(4)), 8'(random32()), 9'h10A));
+    location++;
+  end
+endfunction
+
+// One try: the clear request, and quads offered offset cycles after its write starts. Hit when
+// port 0 took a quad in the last cycle that quad0_ready was high before the clear.
+task automatic clear_race_try(int offset, inout int location, output bit hit);
+  int closed;
+
+  fork
+    reg_write(REG_CONTROL, 32'h1);
+  join_none
+  wait_cycles(offset);
+  race_quads(location);
+  hit = 1'b0;
+  closed = 0;
+  while (closed < 64) begin
+    @(posedge core_clk);
+    if (quad0_ready) begin
+      hit = quad0_valid;
+      closed = 0;
+    end else closed++;
+  end
+  while (!quad0_ready || !quad1_ready) @(posedge core_clk);
+  wait_ports_empty();
+  wait_cycles(20);
+endtask
+
+// Tiles A and B complete and their tile-done messages wait in the queue.
+task automatic queue_two_tiles(bit [8:0] tile_a, bit [8:0] tile_b);
+  rast_ready_percent = 0;
+  random_tile(40, tile_a, 16'h000F);
+  random_tile(40, tile_b, 16'h000F);
+  while (response_count < 64 * model.tiles_resolved) @(posedge core_clk);
+  wait_cycles(4);
+  status_check(32'h0000_0041);
+endtask
+
+// Open the rasterizer bus. The next burst after the given count of bursts must come only after
+// the first tile-done message has been taken.
+task automatic burst_after_take(int bursts, string what);
+  longint take_at;
+
+  rast_ready_percent = 100;
+  take_at = 0;
+  while (address_count == bursts) begin
+    @(posedge core_clk);
+    if (take_at == 0 && rast_valid && rast_ready) take_at = cycle;
+  end
+  if (take_at == 0 || cycle <= take_at)
+    fail($sformatf("%s's first burst at cycle %0d, first tile-done taken at %0d", what, cycle, take_at));
+endtask
+
+task automatic clear_behind_full_queue();
+  int first_address;
+
+  fork queue_two_tiles(9'h10B, 9'h10C); join
+  fork clear_behind_drained_tile(first_address); join
+
+  // C resolves once A's message is taken, then the clear runs
+  fork burst_after_take(first_address, "tile"); join
+  fork clear_after_tile(); join
+endtask
+
+// Tile C drains behind the full queue, then the clear request, which waits with it.
+task automatic clear_behind_drained_tile(output int first_address);
+  stimulus.new_owners();
+  random_quads(40, 9'h10D, 16'h000F, 0);
+  push_markers(9'h10D);
+  wait_ports_empty();
+  wait_cycles(100);
+  status_check(32'h0000_0059);
+  first_address = address_count;
+  reg_write(REG_CONTROL, 32'h1);
+  status_check(32'h0000_005B);
+  wait_cycles(300);
+  if (address_count != first_address) fail("tile resolved while two tile-done messages waited");
+  status_check(32'h0000_005B);
+endtask
+
+// New clear values written during the tile's pass go to the clear behind it.
+task automatic clear_after_tile();
+  bit [31:0] status;
+  int        polls;
+
+  reg_write(REG_CLEAR_COLOR, 32'hC3A5_5A3C);
+  reg_write(REG_CLEAR_DEPTH_STENCIL, 32'h1100_2200);
+  wait_pass_end();
+  polls = 0;
+  do begin
+    reg_read(REG_STATUS, status);
+    if (++polls > 400) begin
+      fail("timeout: STATUS.CLEAR_BUSY stays high behind a tile");
+      return;
+    end
+  end while (status[STATUS_CLEAR_BUSY]);
+  model.clear_memory();
+  clear_armed = 1'b0;
+  wait_outputs();
+  random_tile(40, 9'h10E, 16'h000F);
+  wait_outputs();
 endtask
 
 // RASTERIZER BACK-PRESSURE
 task automatic test_rast_backpressure();
   int taken;
 
-  watchdog_cycles = 16000;
+  watchdog_cycles = 24000;
   wait_ready();
   program_states(0, 3);
   program_target(2'd0, 32'h0600_0000, 32'h0000_2000);
@@ -449,6 +781,32 @@ task automatic test_rast_backpressure();
 
   rast_ready_percent = 100;
   push_markers(9'h0D0);
+  wait_pass_end();
+  wait_outputs();
+
+  fork rast_reservations_held(); join
+endtask
+
+// Two tiles reserved with no response yet, a third drained behind them.
+task automatic rast_reservations_held();
+  int first_address;
+
+  rast_ready_percent = 0;
+  b_hold = 1'b1;
+  first_address = address_count;
+  random_tile(60, 9'h0E0, 16'h000F);
+  random_tile(60, 9'h0E1, 16'h000F);
+  push_markers(9'h0E2);
+  wait_cycles(700);
+  if (address_count != first_address + 128) fail("tile C resolved while tiles A and B held their reservations");
+  status_check(32'h0000_0019);
+  b_hold = 1'b0;
+  while (response_count < first_address + 128) @(posedge core_clk);
+  wait_cycles(400);
+  if (address_count != first_address + 128) fail("tile C resolved while two tile-done messages waited");
+  status_check(32'h0000_0059);
+
+  fork burst_after_take(first_address + 128, "tile C"); join
   wait_pass_end();
   wait_outputs();
 endtask
@@ -505,7 +863,7 @@ task automatic test_registers();
   bit [31:0] data;
   bit        error;
 
-  watchdog_cycles = 16000;
+  watchdog_cycles = 20000;
   wait_ready();
 
   // ERROR in reset and during the automatic clear
@@ -603,7 +961,143 @@ task automatic test_registers();
   // CLEAR_BUSY, with OKAY answers during the clear
   quiet_clear();
   status_check(32'h0000_0001);
+
+  fork registers_behind_other_slave(); join
+  fork render_state_in_flight(); join
 endtask
+
+// Transfers whose address phase waits behind another slave's data phase, stretched by 1, 4
+// and 7 cycles: each write and its read-back go behind one.
+task automatic registers_behind_other_slave();
+  int stretch [$] = '{1, 4, 7};
+
+  foreach (stretch[i]) begin
+    u_ahb.foreign_cycles = stretch[i];
+    u_ahb.foreign_data = 32'hBAD0_0000 + 32'(stretch[i]);
+    reg_write(REG_CLEAR_COLOR, 32'h1357_9BD0 + 32'(stretch[i]));
+    u_ahb.foreign_cycles = stretch[i];
+    reg_check(REG_CLEAR_COLOR);
+  end
+  if (u_ahb.foreign_errors != 0)
+    fail($sformatf("HREADYOUT low or HRESP high at %0d edges while another slave held HREADY low", u_ahb.foreign_errors));
+endtask
+
+// RENDER STATE IN FLIGHT
+// A render state is rewritten while both ports stream quads that use it, each on its own
+// location. With the old state a quad writes its colors, with the new depth state it writes
+// nothing. Old depth with the new color state would write red alone and is a mix.
+localparam int RS_QUADS = 400;
+localparam bit [23:0] RS_DEPTH = 24'h123456;
+
+task automatic render_state_in_flight();
+  quad_word_t words [$];
+  bit [31:0]  clear_color;
+  bit [23:0]  clear_depth;
+  int         old_count;
+  bit [23:0]  depth_min;
+  bit [23:0]  depth_max;
+
+  set_state(9, state_ds_word(1'b1, 3'd1, 1'b1, 1'b0, 3'd0, 3'd0, 3'd0, 3'd0, 8'hFF),
+               state_cb_word(8'hFF, 1'b0, 3'd0, 3'd0, 3'd0, 3'd0, 4'hF));
+  program_target(2'd0, 32'h0C00_0000, 32'h0000_1000);
+  clear_color = model.color[0];
+  clear_depth = model.depth[0];
+  rast_ready_percent = 0;
+  capture_beats = 1'b1;
+  captured_beat.delete();
+
+  render_state_quads(words);
+  fork render_state_rewrite(); join
+  push_markers(9'h035);
+  wait_pass_end();
+  while (model.expected_beat.size() > 0) @(posedge core_clk);
+  capture_beats = 1'b0;
+
+  judge_render_state(words, clear_color, old_count);
+  check_untouched_pixels(words.size(), clear_color);
+
+  // the tile-done message follows from the same outcome
+  depth_min = old_count > 0 && RS_DEPTH < clear_depth ? RS_DEPTH : clear_depth;
+  depth_max = old_count > 0 && RS_DEPTH > clear_depth ? RS_DEPTH : clear_depth;
+  model.expected_message[model.expected_message.size() - 1] = {6'b0, 1'b0, 9'h035, depth_max, depth_min};
+  rast_ready_percent = 100;
+  wait_outputs();
+endtask
+
+// Fully covered quads with render state 9 at depth RS_DEPTH, one per location, alternating
+// between the ports, row by row from (0, 0).
+function automatic void render_state_quads(ref quad_word_t words [$]);
+  for (int n = 0; n < RS_QUADS; n++) begin
+    quad_word_t word;
+    word = at_depth(stimulus.quad(5'(n % 32), 5'(n / 32), 16'hFFFF, 4'd9, 8'h00, 9'h035), RS_DEPTH);
+    words.push_back(word);
+    push_quad(n % 2, word);
+  end
+endfunction
+
+// Once 40 of the quads are taken, state 9 turns to a depth test that never passes and a
+// color mask of red alone. Some quads must still wait at the ports.
+task automatic render_state_rewrite();
+  int taken;
+
+  taken = quads_taken;
+  while (quads_taken < taken + 40) @(posedge core_clk);
+  set_state(9, state_ds_word(1'b1, 3'd0, 1'b1, 1'b0, 3'd0, 3'd0, 3'd0, 3'd0, 8'hFF),
+               state_cb_word(8'hFF, 1'b0, 3'd0, 3'd0, 3'd0, 3'd0, 4'h1));
+  if (quads_taken >= taken + RS_QUADS) fail("the render-state writes came after every quad was taken");
+endtask
+
+// The color of pixel (x, y) in the captured beats of a 64-pixel wide tile.
+function automatic bit [31:0] captured_pixel(int x, int y);
+  bit [255:0] beat;
+  beat = captured_beat[(64 * y + x) / 8];
+  return beat[32 * (x % 8) +: 32];
+endfunction
+
+// How quad n came out at pixel p: 0 its own color (old state), 1 the clear color (new state),
+// 2 anything else.
+function automatic int pixel_outcome(int n, int p, quad_word_t word, bit [31:0] clear_color);
+  bit [31:0] seen;
+  bit [31:0] color;
+  seen = captured_pixel(2 * (n % 32) + p % 2, 2 * (n / 32) + p / 2);
+  color = word[32*p +: 32];
+  if (seen == color) return 0;
+  if (seen == clear_color) return 1;
+  $display("render state in flight: quad %0d pixel %0d seen %08h, color %08h, clear %08h", n, p, seen,
+           color, clear_color);
+  return 2;
+endfunction
+
+// Each quad's four pixels show the old state or the new, never a mix, and both occur.
+function automatic void judge_render_state(ref quad_word_t words [$], input bit [31:0] clear_color,
+                                           output int old_count);
+  int new_count;
+  old_count = 0;
+  new_count = 0;
+  foreach (words[n]) begin
+    int outcome [4];
+    for (int p = 0; p < 4; p++) outcome[p] = pixel_outcome(n, p, words[n], clear_color);
+    if (outcome[0] == 2 || outcome[0] != outcome[1] || outcome[0] != outcome[2] || outcome[0] != outcome[3])
+      fail($sformatf("quad %0d at (%0d, %0d) mixed the old and new render state: pixel outcomes %0d %0d %0d %0d",
+                     n, n % 32, n / 32, outcome[0], outcome[1], outcome[2], outcome[3]));
+    if (outcome[0] == 0) old_count++;
+    else new_count++;
+  end
+  $display("render state in flight: %0d quads with the old state, %0d with the new", old_count, new_count);
+  if (old_count == 0 || new_count == 0) fail("the render-state write did not fall among the quads");
+endfunction
+
+// Every pixel outside the locations of the first quads, which no quad covers, keeps the clear color.
+function automatic void check_untouched_pixels(int quads, bit [31:0] clear_color);
+  for (int i = 0; i < 64 * 64; i++) begin
+    int x;
+    int y;
+    x = i % 64;
+    y = i / 64;
+    if (32 * (y / 2) + x / 2 >= quads && captured_pixel(x, y) != clear_color)
+      fail($sformatf("pixel (%0d, %0d) with no quad is not the clear color", x, y));
+  end
+endfunction
 
 // RANDOM
 task automatic test_random();
