@@ -34,3 +34,7 @@ top_base_place_06,efb_top,3_place,-312.3,-89843,-21.3,0.098,,142687,37025,efb_to
 top_narrow_place_06,efb_top,3_place,-128.0,-28821,-5.9,0.099,,142683,35644,efb_top_place.rst
 top_base_place_07,efb_top,3_place,-138.4,-26372,-21.4,0.079,,142613,35747,efb_top_place.rst
 top_narrow_place_07,efb_top,3_place,-69.1,-5654,-21.0,0.089,,142570,35267,efb_top_place.rst
+slice_final_01,efb_slice,6_final,4.3,0,5.2,55,0,17837,46819,efb_partitions_route.rst
+resolve_final_01,efb_resolve,6_final,6.5,0,-0.1,,0,5819,18221,efb_partitions_route.rst
+slice_final_02,efb_slice,6_final,17.2,0,1.4,46,0,17579,43825,efb_partitions_route.rst
+resolve_final_03,efb_resolve,6_final,11.3,0,2.2,10,0,5776,17958,efb_partitions_route.rst
