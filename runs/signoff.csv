@@ -1,4 +1,19 @@
 name,figure,value
+efb_resolve,bench_blended_pixels_per_cycle,4.055
+efb_resolve,bench_resolve_cycles,512
+efb_resolve,bench_unblended_pixels_per_cycle,8
+efb_resolve,cell_area_um2,2663.66
+efb_resolve,core_area_um2,6613.75
+efb_resolve,die_area_um2,10399.3
+efb_resolve,excepted_endpoints,0
+efb_resolve,exceptions,4
+efb_resolve,hold_slack_ns,0.002451
+efb_resolve,period_ns,0.909
+efb_resolve,power_mw,14.0649
+efb_resolve,setup_slack_ns,0.011147
+efb_resolve,synth_cells,10773
+efb_resolve,timed_endpoints,16304
+efb_resolve,wire_length_um,185014
 efb_slice,bench_blended_pixels_per_cycle,4.055
 efb_slice,bench_resolve_cycles,512
 efb_slice,bench_unblended_pixels_per_cycle,8
