@@ -16,7 +16,12 @@ set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
 # PORT DRIVE AND LOAD
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R [all_inputs]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R [all_inputs -no_clocks]
+# Abstract views are written without the clock drivers, which would
+# otherwise sit in every arc of the view.
+if {![info exists ::abstract_views] || !$::abstract_views} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R [get_ports {core_clk fabric_clk}]
+}
 set_load 10 [all_outputs]
 
 # PORT BUDGETS

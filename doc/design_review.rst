@@ -160,3 +160,105 @@ names the testbench run (``+test=NAME``), model or flow run that covers it.
      - It is constrained on ``fabric_clk`` with the AHB-Lite budget of 0 to
        1.0 ns.
      - Constraints and ``signoff --early`` in CI
+
+Top floorplan review
+--------------------
+
+The top-level floorplan was read against the requirements and the plan by a
+reviewer who had no part in it: data flow, channels, pin sides, the east
+strip, power and clock, with track counts taken from the floorplan DEF and
+figures from the placed runs. The findings and their state:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - TR-1
+     - Nothing holds the ports and the dispatch in the north strip. The
+       placer puts most slice-bus registers and the render-state table near
+       the slices' pins, and their nets cross the midline in the upper
+       channel (1,227 nets in the base against about 330 free tracks).
+     - high
+     - Open. A region for the ports, the dispatch and the register file in
+       the north strip was tried twice and left placed timing at -1.3 ns,
+       because repair buffers for the strip's nets were placed in the upper
+       channel, and the upper channel still overflowed (see
+       ``runs/efb_top_route.rst``).
+     - Top global route (``top_*_grt_*`` probes)
+   * - TR-2
+     - The north strip was sized from raw track counts, but its own grid
+       blocks a third of M4 and 107 M6 tracks, so the crossing needs 93% of
+       the free tracks.
+     - high
+     - Fixed: the strip is derived from the free tracks (27.2 per um) and is
+       62.64 um tall (``flow/efb_top/outline.tcl``).
+     - Floorplan log of every top run
+   * - TR-3
+     - The read-data pins of ``u_slice1`` and ``u_slice3`` run in the reverse
+       order to the resolve's, so all 282 nets of each cross in a channel.
+     - high
+     - Fixed: the resolve spreads ``rb1_*`` and ``rb3_*`` east to west.
+     - ``resolve_final_03``
+   * - TR-4
+     - Every AXI4 pin has about 170 um of wire over a slice that cannot be
+       buffered, inside its 382 ps budget.
+     - high
+     - Fixed: a south strip of 20 rows holds the AXI4 pin registers and
+       every register whose next state depends on an AXI4 input.
+     - Top runs from ``top_*_final_10``
+   * - TR-5
+     - No clock trunk exists, and the stock tree put a top register at
+       1,100 ps with 864 ps of skew.
+     - high
+     - Partly fixed: our own trunk with seven taps and five partition
+       branches, balanced after the tree (``flow/efb_top/cts_pre.tcl``,
+       ``cts_post.tcl``). The flat targets are not met yet.
+     - ``top-flat-*`` on ``top_*_final_10``
+   * - TR-6
+     - The AXI4 region swept in every reset synchronizer through the reset
+       and tie nets, so ``u_reset_sync_quad0`` sat 456 um from its pin.
+     - medium
+     - Fixed: the sweep passes by nets to fixed cells, synchronizers and tie
+       cells.
+     - Region counts in the floorplan log
+   * - TR-7
+     - The two ports' valid and ready pins are 196 um apart, but the marker
+       and clear logic reads both valids in one cycle.
+     - medium
+     - Fixed: both pairs meet at the midline.
+     - Top placement timing groups
+   * - TR-8
+     - The bump points are written but sign-off never reads them, so the IR
+       figure is fed over whole M9 straps.
+     - medium
+     - Fixed: ``signoff/efb_top.toml`` includes each revision's
+       ``power_sources.toml``.
+     - ``signoff run`` of the top (ir)
+   * - TR-9
+     - 42 south pins, 72 north pins and 64 to 103 pins per partition lie in
+       line with a strap and need a jog.
+     - low
+     - Open.
+     - None yet
+   * - TR-10
+     - The resolve's AXI4 pins are in name order, the top's by channel, so
+       B runs 142 um along the lower channel.
+     - low
+     - Fixed: the resolve uses the top's order.
+     - ``resolve_final_03``
+   * - TR-11
+     - The integration notes gave the AXI4 pin order wrongly.
+     - low
+     - Fixed: the table follows the pin script.
+     - ``doc/integration.rst``
+   * - TR-12
+     - No automatic check holds the top's floorplan rules, and the pin-move
+       check runs by hand.
+     - low
+     - Open.
+     - None yet

@@ -5,9 +5,10 @@ The top holds the four slices and the resolve engine as placed blocks, in
 three rows. The slices sit in the corners and face the middle band, where
 the resolve engine lies between two regions of the top's own logic. A strip
 along the north edge holds the quad input registers, the render-state lookup
-and the dispatch. The AXI4 register slice lies in the channel under the
-resolve engine. In the base revision a second strip along the east edge
-holds only top-level cells and the rasterizer pins.
+and the dispatch. A thin strip along the south edge holds the AXI4 pin
+registers, and the skid registers of the AXI4 slice lie in the channel under
+the resolve engine. In the base revision a strip along the east edge holds
+only top-level cells and the rasterizer pins.
 
 .. image:: images/efb_top_placed.png
    :width: 400
@@ -22,27 +23,27 @@ holds only top-level cells and the rasterizer pins.
      - Pin edge faces
    * - ``u_slice0``
      - ``efb_slice``
-     - 2.160, 242.460
+     - 2.160, 247.860
      - R0
      - south
    * - ``u_slice1``
      - ``efb_slice``
-     - 204.040, 242.460
+     - 204.040, 247.860
      - MY
      - south
    * - ``u_slice2``
      - ``efb_slice``
-     - 2.160, 2.160
+     - 2.160, 7.560
      - MX
      - north
    * - ``u_slice3``
      - ``efb_slice``
-     - 204.040, 2.160
+     - 204.040, 7.560
      - R180
      - north
    * - ``u_resolve``
      - ``efb_resolve``
-     - 92.256, 181.440
+     - 92.256, 186.840
      - R0
      - north and south
 
@@ -63,10 +64,22 @@ halves of the block, so 2 x 597 = 1,194 wires cross the vertical midline.
 Over the partitions the top has only M7, which runs vertically, so the
 crossing uses M4 and M6 in the strip (M2 serves the cells):
 
-- M4 at 48 nm pitch and M6 at 64 nm give 20.83 + 15.63 = 36.46 tracks per um;
-- at 70% use that is 25.52 wires per um;
-- 1,194 / 25.52 = 46.79 um, rounded up to 174 rows, so the strip is
-  46.98 um tall.
+- M4 at 48 nm pitch gives 20.83 tracks per um, but the strip carries the
+  partitions' grid, and the pads of the followpin vias under every M5 strap
+  take a third of M4, which leaves 13.89;
+- M6 at 64 nm gives 15.63 tracks per um, less six tracks for each of the two
+  M6 straps every 5.4 um, which leaves 13.40;
+- at 70% use of the 27.29 free tracks per um that is 19.10 wires per um;
+- 1,194 / 19.10 = 62.5 um, rounded up to 232 rows, so the strip is
+  62.64 um tall.
+
+South strip. The AXI4 pins lie 170 um from the lower channel over
+``u_slice2`` or ``u_slice3``, where no buffer can stand, and that wire does
+not fit in the 382 ps that the port budget leaves. A strip of 20 rows
+(5.4 um) along the south edge holds every register that drives or takes an
+AXI4 pin, straight above its pin, and every register whose next state
+depends on an AXI4 input. Four of its rows lie in the slices' halo, so 16
+rows hold cells.
 
 Columns. The core starts 2.16 um (8 rows) inside the die on every side.
 Slice pins are on M5, and a copy of a slice is placed so that its pins fall
@@ -96,6 +109,8 @@ Height. From the south:
      - Height (um)
    * - Core margin
      - 2.16
+   * - South strip
+     - 5.40
    * - ``u_slice2``, ``u_slice3``
      - 167.40
    * - Channel
@@ -107,29 +122,31 @@ Height. From the south:
    * - ``u_slice0``, ``u_slice1``
      - 167.40
    * - North strip
-     - 46.98
+     - 62.64
    * - Core margin
      - 2.16
    * - Total
-     - 459.00
+     - 480.06
 
 The channels are 44 rows, so every plain channel is under 12 um. The base
-outline is 421.45 x 459.00 um (width over height 0.92) and the narrow outline
-396.163 x 459.00 um (0.86). The slice came out taller than planned (167.40
-against 151 um), which is what moves the block away from square.
+outline is 421.45 x 480.06 um (width over height 0.88) and the narrow outline
+396.163 x 480.06 um (0.83). The slice came out taller than planned (167.40
+against 151 um), and the north strip and the south strip add 21.06 um, which
+is what moves the block away from square.
 
 Top-level logic has these regions, outside the blocks and a halo of 1.08 um:
 
-- the north strip, 46.98 um over the full core width;
+- the north strip, 62.64 um over the full core width;
+- the south strip, 16 usable rows over the full core width;
 - west and east of the resolve engine in the middle band, 92.1 um each;
 - the two horizontal channels;
 - the east strip north of the lower channel, in the base revision only.
 
 Rows narrower than 14 um are removed, so the vertical channel between the
 slice columns holds no cells and serves routing only. The rows of the east
-strip south of the lower channel are removed as well. They lie next to no pin
-of their own, and the placer drew the AXI4 port buffers into them, 200 um
-east of their pins.
+strip between the south strip and the lower channel are removed as well.
+They lie next to no pin of their own, and the placer drew the AXI4 port
+buffers into them, 200 um east of their pins.
 
 Pins
 ----
@@ -147,12 +164,11 @@ evenly over their range in the order given.
    * - north
      - M5
      - x 2.16 to 198.06
-     - ``quad0_data[0]`` to ``[279]``, ``quad0_valid``, ``quad0_ready``,
-       ``quad0_data[280]`` to ``[559]``
+     - ``quad0_data[0]`` to ``[559]``, ``quad0_valid``, ``quad0_ready``
    * - north
      - M5
      - x 198.06 to 393.96
-     - the same for ``quad1_``
+     - ``quad1_ready``, ``quad1_valid``, ``quad1_data[0]`` to ``[559]``
    * - south
      - M7
      - x 0 to 2.16
@@ -167,31 +183,29 @@ evenly over their range in the order given.
        ``axi_bready``, ``axi_bresp``, ``axi_wstrb``
    * - west
      - M4
-     - y 169.56 to 242.46
+     - y 174.96 to 247.86
      - ``scan_in[k]``, ``scan_out[k]`` for k = 0 to 43, ``test_mode``,
        ``scan_en``, ``core_rst_n``, ``fabric_rst_n``, ``fabric_clk``, then
        AHB-Lite (hsel, haddr, htrans, hwrite, hsize, hwdata, hready,
        hreadyout, hresp, hrdata)
    * - east
      - M4
-     - y 181.44 to 230.58
+     - y 186.84 to 235.98
      - ``rast_valid``, ``rast_ready``, ``rast_data[0]`` to ``[63]``
 
 Buses run from bit 0 in the direction of increasing x (north, south) or y
 (west, east). Port 0 takes the west half of the north edge and port 1 the
-east half, in the same order, so bit i of the two ports lies exactly half
-the span apart and each bit's crossbar wires are equally long. Valid and
-ready sit in the middle of their port, closest to all of its flops.
+east half, with the data bits in the same order, so bit i of the two ports
+lies half the span apart, two slots aside. Both ports' valid and ready pins
+meet at the midline, because the marker and clear logic reads both valids in
+one cycle and drives both ports' ready flops.
 
-The clock pin is at the south-west corner, west of the slices, so that its
-trunk can run up the west margin to the middle band, where the partitions'
-clock pins face it. The AXI4 pins lie under the resolve engine. No cell can
-be placed between the lower channel and the south edge, so every AXI4 path
-crosses ``u_slice2`` or ``u_slice3`` on M7 without a buffer (about 170 um),
-and a pin straight below the resolve keeps the rest of the path short. The
-tied AXI4 fields take the two ends of the range, and each channel's valid and
-ready sit in the middle of its data, nearest to the registers that they
-steer. The west pins all lie beside the middle band and its channels, where
+The clock pin is at the south-west corner, west of the slices, where the
+trunk's root buffer stands in the south strip. The AXI4 pins lie under the
+resolve engine, in the order of the resolve's own AXI4 pins, with their
+registers in the south strip above them. The tied AXI4 fields take the two
+ends of the range, and each channel's valid and ready sit in the middle of
+its data, nearest to the registers that they steer. The west pins all lie beside the middle band and its channels, where
 the AHB-Lite slave and the register crossing are placed.
 The east pins lie level with the resolve engine. No north, west or south pin
 lies in the east 6% of the base width.
@@ -254,10 +268,41 @@ The top's regions get the partitions' own grid, and the M7 straps join the
 M6 straps of the regions and the partitions' M6 supply pins to the M8 and
 M9 mesh. The package's bumps sit on the M9 straps, 50 um apart along a strap
 and between straps of one rail, with VSS 25 um above VDD. The grid step
-writes them as sign-off feed points to
-``build/efb_top/VARIANT/results/power_sources.toml`` (a ``[power]`` table
-with ``sources.VDD`` and ``sources.VSS``), 72 VDD and 81 VSS points in the
-base.
+writes them to ``build/efb_top/VARIANT/results/power_sources.toml`` (a
+``[power]`` table with ``sources.VDD`` and ``sources.VSS``), and
+``make -f flow/efb_top/top.mk top-bumps`` copies them to
+``signoff/efb_top_power_VARIANT.toml``, which the sign-off configuration
+includes as the feed points of each revision. ``top-bumps-check`` fails if a
+floorplan no longer matches the committed points.
+
+Clock
+-----
+
+Our own trunk (``flow/efb_top/cts_pre.tcl``) starts at a root buffer beside
+the pin in the south strip and runs east along the strip to the vertical
+channel, up that channel to the lower channel, over the resolve engine to
+the upper channel and up the channel between the northern slices to the
+north strip. Buffers can stand only in the strips, the channels and the
+middle band, so the hops over the slices are about 170 um of wire with no
+repeater, and the spine uses the kit's strongest buffer. The top's registers
+hang on seven taps by band (south strip, lower channel, the middle band west
+and east of the resolve, upper channel, and four taps along the north
+strip), and each partition's clock pin on a branch buffer in the channel
+beside it. The tree builder makes only the subtrees under the taps and the
+clock gates. After the tree, ``cts_post.tcl`` adds delay buffers in front of
+every tap and branch that is early, aiming at the latest partition, whose
+registers see the clock at its pin plus the clock tree path of its view
+(331 ps for a slice, at the slow corner).
+
+Budget. The flat targets are 595 ps of insertion delay and 100 ps of skew.
+With the slice's own tree at 331 ps, a slice pin must see the clock within
+264 ps of the block's pin, 540 um away (Manhattan) for ``u_slice1``. Our
+trunk reaches the slice pins at about 560 ps (``top_*_final_10``), because of
+the unbuffered hops, so the slices' registers lie near 890 ps and the top's
+registers are padded towards that. The targets are not met by this floorplan
+and trunk. Meeting them needs a faster trunk (repeaters in the middle band
+and channels along a path that avoids the long unbuffered hops, or the trunk
+on M8), and a shallower tree inside the slice.
 
 Placement
 ---------

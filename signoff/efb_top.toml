@@ -1,4 +1,4 @@
-include = "signoff/efb_top.limits.toml"
+include = ["signoff/efb_top.limits.toml", "signoff/efb_top_power_$variant.toml"]
 name = "efb_top-$variant"
 design = "design.json"
 patience = 4
@@ -50,15 +50,15 @@ model = ["tb/models/fakeram7_64x256.sv"]
 
 [[macro]]
 name = "efb_slice"
-lef = "build/efb_slice/views/efb_slice.lef"
+lef = "build/efb_top/views/efb_slice.lef"
 gds = "build/efb_slice/results/6_final.gds"
-lib = { slow = "build/efb_slice/views/efb_slice_slow.lib", typical = "build/efb_slice/views/efb_slice_typical.lib", fast = "build/efb_slice/views/efb_slice_fast.lib" }
+lib = { slow = "build/efb_top/views/efb_slice_slow.lib", typical = "build/efb_top/views/efb_slice_typical.lib", fast = "build/efb_top/views/efb_slice_fast.lib" }
 
 [[macro]]
 name = "efb_resolve"
-lef = "build/efb_resolve/views/efb_resolve.lef"
+lef = "build/efb_top/views/efb_resolve.lef"
 gds = "build/efb_resolve/results/6_final.gds"
-lib = { slow = "build/efb_resolve/views/efb_resolve_slow.lib", typical = "build/efb_resolve/views/efb_resolve_typical.lib", fast = "build/efb_resolve/views/efb_resolve_fast.lib" }
+lib = { slow = "build/efb_top/views/efb_resolve_slow.lib", typical = "build/efb_top/views/efb_resolve_typical.lib", fast = "build/efb_top/views/efb_resolve_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -46,13 +46,26 @@ export SCAN_DOMAIN_CHAINS = fabric_clk 43
 
 # PLACEMENT
 export PLACE_DENSITY = 0.45
-export PRE_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/pin_registers.tcl
+export PRE_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/place_pre.tcl
+export PRE_RESIZE_TCL = $(LEVEL_DIR)/set_rc.tcl
+export PRE_DETAIL_PLACE_TCL = $(LEVEL_DIR)/set_rc.tcl
+export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(LEVEL_DIR)/set_rc.tcl
 export POST_GLOBAL_PLACE_TCL = $(COMMON_DIR)/global_place_post.tcl
 export POST_DETAIL_PLACE_TCL = $(COMMON_DIR)/place_repair.tcl
 
 # CLOCK TREE
-export PRE_CTS_TCL = $(COMMON_DIR)/cts_pre.tcl
-export POST_CTS_TCL = $(COMMON_DIR)/cts_post.tcl
+export PRE_CTS_TCL = $(LEVEL_DIR)/cts_pre.tcl
+export POST_CTS_TCL = $(LEVEL_DIR)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export CTS_BUF_LIST = BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R
+# The tree may spend no skew on the top's data paths.
+export CTS_ARGS = -buf_list {BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R} -max_skew 50 -latency_for_inputs 0
 export HOLD_SLACK_MARGIN = 6
+
+# ROUTING
+# The top still overflows in the upper channel at global route. Global route
+# keeps its overflow, and detailed routing stops after a bounded number of
+# passes and leaves what it has not cleared as violations, so that the whole
+# flow and sign-off run on the layout as it stands.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
+export DETAILED_ROUTE_END_ITERATION = 4
+export POST_DETAIL_ROUTE_TCL = $(LEVEL_DIR)/route_post.tcl

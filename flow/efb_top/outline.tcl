@@ -13,10 +13,19 @@ namespace eval outline {
   variable east_share 0.06
 
   # North strip: both ports' slice-bus words cross the vertical midline on
-  # M4 and M6 only, at 70% use of their tracks.
+  # M4 and M6 only, at 70% use of their free tracks. The strip's own grid
+  # takes a third of M4 (the pads of the followpin vias under every M5 strap)
+  # and six M6 tracks for each of the two M6 straps every 5.4 um.
   variable crossing_wires [expr { 2 * 597 }]
-  variable tracks_per_um [expr { 1.0 / 0.048 + 1.0 / 0.064 }]
+  variable m4_free [expr { 2.0 / 3.0 / 0.048 }]
+  variable m6_free [expr { (1.0 - 12 * 0.064 / 5.4) / 0.064 }]
+  variable tracks_per_um [expr { $m4_free + $m6_free }]
   variable strip_height [expr { ceil($crossing_wires / (0.7 * $tracks_per_um) / $row_height) * $row_height }]
+
+  # South strip: rows under the southern slices for the AXI4 pin registers
+  # and the clock's root buffer, so that no pin has an unbuffered wire over
+  # a slice.
+  variable south_strip_height 5.4     ;# 20 rows, 16 of them clear of the slices' halo
 
   variable directory [file dirname [file normalize [info script]]]
 }
@@ -49,6 +58,7 @@ proc outline::on_track { want width mirrored } {
 
 proc outline::top { variant } {
   variable edge_margin
+  variable south_strip_height
   variable channel_height
   variable channel_width
   variable pin_pitch
@@ -65,7 +75,7 @@ proc outline::top { variant } {
   set resolve_x [on_track [expr { $middle - ($resolve_width + $pin_pitch) / 2.0 }] $resolve_width 0]
 
   # ROWS
-  set south_y $edge_margin
+  set south_y [expr { $edge_margin + $south_strip_height }]
   set resolve_y [expr { $south_y + $slice_height + $channel_height }]
   set north_y [expr { $resolve_y + $resolve_height + $channel_height }]
   set height [expr { $north_y + $slice_height + $strip_height + $edge_margin }]

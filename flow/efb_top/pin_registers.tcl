@@ -1,11 +1,10 @@
 source [file join [file dirname [info script]] outline.tcl]
 
 # AXI4 REGISTERS ABOVE THEIR PINS
-# Every AXI4 pin is 170 um of unbuffered wire away over a slice, which leaves
-# too little of the period to also cross the channel. The flops that drive or
-# take a pin, the valid copies and the output synchronizers are therefore
-# fixed in the lowest rows of the channel, each straight above its pin or the
-# middle of its group of pins. Placement found them up to 70 um to the side.
+# The flops that drive or take an AXI4 pin, the valid copies and the output
+# synchronizers are fixed in the south strip, each straight above its pin or
+# the middle of its group of pins, so that the 500 ps port budget holds no
+# wire over a slice. Placement found them up to 70 um to the side.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -22,14 +21,13 @@ proc pin_x { name } {
   return [expr { ([$box xMin] + [$box xMax]) / 2 }]
 }
 
-# The channel rows under the resolve, lowest first.
+# The rows of the south strip, lowest first.
 set places [dict get [outline::top base] places]
-lassign [dict get $places u_resolve] resolve_x resolve_y
-set channel_bottom [expr { round(($resolve_y - $outline::channel_height) * $dbu) }]
+lassign [dict get $places u_slice2] - south_y
 set rows {}
 foreach row [$block getRows] {
   set box [$row getBBox]
-  if { [$box yMin] >= $channel_bottom && [$box yMax] <= round($resolve_y * $dbu) } {
+  if { [$box yMax] <= round($south_y * $dbu) } {
     lappend rows [list [$box yMin] $row]
   }
 }
@@ -51,14 +49,13 @@ foreach inst [$block getInsts] {
 }
 set tap_spans [llength [concat {*}[dict values $pin_registers::taken]]]
 
-# Puts an instance in the lowest of the first eight rows that has room within
-# 1.6 um of x. Rows in the channel run the full width, those of the east
-# strip only part, and the taps stand in columns through all rows.
+# Puts an instance in the lowest row of the south strip that has room within
+# 1.6 um of x. The taps stand in columns through all rows.
 proc fix_at { inst x } {
   upvar #0 pin_registers::rows rows pin_registers::taken taken
   set width [[$inst getMaster] getWidth]
   foreach shift {0 1 -1 2 -2 3 -3 4 -4 6 -6 8 -8 10 -10 14 -14 20 -20 30 -30} {
-    foreach row [lrange $rows 0 7] {
+    foreach row $rows {
       set box [$row getBBox]
       set site [[$row getSite] getWidth]
       set left [expr { [$box xMin] + (round(($x - $width / 2 - [$box xMin]) / double($site)) + $shift) * $site }]

@@ -6,43 +6,40 @@ source [file join [file dirname [info script]] outline.tcl]
 set outline [outline::top base]
 lassign [dict get [dict get $outline places] u_slice0] west_x north_y
 lassign [dict get [dict get $outline places] u_slice1] east_x
+lassign [dict get [dict get $outline places] u_slice2] - south_y
 lassign [dict get [dict get $outline places] u_resolve] resolve_x resolve_y
 lassign [outline::partition_size efb_slice] slice_width slice_height
 lassign [outline::partition_size efb_resolve] resolve_width resolve_height
 set span_west $west_x
 set span_east [expr { $east_x + $slice_width }]
 set midline [expr { ($span_west + $span_east) / 2.0 }]
-set band_south [expr { $outline::edge_margin + $slice_height }]
+set band_south [expr { $south_y + $slice_height }]
 set band_north $north_y
 
 # NORTH: QUAD PORTS
-# Port 0 takes the west half and port 1 the east half, in the same order, so
-# that bit i of the two ports lies exactly half the span apart. Valid and
-# ready sit in the middle of their port, nearest to all of its flops.
-proc quad_order { port } {
+# Port 0 takes the west half and port 1 the east half, with the data bits in
+# the same order. Both ports' valid and ready pins meet at the midline,
+# because the marker and clear logic reads both valids in one cycle and drives
+# both ports' ready flops.
+proc data_bits { port } {
   set names {}
-  for { set bit 0 } { $bit < 280 } { incr bit } {
-    lappend names "${port}_data\[$bit\]"
-  }
-  lappend names ${port}_valid ${port}_ready
-  for { set bit 280 } { $bit < 560 } { incr bit } {
+  for { set bit 0 } { $bit < 560 } { incr bit } {
     lappend names "${port}_data\[$bit\]"
   }
   return $names
 }
-spread_pins [quad_order quad0] top $span_west $midline M5
-spread_pins [quad_order quad1] top $midline $span_east M5
+spread_pins [concat [data_bits quad0] quad0_valid quad0_ready] top $span_west $midline M5
+spread_pins [concat quad1_ready quad1_valid [data_bits quad1]] top $midline $span_east M5
 
 # SOUTH: CLOCK AND AXI4
 # The clock pin takes the south-west corner, west of the slices, so that its
 # trunk can run north along the edge margin.
 spread_pins core_clk bottom 0.0 $outline::edge_margin M7
 
-# The AXI4 pins lie under the resolve, because no cell can be placed between
-# the channel and the south edge. A pin spread over the whole edge was up to
-# 260 um from its register, on top of the 170 um over the slice. The tied
-# fields take the two ends, and each channel's valid and ready sit in the
-# middle of its data, nearest to the registers that they steer.
+# The AXI4 pins lie under the resolve, in the resolve's own pin order, with
+# their registers in the south strip above them. The tied fields take the two
+# ends, and each channel's valid and ready sit in the middle of its data,
+# nearest to the registers that they steer.
 proc bits { port from to } {
   set names {}
   for { set bit $from } { $bit <= $to } { incr bit } {

@@ -1,58 +1,90 @@
-# AXI4 REGISTER SLICE
-# The AXI4 slice and the synchronizers of its valid outputs are kept in the
-# lower channel under the resolve, straight above their pins. Each pin is
-# 170 um of unbuffered wire away over a slice, and a register further east
-# or west was seen to miss by up to 230 ps. The box is taken from the
-# partitions' places alone, so both revisions get the same one.
+# REGION SWEEP
+# Only registers keep their hierarchical names through synthesis, so the gates
+# right before and after them join a region through their nets. Wide nets
+# (the reset, the gated clocks), tie nets and nets that reach a fixed cell or
+# a reset synchronizer are passed by, so that no synchronizer or pin register
+# is pulled away from its pin.
+proc region_sweep { region members } {
+  foreach inst $members {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 40 } {
+        continue
+      }
+      set shared 1
+      foreach other [$net getITerms] {
+        set neighbour [$other getInst]
+        if { [$neighbour isFixed] || [string match {u_reset_sync*} [$neighbour getName]]
+             || [string match {TIE*} [[$neighbour getMaster] getName]] } {
+          set shared 0
+        }
+      }
+      if { !$shared } {
+        continue
+      }
+      foreach other [$net getITerms] {
+        set neighbour [$other getInst]
+        if { [[$neighbour getMaster] isBlock] || [$neighbour getRegion] ne "NULL" } {
+          continue
+        }
+        $region addInst $neighbour
+      }
+    }
+  }
+}
+
+proc region_box { block name lx ly ux uy } {
+  set dbu [$block getDbUnitsPerMicron]
+  set region [odb::dbRegion_create $block $name]
+  odb::dbBox_create $region [expr { round($lx * $dbu) }] [expr { round($ly * $dbu) }] \
+    [expr { round($ux * $dbu) }] [expr { round($uy * $dbu) }]
+  return $region
+}
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set places [dict get [outline::top base] places]
 lassign [dict get $places u_resolve] resolve_x resolve_y
+lassign [dict get $places u_slice0] west_x north_y
+lassign [dict get $places u_slice1] east_x
+lassign [dict get $places u_slice2] - south_y
 lassign [outline::partition_size efb_resolve] resolve_width
+lassign [outline::partition_size efb_slice] slice_width slice_height
 set channel_bottom [expr { $resolve_y - $outline::channel_height }]
+set core [$block getCoreArea]
 
-set region [odb::dbRegion_create $block axi_slice]
-odb::dbBox_create $region \
-  [expr { round($resolve_x * $dbu) }] [expr { round($channel_bottom * $dbu) }] \
-  [expr { round(($resolve_x + $resolve_width) * $dbu) }] [expr { round($resolve_y * $dbu) }]
-
-set members {}
+# AXI4 SLICE
+# Every register whose next state depends on an AXI4 ready or B input sits in
+# the south strip under the resolve, beside the pins, and those that drive or
+# take a pin are fixed there (pin_registers.tcl). The skid registers load only
+# from the resolve, so they stay in the lower channel next to its AXI4 pins.
+# Both revisions get the same boxes.
+set skid_region [region_box $block axi_skid $resolve_x $channel_bottom [expr { $resolve_x + $resolve_width }] $resolve_y]
+set pin_region [region_box $block axi_pins $resolve_x [expr { [$core yMin] / double($dbu) }] \
+  [expr { $resolve_x + $resolve_width }] $south_y]
+set skid_members {}
+set pin_members {}
 foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if { [regexp {^(u_axi_slice|u_reset_sync_aw|u_reset_sync_w|u_reset_sync_b)\.} $name] } {
-    $region addInst $inst
-    lappend members $inst
+  set name [string map {\\ {}} [$inst getName]]
+  if { [regexp {^u_axi_slice\.(w_skid|aw_skid)} $name] } {
+    $skid_region addInst $inst
+    lappend skid_members $inst
+  } elseif { [string match {u_axi_slice.*} $name] } {
+    $pin_region addInst $inst
+    lappend pin_members $inst
   }
 }
+region_sweep $skid_region $skid_members
+region_sweep $pin_region $pin_members
+utl::info FLW 765 "Regions axi_skid and axi_pins hold [llength [$skid_region getRegionInsts]] and [llength [$pin_region getRegionInsts]] cells."
 
-# Only registers keep their hierarchical names through synthesis, so the gates
-# right before and after them join the region through their nets. Wide nets
-# (the reset, the gated clocks) are passed by.
-foreach inst $members {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if { $net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 40 } {
-      continue
-    }
-    foreach other [$net getITerms] {
-      set neighbour [$other getInst]
-      if { [[$neighbour getMaster] isBlock] || [$neighbour getRegion] ne "NULL" } {
-        continue
-      }
-      $region addInst $neighbour
-    }
-  }
-}
-set members [llength [$region getRegionInsts]]
-
-# ROWS SOUTH OF THE LOWER CHANNEL
-# Only the east strip of the base has rows there, next to no pin of its own.
-# The placer drew the AXI4 port buffers into them, 200 um east of their pins,
-# so they are removed, and both revisions reach the south pins from the
-# channel alone.
+# ROWS BESIDE THE SOUTHERN SLICES
+# Only the east strip of the base has rows between the south strip and the
+# lower channel, next to no pin of its own. The placer drew AXI4 port buffers
+# into them, 200 um east of their pins, so they are removed.
 foreach row [$block getRows] {
-  if { [[$row getBBox] yMax] <= round($channel_bottom * $dbu) } {
+  set box [$row getBBox]
+  if { [$box yMin] >= round($south_y * $dbu) && [$box yMax] <= round($channel_bottom * $dbu) } {
     odb::dbRow_destroy $row
   }
 }
-utl::info FLW 765 "Region axi_slice holds $members cells."

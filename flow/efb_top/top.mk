@@ -7,7 +7,10 @@ PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 VT_TAGS = $(patsubst %VT,%,$(VT_LIST))
 
 .PHONY: top-synth top-views $(addprefix top-floorplan-,$(TOP_VARIANTS)) \
-        $(addprefix top-place-,$(TOP_VARIANTS)) top-pins-check top-image
+        $(addprefix top-place-,$(TOP_VARIANTS)) $(addprefix top-cts-,$(TOP_VARIANTS)) \
+        $(addprefix top-route-,$(TOP_VARIANTS)) $(addprefix top-final-,$(TOP_VARIANTS)) \
+        $(addprefix top-flat-,$(TOP_VARIANTS)) test-check-flat top-bumps top-bumps-check \
+        top-pins-check top-image
 
 # SYNTHESIS
 # The partitions stay black boxes, and their views come from their own layouts.
@@ -19,8 +22,8 @@ $(TOP_BUILD)/synth.v: $(RTL_FILES) $(ROOT)/constraints/efb_top_func.sdc $(ROOT)/
 
 # PARTITION VIEWS
 # Abstract LEF and one timing view a corner, from the partition's DEF of the
-# stage named (placed until the partitions are routed).
-PARTITION_STAGE ?= 3_place
+# stage named, with its extracted parasitics once it is routed.
+PARTITION_STAGE ?= 6_final
 CORNER_LIBS = $(foreach vt,$(VT_LIST), \
   $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
   $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
@@ -36,7 +39,8 @@ MACRO_LEF_efb_resolve = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
 define partition_view
 VIEW_LEVEL=$(1) VIEW_CORNER=$(2) VIEW_DIR=$(VIEWS_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
 VIEW_LEFS="$(CELL_LEFS) $(MACRO_LEF_$(1))" VIEW_LIBS="$(call CORNER_LIBS,$(3)) $(MACRO_LIBS_$(1))" \
-VIEW_DEF=$(BUILD)/$(1)/results/$(PARTITION_STAGE).def VIEW_SDC=$(ROOT)/constraints/$(1)_func.sdc \
+VIEW_DEF=$(BUILD)/$(1)/results/$(PARTITION_STAGE).def \
+VIEW_SPEF=$(BUILD)/$(1)/results/$(PARTITION_STAGE).spef VIEW_SDC=$(ROOT)/constraints/$(1)_func.sdc \
 $(PNR_SCRIPT) $(ROOT)/flow/efb_top/views.tcl > $(VIEWS_DIR)/$(1)_$(2).log 2>&1 \
   || (tail $(VIEWS_DIR)/$(1)_$(2).log; exit 1)
 endef
@@ -76,6 +80,111 @@ $(addprefix top-floorplan-,$(TOP_VARIANTS)): top-floorplan-%: $(TOP_BUILD)/%/res
 $(addprefix top-place-,$(TOP_VARIANTS)): top-place-%: top-floorplan-%
 	$(call top_orfs,$*) place
 	$(MAKE) -f $(ROOT)/flow/efb_top/top.mk $(call top_results,$*)/3_place.def
+
+$(addprefix top-cts-,$(TOP_VARIANTS)): top-cts-%: top-place-%
+	$(call top_orfs,$*) cts
+	$(MAKE) -f $(ROOT)/flow/efb_top/top.mk $(call top_results,$*)/4_cts.def
+
+$(addprefix top-route-,$(TOP_VARIANTS)): top-route-%: top-cts-%
+	$(call top_orfs,$*) route
+	$(MAKE) -f $(ROOT)/flow/efb_top/top.mk $(call top_results,$*)/5_route.def
+
+$(addprefix top-final-,$(TOP_VARIANTS)): top-final-%: top-route-%
+	$(call top_orfs,$*) finish
+	cp $(call top_results,$*)/6_final.def $(call top_results,$*)/final.def
+
+# HAND-OFF VIEWS
+# Every level and revision: GDS, abstract LEF, one Liberty view a corner,
+# netlist, extraction and constraints, gathered in one folder each.
+HANDOFF_DIR = $(BUILD)/handoff
+PARTITION_VIEW_LIBS = $(VIEWS_DIR)/efb_slice_$(1).lib $(VIEWS_DIR)/efb_resolve_$(1).lib
+
+# $(1) variant, $(2) corner, $(3) kit corner
+define top_view
+VIEW_LEVEL=efb_top VIEW_CORNER=$(2) VIEW_DIR=$(HANDOFF_DIR)/efb_top-$(1) PLATFORM_DIR=$(PLATFORM_DIR) \
+VIEW_LEFS="$(CELL_LEFS) $(VIEWS_DIR)/efb_slice.lef $(VIEWS_DIR)/efb_resolve.lef" \
+VIEW_LIBS="$(call CORNER_LIBS,$(3)) $(call PARTITION_VIEW_LIBS,$(2))" \
+VIEW_DEF=$(call top_results,$(1))/6_final.def VIEW_SPEF=$(call top_results,$(1))/6_final.spef \
+VIEW_SDC=$(ROOT)/constraints/efb_top_func.sdc \
+$(PNR_SCRIPT) $(ROOT)/flow/efb_top/views.tcl > $(HANDOFF_DIR)/efb_top-$(1)/view_$(2).log 2>&1 \
+  || (tail $(HANDOFF_DIR)/efb_top-$(1)/view_$(2).log; exit 1)
+endef
+
+.PHONY: handoff $(addprefix handoff-,efb_slice efb_resolve $(TOP_VARIANTS))
+handoff: $(addprefix handoff-,efb_slice efb_resolve $(TOP_VARIANTS))
+
+$(addprefix handoff-,efb_slice efb_resolve): handoff-%: $(VIEWS_DIR)/%.lef
+	rm -rf $(HANDOFF_DIR)/$* && mkdir -p $(HANDOFF_DIR)/$*
+	cp $(VIEWS_DIR)/$*.lef $(VIEWS_DIR)/$*_slow.lib $(VIEWS_DIR)/$*_typical.lib $(VIEWS_DIR)/$*_fast.lib \
+	  $(HANDOFF_DIR)/$*/
+	cp $(BUILD)/$*/results/6_final.gds $(HANDOFF_DIR)/$*/$*.gds
+	cp $(BUILD)/$*/results/6_final.v $(HANDOFF_DIR)/$*/$*.v
+	cp $(BUILD)/$*/results/6_final.spef $(HANDOFF_DIR)/$*/$*.spef
+	cp $(ROOT)/constraints/$*_func.sdc $(ROOT)/constraints/$*_shift.sdc $(HANDOFF_DIR)/$*/
+
+$(addprefix handoff-,$(TOP_VARIANTS)): handoff-%:
+	rm -rf $(HANDOFF_DIR)/efb_top-$* && mkdir -p $(HANDOFF_DIR)/efb_top-$*
+	$(call top_view,$*,slow,SS)
+	$(call top_view,$*,typical,TT)
+	$(call top_view,$*,fast,FF)
+	cp $(call top_results,$*)/6_final.gds $(HANDOFF_DIR)/efb_top-$*/efb_top.gds
+	cp $(call top_results,$*)/6_final.v $(HANDOFF_DIR)/efb_top-$*/efb_top.v
+	cp $(call top_results,$*)/6_final.spef $(HANDOFF_DIR)/efb_top-$*/efb_top.spef
+	cp $(ROOT)/constraints/efb_top_func.sdc $(ROOT)/constraints/efb_top_shift.sdc $(HANDOFF_DIR)/efb_top-$*/
+
+# FLAT TIMING, INSERTION DELAY AND SKEW
+# Each level's final netlist and extraction, linked flat, one session for
+# each corner and mode.
+FLAT_CORNERS = slow:SS typical:TT fast:FF
+FLAT_MODES = func shift
+SLICES = u_slice0 u_slice1 u_slice2 u_slice3
+
+# $(1) variant, $(2) corner, $(3) kit corner, $(4) mode
+define flat_run
+FLAT_CORNER=$(2) FLAT_MODE=$(4) FLAT_REPORT=$(TOP_BUILD)/$(1)/flat/$(2)_$(4).rpt \
+FLAT_LEFS="$(CELL_LEFS) $(MACRO_LEF_efb_slice) $(MACRO_LEF_efb_resolve)" \
+FLAT_LIBS="$(call CORNER_LIBS,$(3)) $(MACRO_LIBS_efb_slice) $(MACRO_LIBS_efb_resolve)" \
+FLAT_NETLISTS="$(BUILD)/efb_slice/results/6_final.v $(BUILD)/efb_resolve/results/6_final.v $(call top_results,$(1))/6_final.v" \
+FLAT_TOP_SPEF=$(call top_results,$(1))/6_final.spef \
+FLAT_PARTITION_SPEFS="$(foreach slice,$(SLICES),$(slice) $(BUILD)/efb_slice/results/6_final.spef) u_resolve $(BUILD)/efb_resolve/results/6_final.spef" \
+FLAT_SDC=$(ROOT)/constraints/efb_top_$(4).sdc \
+$(PNR_SCRIPT) $(ROOT)/flow/efb_top/flat_timing.tcl > $(TOP_BUILD)/$(1)/flat/$(2)_$(4).log 2>&1 \
+  || (tail $(TOP_BUILD)/$(1)/flat/$(2)_$(4).log; exit 1)
+endef
+
+$(addprefix top-flat-,$(TOP_VARIANTS)): top-flat-%:
+	mkdir -p $(TOP_BUILD)/$*/flat
+	$(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(FLAT_MODES), \
+	  $(call flat_run,$*,$(word 1,$(subst :, ,$(corner))),$(word 2,$(subst :, ,$(corner))),$(mode)) &&)) true
+	python3 $(ROOT)/scripts/check_flat.py $(TOP_BUILD)/$*/flat
+
+# BUMP POINTS
+# The floorplan writes each revision's bump points, and sign-off reads the
+# committed copy. top-bumps renews the copies, and top-bumps-check fails if
+# a floorplan no longer matches them.
+top-bumps:
+	for variant in $(TOP_VARIANTS); do \
+	  { echo "# Generated by flow/efb_top/bumps.tcl from the $$variant floorplan (make -f flow/efb_top/top.mk top-bumps)."; \
+	    cat $(call top_results,$$variant)/power_sources.toml; } > $(ROOT)/signoff/efb_top_power_$$variant.toml; \
+	done
+
+top-bumps-check:
+	for variant in $(TOP_VARIANTS); do \
+	  tail -n +2 $(ROOT)/signoff/efb_top_power_$$variant.toml | cmp - $(call top_results,$$variant)/power_sources.toml \
+	    || { echo "bump points of $$variant differ from signoff/efb_top_power_$$variant.toml"; exit 1; }; \
+	done
+
+# CHECK OF THE CHECK
+# The flat check must pass a clean set of reports and fail one with too much
+# skew and one with a line missing.
+test-check-flat:
+	python3 $(ROOT)/scripts/check_flat.py $(ROOT)/tests/cases/check_flat/good > /dev/null
+	for case in skew missing; do \
+	  if python3 $(ROOT)/scripts/check_flat.py $(ROOT)/tests/cases/check_flat/$$case > /dev/null; then \
+	    echo "$$case: passed, but must fail"; exit 1; \
+	  fi; \
+	  echo "$$case: $$(python3 $(ROOT)/scripts/check_flat.py $(ROOT)/tests/cases/check_flat/$$case | grep FAIL | head -n 1)"; \
+	done
 
 # CHECKS AND PICTURE
 top-pins-check:

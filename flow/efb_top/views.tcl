@@ -12,15 +12,25 @@ foreach lib $::env(VIEW_LIBS) {
 }
 read_def $::env(VIEW_DEF)
 
+# PARASITICS
+# The routed partition's extraction, with its clock tree, else placement
+# estimates and ideal clocks.
+set routed [expr { [info exists ::env(VIEW_SPEF)] && [file exists $::env(VIEW_SPEF)] }]
+if { $routed } {
+  read_spef $::env(VIEW_SPEF)
+  set ::clock_tree_built 1
+} else {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  estimate_parasitics -placement
+}
+
 # CONSTRAINTS
 # Without the clock port's driver, which a view would count into every arc.
 set ::abstract_views 1
 read_sdc $::env(VIEW_SDC)
-
-# PARASITICS
-# Placement estimates until the partition is routed.
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+if { $routed } {
+  set_propagated_clock [all_clocks]
+}
 
 # VIEWS
 write_timing_model -library_name ${level}_${corner} -cell_name $level \

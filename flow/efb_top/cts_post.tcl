@@ -1,0 +1,159 @@
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# BALANCE
+# A partition's registers see the clock at its pin plus the clock tree path
+# of its view. Every tap and branch that is early on average gets delay
+# buffers before its own buffer.
+proc view_insertion { cell } {
+  foreach lib $::env(ADDITIONAL_LIBS) {
+    if { ![string match *${cell}_slow.lib $lib] } {
+      continue
+    }
+    set channel [open $lib]
+    set text [read $channel]
+    close $channel
+    if { [regexp {timing_type : max_clock_tree_path;.*?cell_rise[^\{]*\{[^\}]*?values\s*\(\s*"([^"]*)"} $text -> row] } {
+      set values [split [string map {" " ""} $row] ,]
+      return [lindex $values [expr { [llength $values] / 2 }]]
+    }
+  }
+  utl::error FLW 792 "No clock tree path in the view of $cell."
+}
+
+proc mean { values } {
+  return [expr { [tcl::mathop::+ {*}$values] / double([llength $values]) }]
+}
+
+# The tap that a clock net hangs on, found by walking up through buffers and
+# clock gates.
+proc net_tap { net } {
+  set start [$net getName]
+  if { [info exists ::net_taps($start)] } {
+    return $::net_taps($start)
+  }
+  set tap ""
+  for { set depth 0 } { $depth < 48 && $net != "NULL" } { incr depth } {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver [$iterm getInst]
+      }
+    }
+    if { $driver == "" } {
+      break
+    }
+    if { [string match clkbuf_tap_* [$driver getName]] } {
+      set tap [$driver getName]
+      break
+    }
+    set input [$driver findITerm CLK]
+    if { $input == "NULL" } {
+      set input [$driver findITerm A]
+    }
+    if { $input == "NULL" } {
+      break
+    }
+    set net [$input getNet]
+  }
+  set ::net_taps($start) $tap
+  return $tap
+}
+
+# Mean register latency of each group, by the name of the buffer it hangs on.
+proc group_latencies { insertion } {
+  set block [ord::get_db_block]
+  array unset ::net_taps
+  set arrivals [dict create]
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if { ![string match {SDF*} $master] && ![string match {DFF*} $master] } {
+      continue
+    }
+    set clock [[$inst findITerm CLK] getNet]
+    if { $clock == "NULL" } {
+      continue
+    }
+    set tap [net_tap $clock]
+    if { $tap == "" } {
+      continue
+    }
+    set pin [sta::find_pin [$inst getName]/CLK]
+    dict lappend arrivals $tap [get_property $pin arrival_max_rise]
+  }
+  set latencies [dict create]
+  dict for {buffer values} $arrivals {
+    dict set latencies $buffer [mean $values]
+  }
+  foreach name $::partition_branches {
+    set cell [[[$block findInst $name] getMaster] getName]
+    set arrival [get_property [get_pins $name/core_clk] arrival_max_rise]
+    dict set latencies clkbuf_branch_$name [expr { $arrival + [dict get $insertion $cell] }]
+  }
+  return $latencies
+}
+
+set insertion [dict create efb_slice [view_insertion efb_slice] efb_resolve [view_insertion efb_resolve]]
+set ::clock_tree_built 1
+read_sdc $::env(RESULTS_DIR)/1_2_yosys.sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# The partitions' registers set the aim. A top tap that is later than the
+# latest partition stays as it is.
+for { set step 0 } { $step < 80 } { incr step } {
+  set latencies [group_latencies $insertion]
+  set aim 0.0
+  dict for {buffer latency} $latencies {
+    if { [string match clkbuf_branch_* $buffer] } {
+      set aim [expr { max($aim, $latency) }]
+    }
+  }
+  set earliest ""
+  dict for {buffer latency} $latencies {
+    if { $earliest == "" || $latency < [dict get $latencies $earliest] } {
+      set earliest $buffer
+    }
+  }
+  set gap [expr { $aim - [dict get $latencies $earliest] }]
+  utl::info FLW 795 [format "Clock balance step %d: %s at %.1f ps, aim %.1f ps." \
+    $step $earliest [dict get $latencies $earliest] $aim]
+  if { $gap < 15.0 } {
+    break
+  }
+  set target [$block findInst $earliest]
+  lassign [$target getLocation] x y
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins [list $earliest/A] \
+    -location [list [expr { $x / double($dbu) }] [expr { $y / double($dbu) }]] \
+    -buffer_name clkbuf_delay_$step -net_name clknet_delay_$step
+  detailed_placement
+  estimate_parasitics -placement
+}
+dict for {buffer latency} [group_latencies $insertion] {
+  utl::info FLW 793 [format "Clock group %s: %.1f ps." $buffer $latency]
+}
+utl::info FLW 794 "Clock balance took $step delay buffers."
+global_connect
+
+# TIMING REPAIR WITH THE TREE
+# Port delays count from the mean clock arrival at the registers once the tree
+# is built, so the constraints are read again before the repair.
+read_sdc $::env(RESULTS_DIR)/1_2_yosys.sdc
+set_propagated_clock [all_clocks]
+source [file join [file dirname [info script]] .. common dont_use.tcl]
+estimate_parasitics -placement
+# The tree does not meet the flat targets yet, and hold repair can run out of
+# buffers against its spread. The flow then goes on with what was repaired, so
+# that routing and sign-off see the layout as it stands.
+if { [catch { repair_timing_helper -max_buffer_percent 50 } message] } {
+  utl::warn FLW 796 "Timing repair after the tree stopped: $message"
+}
+detailed_placement
+estimate_parasitics -placement
+
+# CLOCKED TIMING
+report_clock_skew -digits 1
+report_clock_latency -digits 1 > $::env(REPORTS_DIR)/4_clock_latency.rpt
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1

@@ -1,0 +1,90 @@
+# FLAT TIMING
+# Every level's final netlist with its own extraction, linked under the top,
+# one corner and one mode a session.
+set corner $::env(FLAT_CORNER)
+set mode $::env(FLAT_MODE)
+set report $::env(FLAT_REPORT)
+
+foreach lef $::env(FLAT_LEFS) {
+  read_lef $lef
+}
+foreach lib $::env(FLAT_LIBS) {
+  read_liberty $lib
+}
+foreach netlist $::env(FLAT_NETLISTS) {
+  read_verilog $netlist
+}
+link_design efb_top
+
+# PARASITICS
+read_spef $::env(FLAT_TOP_SPEF)
+foreach { instance spef } $::env(FLAT_PARTITION_SPEFS) {
+  read_spef -path $instance $spef
+}
+
+# CONSTRAINTS
+set ::clock_tree_built 1
+read_sdc $::env(FLAT_SDC)
+set_propagated_clock [all_clocks]
+
+# The partitions' SRAMs have a typical view only, so they keep the doubled
+# derate of the partitions' own constraints.
+foreach master {fakeram_256x128 fakeram7_64x256} {
+  set cells [get_lib_cells -quiet */$master]
+  if { [llength $cells] > 0 } {
+    set_timing_derate -cell_delay -early 0.90 $cells
+    set_timing_derate -cell_delay -late 1.10 $cells
+  }
+}
+
+# SLACK
+set out [open $report w]
+puts $out "corner $corner mode $mode"
+puts $out [format "setup_wns_ps %.1f" [sta::worst_slack_cmd max]]
+puts $out [format "setup_tns_ps %.1f" [sta::total_negative_slack_cmd max]]
+puts $out [format "hold_wns_ps %.1f" [sta::worst_slack_cmd min]]
+puts $out [format "hold_tns_ps %.1f" [sta::total_negative_slack_cmd min]]
+
+# CLOCK ARRIVAL
+# Insertion delay is the latest arrival at a flop's clock pin, skew the spread
+# of the late arrivals. SRAM clock pins are reported apart.
+foreach clock [all_clocks] {
+  set name [get_name $clock]
+  set late {}
+  set early {}
+  set macro_late {}
+  foreach pin [all_registers -clock $name -clock_pins] {
+    set max [get_property $pin arrival_max_rise]
+    set min [get_property $pin arrival_min_rise]
+    if { $max == "" || $min == "" } {
+      continue
+    }
+    if { [get_property [$pin instance] is_macro] } {
+      lappend macro_late $max
+    } else {
+      lappend late $max
+      lappend early $min
+    }
+  }
+  if { [llength $late] == 0 } {
+    puts $out "clock $name sinks 0"
+    continue
+  }
+  set late [lsort -real $late]
+  set early [lsort -real $early]
+  puts $out [format "clock %s sinks %d insertion_max_ps %.1f insertion_min_ps %.1f skew_ps %.1f" \
+    $name [llength $late] [lindex $late end] [lindex $early 0] \
+    [expr { [lindex $late end] - [lindex $late 0] }]]
+  if { [llength $macro_late] > 0 } {
+    set macro_late [lsort -real $macro_late]
+    puts $out [format "macros %s sinks %d arrival_min_ps %.1f arrival_max_ps %.1f" \
+      $name [llength $macro_late] [lindex $macro_late 0] [lindex $macro_late end]]
+  }
+}
+close $out
+
+# WORST PATHS
+report_checks -path_delay max -group_path_count 5 -format end -digits 1 >> $report
+report_checks -path_delay min -group_path_count 5 -format end -digits 1 >> $report
+report_checks -path_delay max -digits 1 -fields {fanout cap} >> $report
+report_checks -path_delay min -digits 1 >> $report

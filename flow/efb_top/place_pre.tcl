@@ -1,0 +1,2 @@
+source [file join [file dirname [info script]] set_rc.tcl]
+source [file join [file dirname [info script]] pin_registers.tcl]

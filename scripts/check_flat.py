@@ -1,0 +1,74 @@
+#!/usr/bin/env python3
+"""Check the flat timing reports of one top revision against the clock targets."""
+
+import argparse
+import pathlib
+import re
+import sys
+
+CORNERS = ("slow", "typical", "fast")
+MODES = ("func", "shift")
+INSERTION_MAX_PS = 595.0
+SKEW_MAX_PS = 100.0
+NUMBER = r"(-?[0-9.]+|INF|-INF)"
+
+
+def read_report(path):
+    """Return the slack figures and the core clock line of one report."""
+    text = path.read_text()
+    figures = {}
+    for key in ("setup_wns_ps", "setup_tns_ps", "hold_wns_ps", "hold_tns_ps"):
+        found = re.search(rf"^{key} {NUMBER}$", text, re.MULTILINE)
+        if not found:
+            raise ValueError(f"{path.name}: no {key} line")
+        figures[key] = float(found.group(1).replace("INF", "inf"))
+    clock = re.search(
+        r"^clock core_clk sinks (\d+) insertion_max_ps ([0-9.]+) "
+        r"insertion_min_ps ([0-9.]+) skew_ps ([0-9.]+)$", text, re.MULTILINE)
+    if not clock:
+        raise ValueError(f"{path.name}: no core_clk arrival line")
+    figures["sinks"] = int(clock.group(1))
+    figures["insertion_ps"] = float(clock.group(2))
+    figures["skew_ps"] = float(clock.group(4))
+    if figures["sinks"] == 0:
+        raise ValueError(f"{path.name}: core_clk reaches no flop")
+    return figures
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("folder", type=pathlib.Path)
+    args = parser.parse_args()
+
+    failures = []
+    print(f"{'corner':8} {'mode':6} {'setup WNS':>10} {'setup TNS':>11} {'hold WNS':>9} "
+          f"{'insertion':>10} {'skew':>7} {'sinks':>7}")
+    for corner in CORNERS:
+        for mode in MODES:
+            path = args.folder / f"{corner}_{mode}.rpt"
+            try:
+                figures = read_report(path)
+            except (OSError, ValueError) as error:
+                failures.append(str(error))
+                continue
+            print(f"{corner:8} {mode:6} {figures['setup_wns_ps']:10.1f} {figures['setup_tns_ps']:11.1f} "
+                  f"{figures['hold_wns_ps']:9.1f} {figures['insertion_ps']:10.1f} "
+                  f"{figures['skew_ps']:7.1f} {figures['sinks']:7d}")
+            if figures["setup_wns_ps"] < 0:
+                failures.append(f"{corner} {mode}: setup slack {figures['setup_wns_ps']:.1f} ps")
+            if figures["hold_wns_ps"] < 0:
+                failures.append(f"{corner} {mode}: hold slack {figures['hold_wns_ps']:.1f} ps")
+            if mode == "func" and figures["insertion_ps"] > INSERTION_MAX_PS:
+                failures.append(f"{corner}: insertion delay {figures['insertion_ps']:.1f} ps "
+                                f"over {INSERTION_MAX_PS:.0f} ps")
+            if mode == "func" and figures["skew_ps"] > SKEW_MAX_PS:
+                failures.append(f"{corner}: skew {figures['skew_ps']:.1f} ps over {SKEW_MAX_PS:.0f} ps")
+
+    for failure in failures:
+        print(f"FAIL {failure}")
+    print("FLAT TIMING " + ("FAILED" if failures else "PASSED"))
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
