@@ -208,9 +208,12 @@ figures from the placed runs. The findings and their state:
      - Every AXI4 pin has about 170 um of wire over a slice that cannot be
        buffered, inside its 382 ps budget.
      - high
-     - Fixed: a south strip of 20 rows holds the AXI4 pin registers and
-       every register whose next state depends on an AXI4 input.
-     - Top runs from ``top_*_final_10``
+     - Partly fixed: a south strip of 20 rows holds the AXI4 pin registers
+       and every register whose next state depends on an AXI4 input. The W
+       channel still misses at placement (``axi_wready`` to ``w_main``,
+       -84.9 ps narrow and -147.3 ps base; the ``w_valid`` synchronizer to
+       ``axi_wvalid``, -168.2 ps and -108.4 ps).
+     - Timing groups of ``top_*_final_10`` at placement
    * - TR-5
      - No clock trunk exists, and the stock tree put a top register at
        1,100 ps with 864 ps of skew.

@@ -10,7 +10,7 @@ registers, and the skid registers of the AXI4 slice lie in the channel under
 the resolve engine. In the base revision a strip along the east edge holds
 only top-level cells and the rasterizer pins.
 
-.. image:: images/efb_top_placed.png
+.. image:: images/efb_top_routed.png
    :width: 400
 
 .. list-table::

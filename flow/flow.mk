@@ -157,12 +157,14 @@ $(addprefix figures-,$(LEVELS)): figures-%:
 	cat $(BUILD)/$*/reports/$(TIMING_STAGE)_figures.txt
 
 # PICTURE
-# Cells vanish from a picture much narrower than 1000 pixels.
+# The routed design if there is one, else the placed one. Cells vanish from a
+# picture much narrower than 1000 pixels.
+image_def = $(if $(wildcard $(call results,$(1))/final.def),$(call results,$(1))/final.def,$(call placed_def,$(1)))
 IMAGE_WIDTH_efb_slice = 1000
 IMAGE_WIDTH_efb_resolve = 1000
 $(addprefix image-,$(LEVELS)): image-%:
 	mkdir -p $(ROOT)/doc/images
-	IMAGE_DEF=$(call placed_def,$*) IMAGE_PNG=$(ROOT)/doc/images/$*_placed.png IMAGE_WIDTH=$(IMAGE_WIDTH_$*) \
+	IMAGE_DEF=$(call image_def,$*) IMAGE_PNG=$(ROOT)/doc/images/$*_$(if $(wildcard $(call results,$*)/final.def),routed,placed).png IMAGE_WIDTH=$(IMAGE_WIDTH_$*) \
 	IMAGE_LEFS="$(ASAP7_LEF)/asap7_tech_1x_201209.lef $(foreach vt,$(VT_LIST),$(ASAP7_LEF)/asap7sc7p5t_28_$(subst VT,,$(vt))_1x_220121a.lef) $(ASAP7_LEF)/$(MACROS_$*).lef" \
 	QT_QPA_PLATFORM=offscreen openroad -no_init -exit $(COMMON)/save_image.tcl > $(BUILD)/$*/image.log 2>&1 \
 	  || (tail $(BUILD)/$*/image.log; exit 1)

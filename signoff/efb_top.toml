@@ -7,7 +7,7 @@ patience = 4
 variant = "base"
 
 [files]
-synth = "build/efb_top/$variant/synth.v"
+synth = "build/efb_top/synth.v"
 def = "build/efb_top/$variant/results/final.def"
 gds = "build/efb_top/$variant/results/6_final.gds"
 
@@ -65,3 +65,15 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and the chains stitched after the floorplan"
+
+[[allow]]
+what = "constant_output"
+names = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_awaddr[2]", "axi_awaddr[3]", "axi_awaddr[4]", "axi_awaddr[5]", "axi_awaddr[6]", "axi_awaddr[7]",
+         "axi_awlen", "axi_awsize", "axi_awburst", "axi_wstrb"]
+reason = "every burst is 8 beats of 32 bytes, INCR, 256-byte aligned and with all strobes set, so these AXI4 fields are tied as the interface specifies"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]", "quad1_data[551]", "quad1_data[552]", "quad1_data[553]", "quad1_data[554]", "quad1_data[555]",
+         "quad1_data[556]", "quad1_data[557]", "quad1_data[558]", "quad1_data[559]"]
+reason = "SEQ is taken as NONSEQ and BUSY as IDLE, so only htrans[1] is read, and both markers of a tile carry the same tile index, which is taken from port 0's marker"

@@ -15,6 +15,8 @@ export SDC_FILE = $(ROOT_DIR)/constraints/efb_top_func.sdc
 # Abstract LEF and timing views of the placed partitions, one view a corner.
 export ADDITIONAL_LEFS = $(VIEWS_DIR)/efb_slice.lef $(VIEWS_DIR)/efb_resolve.lef
 export ADDITIONAL_LIBS = $(VIEWS_DIR)/efb_slice_slow.lib $(VIEWS_DIR)/efb_resolve_slow.lib
+PARTITION_BUILD ?= $(ROOT_DIR)/build
+export ADDITIONAL_GDS = $(PARTITION_BUILD)/efb_slice/results/6_final.gds $(PARTITION_BUILD)/efb_resolve/results/6_final.gds
 
 # CORNERS
 export CORNER = WC

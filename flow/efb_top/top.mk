@@ -9,7 +9,7 @@ VT_TAGS = $(patsubst %VT,%,$(VT_LIST))
 .PHONY: top-synth top-views $(addprefix top-floorplan-,$(TOP_VARIANTS)) \
         $(addprefix top-place-,$(TOP_VARIANTS)) $(addprefix top-cts-,$(TOP_VARIANTS)) \
         $(addprefix top-route-,$(TOP_VARIANTS)) $(addprefix top-final-,$(TOP_VARIANTS)) \
-        $(addprefix top-flat-,$(TOP_VARIANTS)) test-check-flat top-bumps top-bumps-check \
+        $(addprefix top-gds-,$(TOP_VARIANTS)) $(addprefix top-flat-,$(TOP_VARIANTS)) test-check-flat top-bumps top-bumps-check \
         top-pins-check top-image
 
 # SYNTHESIS
@@ -58,7 +58,7 @@ $(VIEWS_DIR)/%.lef: $(BUILD)/%/results/$(PARTITION_STAGE).def $(ROOT)/constraint
 top_results = $(TOP_BUILD)/$(1)/results
 top_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(ROOT)/flow/efb_top/config.mk FLOW_HOME=$(FLOW_HOME) \
-  EFB_VARIANT=$(1) VIEWS_DIR=$(VIEWS_DIR) \
+  EFB_VARIANT=$(1) VIEWS_DIR=$(VIEWS_DIR) PARTITION_BUILD=$(BUILD) \
   WORK_HOME=$(TOP_BUILD)/$(1) RESULTS_DIR=$(call top_results,$(1)) \
   LOG_DIR=$(TOP_BUILD)/$(1)/logs REPORTS_DIR=$(TOP_BUILD)/$(1)/reports \
   OBJECTS_DIR=$(TOP_BUILD)/$(1)/objects \
@@ -91,6 +91,13 @@ $(addprefix top-route-,$(TOP_VARIANTS)): top-route-%: top-cts-%
 
 $(addprefix top-final-,$(TOP_VARIANTS)): top-final-%: top-route-%
 	$(call top_orfs,$*) finish
+	cp $(call top_results,$*)/6_final.def $(call top_results,$*)/final.def
+
+# GDS OF A LAYOUT THAT DOES NOT EXTRACT
+# While the top routes with shorts, extraction refuses it and the final
+# report stops before the GDS. This merges the GDS from the final DEF alone.
+$(addprefix top-gds-,$(TOP_VARIANTS)): top-gds-%:
+	$(call top_orfs,$*) do-gds
 	cp $(call top_results,$*)/6_final.def $(call top_results,$*)/final.def
 
 # HAND-OFF VIEWS
@@ -191,9 +198,9 @@ top-pins-check:
 	python3 $(ROOT)/scripts/check_pins_moved.py \
 	  $(call top_results,base)/2_floorplan.def $(call top_results,narrow)/2_floorplan.def
 
-top-image: $(ROOT)/doc/images/efb_top_placed.png
+top-image: $(ROOT)/doc/images/efb_top_routed.png
 
-$(ROOT)/doc/images/efb_top_placed.png: $(call top_results,base)/3_place.def
+$(ROOT)/doc/images/efb_top_routed.png: $(call top_results,base)/final.def
 	mkdir -p $(dir $@)
 	IMAGE_LEFS="$(CELL_LEFS) $(VIEWS_DIR)/efb_slice.lef $(VIEWS_DIR)/efb_resolve.lef" \
 	IMAGE_DEF=$< IMAGE_PNG=$(TOP_BUILD)/placed_full.png QT_QPA_PLATFORM=offscreen \

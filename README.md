@@ -9,59 +9,83 @@ ASAP7 at 1.1 GHz (909 ps) at SS, 0.63 V, 100 C, built as a top level with two
 hardened partitions: `efb_slice`, placed four times, and `efb_resolve`,
 placed once. It is delivered in two outline revisions, base and narrow.
 
-![Top level, base revision, placed](doc/images/efb_top_placed.png)
+![Top level, base revision, first routed pass](doc/images/efb_top_routed.png)
 
-**Status: not signed off.** The design has reached placement at every level;
-clock trees, routing, GDS and the whole sign-off run are open. The figures
-below come from the RTL of commit 6cd4eb6 and from the runs named, whose
-records in `runs/` give their inputs.
+**Status: the partitions are signed off, the top is not.** Both partitions
+reach routed GDS with no DRC and pass a whole sign-off run (`SIGNOFF PASS
+efb_slice`, `SIGNOFF PASS efb_resolve`). The top reaches GDS in both
+revisions only as a first, dirty pass: its upper channel overflows, its clock
+trunk is too slow for the flat targets, and detailed routing leaves shorts.
+The RTL is that of commit 9715281 (unchanged since), the testbench that of
+commit b5ec61c, and the layouts come from the flow of commits 2197a83
+(partitions) and 07e8c08 (top), in the runs named below, whose records in
+`runs/` give their inputs.
 
 ## Targets and results
 
-Setup slack is at SS, 0.63 V, 100 C, with OCV derates and uncertainty, at
-the stage named; placement and global-route figures use the flow's wire
-estimates, and the SRAM figures rest on typical-only views with a 10% derate,
-so all slack figures are estimates until extraction and sign-off.
+Slack is at SS, 0.63 V, 100 C, with OCV derates and uncertainty. Sign-off
+figures are the sign-off command's own, from its extraction; the SRAM paths
+rest on typical-only views with a 10% derate.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
 | Unblended fill | 8 pixels per cycle | 8.000 | bench `workload` |
 | Blended fill | 4 pixels per cycle | 4.055 | bench `workload` |
 | Tile resolve | 512 cycles | 512 | bench `workload` |
-| Core clock, slice | 909 ps | +16.0 ps placed, +6.0 ps after the tree, +9.2 ps at global route | `slice_place_05`, `slice_cts_05`, `slice_grt_03` |
-| Core clock, resolve | 909 ps | +23.5 ps placed, +10.9 ps after the tree | `resolve_place_05`, `resolve_cts_03` |
-| Core clock, top | 909 ps | -138.4 ps (base), -69.1 ps (narrow), placed | `top_base_place_07`, `top_narrow_place_07` |
-| Fabric clock, scan shift | 2.0 ns asynchronous, 100 MHz | constrained in both modes; not timed on a layout yet | |
-| Utilization | slice 53%, resolve 52% | 53.0%, 52.0% at the floorplan | `slice_place_05`, `resolve_place_05` |
-| Plain top channels | at most 12 um | 11.88 um and 11.96 um | `top_base_place_07` |
-| SLVT | at most 35% of cells | slice 6.8%, resolve 4.7%, top 7.0% (base) and 4.7% (narrow) | placed runs above |
-| Insertion delay, skew | at most 595 ps and 100 ps, flat | not measured flat; slice tree alone 289 to 312 ps, skew 23 ps | `slice_cts_02` |
-| Static IR drop | 3% (top 2.0%, partitions 1.0%) | not run | |
-| Pins between revisions | no north, west or south pin moved | 0 moved | `make -f flow/efb_top/top.mk top-pins-check` on run 07 |
-| Cells | about 130,000 placed | synthesized: slice 29,726 (x4), resolve 10,775, top 22,971, 152,650 in all | synthesis of commit 6cd4eb6 |
-| Sign-off | SIGNOFF PASS at every level, both revisions | not run: no level is routed yet | |
+| Core clock, slice | 909 ps | +21.6 ps setup, +0.004 ps hold at sign-off | `slice_final_02` |
+| Core clock, resolve | 909 ps | +11.1 ps setup, +2.5 ps hold at sign-off | `resolve_final_03` |
+| Core clock, top | 909 ps | placed -154.0 ps (base), -172.8 ps (narrow); after the tree -495.2 ps and -485.7 ps; not extracted | `top_base_final_10`, `top_narrow_final_10` |
+| Fabric clock, scan shift | 2.0 ns asynchronous, 100 MHz | partitions: shift setup +2.29 ns at sign-off; top not timed | `slice_final_02` |
+| Utilization | slice 53%, resolve 52% at the floorplan | 53.0%, 52.0% at the floorplan; 56.7% and 58.7% routed | `slice_final_02`, `resolve_final_03` |
+| Plain top channels | at most 12 um | 11.88 um and 11.96 um | `top_base_final_10` |
+| SLVT | at most 35% of cells | slice 7.3%, resolve 4.8%, top 10.9% (base), in the final netlists | final runs above |
+| Insertion delay, skew | at most 595 ps and 100 ps, flat | not met: slice registers at about 890 ps (trunk 560 ps to the slice pins plus 331 ps inside), top groups 1,013 to 1,140 ps after the balance; the flat check did not run, because the top does not extract | `top_narrow_final_10` |
+| Static IR drop | top 2.0%, partitions 1.0% | slice 0.58%, resolve 0.38% at sign-off; top in its sign-off run | `slice_final_02`, `resolve_final_03` |
+| Pins between revisions | no north, west or south pin moved | 0 moved | `top-pins-check` on the floorplans of run 10 |
+| Cells | about 130,000 placed | synthesized: slice 29,726 (x4), resolve 10,775, top 22,971, 152,650 in all; placed and routed: slice 43,825, resolve 17,958 | synthesis of commit 6cd4eb6, final runs |
+| Sign-off | SIGNOFF PASS at every level, both revisions | `efb_slice` PASS, `efb_resolve` PASS; `efb_top-base` and `efb_top-narrow` see below | `runs/signoff.csv` |
+
+### Per level
+
+| Level | Stage | WNS (ps) | TNS (ns) | Hold (ps) | GRT overflow | DRC | Area (um2) | Utilization | Latency, skew | IR drop | Verdict |
+|---|---|---|---|---|---|---|---|---|---|---|---|
+| `efb_slice` | GDS | +21.6 | 0 | +0.004 | 46 tracks, cleared | 0 | 17,579 | 56.7% | 276 ps, 42 ps | 0.58% | PASS |
+| `efb_resolve` | GDS | +11.1 | 0 | +2.5 | 10 tracks, cleared | 0 | 5,776 | 58.7% | 207 ps, 14 ps | 0.38% | PASS |
+| `efb_top` base | dirty GDS | -495.2 after the tree | -101.2 | -721.6 | 17% of the die | 750,540 | | | not met | see sign-off | see below |
+| `efb_top` narrow | dirty GDS | -485.7 after the tree | -39.0 | -493.9 | 24% of the die | see run record | | | not met | see sign-off | see below |
+
+Latency and skew of a partition are its own tree at sign-off (its registers
+only), and the partitions' slack and IR figures are the sign-off command's.
+The top's figures are the flow's, after the tree, since its layout does not
+extract.
 
 ## Open items
 
-- Clock trees of the top, routing, GDS, views and the whole sign-off run at
-  every level and in both revisions. Nothing is signed off.
-- The top misses placed timing (base -138.4 ps, narrow -69.1 ps) on the AXI4
-  paths, whose wires can only run on M7 over the lower slices, and on
-  `quad0_valid` into the ports' ready logic in the base.
-- Mutants pass at the bar (26 of 30 over all modules); the survivors still
-  want directed cases: a low bit of a depth-bound compare, a stage of the
-  quad-port reset synchronizer, the fabric side's synchronizer of the core
-  reset, a blend rounding bit, and a bank enable held high (which changes
-  only power).
-- The four-state reset check (`make -f tests/xcheck/xcheck.mk xcheck`) runs
-  on the RTL only, not yet on the netlists, and is not in CI.
-- Testbench cases derived from the protocol models' counterexamples
-  (listed in `doc/models.rst`) are not yet in the bench.
-- Scan: the partitions' chains are stitched; the top's own six chains, the
-  shift simulation and the four-state check on netlists are not done.
-- Flat insertion delay and skew, IR drop, flat timing across the hierarchy.
-- The planned sizes were corrected from synthesis (see the specification);
-  placement and hold repair add about a third to the slice's cell count.
+- The top does not route: the upper channel overflows because the ports,
+  the render-state table and the dispatch sink to the slices' pins and cross
+  the midline there (TR-1). A region that holds them in the north strip was
+  tried and made placed timing far worse (runs/efb_top_route.rst).
+- The clock trunk reaches the slice pins at about 560 ps, against the 264 ps
+  that the 595 ps target leaves beside the slice's own 331 ps, so insertion
+  delay and skew are not met. A faster trunk and a shallower slice tree are
+  needed (doc/floorplan.rst, Clock).
+- The AXI4 W channel still misses at the top's placement (-84.9 ps narrow,
+  -147.3 ps base) despite the south strip (TR-4).
+- Flat timing across the hierarchy, the top's hand-off views and the flat
+  insertion delay and skew wait for a top that extracts; their scripts are
+  in place (`make -f flow/efb_top/top.mk top-flat-base handoff`).
+- Review findings TR-9 (pins in line with straps) and TR-12 (no automatic
+  check of the top floorplan) are open.
+- The slice's hold slack at sign-off is 0.004 ps, with no margin for flat
+  timing at the top.
+- Mutant survivors at the top (26 of 30 over all modules, 95% in control):
+  a depth-bound compare bit, a quad-port reset synchronizer stage, the
+  fabric side's synchronizer of the core reset, a blend product bit and a
+  bank enable held high (power only).
+- The four-state reset check runs on the RTL only, not yet on netlists or in
+  CI, and the scan chains have no shift simulation yet.
+- RTL freeze is not declared: the top's closure may still change the AXI4
+  slice and the port pin order.
 
 ## Use
 
@@ -71,8 +95,10 @@ so all slack figures are estimates until extraction and sign-off.
 | `make bench` | Every testbench run in Verilator, as the sign-off command runs it |
 | `make sim` | Every testbench run in the simulator |
 | `make model` | The protocol models (needs the Debian package `rumur`; outside CI) |
-| `make -f flow/flow.mk THREADS=8 place-efb_slice` | Synthesis, floorplan and placement of a partition (also `efb_resolve`, and `cts-`, `global-route-`) |
-| `make -f flow/efb_top/top.mk THREADS=4 top-synth top-views top-place-base top-place-narrow` | The top level with the placed partitions as blocks |
+| `make -f flow/flow.mk THREADS=8 final-efb_slice` | A partition from synthesis to routed GDS and `final.def` (also `efb_resolve`, and the stages `place-`, `cts-`, `global-route-`, `route-`) |
+| `signoff run signoff/efb_slice.toml` | The whole sign-off of a partition (also `efb_resolve`; `efb_top` with `-D variant=narrow` for the narrow revision) |
+| `make -f flow/efb_top/top.mk THREADS=6 top-views top-final-base top-final-narrow` | The top level with the routed partitions as blocks, to GDS (`top-gds-VARIANT` merges the GDS of a layout that does not extract) |
+| `make -f flow/efb_top/top.mk top-flat-base handoff` | Flat timing, insertion delay and skew at every corner and mode; the hand-off views of every level |
 
 `build/` may be a link to a folder outside the checkout; a clean checkout
 builds into a plain `build/` folder.
