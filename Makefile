@@ -12,7 +12,9 @@ LEVEL_CONFIGS = efb_top efb_slice efb_resolve
 SIGNOFF_OUT = $(BUILD)/signoff
 
 .PHONY: help ci lock function-efb_top function-efb_slice function-efb_resolve \
-        model-test early-efb_resolve-synth early-efb_top-synth tools-check-all
+        model-test early-efb_resolve-synth early-efb_top-synth tools-check-all \
+        signoff signoff-efb_slice signoff-efb_resolve signoff-efb_top-base signoff-efb_top-narrow \
+        signoff-checks
 
 help:
 	@echo "make ci            what continuous integration runs"
@@ -20,11 +22,13 @@ help:
 	@echo "make sim           the testbench in the simulator"
 	@echo "make model         the protocol models (outside CI)"
 	@echo "make place-efb_slice, place-efb_resolve, top-place-base, top-place-narrow"
+	@echo "make signoff       every level to GDS, the whole sign-off and our own checks"
+	@echo "make handoff       the hand-off views of every level and revision"
 
 # CONTINUOUS INTEGRATION
 # Every step runs; the target fails if any of them failed.
 CI_STEPS = lock function-efb_top function-efb_slice function-efb_resolve model-test \
-           ci-place test-check-floorplan early-efb_resolve-synth early-efb_top-synth
+           ci-place test-check-floorplan test-check-flat early-efb_resolve-synth early-efb_top-synth
 
 ci:
 	@failed=""; passed=0; count=0; \
@@ -62,3 +66,22 @@ early-efb_resolve-synth: $(BUILD)/efb_resolve/synth.v
 early-efb_top-synth: $(BUILD)/efb_top/synth.v
 	cd $(ROOT) && signoff run signoff/efb_top.toml --early $(BUILD)/efb_top/synth.v \
 	  --out $(SIGNOFF_OUT)/early_efb_top
+
+# SIGN-OFF
+# Every level from the committed files to GDS, the whole sign-off of each
+# level and revision, and our own checks. While the top does not extract,
+# its GDS is merged from the final DEF (top-gds). Run it with -k to carry on
+# past a level that fails.
+signoff: signoff-efb_slice signoff-efb_resolve signoff-efb_top-base signoff-efb_top-narrow signoff-checks
+
+signoff-efb_slice signoff-efb_resolve: signoff-%:
+	$(MAKE) -f $(ROOT)/flow/flow.mk final-$*
+	cd $(ROOT) && signoff run signoff/$*.toml
+
+signoff-efb_top-base signoff-efb_top-narrow: signoff-efb_top-%: signoff-efb_slice signoff-efb_resolve
+	$(MAKE) -f $(ROOT)/flow/efb_top/top.mk top-views
+	$(MAKE) -f $(ROOT)/flow/efb_top/top.mk top-final-$* || $(MAKE) -f $(ROOT)/flow/efb_top/top.mk top-gds-$*
+	cd $(ROOT) && signoff run signoff/efb_top.toml -D variant=$*
+
+signoff-checks: signoff-efb_top-base signoff-efb_top-narrow
+	$(MAKE) -f $(ROOT)/flow/efb_top/top.mk top-pins-check top-bumps-check test-check-flat top-flat-base top-flat-narrow

@@ -77,3 +77,24 @@ what = "unread_input"
 names = ["ahb_htrans[0]", "quad1_data[551]", "quad1_data[552]", "quad1_data[553]", "quad1_data[554]", "quad1_data[555]",
          "quad1_data[556]", "quad1_data[557]", "quad1_data[558]", "quad1_data[559]"]
 reason = "SEQ is taken as NONSEQ and BUSY as IDLE, so only htrans[1] is read, and both markers of a tile carry the same tile index, which is taken from port 0's marker"
+
+# CLOCK AND RESET CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_slave.request", "u_regfile.acknowledge"]
+reason = "the request and the acknowledge of the AHB-Lite crossing, each through a two-flop synchronizer (u_regfile.u_req_sync, u_ahb_slave.u_ack_sync)"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "u_reset_sync.stage2"]
+reason = "core_rst_n is asserted asynchronously and released through the two-flop synchronizers u_reset_sync*, and the core's reset state reaches the fabric domain through u_ahb_slave.u_core_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_slave.request_address", "u_ahb_slave.request_wdata", "u_ahb_slave.request_write"]
+reason = "held by the slave from the request until the acknowledge, and loaded in the core only behind the request synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regfile.read_data", "u_regfile.answer_error"]
+reason = "held by the register file while it acknowledges, and loaded in the fabric domain only behind the acknowledge synchronizer"
