@@ -14,7 +14,7 @@ SIGNOFF_OUT = $(BUILD)/signoff
 .PHONY: help ci lock function-efb_top function-efb_slice function-efb_resolve \
         model-test early-efb_resolve-synth early-efb_top-synth tools-check-all \
         signoff signoff-efb_slice signoff-efb_resolve signoff-efb_top-base signoff-efb_top-narrow \
-        signoff-checks
+        signoff-checks reset-check
 
 help:
 	@echo "make ci            what continuous integration runs"
@@ -28,7 +28,7 @@ help:
 # CONTINUOUS INTEGRATION
 # Every step runs; the target fails if any of them failed.
 CI_STEPS = lock function-efb_top function-efb_slice function-efb_resolve model-test \
-           ci-place test-check-floorplan test-check-flat early-efb_resolve-synth early-efb_top-synth
+           ci-place test-check-floorplan test-check-flat reset-check early-efb_resolve-synth early-efb_top-synth
 
 ci:
 	@failed=""; passed=0; count=0; \
@@ -53,6 +53,12 @@ function-efb_top:
 
 function-efb_slice function-efb_resolve: function-%:
 	cd $(ROOT) && signoff run signoff/$*.toml --only lock,design,bench --out $(SIGNOFF_OUT)/ci_$*
+
+# FOUR-STATE RESET CHECK
+# On the RTL, and on a copy whose tile controller lost a reset, where it must
+# fail.
+reset-check:
+	$(MAKE) -f $(ROOT)/tests/xcheck/xcheck.mk xcheck xcheck-fault
 
 # REFERENCE MODEL
 model-test:
@@ -85,3 +91,5 @@ signoff-efb_top-base signoff-efb_top-narrow: signoff-efb_top-%: signoff-efb_slic
 
 signoff-checks: signoff-efb_top-base signoff-efb_top-narrow
 	$(MAKE) -f $(ROOT)/flow/efb_top/top.mk top-pins-check top-bumps-check test-check-flat top-flat-base top-flat-narrow
+	$(MAKE) -f $(ROOT)/tests/scan/scan.mk scan-shift scan-shift-fault
+	$(MAKE) -f $(ROOT)/tests/xcheck/xcheck.mk xcheck-top-base xcheck-top-narrow xcheck-netlist-fault
