@@ -62,15 +62,27 @@ base after the tree.
 Routing and GDS
 ---------------
 
-================  ========  ========  ==========  ===================  ===========
-Run               Placed    After     Hold after  Global route         Detailed
-                  WNS (ps)  tree (ps) tree (ps)                        route
-================  ========  ========  ==========  ===================  ===========
-top_base_final_10   -154.0    -495.2      -721.6  17% of die over      750,540
-                                                  capacity             violations
-top_narrow_final_10 -172.8    -485.7      -493.9  24% of die over      see README
-                                                  capacity
-================  ========  ========  ==========  ===================  ===========
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Placed WNS (ps)
+     - After the tree (ps)
+     - Hold after the tree (ps)
+     - Global route
+     - Detailed route
+   * - ``top_base_final_10``
+     - -154.0
+     - -495.2
+     - -721.6
+     - 17% of the die over capacity
+     - 750,540 violations
+   * - ``top_narrow_final_10``
+     - -172.8
+     - -485.7
+     - -493.9
+     - 24% of the die over capacity
+     - 315,723 violations
 
 Global routing kept its overflow (``-allow_congestion``) and detailed routing
 stopped after four passes (``DETAILED_ROUTE_END_ITERATION``). Extraction then

@@ -52,7 +52,7 @@ rest on typical-only views with a 10% derate.
 | `efb_slice` | GDS | +21.6 | 0 | +0.004 | 46 tracks, cleared | 0 | 17,579 | 56.7% | 276 ps, 42 ps | 0.58% | PASS |
 | `efb_resolve` | GDS | +11.1 | 0 | +2.5 | 10 tracks, cleared | 0 | 5,776 | 58.7% | 207 ps, 14 ps | 0.38% | PASS |
 | `efb_top` base | dirty GDS | -495.2 after the tree | -101.2 | -721.6 | 17% of the die | 750,540 | | | not met | see sign-off | see below |
-| `efb_top` narrow | dirty GDS | -485.7 after the tree | -39.0 | -493.9 | 24% of the die | see run record | | | not met | see sign-off | see below |
+| `efb_top` narrow | dirty GDS | -485.7 after the tree | -39.0 | -493.9 | 24% of the die | 315,723 | | | not met | see sign-off | see below |
 
 Latency and skew of a partition are its own tree at sign-off (its registers
 only), and the partitions' slack and IR figures are the sign-off command's.
