@@ -189,6 +189,7 @@ module efb_tb;
   bit     first_ready_seen [2];
   longint first_ready_cycle [2];
   longint first_accept_cycle [2];
+  longint open_latency = -1;     // release to the opening of the ports
 
   // tile protocol
   bit       marked [2];
@@ -294,6 +295,19 @@ module efb_tb;
     end
   endfunction
 
+  // Both ports open in one cycle when the automatic clear is done. Nothing else runs after a
+  // release, so the ports open the same number of cycles after every release.
+  function automatic void check_opening();
+    longint latency;
+    latency = first_ready_cycle[0] - release_cycle;
+    if (first_ready_cycle[1] != first_ready_cycle[0])
+      fail($sformatf("after the reset release port 0 opened at cycle %0d and port 1 at cycle %0d",
+                     first_ready_cycle[0], first_ready_cycle[1]));
+    if (open_latency < 0) open_latency = latency;
+    else if (latency != open_latency)
+      fail($sformatf("ports opened %0d cycles after a reset release, %0d after the first", latency, open_latency));
+  endfunction
+
   always @(posedge core_clk) begin
     cycle++;
     if (cycle > watchdog_cycles) fail($sformatf("watchdog: run still busy after %0d cycles", watchdog_cycles));
@@ -314,7 +328,10 @@ module efb_tb;
             first_ready_cycle[p] = cycle;
           end
         end
-        if (first_ready_seen[0] && first_ready_seen[1]) out_of_reset = 1'b1;
+        if (first_ready_seen[0] && first_ready_seen[1]) begin
+          out_of_reset = 1'b1;
+          check_opening();
+        end
       end
     end
 
@@ -539,10 +556,27 @@ module efb_tb;
   bit [2:0]  access_size;
   bit [1:0]  access_trans;
 
+  // A transfer started with core_rst_n low must end within 8 fabric cycles while the reset
+  // stays low. The count is 1 at the edge that drives the address phase, so a transfer still
+  // open at count 10 has taken at least 9.
+  int reset_access_edges = -1;
+
+  always @(posedge fabric_clk) begin
+    if (reset_access_edges >= 0) begin
+      if (core_rst_n) reset_access_edges = -1;
+      else if (++reset_access_edges >= 10) begin
+        fail("AHB-Lite transfer started in core reset still waits after 8 fabric cycles");
+        reset_access_edges = -1;
+      end
+    end
+  end
+
   initial forever begin
     wait (access_pending);
     ahb_start(access_write, access_address, access_data, access_size, access_trans);
+    reset_access_edges = core_rst_n ? -1 : 0;
     wait (!u_ahb.request_pending);
+    reset_access_edges = -1;
     if (u_ahb.response_aborted) fail("AHB-Lite transfer aborted without a fabric reset");
     if (u_ahb.protocol_errors != 0) fail("AHB-Lite ERROR response not in two cycles");
     if (u_ahb.idle_errors != 0) fail("AHB-Lite HREADYOUT low or HRESP high outside a data phase");

@@ -144,6 +144,8 @@ task automatic test_hazard();
   push_markers(9'h006);
   wait_pass_end();
   wait_outputs();
+
+  fork rounding_and_bounds_tile(); join
 endtask
 
 // A quad word with every sample at one depth.
@@ -228,6 +230,50 @@ task automatic hazard_blended_back_to_back();
   $display("hazard: blended stream %0.3f quads per cycle", rate);
   if (rate < 0.245 || rate > 0.255)
     fail($sformatf("blended quads on distinct rows of one slice ran at %0.3f quads per cycle, not 0.25", rate));
+endtask
+
+// ROUNDING AND DEPTH BOUNDS
+// With a factor of 0x30, t + (t >> 8) of the blend rule lies 1 or 2 below a multiple of 256 for
+// the sources 77, 162 and 247, so a product that is 2 too large gives a result one higher. Every
+// sample of a pixel has the same color, so the resolve's average keeps that difference.
+localparam bit [7:0]  ROUNDING_FACTOR = 8'h30;
+localparam bit [23:0] BOUND_DEPTH = 24'h800008;
+
+function automatic bit [7:0] rounding_source(int n);
+  case (n % 3)
+    0: return 8'd77;
+    1: return 8'd162;
+    default: return 8'd247;
+  endcase
+endfunction
+
+// Tile 7, drawn over a clear with alpha 0x30 and depth 0.
+// Every channel blends its source with DST_ALPHA, so the clear alpha is the factor. Each pixel
+// has BOUND_DEPTH in sample 3 and one less in the others, so the tile's maximum depth is decided
+// by the low bits of every compare against sample 3.
+task automatic rounding_and_bounds_tile();
+  bit [4:0]   qx;
+  bit [4:0]   qy;
+  quad_word_t word;
+
+  reg_write(REG_CLEAR_COLOR, {ROUNDING_FACTOR, 24'h204060});
+  reg_write(REG_CLEAR_DEPTH_STENCIL, 32'h0000_0000);
+  quiet_clear();
+  set_state(7, state_ds_word(1'b1, 3'd7, 1'b1, 1'b0, 3'd0, 3'd0, 3'd0, 3'd0, 8'hFF),
+               state_cb_word(8'hFF, 1'b1, 3'd4, 3'd0, 3'd4, 3'd0, 4'hF));
+
+  for (int n = 0; n < 16; n++) begin
+    row_location(n % 4, 100 + n, qx, qy);
+    word = at_depth(stimulus.quad(qx, qy, 16'hFFFF, 4'd7, 8'h00, 9'h007), BOUND_DEPTH - 24'd1);
+    for (int p = 0; p < 4; p++) begin
+      word[DEPTH_LSB + 24*(4*p + 3) +: 24] = BOUND_DEPTH;
+      for (int c = 0; c < 4; c++) word[32*p + 8*c +: 8] = rounding_source(n + p + c);
+    end
+    push_quad(n % 2, word);
+  end
+  push_markers(9'h007);
+  wait_pass_end();
+  wait_outputs();
 endtask
 
 // MARKERS
@@ -413,6 +459,8 @@ task automatic test_core_reset();
 
   fork core_reset_during_clear(); join
   fork core_reset_clear_at_marker(); join
+  fork core_reset_ahb_errors(); join
+  $display("core reset: the ports open %0d cycles after each release", open_latency);
 endtask
 
 // Core reset, then the ERROR answers until READY, and the ports open.
@@ -448,6 +496,25 @@ task automatic core_reset_clear_at_marker();
   program_states(0, 3);
   random_tile(60, 9'h047, 16'h000F);
   wait_outputs();
+endtask
+
+// AHB-Lite transfers while core_rst_n stays low, once the fabric side has seen the reset. Each
+// must end with ERROR within 8 fabric cycles, without an answer from the core.
+task automatic core_reset_ahb_errors();
+  bit [31:0] data;
+
+  fork
+    assert_core_reset(60);
+  join_none
+  wait_cycles(12);
+  reg_write(REG_CLEAR_COLOR, 32'h0BAD_0001, 1'b1);
+  reg_read(REG_ID, data, 1'b1);
+  reg_write(REG_RT_BASE, 32'h0BAD_0100, 1'b1);
+  if (core_rst_n) fail("core_rst_n released before the transfers in reset were answered");
+  poll_until_ready();
+  wait_ready();
+  reg_check(REG_CLEAR_COLOR);
+  reg_check(REG_RT_BASE);
 endtask
 
 // FABRIC RESET
