@@ -310,12 +310,13 @@ Placement
 The top is placed with the partitions as blocks, from an abstract LEF
 (``write_abstract_lef -bloat_occupied_layers``, so M1 to M6 are blocked over
 each partition) and one timing view a corner (``write_timing_model``, from
-each partition's placed DEF with placement parasitics and without the clock
-driver). Figures at the slow corner after placement and the flow's setup
-repair, with ideal clocks. They rest on typical-only SRAM views inside the
-partitions and on unrouted partitions, so they are estimates. Each run is a
-line in ``runs/runs.csv``, and ``runs/efb_top_place.rst`` has the failing
-paths.
+each routed partition's final DEF and extraction, without the clock
+driver). Signal wires are estimated on M5 at the top
+(``flow/efb_top/set_rc.tcl``), because its long nets cross partitions and
+channels on M5 to M7. Figures at the slow corner after placement and the
+flow's setup repair, with ideal clocks. Each run is a line in
+``runs/runs.csv``, and ``runs/efb_top_place.rst`` and
+``runs/efb_top_route.rst`` have the failing paths.
 
 .. list-table::
    :header-rows: 1
@@ -324,78 +325,44 @@ paths.
      - Revision
      - WNS (ps)
      - TNS (ns)
-     - SLVT (% of cells)
-     - Utilization (%)
-   * - ``top_base_place_01``
-     - base
-     - -225.3
-     - -40.2
-     - 11.5
-     - 75.1
-   * - ``top_narrow_place_01``
-     - narrow
-     - -402.5
-     - -68.1
-     - 4.0
-     - 80.0
    * - ``top_base_place_07``
      - base
      - -138.4
      - -26.4
-     - 7.0
-     - 75.5
    * - ``top_narrow_place_07``
      - narrow
      - -69.1
      - -5.7
-     - 4.7
-     - 80.5
+   * - ``top_base_final_10``
+     - base
+     - -154.0
+     - -19.6
+   * - ``top_narrow_final_10``
+     - narrow
+     - -172.8
+     - -13.7
 
-Utilization counts cells and partitions over the core. SLVT stays far under
-the limit of 35%. The plain channels are 11.88 um (horizontal) and 11.96 um
-(vertical) wide, under 12 um.
+The seventh runs had placed partitions, the AXI4 registers in the lower
+channel and the valid and ready pins in the middle of each port. The tenth
+have routed partitions, the south strip, the pins at the midline and the M5
+estimate, and their worst groups are the AXI4 W channel (``axi_wready`` and
+``resolve_wready`` into ``w_main``, the ``w_valid`` synchronizer into
+``axi_wvalid``). SLVT is 10.9% of the base's cells after routing. The plain
+channels are 11.88 um (horizontal) and 11.96 um (vertical) wide, under
+12 um.
 
-AXI4 register slice. Every AXI4 path crosses a slice between the channel and
-its pin, on about 170 um of unbuffered M7, which the placement estimate
-puts at 97 to 182 ps. Of the 382 ps that the port budget leaves, the rest
-must cover the flop and the gates, so nothing may also run along the
-channel. Two hooks keep it short:
+AXI4 register slice. ``flow/efb_top/pin_registers.tcl`` (before global
+placement) fixes the 302 flops that drive or take an AXI4 pin in the south
+strip, each straight above its pin. The valid copies of the W groups sit
+above the middle of their 32 data pins. These flops are kept from resizing,
+so that the fixed rows stay legal. ``flow/efb_top/regions.tcl`` puts every
+other register of the AXI4 slice whose next state depends on an AXI4 input
+into a region over the south strip under the resolve engine, and the skid
+registers into a region in the lower channel. Only registers keep their
+names through synthesis, so each region adds the gates on its registers'
+nets, passing by wide, tie and reset nets.
 
-- ``flow/efb_top/regions.tcl`` (at the partition placement) puts the AXI4
-  slice, the synchronizers of its valid outputs and every gate on one of
-  their nets (nets of more than 40 pins excepted) into a region over the
-  channel under the resolve engine, the same box in both revisions.
-- ``flow/efb_top/pin_registers.tcl`` (before global placement) fixes the 302
-  flops that drive or take an AXI4 pin in the lowest eight rows of that
-  channel, each straight above its pin. The valid copies of the W groups sit
-  above the middle of their 32 data pins. These flops are kept from resizing,
-  so that the fixed rows stay legal.
-
-Only registers keep their names through synthesis, which is why the region
-adds the gates by their nets. With registers alone (``top_base_place_05``)
-their inverters and selects were placed as far as the upper channel.
-
-The earlier placements failed on three more groups, which the RTL has since
-removed:
-
-- The render-state lookup took 51 bits out of 16 states, selected by the
-  index pins, before the head register (-244.1 ps in ``top_base_place_03``).
-  Each port now registers the quad at the pins first and looks up its state
-  as it leaves that register, and the group no longer fails.
-- ``u_tile_ctrl.pass_active`` fed the load enable of the 115 pass registers
-  through the start decision (-416.4 ps in ``top_narrow_place_02``). The
-  decision is now registered and the registers load from that flop.
-- One synchronizer gated all AXI4 outputs and one both quad readys, so each
-  sat far from some of its pins. Every gated output now has its own.
-
-The AXI4 paths still fail in both revisions, by up to 138.4 ps (base) and
-69.1 ps (narrow). The repair builds chains of three or four buffers between
-the fixed flop and the wire to the pin, the port buffer of ``axi_wready``
-is placed after the hooks and is not fixed, and the estimate takes the lower
-layers' resistance for the M7 wire over the slice. In the base,
-``quad0_valid`` also fails by 74.2 ps into both ports' ready flops, through
-the marker and the clear's closing. ``runs/efb_top_place.rst`` has the
-paths.
-
-Not done yet: clock tree, routing, scan stitching of the top's own chains,
-and the IR-drop run. The views come from placed, not routed, partitions.
+Routing. The top does not route yet. Global routing leaves 17% (base) and
+24% (narrow) of the die over capacity, most of it in the upper channel at
+the midline (TR-1), and a bounded detailed route leaves 750,540 and 315,723
+violations (``runs/efb_top_route.rst``).

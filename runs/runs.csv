@@ -38,3 +38,9 @@ slice_final_01,efb_slice,6_final,4.3,0,5.2,55,0,17837,46819,efb_partitions_route
 resolve_final_01,efb_resolve,6_final,6.5,0,-0.1,,0,5819,18221,efb_partitions_route.rst
 slice_final_02,efb_slice,6_final,17.2,0,1.4,46,0,17579,43825,efb_partitions_route.rst
 resolve_final_03,efb_resolve,6_final,11.3,0,2.2,10,0,5776,17958,efb_partitions_route.rst
+top_base_final_10,efb_top,3_place,-154.0,-19620,,,,,,efb_top_route.rst
+top_narrow_final_10,efb_top,3_place,-172.8,-13668,,,,,,efb_top_route.rst
+top_base_final_10,efb_top,4_cts,-495.2,-101219,-721.6,,,,,efb_top_route.rst
+top_narrow_final_10,efb_top,4_cts,-485.7,-38977,-493.9,,,,,efb_top_route.rst
+top_base_final_10,efb_top,5_2_route,,,,,750540,,96839,efb_top_route.rst
+top_narrow_final_10,efb_top,5_2_route,,,,,315723,,,efb_top_route.rst
