@@ -17,9 +17,10 @@ efb_slice`, `SIGNOFF PASS efb_resolve`). The top reaches GDS in both
 revisions only as a first, dirty pass: its upper channel overflows, its clock
 trunk is too slow for the flat targets, and detailed routing leaves shorts.
 The RTL is that of commit 9715281 (unchanged since), the testbench that of
-commit b5ec61c, and the layouts come from the flow of commits 2197a83
-(partitions) and 07e8c08 (top), in the runs named below, whose records in
-`runs/` give their inputs.
+commit 4c5ff36, and the layouts come from the flow of commits 2197a83
+(partitions) and 17cca5a (top), in the runs named below, whose records in
+`runs/` give their inputs. The partitions' verdicts are from whole sign-off
+runs at commit 4c5ff36.
 
 ## Targets and results
 
@@ -43,6 +44,9 @@ rest on typical-only views with a 10% derate.
 | Static IR drop | top 2.0%, partitions 1.0% | slice 0.58%, resolve 0.38% at sign-off; top in its sign-off run | `slice_final_02`, `resolve_final_03` |
 | Pins between revisions | no north, west or south pin moved | 0 moved | `top-pins-check` on the floorplans of run 10 |
 | Cells | about 130,000 placed | synthesized: slice 29,726 (x4), resolve 10,775, top 22,971, 152,650 in all; placed and routed: slice 43,825, resolve 17,958 | synthesis of commit 6cd4eb6, final runs |
+| Scan | 8 chains a slice, 6 in the resolve, 6 at the top (one on `fabric_clk`) | 44 chains, 43,224 scan flops; the shift test passes on the slice (8 x 981), the resolve (6 x 601) and the flat top of both revisions | `make -f tests/scan/scan.mk scan-shift` on the final netlists |
+| Four-state reset check | no control output unknown after reset | passes on the RTL (in CI) and on the partitions' and both flat tops' final netlists | `make -f tests/xcheck/xcheck.mk xcheck xcheck-top-base xcheck-top-narrow` |
+| Coverage | 90% of lines and branches, in CI | 99.2% of lines, 98.9% of branches | CI, `function-efb_top` |
 | Sign-off | SIGNOFF PASS at every level, both revisions | `efb_slice` PASS, `efb_resolve` PASS; `efb_top-base` and `efb_top-narrow` see below | `runs/signoff.csv` |
 
 ### Per level
@@ -78,12 +82,18 @@ extract.
   check of the top floorplan) are open.
 - The slice's hold slack at sign-off is 0.004 ps, with no margin for flat
   timing at the top.
-- Mutant survivors at the top (26 of 30 over all modules, 95% in control):
-  a depth-bound compare bit, a quad-port reset synchronizer stage, the
-  fabric side's synchronizer of the core reset, a blend product bit and a
-  bank enable held high (power only).
-- The four-state reset check runs on the RTL only, not yet on netlists or in
-  CI, and the scan chains have no shift simulation yet.
+- Mutants at the top: 29 of 30 over all modules and 19 of 20 in control
+  logic. The two survivors change no output: the quad-port 0 reset
+  synchronizer's first stage stuck at 1 is masked by the ready flop through
+  the automatic clear, and a bank enable held high only adds idle reads.
+- The top's sign-off runs fail as listed in `signoff/pending`. The narrow
+  revision's sign-off extracted the dirty route and reads setup -975 ps,
+  82 slews over the limit, and a static IR drop of 9.1% on VDD and 7.1% on
+  VSS against 2.0%, worst inside `u_slice3` and `u_slice2`. The top's grid
+  from the bumps down to the partitions' M6 pins needs a review.
+- The reset synchronizers assert asynchronously, and sign-off's reset
+  crossing check follows their clear to 1,152 places, which no entry
+  describes yet.
 - RTL freeze is not declared: the top's closure may still change the AXI4
   slice and the port pin order.
 
