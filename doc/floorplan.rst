@@ -267,8 +267,9 @@ Power grid
 The top's regions get the partitions' own grid, and the M7 straps join the
 M6 straps of the regions and the partitions' M6 supply pins to the M8 and
 M9 mesh. The package's bumps sit on the M9 straps, 50 um apart along a strap
-and between straps of one rail, with VSS 25 um above VDD. The grid step
-writes them to ``build/efb_top/VARIANT/results/power_sources.toml`` (a
+and between straps of one rail, with VSS 25 um above VDD. Each bump's 16 um
+pad touches its strap over its width and is written as nine feed points 2 um
+apart along the strap. The grid step writes them to ``build/efb_top/VARIANT/results/power_sources.toml`` (a
 ``[power]`` table with ``sources.VDD`` and ``sources.VSS``), and
 ``make -f flow/efb_top/top.mk top-bumps`` copies them to
 ``signoff/efb_top_power_VARIANT.toml``, which the sign-off configuration
