@@ -41,7 +41,7 @@ rest on typical-only views with a 10% derate.
 | Plain top channels | at most 12 um | 11.88 um and 11.96 um | `top_base_final_10` |
 | SLVT | at most 35% of cells | slice 7.3%, resolve 4.8%, top 10.9% (base), in the final netlists | final runs above |
 | Insertion delay, skew | at most 595 ps and 100 ps, flat | not met: slice registers at about 890 ps (trunk 560 ps to the slice pins plus 331 ps inside), top groups 1,013 to 1,140 ps after the balance; the flat check did not run, because the top does not extract | `top_narrow_final_10` |
-| Static IR drop | top 2.0%, partitions 1.0% | slice 0.58%, resolve 0.38% at sign-off; top in its sign-off run | `slice_final_02`, `resolve_final_03` |
+| Static IR drop | top 2.0%, partitions 1.0% | slice 0.58%, resolve 0.38% at sign-off; top narrow 3.6% (VDD) and 4.9% (VSS), not met | `slice_final_02`, `resolve_final_03`, `top_narrow_final_10` |
 | Pins between revisions | no north, west or south pin moved | 0 moved | `top-pins-check` on the floorplans of run 10 |
 | Cells | about 130,000 placed | synthesized: slice 29,726 (x4), resolve 10,775, top 22,971, 152,650 in all; placed and routed: slice 43,825, resolve 17,958 | synthesis of commit 6cd4eb6, final runs |
 | Scan | 8 chains a slice, 6 in the resolve, 6 at the top (one on `fabric_clk`) | 44 chains, 43,224 scan flops; the shift test passes on the slice (8 x 981), the resolve (6 x 601) and the flat top of both revisions | `make -f tests/scan/scan.mk scan-shift` on the final netlists |
@@ -88,9 +88,11 @@ extract.
   the automatic clear, and a bank enable held high only adds idle reads.
 - The top's sign-off runs fail as listed in `signoff/pending`. The narrow
   revision's sign-off extracted the dirty route and reads setup -975 ps,
-  82 slews over the limit, and a static IR drop of 9.1% on VDD and 7.1% on
-  VSS against 2.0%, worst inside `u_slice3` and `u_slice2`. The top's grid
-  from the bumps down to the partitions' M6 pins needs a review.
+  82 slews over the limit, 272 shorts, and a static IR drop of 3.6% on VDD
+  and 4.9% on VSS against 2.0% (each bump fed over its 16 um pad; 9.1% and
+  7.1% with one feed point a bump), worst inside `u_slice1` and `u_slice2`
+  in line with their clock pins. The top's grid from the bumps down to the
+  partitions' M6 pins needs a review.
 - The reset synchronizers assert asynchronously, and sign-off's reset
   crossing check follows their clear to 1,152 places, which no entry
   describes yet.
