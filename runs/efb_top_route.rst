@@ -92,6 +92,28 @@ top-gds-VARIANT`` merged the GDS from the final DEF. The worst global-route
 spot of the base is at (301.0, 233.7) um, at the east end of the resolve's
 top edge.
 
+Sign-off
+--------
+
+The narrow revision's whole sign-off run read the dirty route with its own
+extraction (14 nets partial) and ended:
+
+.. code-block:: text
+
+   FAIL  slack        setup/func/SS: -0.9752 ns, u_resolve/axi_wdata[38] to u_axi_slice.w_main[38]$_DFFE_PP_/D
+   FAIL  clocks       port_skew/func/SS/core_clk: 0.47091 ns (at most 0.04545)
+   FAIL  ir           drop/VDD: 9.1177 % (at most 2), drop/VSS: 7.117 %
+   FAIL  lvs          shorts: 272 shorts
+   SIGNOFF FAIL efb_top-narrow (not signed off): 19 passed; failed: crossings, routing, ir, drc, lvs, parasitics, slack, clocks, electrical, levels, record
+
+With each bump fed over its 16 um pad (nine points along its strap in
+place of one), a run of the IR check alone read 3.6% on VDD and 4.9% on VSS,
+still over 2.0%, worst inside ``u_slice1`` and ``u_slice2`` in line with
+their clock pins. The base's run could not read its extraction (a net with
+no connections in the SPEF), failed routing on 46 of 49 items, and was
+stopped for memory in its DRC, so it has no verdict. Every miss is in
+``signoff/pending``.
+
 What was not checked
 --------------------
 

@@ -47,7 +47,7 @@ rest on typical-only views with a 10% derate.
 | Scan | 8 chains a slice, 6 in the resolve, 6 at the top (one on `fabric_clk`) | 44 chains, 43,224 scan flops; the shift test passes on the slice (8 x 981), the resolve (6 x 601) and the flat top of both revisions | `make -f tests/scan/scan.mk scan-shift` on the final netlists |
 | Four-state reset check | no control output unknown after reset | passes on the RTL (in CI) and on the partitions' and both flat tops' final netlists | `make -f tests/xcheck/xcheck.mk xcheck xcheck-top-base xcheck-top-narrow` |
 | Coverage | 90% of lines and branches, in CI | 99.2% of lines, 98.9% of branches | CI, `function-efb_top` |
-| Sign-off | SIGNOFF PASS at every level, both revisions | `efb_slice` PASS, `efb_resolve` PASS; `efb_top-base` and `efb_top-narrow` see below | `runs/signoff.csv` |
+| Sign-off | SIGNOFF PASS at every level, both revisions | `efb_slice` PASS, `efb_resolve` PASS; `efb_top-narrow` FAIL; `efb_top-base` stopped for memory in DRC | `runs/signoff.csv`, open items |
 
 ### Per level
 
@@ -55,8 +55,8 @@ rest on typical-only views with a 10% derate.
 |---|---|---|---|---|---|---|---|---|---|---|---|
 | `efb_slice` | GDS | +21.6 | 0 | +0.004 | 46 tracks, cleared | 0 | 17,579 | 56.7% | 276 ps, 42 ps | 0.58% | PASS |
 | `efb_resolve` | GDS | +11.1 | 0 | +2.5 | 10 tracks, cleared | 0 | 5,776 | 58.7% | 207 ps, 14 ps | 0.38% | PASS |
-| `efb_top` base | dirty GDS | -495.2 after the tree | -101.2 | -721.6 | 17% of the die | 750,540 | | | not met | see sign-off | see below |
-| `efb_top` narrow | dirty GDS | -485.7 after the tree | -39.0 | -493.9 | 24% of the die | 315,723 | | | not met | see sign-off | see below |
+| `efb_top` base | dirty GDS | -495.2 after the tree | -101.2 | -721.6 | 17% of the die | 750,540 | | | not met | no readable extraction | not finished (see below) |
+| `efb_top` narrow | dirty GDS | -975 at sign-off | -375.2 | -493.9 after the tree | 24% of the die | 315,723 | | | not met | 3.6% (VDD), 4.9% (VSS) | FAIL |
 
 Latency and skew of a partition are its own tree at sign-off (its registers
 only), and the partitions' slack and IR figures are the sign-off command's.
@@ -87,6 +87,13 @@ extract.
   synchronizer's first stage stuck at 1 is masked by the ready flop through
   the automatic clear, and a bank enable held high only adds idle reads.
 - The top's sign-off runs fail as listed in `signoff/pending`. The narrow
+  revision's whole run ended `SIGNOFF FAIL efb_top-narrow: 19 passed;
+  failed: crossings, routing, ir, drc, lvs, parasitics, slack, clocks,
+  electrical, levels, record`. The base revision's run read no extraction
+  (its SPEF has nets with no connections), failed routing on 46 of 49 items,
+  and was stopped for memory (12 GB) in its DRC on the 750,540-violation
+  route, so it has no verdict. The base ran with the configuration of
+  commit 17cca5a, the narrow revision with that of commit a47c0d9. The narrow
   revision's sign-off extracted the dirty route and reads setup -975 ps,
   82 slews over the limit, 272 shorts, and a static IR drop of 3.6% on VDD
   and 4.9% on VSS against 2.0% (each bump fed over its 16 um pad; 9.1% and
