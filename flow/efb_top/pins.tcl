@@ -17,10 +17,15 @@ set band_south [expr { $south_y + $slice_height }]
 set band_north $north_y
 
 # NORTH: QUAD PORTS
-# Port 0 takes the west half and port 1 the east half, with the data bits in
-# the same order. Both ports' valid and ready pins meet at the midline,
-# because the marker and clear logic reads both valids in one cycle and drives
-# both ports' ready flops.
+# Port 0 takes the west half and port 1 the east half, mirrored about the
+# midline: the eastern slices are mirrored copies, so bit i of each port then
+# lies over bit i of the slice buses of its own column, and its registers and
+# the dispatch's bus registers stack straight down to the slices' pins
+# (datapath_registers.tcl). The state index, marker and control bits, which
+# both ports' lookups and the render-state table share, meet at the midline.
+# Both ports' valid and ready pins meet there too, because the marker and
+# clear logic reads both valids in one cycle and drives both ports' ready
+# flops.
 proc data_bits { port } {
   set names {}
   for { set bit 0 } { $bit < 560 } { incr bit } {
@@ -29,7 +34,7 @@ proc data_bits { port } {
   return $names
 }
 spread_pins [concat [data_bits quad0] quad0_valid quad0_ready] top $span_west $midline M5
-spread_pins [concat quad1_ready quad1_valid [data_bits quad1]] top $midline $span_east M5
+spread_pins [concat quad1_ready quad1_valid [lreverse [data_bits quad1]]] top $midline $span_east M5
 
 # SOUTH: CLOCK AND AXI4
 # The clock pin takes the south-west corner, west of the slices, so that its
