@@ -48,6 +48,11 @@ export SCAN_DOMAIN_CHAINS = fabric_clk 43
 
 # PLACEMENT
 export PLACE_DENSITY = 0.45
+# No buffer on the ports. The AXI4 pins' registers stand right above their
+# pins in the south strip, and the port buffers, for which the strip had no
+# room left, were placed up to 110 um aside (axi_wdata) or in the upper
+# channel (axi_wready, 238 um from its pin), which cost the W channel 500 ps.
+export DONT_BUFFER_PORTS = 1
 export PRE_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/place_pre.tcl
 export PRE_RESIZE_TCL = $(LEVEL_DIR)/set_rc.tcl
 export PRE_DETAIL_PLACE_TCL = $(LEVEL_DIR)/set_rc.tcl
