@@ -191,7 +191,7 @@ lassign [dict get [dict get $datapath_outline places] u_slice0] - datapath_strip
 lassign [outline::partition_size efb_slice] - datapath_slice_height
 # The strip starts above the slices and their 1.08 um halo.
 datapath::collect_rows [expr { $datapath_strip_south + $datapath_slice_height + 1.08 }]
-set datapath_midline [expr { ([datapath::pin_x quad0_ready] + [datapath::pin_x quad1_ready]) / 2 }]
+set datapath::midline [expr { ([datapath::pin_x quad0_ready] + [datapath::pin_x quad1_ready]) / 2 }]
 
 # Bands, as rows above the strip's lowest: bus registers lowest, next to the
 # slices; the port entries in the middle; the raw registers under the pins.
@@ -209,36 +209,45 @@ foreach port {0 1} {
 
 # RENDER-STATE TABLE
 # Sixteen entries of 26 depth-stencil and 25 colour-blend bits, read by both
-# ports' lookups at the midline: the depth-stencil bits west of it and the
-# colour bits east, the sixteen entries of each bit stacked over each other
-# for its 16-to-1 multiplexers.
+# ports' lookups: the depth-stencil bits west of the midline and the colour
+# bits east, one column of sixteen entries a bit, 3.4 um apart, with the
+# looked-up entry bits of both ports beside their column. Packed within
+# 33 um of the midline, the table and its multiplexers overflowed there at
+# global route (top_base_route_13).
+proc datapath::table_x { kind bit } {
+  variable midline
+  set offset [um [expr { 4.0 + 3.4 * ($bit + 0.5) }]]
+  return [expr { $kind eq "ds" ? $midline - $offset : $midline + $offset }]
+}
 for { set bit 0 } { $bit < 26 } { incr bit } {
   for { set entry 0 } { $entry < 16 } { incr entry } {
-    datapath::fix_at "u_regfile.state_ds\[[expr { 26 * $entry + $bit }]\]" \
-      [expr { $datapath_midline - [datapath::um [expr { 3.0 + 1.15 * ($bit + 0.5) }]] }] $band_table
+    datapath::fix_at "u_regfile.state_ds\[[expr { 26 * $entry + $bit }]\]" [datapath::table_x ds $bit] $band_table
   }
 }
 for { set bit 0 } { $bit < 25 } { incr bit } {
   for { set entry 0 } { $entry < 16 } { incr entry } {
-    datapath::fix_at "u_regfile.state_cb\[[expr { 25 * $entry + $bit }]\]" \
-      [expr { $datapath_midline + [datapath::um [expr { 3.0 + 1.15 * ($bit + 0.5) }]] }] $band_table
+    datapath::fix_at "u_regfile.state_cb\[[expr { 25 * $entry + $bit }]\]" [datapath::table_x cb $bit] $band_table
   }
 }
 
 # HEAD AND SECOND ENTRIES
 # Entry bits 535:0 are raw bits 535:0, 538:536 raw 544:542 and 543:539 raw
-# 549:545. The looked-up bits 594:544 and the slice and marker bits lie at
-# the state index (raw 539:536), next to the midline.
+# 549:545, and lie under those raw bits. The looked-up bits 569:544 and
+# 594:570 lie at their table columns, and the slice and marker bits at the
+# state index (raw 539:536), next to the midline.
 foreach port {0 1} {
   for { set bit 0 } { $bit < 598 } { incr bit } {
     if { $bit < 536 } {
-      set from $bit
+      set x [datapath::pin_x "quad${port}_data\[$bit\]"]
     } elseif { $bit < 544 } {
-      set from [expr { $bit + 6 }]
+      set x [datapath::pin_x "quad${port}_data\[[expr { $bit + 6 }]\]"]
+    } elseif { $bit < 570 } {
+      set x [datapath::table_x ds [expr { $bit - 544 }]]
+    } elseif { $bit < 595 } {
+      set x [datapath::table_x cb [expr { $bit - 570 }]]
     } else {
-      set from 539
+      set x [datapath::pin_x "quad${port}_data\[539\]"]
     }
-    set x [datapath::pin_x "quad${port}_data\[$from\]"]
     datapath::fix_at "u_port$port.head\[$bit\]" $x $band_entries
     datapath::fix_at "u_port$port.second\[$bit\]" $x $band_entries
   }

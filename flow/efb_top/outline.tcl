@@ -22,10 +22,13 @@ namespace eval outline {
   variable tracks_per_um [expr { $m4_free + $m6_free }]
   variable strip_height [expr { ceil($crossing_wires / (0.7 * $tracks_per_um) / $row_height) * $row_height }]
 
-  # South strip: rows under the southern slices for the AXI4 pin registers
-  # and the clock's root buffer, so that no pin has an unbuffered wire over
-  # a slice.
-  variable south_strip_height 5.4     ;# 20 rows, 16 of them clear of the slices' halo
+  # South strip: rows under the southern slices for the AXI4 slice and the
+  # clock's root buffer, so that no pin has an unbuffered wire over a slice.
+  # It holds every register of the AXI4 slice, the skid registers and their
+  # source multiplexers too, and their 257-bit clock subtrees. With 20 rows
+  # its horizontal tracks overflowed at global route (top_base_route_13);
+  # 40 rows double them.
+  variable south_strip_height 10.8    ;# 40 rows, 36 of them clear of the slices' halo
 
   variable directory [file dirname [file normalize [info script]]]
 }

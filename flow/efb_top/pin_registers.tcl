@@ -111,6 +111,32 @@ foreach {flop sync pin} {
   fix_named $sync.stage1 [pin_x $pin]
 }
 
+# The gates between these synchronizers and their pins: the test bypass of
+# each synchronizer's output and the gate that drives the pin. Left free,
+# the bypass gate of the W channel's synchronizer was drawn to the test and
+# reset nets in the lower channel, and axi_wvalid missed by 186 ps
+# (top_base_route_15).
+foreach {sync pin} {u_reset_sync_aw axi_awvalid u_reset_sync_w axi_wvalid u_reset_sync_b axi_bready} {
+  set stage2 [dict get $pin_registers::by_name $sync.stage2]
+  foreach iterm [$stage2 getITerms] {
+    if { ![$iterm isOutputSignal] || [$iterm getNet] eq "NULL" } {
+      continue
+    }
+    foreach load [[$iterm getNet] getITerms] {
+      set gate [$load getInst]
+      if { $gate ne $stage2 && ![[$gate getMaster] isSequential] && ![$gate isFixed] && [$gate getPlacementStatus] ne "FIRM" } {
+        fix_at $gate [pin_x $pin]
+      }
+    }
+  }
+  foreach load [[[$block findBTerm $pin] getNet] getITerms] {
+    set driver [$load getInst]
+    if { [$load isOutputSignal] && ![[$driver getMaster] isSequential] && [$driver getPlacementStatus] ne "FIRM" } {
+      fix_at $driver [pin_x $pin]
+    }
+  }
+}
+
 # INPUTS
 # A valid copy sits over the middle of its group of 32 data pins.
 for { set group 0 } { $group < 8 } { incr group } {

@@ -54,29 +54,26 @@ set channel_bottom [expr { $resolve_y - $outline::channel_height }]
 set core [$block getCoreArea]
 
 # AXI4 SLICE
-# Every register whose next state depends on an AXI4 ready or B input sits in
-# the south strip under the resolve, beside the pins, and those that drive or
-# take a pin are fixed there (pin_registers.tcl). The skid registers load only
-# from the resolve, so they stay in the lower channel next to its AXI4 pins.
-# Both revisions get the same boxes.
-set skid_region [region_box $block axi_skid $resolve_x $channel_bottom [expr { $resolve_x + $resolve_width }] $resolve_y]
-set pin_region [region_box $block axi_pins $resolve_x [expr { [$core yMin] / double($dbu) }] \
-  [expr { $resolve_x + $resolve_width }] $south_y]
-set skid_members {}
+# Every register of the AXI4 slice sits in the south strip around the
+# resolve's span, beside the pins, and those that drive or take a pin are
+# fixed there (pin_registers.tcl). The skid registers load only from the
+# resolve, but their source multiplexers, steered by resolve_wready and
+# resolve_awready, feed the pin registers: with the skid registers in the
+# lower channel, the multiplexers followed them, and the path from
+# resolve_wready over a southern slice to them and back to w_main missed by
+# 150 ps at placement (top_base_place_12). Both revisions get the same box.
+set pin_region [region_box $block axi_pins [expr { $resolve_x - 30.0 }] [expr { [$core yMin] / double($dbu) }] \
+  [expr { $resolve_x + $resolve_width + 30.0 }] $south_y]
 set pin_members {}
 foreach inst [$block getInsts] {
   set name [string map {\\ {}} [$inst getName]]
-  if { [regexp {^u_axi_slice\.(w_skid|aw_skid)} $name] } {
-    $skid_region addInst $inst
-    lappend skid_members $inst
-  } elseif { [string match {u_axi_slice.*} $name] } {
+  if { [string match {u_axi_slice.*} $name] } {
     $pin_region addInst $inst
     lappend pin_members $inst
   }
 }
-region_sweep $skid_region $skid_members
 region_sweep $pin_region $pin_members
-utl::info FLW 765 "Regions axi_skid and axi_pins hold [llength [$skid_region getRegionInsts]] and [llength [$pin_region getRegionInsts]] cells."
+utl::info FLW 765 "Region axi_pins holds [llength [$pin_region getRegionInsts]] cells."
 
 # ROWS BESIDE THE SOUTHERN SLICES
 # Only the east strip of the base has rows between the south strip and the
