@@ -127,6 +127,19 @@ proc stitch_chains { block flops chains } {
       }
     }
     set order [concat [lsort -integer -index 1 $up] [lsort -integer -decreasing -index 1 $down]]
+    # With SCAN_GROUP_BY_CLOCK, the flops of one clock net (a clock gate's
+    # output, or the clock itself) follow each other, in the order above, and
+    # the groups in the order in which the chain first meets them. A link
+    # between two gated subtrees sees their skew as a hold miss in shift; at
+    # the top, links by place alone crossed subtrees at most flops.
+    if { [info exists ::env(SCAN_GROUP_BY_CLOCK)] && $::env(SCAN_GROUP_BY_CLOCK) } {
+      set by_clock [dict create]
+      foreach flop $order {
+        set clock [[[lindex $flop 2] findITerm CLK] getNet]
+        dict lappend by_clock [expr { $clock eq "NULL" ? "" : [$clock getName] }] $flop
+      }
+      set order [concat {*}[dict values $by_clock]]
+    }
     set end [expr { [llength $order] - 1 }]
     while { $end > 0 && [string match {*sync*stage1*} [[lindex $order $end 2] getName]] } {
       set order [lreplace $order $end-1 $end [lindex $order $end] [lindex $order $end-1]]

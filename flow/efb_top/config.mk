@@ -45,6 +45,10 @@ export POST_FLOORPLAN_TCL = $(COMMON_DIR)/scan_swap.tcl
 export SCAN_UNSCANNED_CELLS = DFFASRHQN*
 export SCAN_CHAINS = 38 39 40 41 42 43
 export SCAN_DOMAIN_CHAINS = fabric_clk 43
+# Each chain takes the flops of one clock gate in a row. Linked by place
+# alone, the chains crossed between gated subtrees at most flops, and hold
+# repair in shift took 20,000 buffers (top_base_route_15).
+export SCAN_GROUP_BY_CLOCK = 1
 
 # PLACEMENT
 export PLACE_DENSITY = 0.45
@@ -65,14 +69,14 @@ export PRE_CTS_TCL = $(LEVEL_DIR)/cts_pre.tcl
 export POST_CTS_TCL = $(LEVEL_DIR)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 # The tree may spend no skew on the top's data paths.
-export CTS_ARGS = -buf_list {BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R} -max_skew 50 -latency_for_inputs 0
+# Subtrees of the fastest threshold: a clock gate's 600 registers over a
+# column of the north strip took 230 ps in RVT buffers.
+export CTS_ARGS = -buf_list {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} -max_skew 50 -latency_for_inputs 0
 export HOLD_SLACK_MARGIN = 6
 
 # ROUTING
-# The top still overflows in the upper channel at global route. Global route
-# keeps its overflow, and detailed routing stops after a bounded number of
-# passes and leaves what it has not cleared as violations, so that the whole
-# flow and sign-off run on the layout as it stands.
+# Global route may end with a little overflow (128 tracks in the base and
+# 393 in the narrow revision, top_*_route_15), which detailed routing
+# clears; it keeps it rather than stop the flow.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
-export DETAILED_ROUTE_END_ITERATION = 4
 export POST_DETAIL_ROUTE_TCL = $(LEVEL_DIR)/route_post.tcl

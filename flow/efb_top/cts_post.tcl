@@ -1,6 +1,56 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# CLOCK BUFFERS IN REGIONS
+# The builder's buffers join no region, and the legaliser keeps them out of
+# the AXI4 slice's region in the south strip: the root of a clock gate's
+# 256-register subtree landed 142 um from the gate, its leaves 113 ps apart
+# (top_narrow_cts_14). A buffer whose loads lie in a region joins it, and
+# sits in the middle of its loads, from the leaves up.
+proc clock_region_buffers { } {
+  set block [ord::get_db_block]
+  set moved [dict create]
+  for { set pass 0 } { $pass < 5 } { incr pass } {
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if { ![string match clkbuf_* $name] || [regexp {^clkbuf_(trunk|tap|branch|delay)_} $name] } {
+        continue
+      }
+      set out [[$inst findITerm Y] getNet]
+      if { $out eq "NULL" } {
+        continue
+      }
+      set region "NULL"
+      set xs {}
+      set ys {}
+      foreach iterm [$out getITerms] {
+        set load [$iterm getInst]
+        if { $load eq $inst } {
+          continue
+        }
+        if { [$load getRegion] ne "NULL" } {
+          set region [$load getRegion]
+        }
+        lassign [$load getLocation] x y
+        lappend xs $x
+        lappend ys $y
+      }
+      if { $region eq "NULL" || [llength $xs] == 0 } {
+        continue
+      }
+      if { [$inst getRegion] eq "NULL" } {
+        $region addInst $inst
+      }
+      $inst setLocation [expr { round([tcl::mathop::+ {*}$xs] / double([llength $xs])) }] \
+        [expr { round([tcl::mathop::+ {*}$ys] / double([llength $ys])) }]
+      dict set moved $name 1
+    }
+  }
+  detailed_placement
+  utl::info FLW 797 "[dict size $moved] clock buffers joined the regions of their loads."
+}
+clock_region_buffers
+
 # BALANCE
 # A partition's registers see the clock at its pin plus the clock tree path
 # of its view. Every tap and branch that is early on average gets delay
@@ -99,35 +149,44 @@ read_sdc $::env(RESULTS_DIR)/1_2_yosys.sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# The partitions' registers set the aim. A top tap that is later than the
-# latest partition stays as it is.
-for { set step 0 } { $step < 80 } { incr step } {
-  set latencies [group_latencies $insertion]
-  set aim 0.0
-  dict for {buffer latency} $latencies {
-    if { [string match clkbuf_branch_* $buffer] } {
-      set aim [expr { max($aim, $latency) }]
-    }
+# The latest partition's registers set the aim, once. Each round gives every
+# group that is early by more than 15 ps a chain of delay buffers in front of
+# its own buffer, counted at 35 ps a buffer so that no group passes the aim;
+# a group later than the aim stays as it is.
+set latencies [group_latencies $insertion]
+set aim 0.0
+dict for {buffer latency} $latencies {
+  if { [string match clkbuf_branch_* $buffer] } {
+    set aim [expr { max($aim, $latency) }]
   }
-  set earliest ""
+}
+set step 0
+for { set round 0 } { $round < 8 } { incr round } {
+  set padded 0
   dict for {buffer latency} $latencies {
-    if { $earliest == "" || $latency < [dict get $latencies $earliest] } {
-      set earliest $buffer
+    set gap [expr { $aim - $latency }]
+    if { $gap < 15.0 } {
+      continue
     }
+    set count [expr { max(1, int($gap / 35.0)) }]
+    utl::info FLW 795 [format "Clock balance round %d: %s at %.1f ps, aim %.1f ps, %d buffers." \
+      $round $buffer $latency $aim $count]
+    set target [$block findInst $buffer]
+    lassign [$target getLocation] x y
+    for { set link 0 } { $link < $count } { incr link } {
+      insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins [list $buffer/A] \
+        -location [list [expr { $x / double($dbu) }] [expr { $y / double($dbu) }]] \
+        -buffer_name clkbuf_delay_$step -net_name clknet_delay_$step
+      incr step
+    }
+    incr padded
   }
-  set gap [expr { $aim - [dict get $latencies $earliest] }]
-  utl::info FLW 795 [format "Clock balance step %d: %s at %.1f ps, aim %.1f ps." \
-    $step $earliest [dict get $latencies $earliest] $aim]
-  if { $gap < 15.0 } {
+  if { $padded == 0 } {
     break
   }
-  set target [$block findInst $earliest]
-  lassign [$target getLocation] x y
-  insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins [list $earliest/A] \
-    -location [list [expr { $x / double($dbu) }] [expr { $y / double($dbu) }]] \
-    -buffer_name clkbuf_delay_$step -net_name clknet_delay_$step
   detailed_placement
   estimate_parasitics -placement
+  set latencies [group_latencies $insertion]
 }
 dict for {buffer latency} [group_latencies $insertion] {
   utl::info FLW 793 [format "Clock group %s: %.1f ps." $buffer $latency]

@@ -5,12 +5,19 @@ source [file join [file dirname [info script]] set_rc.tcl]
 set_wire_rc -clock -layer M5
 
 # TRUNK
-# Our own trunk runs from the clock pin at the south-west corner east along
-# the south strip to the vertical channel, up that channel to the lower
-# channel, over the resolve to the upper channel and up again to the north
-# strip. Buffers can stand only in the strips and channels. Each band of the
+# Our own trunk, laid along the shortest way to the farthest slice pin. The
+# clock pin is at the south-west corner. The root beside it drives one hop
+# north along the west edge to the lower channel, where the trunk runs east
+# under the slices' clock pins (x = 97.12 and 299.0 um, in the middle of each
+# slice's interface edge) and the resolve's (x = 198.1 um). From above each
+# southern slice's pin a hop over the resolve's end reaches the upper channel
+# under the northern slice's pin, and from there a hop over that slice
+# reaches the north strip. Buffers stand only in the strips, channels and
+# the middle band; each hop over a partition is one wire. Each band of the
 # top's registers hangs on a tap of its own, each partition pin on a branch
-# buffer beside it, and the builder makes only the taps' subtrees.
+# buffer next to it, and the builder makes only the taps' subtrees. The
+# first layout of this block ran the trunk east along the south strip and up
+# the vertical channel, and reached the slices' pins at about 560 ps.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set db [ord::get_db]
@@ -20,18 +27,21 @@ set core_ly [expr { [$core yMin] / double($dbu) }]
 set core_ux [expr { [$core xMax] / double($dbu) }]
 set places [dict get [outline::top base] places]
 lassign [dict get $places u_slice0] west_x north_y
+lassign [dict get $places u_slice1] east_x
 lassign [dict get $places u_slice2] - south_y
 lassign [dict get $places u_resolve] resolve_x resolve_y
 lassign [outline::partition_size efb_slice] slice_width slice_height
 lassign [outline::partition_size efb_resolve] resolve_width resolve_height
 set middle_x [expr { $resolve_x + $resolve_width / 2.0 }]
+set west_pin_x [expr { $west_x + $slice_width / 2.0 }]
+set east_pin_x [expr { $east_x + $slice_width / 2.0 }]
 set strip_y [expr { $core_ly + 0.3 }]
 set lower_y [expr { $south_y + $slice_height + $outline::channel_height / 2.0 }]
 set band_y [expr { $resolve_y + $resolve_height / 2.0 }]
 set upper_y [expr { $resolve_y + $resolve_height + $outline::channel_height / 2.0 }]
 set north_y0 [expr { $north_y + $slice_height + 2.0 }]
 
-proc clock_buffer { name x y input { master BUFx12_ASAP7_75t_R } } {
+proc clock_buffer { name x y input { master BUFx16f_ASAP7_75t_SL } } {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] clkbuf_$name]
@@ -47,26 +57,69 @@ proc clock_buffer { name x y input { master BUFx12_ASAP7_75t_R } } {
 set clock_net [[$block findBTerm core_clk] getNet]
 set sinks [$clock_net getITerms]
 
-# The spine's hops run up to 170 um over a partition with no room for a
-# repeater, so its buffers are the strongest of the kit's.
-set spine BUFx24_ASAP7_75t_R
+# The hops over partitions have no room for a repeater, so the spine's
+# buffers are the kit's strongest, in its fastest threshold. Each slice pin
+# is at most four spine buffers and its branch from the root.
+set spine BUFx24_ASAP7_75t_SL
 set root [clock_buffer trunk_root [expr { $core_lx + 0.5 }] $strip_y $clock_net $spine]
-set south_repeater [clock_buffer trunk_south [expr { ($core_lx + $middle_x) / 2.0 }] $strip_y $root $spine]
-set south [clock_buffer trunk_middle [expr { $middle_x - 3.0 }] $strip_y $south_repeater $spine]
-set lower [clock_buffer trunk_lower $middle_x $lower_y $south $spine]
-set upper [clock_buffer trunk_upper $middle_x $upper_y $lower $spine]
-set north [clock_buffer trunk_north $middle_x $north_y0 $upper $spine]
+set west [clock_buffer trunk_west [expr { $core_lx + 0.5 }] $lower_y $root $spine]
+# The slices' branches hang on two buffers that drive nothing else.
+set lower_west [clock_buffer trunk_lower_west [expr { $west_pin_x - 3.0 }] $lower_y $west $spine]
+set lower_east [clock_buffer trunk_lower_east [expr { $east_pin_x - 3.0 }] $lower_y $lower_west $spine]
+# The top's own registers and the resolve hang on a second line.
+set band [clock_buffer trunk_band [expr { $core_lx + 8.0 }] $lower_y $west $spine]
+set lower_middle [clock_buffer trunk_lower_middle [expr { $middle_x - 3.0 }] $lower_y $band $spine]
+set upper_west [clock_buffer trunk_upper_west [expr { $west_pin_x - 6.0 }] $upper_y $band $spine]
+set upper_east [clock_buffer trunk_upper_east [expr { $east_pin_x - 6.0 }] $upper_y $lower_middle $spine]
+set north_west [clock_buffer trunk_north_west $west_pin_x $north_y0 $upper_west $spine]
+set north_east [clock_buffer trunk_north_east $east_pin_x $north_y0 $upper_east $spine]
+set south [clock_buffer trunk_south [expr { ($core_lx + $middle_x) / 2.0 }] $strip_y $root $spine]
 
 # TAPS
 set taps [dict create]
 dict set taps south [clock_buffer tap_south $middle_x $strip_y $south]
-dict set taps lower [clock_buffer tap_lower [expr { $middle_x + 4.0 }] $lower_y $lower]
-dict set taps band_west [clock_buffer tap_band_west [expr { ($core_lx + $resolve_x) / 2.0 }] $band_y $lower]
-dict set taps band_east [clock_buffer tap_band_east [expr { ($resolve_x + $resolve_width + $core_ux) / 2.0 }] $band_y $lower]
-dict set taps upper [clock_buffer tap_upper [expr { $middle_x + 4.0 }] $upper_y $upper]
-foreach {tap offset} {north_0 -150.0 north_1 -50.0 north_2 50.0 north_3 150.0} {
-  dict set taps $tap [clock_buffer tap_$tap [expr { $middle_x + $offset }] [expr { $north_y0 + 10.0 }] $north]
+dict set taps lower [clock_buffer tap_lower [expr { $middle_x + 4.0 }] $lower_y $lower_middle]
+dict set taps band_west [clock_buffer tap_band_west [expr { ($core_lx + $resolve_x) / 2.0 }] $band_y $band]
+dict set taps band_east [clock_buffer tap_band_east [expr { ($resolve_x + $resolve_width + $core_ux) / 2.0 }] $band_y $lower_middle]
+dict set taps upper [clock_buffer tap_upper [expr { $middle_x + 4.0 }] $upper_y $upper_west]
+dict set taps north_0 [clock_buffer tap_north_0 [expr { $middle_x - 150.0 }] [expr { $north_y0 + 10.0 }] $north_west]
+dict set taps north_1 [clock_buffer tap_north_1 [expr { $middle_x - 50.0 }] [expr { $north_y0 + 10.0 }] $north_west]
+dict set taps north_2 [clock_buffer tap_north_2 [expr { $middle_x + 50.0 }] [expr { $north_y0 + 10.0 }] $north_east]
+dict set taps north_3 [clock_buffer tap_north_3 [expr { $middle_x + 150.0 }] [expr { $north_y0 + 10.0 }] $north_east]
+
+# CLOCK GATES AT THEIR REGISTERS
+# Placement puts a clock gate next to the logic of its enable, at the
+# midline for the dispatch's and the ports' gates, while their 550 to 816
+# registers span a whole column of the north strip; one bus gate sat in the
+# upper channel, and their subtrees took 230 to 455 ps. Each gate moves to
+# the middle of the registers it clocks, and the builder's subtree starts
+# there.
+foreach inst [$block getInsts] {
+  if { ![string match ICG* [[$inst getMaster] getName]] } {
+    continue
+  }
+  set gated [[$inst findITerm GCLK] getNet]
+  if { $gated eq "NULL" } {
+    continue
+  }
+  set xs {}
+  set ys {}
+  foreach iterm [$gated getITerms] {
+    if { [$iterm getInst] eq $inst } {
+      continue
+    }
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  if { [llength $xs] == 0 || [$inst isFixed] } {
+    continue
+  }
+  set x [expr { round([tcl::mathop::+ {*}$xs] / double([llength $xs])) }]
+  set y [expr { round([tcl::mathop::+ {*}$ys] / double([llength $ys])) }]
+  $inst setLocation $x $y
 }
+detailed_placement
 
 # SINKS TO TAPS
 set ::clock_tap_sinks [dict create]
@@ -111,9 +164,13 @@ foreach inst [$block getInsts] {
   set y [expr { $y / double($dbu) }]
   set name [$inst getName]
   if { $y > $band_y } {
-    set net [clock_buffer branch_$name $x $upper_y $upper]
+    set feed [expr { $x < $middle_x ? $lower_west : $lower_east }]
+    set net [clock_buffer branch_$name $x $upper_y $feed BUFx16f_ASAP7_75t_SL]
+  } elseif { abs($x - $middle_x) < 20.0 } {
+    set net [clock_buffer branch_$name $x $lower_y $lower_middle BUFx16f_ASAP7_75t_SL]
   } else {
-    set net [clock_buffer branch_$name $x $lower_y $lower]
+    set feed [expr { $x < $middle_x ? $lower_west : $lower_east }]
+    set net [clock_buffer branch_$name $x $lower_y $feed BUFx16f_ASAP7_75t_SL]
   }
   $pin disconnect
   $pin connect $net
