@@ -15,8 +15,16 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.7
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 10.9 -pitch 25.0 -offset 6.25
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 23.4 -pitch 50.0 -offset 12.5
+# M8 and M9 carry no signals, so they are wide and close. Sign-off charges a
+# partition's whole current to the middles of its M6 supply pins, which lie
+# on one vertical line through the middle of each slice (x = 97.12 and
+# 299.0 um). The M9 pair of each 50 um pitch straddles that line, 5.4 um
+# apart, so that no supply current runs far along M8 to reach it; with M9
+# 7.5 um (VDD) and 17.5 um (VSS) to the side, the narrow revision's drop
+# was 3.6% and 4.9%, most of it in M8 next to the line. M8 pairs every
+# 10.8 um keep the M7 runs from M8 down to each M6 pin under 5.4 um.
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 6.25
+add_pdn_stripe -grid core -layer M9 -width 4.0 -spacing 1.4 -pitch 50.0 -offset 42.26
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
