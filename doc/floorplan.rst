@@ -168,7 +168,7 @@ evenly over their range in the order given.
    * - north
      - M5
      - x 198.06 to 393.96
-     - ``quad1_ready``, ``quad1_valid``, ``quad1_data[0]`` to ``[559]``
+     - ``quad1_ready``, ``quad1_valid``, ``quad1_data[559]`` to ``[0]``
    * - south
      - M7
      - x 0 to 2.16
@@ -194,9 +194,13 @@ evenly over their range in the order given.
      - ``rast_valid``, ``rast_ready``, ``rast_data[0]`` to ``[63]``
 
 Buses run from bit 0 in the direction of increasing x (north, south) or y
-(west, east). Port 0 takes the west half of the north edge and port 1 the
-east half, with the data bits in the same order, so bit i of the two ports
-lies half the span apart, two slots aside. Both ports' valid and ready pins
+(west, east), but for port 1, which is mirrored: port 0 takes the west half
+of the north edge from bit 0 at its west end, and port 1 the east half from
+bit 0 at its east end, so bit i of the two ports lies at the same distance
+from the midline. The eastern slices are mirrored copies, so each port's
+bit i then lies over bit i of its own column's slice buses, and the state
+index bits of both ports (536 to 539) lie next to the render-state table
+at the midline. Both ports' valid and ready pins
 meet at the midline, because the marker and clear logic reads both valids in
 one cycle and drives both ports' ready flops.
 

@@ -95,10 +95,11 @@ Pins
      - ``rast_valid``, ``rast_ready``, ``rast_data[0]`` to ``[63]``
 
 Pins are spread evenly over their range, on every second track of their
-layer. Buses run from bit 0 in the direction of increasing x or y. Port 0
-takes the west half of the north edge and port 1 the east half, in the same
-order, so bit i of the two ports lies exactly half the span apart. The
-exporters should route both ports with the same bit order.
+layer. Buses run from bit 0 in the direction of increasing x or y, but for
+port 1: port 0 takes the west half of the north edge from bit 0 at its west
+end, and port 1 the east half from bit 0 at its east end, so the two ports
+are mirror images about the middle of the north edge. The exporters route
+port 1 in that mirrored order.
 
 The fixed AXI4 fields are tied inside the block: ``axi_awaddr[7:0]`` is 0,
 ``axi_awlen`` 7, ``axi_awsize`` 5 (32 bytes), ``axi_awburst`` INCR and
