@@ -80,3 +80,4 @@ export HOLD_SLACK_MARGIN = 6
 # clears; it keeps it rather than stop the flow.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
 export POST_DETAIL_ROUTE_TCL = $(LEVEL_DIR)/route_post.tcl
+export PRE_FINAL_REPORT_TCL = $(LEVEL_DIR)/final_pre.tcl
