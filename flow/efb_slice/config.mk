@@ -44,10 +44,7 @@ export POST_DETAIL_PLACE_TCL = $(COMMON_DIR)/place_repair.tcl
 export PRE_CTS_TCL = $(COMMON_DIR)/cts_pre.tcl
 export POST_CTS_TCL = $(COMMON_DIR)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-# The tree in the fastest threshold: the flat insertion delay of 595 ps
-# leaves the slice about 264 ps behind its pin, and RVT buffers took 286 to
-# 315 ps to the registers; SLVT buffers take 185 to 199 ps.
-export CTS_BUF_LIST = BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
+export CTS_BUF_LIST = BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R
 export HOLD_SLACK_MARGIN = 6
 
 # REPAIR MARGINS
