@@ -75,11 +75,13 @@ crossing uses M4 and M6 in the strip (M2 serves the cells):
 
 South strip. The AXI4 pins lie 170 um from the lower channel over
 ``u_slice2`` or ``u_slice3``, where no buffer can stand, and that wire does
-not fit in the 382 ps that the port budget leaves. A strip of 20 rows
-(5.4 um) along the south edge holds every register that drives or takes an
-AXI4 pin, straight above its pin, and every register whose next state
-depends on an AXI4 input. Four of its rows lie in the slices' halo, so 16
-rows hold cells.
+not fit in the 382 ps that the port budget leaves. A strip of 40 rows
+(10.8 um) along the south edge holds every register of the AXI4 slice:
+those that drive or take an AXI4 pin straight above their pins, the skid
+registers and their source multiplexers, and the 257-register clock
+subtrees of its clock gates. Four of its rows lie in the slices' halo, so
+36 rows hold cells. With 20 rows its horizontal tracks overflowed at
+global route once the skid registers had joined it (``top_base_route_13``).
 
 Columns. The core starts 2.16 um (8 rows) inside the die on every side.
 Slice pins are on M5, and a copy of a slice is placed so that its pins fall
@@ -110,7 +112,7 @@ Height. From the south:
    * - Core margin
      - 2.16
    * - South strip
-     - 5.40
+     - 10.80
    * - ``u_slice2``, ``u_slice3``
      - 167.40
    * - Channel
@@ -126,18 +128,18 @@ Height. From the south:
    * - Core margin
      - 2.16
    * - Total
-     - 480.06
+     - 485.46
 
 The channels are 44 rows, so every plain channel is under 12 um. The base
-outline is 421.45 x 480.06 um (width over height 0.88) and the narrow outline
-396.163 x 480.06 um (0.83). The slice came out taller than planned (167.40
-against 151 um), and the north strip and the south strip add 21.06 um, which
+outline is 421.45 x 485.46 um (width over height 0.87) and the narrow outline
+396.163 x 485.46 um (0.82). The slice came out taller than planned (167.40
+against 151 um), and the north strip and the south strip add 73.44 um, which
 is what moves the block away from square.
 
 Top-level logic has these regions, outside the blocks and a halo of 1.08 um:
 
 - the north strip, 62.64 um over the full core width;
-- the south strip, 16 usable rows over the full core width;
+- the south strip, 36 usable rows over the full core width;
 - west and east of the resolve engine in the middle band, 92.1 um each;
 - the two horizontal channels;
 - the east strip north of the lower channel, in the base revision only.
@@ -262,16 +264,25 @@ Power grid
    * - M8
      - whole core
      - 1.6
-     - 25
+     - 10.8
    * - M9
      - whole core, the block's supply pins
-     - 1.6
+     - 4.0, VDD and VSS 5.4 um apart
      - 50
 
 The top's regions get the partitions' own grid, and the M7 straps join the
 M6 straps of the regions and the partitions' M6 supply pins to the M8 and
-M9 mesh. The package's bumps sit on the M9 straps, 50 um apart along a strap
-and between straps of one rail, with VSS 25 um above VDD. Each bump's 16 um
+M9 mesh. M8 and M9 carry no signals, so they are wide and close. Sign-off's
+drop analysis charges a partition's whole current to the middles of its M6
+supply pins, which lie on one vertical line through the middle of each
+slice (x = 97.12 and 299.0 um). The M9 pair of each 50 um pitch straddles
+those lines (VSS at 94.42 um, VDD at 99.82 um, and 200 um further east), so
+that no supply current runs far along M8 to reach them. With the first
+grid (M8 pairs every 25 um, 1.6 um M9 straps 7.5 um and 17.5 um beside the
+line), the narrow revision's drop was 3.6% on VDD and 4.9% on VSS, most of
+it in M8 next to the line. The package's bumps sit on the M9 straps, 50 um
+apart along a strap and between straps of one rail, with VSS 25 um above
+VDD. Each bump's 16 um
 pad touches its strap over its width and is written as nine feed points 2 um
 apart along the strap. The grid step writes them to ``build/efb_top/VARIANT/results/power_sources.toml`` (a
 ``[power]`` table with ``sources.VDD`` and ``sources.VSS``), and
@@ -283,31 +294,47 @@ floorplan no longer matches the committed points.
 Clock
 -----
 
-Our own trunk (``flow/efb_top/cts_pre.tcl``) starts at a root buffer beside
-the pin in the south strip and runs east along the strip to the vertical
-channel, up that channel to the lower channel, over the resolve engine to
-the upper channel and up the channel between the northern slices to the
-north strip. Buffers can stand only in the strips, the channels and the
-middle band, so the hops over the slices are about 170 um of wire with no
-repeater, and the spine uses the kit's strongest buffer. The top's registers
-hang on seven taps by band (south strip, lower channel, the middle band west
-and east of the resolve, upper channel, and four taps along the north
-strip), and each partition's clock pin on a branch buffer in the channel
-beside it. The tree builder makes only the subtrees under the taps and the
-clock gates. After the tree, ``cts_post.tcl`` adds delay buffers in front of
-every tap and branch that is early, aiming at the latest partition, whose
-registers see the clock at its pin plus the clock tree path of its view
-(331 ps for a slice, at the slow corner).
+Our own trunk (``flow/efb_top/cts_pre.tcl``) takes the shortest way to the
+farthest slice pin. The slices' clock pins lie in the middle of their
+interface edges (x = 97.12 um and 299.0 um, in the two horizontal
+channels), and the resolve's in the middle of its south edge (x = 198.1
+um). The root buffer stands beside the clock pin in the south strip and
+drives one hop north along the west edge to the lower channel. There the
+trunk splits in two lines of SLVT BUFx24:
+
+- the slices' line runs east along the lower channel under the slices'
+  pins (x = 94 um and 296 um); each slice pin hangs on a branch buffer, the
+  northern slices' over a hop across the resolve's end to the upper
+  channel. It drives nothing else, so that the slices, which set the
+  insertion delay, see the clock as early as the floorplan allows;
+- the band's line feeds the resolve's branch, the taps of the lower and
+  upper channels and of the middle band, and, over a hop across the
+  northern slice, the north strip's line (four taps, and the two taps of
+  the quad ports' raw registers).
+
+The south strip's taps hang on a line of their own from the root. Buffers
+can stand only in the strips, the channels and the middle band, so each
+hop over a partition (170 um at most) is one wire. Clock gates move to the
+middle of the registers they clock before the tree, and the tree builder
+makes only the subtrees under the taps and the gates, in SLVT buffers. A
+buffer whose loads lie in the AXI4 slice's region joins it, since the
+legaliser keeps other cells out. After the tree, ``cts_post.tcl`` pads every
+group (a tap's registers, or a partition's registers: its pin plus the
+clock tree path of its view, 331 ps for a slice at the slow corner) that is
+early by more than 15 ps with a chain of delay buffers, towards the latest
+partition. The raw quad registers aim 30 ps early, because their inputs
+have no hold budget against the mean clock arrival.
 
 Budget. The flat targets are 595 ps of insertion delay and 100 ps of skew.
 With the slice's own tree at 331 ps, a slice pin must see the clock within
-264 ps of the block's pin, 540 um away (Manhattan) for ``u_slice1``. Our
-trunk reaches the slice pins at about 560 ps (``top_*_final_10``), because of
-the unbuffered hops, so the slices' registers lie near 890 ps and the top's
-registers are padded towards that. The targets are not met by this floorplan
-and trunk. Meeting them needs a faster trunk (repeaters in the middle band
-and channels along a path that avoids the long unbuffered hops, or the trunk
-on M8), and a shallower tree inside the slice.
+264 ps of the block's pin, 540 um away (Manhattan) for ``u_slice1``. The
+first trunk ran east along the south strip and up the vertical channel and
+reached the slices' pins at about 560 ps (``top_*_final_10``). The trunk
+above reaches them at 229 to 240 ps after extraction (``top_base_final_16``),
+so the slices' registers see the clock at about 570 ps. An SLVT tree inside
+the slice was tried (185 to 199 ps to its registers, against 286 to 315
+ps) and not kept: with it the slices would have been 100 ps ahead of the
+top's own registers, which need about 575 ps.
 
 Placement
 ---------

@@ -145,14 +145,19 @@ proc group_latencies { insertion } {
 
 set insertion [dict create efb_slice [view_insertion efb_slice] efb_resolve [view_insertion efb_resolve]]
 set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
 read_sdc $::env(RESULTS_DIR)/1_2_yosys.sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # The latest partition's registers set the aim, once. Each round gives every
 # group that is early by more than 15 ps a chain of delay buffers in front of
-# its own buffer, counted at 35 ps a buffer so that no group passes the aim;
-# a group later than the aim stays as it is.
+# its own buffer, counted at 25 ps a buffer so that no group passes the aim;
+# a group later than the aim stays as it is. The delay buffers are SLVT, as
+# are the tree's, so that the groups keep together at the fast corner: with
+# RVT chains, the south strip's group was 131 ps ahead of the mean there
+# while level with it at the slow corner (top_base_final_18).
 set latencies [group_latencies $insertion]
 set aim 0.0
 dict for {buffer latency} $latencies {
@@ -160,23 +165,50 @@ dict for {buffer latency} $latencies {
     set aim [expr { max($aim, $latency) }]
   }
 }
+# The raw quad registers take pin data with no hold budget, so they aim
+# 40 ps early, within the 45 ps that sign-off allows port registers from the
+# mean arrival. Their inputs' hold is timed against a register near the
+# mean, and the 5% derates on the clock paths that the two do not share
+# cost some 40 ps at the fast corner. With no offset their input hold
+# missed by up to 102 ps and hold repair put 11,000 buffers on the quad
+# inputs (top_base_final_16); 30 ps early left 68 ps (top_base_final_18).
+# The AXI4 slice's input registers aim early for the same reason, and the
+# registers that drive its output pins 30 ps late, since an output's hold
+# counts from the mean arrival too.
+proc group_aim { buffer aim } {
+  if { [string match clkbuf_tap_raw_* $buffer] || $buffer eq "clkbuf_tap_south" } {
+    return [expr { $aim - 40.0 }]
+  }
+  if { $buffer eq "clkbuf_tap_south_out" } {
+    return [expr { $aim + 30.0 }]
+  }
+  return $aim
+}
 set step 0
 for { set round 0 } { $round < 8 } { incr round } {
   set padded 0
   dict for {buffer latency} $latencies {
-    set gap [expr { $aim - $latency }]
+    set gap [expr { [group_aim $buffer $aim] - $latency }]
     if { $gap < 15.0 } {
       continue
     }
-    set count [expr { max(1, int($gap / 35.0)) }]
+    set count [expr { max(1, int($gap / 25.0)) }]
     utl::info FLW 795 [format "Clock balance round %d: %s at %.1f ps, aim %.1f ps, %d buffers." \
       $round $buffer $latency $aim $count]
     set target [$block findInst $buffer]
     lassign [$target getLocation] x y
     for { set link 0 } { $link < $count } { incr link } {
-      insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins [list $buffer/A] \
+      insert_buffer -buffer_cell BUFx4_ASAP7_75t_SL -load_pins [list $buffer/A] \
         -location [list [expr { $x / double($dbu) }] [expr { $y / double($dbu) }]] \
         -buffer_name clkbuf_delay_$step -net_name clknet_delay_$step
+      # A delay buffer joins its group's region, or the legaliser keeps it out.
+      if { [$target getRegion] ne "NULL" } {
+        foreach iterm [[[$target findITerm A] getNet] getITerms] {
+          if { [$iterm isOutputSignal] && [[$iterm getInst] getRegion] eq "NULL" } {
+            [$target getRegion] addInst [$iterm getInst]
+          }
+        }
+      }
       incr step
     }
     incr padded
@@ -197,6 +229,14 @@ global_connect
 # TIMING REPAIR WITH THE TREE
 # Port delays count from the mean clock arrival at the registers once the tree
 # is built, so the constraints are read again before the repair.
+# The constraints pick the register nearest the mean arrival as the ports'
+# reference, from the tree as timed when they are read, so the tree is
+# timed first. Read before the estimate, a raw quad register with the
+# unestimated tree's latency became the reference, 80 ps before the mean at
+# the fast corner, and hold repair put 12,700 buffers on the quad inputs
+# (top_base_final_18).
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
 read_sdc $::env(RESULTS_DIR)/1_2_yosys.sdc
 set_propagated_clock [all_clocks]
 source [file join [file dirname [info script]] .. common dont_use.tcl]

@@ -73,11 +73,23 @@ set upper_west [clock_buffer trunk_upper_west [expr { $west_pin_x - 6.0 }] $uppe
 set upper_east [clock_buffer trunk_upper_east [expr { $east_pin_x - 6.0 }] $upper_y $lower_middle $spine]
 set north_west [clock_buffer trunk_north_west $west_pin_x $north_y0 $upper_west $spine]
 set north_east [clock_buffer trunk_north_east $east_pin_x $north_y0 $upper_east $spine]
-set south [clock_buffer trunk_south [expr { ($core_lx + $middle_x) / 2.0 }] $strip_y $root $spine]
+# The south strip's line ends at its tap, so that the tap's delay chain
+# stands next to it: driven from 108 um away, that group came out 90 ps
+# later after extraction than estimated (top_base_final_16).
+set south [clock_buffer trunk_south [expr { $middle_x - 10.0 }] $strip_y $root $spine]
 
 # TAPS
 set taps [dict create]
 dict set taps south [clock_buffer tap_south $middle_x $strip_y $south]
+# The south strip's line and tap stand inside the AXI4 slice's region, which
+# keeps other cells out: left out, the two were legalised to its ends, 275 um
+# apart, and the south group came out 90 ps late (top_base_final_17).
+set south_region [$block findRegion axi_pins]
+if { $south_region ne "NULL" } {
+  foreach name {clkbuf_trunk_south clkbuf_tap_south} {
+    $south_region addInst [$block findInst $name]
+  }
+}
 dict set taps lower [clock_buffer tap_lower [expr { $middle_x + 4.0 }] $lower_y $lower_middle]
 dict set taps band_west [clock_buffer tap_band_west [expr { ($core_lx + $resolve_x) / 2.0 }] $band_y $band]
 dict set taps band_east [clock_buffer tap_band_east [expr { ($resolve_x + $resolve_width + $core_ux) / 2.0 }] $band_y $lower_middle]
@@ -132,7 +144,18 @@ foreach iterm $sinks {
   set x [expr { $x / double($dbu) }]
   set y [expr { $y / double($dbu) }]
   if { $y < $south_y } {
-    set tap south
+    # The AXI4 slice's clock gates clock the registers that drive the pins
+    # (and the skid registers); its plain registers take the ready and B
+    # inputs. Outputs have no hold budget either, so the two get taps of
+    # their own that the balance sets late and early.
+    set tap [expr { [string match ICG* [[$inst getMaster] getName]] ? "south_out" : "south" }]
+    if { ![dict exists $taps $tap] } {
+      set tap_buffer [clock_buffer tap_$tap [expr { $middle_x + 6.0 }] $strip_y $south]
+      dict set taps $tap $tap_buffer
+      if { $south_region ne "NULL" } {
+        $south_region addInst [$block findInst clkbuf_tap_$tap]
+      }
+    }
   } elseif { $y < $resolve_y } {
     set tap lower
   } elseif { $y < $resolve_y + $resolve_height } {
@@ -141,6 +164,22 @@ foreach iterm $sinks {
     set tap upper
   } else {
     set tap north_[expr { min(3, max(0, int(floor(($x - $middle_x) / 100.0)) + 2)) }]
+  }
+  # The quad ports' raw registers take their pins' data against the mean
+  # clock arrival with no hold budget (0 ps), so their clock gate gets a tap
+  # of its own, which the balance sets early (cts_post.tcl).
+  if { [regexp {^u_port([01])\.u_raw_gate} [$inst getName] -> port] } {
+    set tap raw_$port
+    if { ![dict exists $taps $tap] } {
+      # Both hang on one buffer at the midline, fed from the western line,
+      # which reaches the north strip first, so that the two keep together
+      # at every corner: with one of them 200 um further down the line, the
+      # two groups were 7 ps apart at the slow corner and 26 ps at the fast.
+      if { ![info exists raw_root] } {
+        set raw_root [clock_buffer trunk_north_raw $middle_x $y $north_west $spine]
+      }
+      dict set taps $tap [clock_buffer tap_$tap [expr { $x - 2.0 }] $y $raw_root]
+    }
   }
   set held [$inst isDoNotTouch]
   $inst setDoNotTouch 0

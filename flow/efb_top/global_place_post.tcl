@@ -1,0 +1,2 @@
+source [file join [file dirname [info script]] reset_tree.tcl]
+source [file join [file dirname [info script]] .. common global_place_post.tcl]
