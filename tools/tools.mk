@@ -26,6 +26,8 @@ endef
 # LAYOUT
 ORFS_TOOL_VARS = OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS)
 PNR_SCRIPT = $(PNR_EXE) -exit -threads $(THREADS)
+# The routed timing ECO, run by the flow's make rules as RUN_SCRIPT.
+ECO_SCRIPT = $(ROOT)/tools/eco_routed.tcl
 
 # EQUIVALENCE
 # $(1) level, $(2) netlist, $(3) check folder

@@ -1,0 +1,29 @@
+# ROUTED TIMING ECO (laypnr)
+# Run through the flow's make rules as RUN_SCRIPT on a routed design: the
+# last setup, hold and slew misses are repaired on the extracted layout,
+# routed again and extracted again, round by round, by laypnr's
+# repair_routed_timing; fillers come off before and go back after. The
+# result replaces 5_route.odb, and the flow's finish stage runs from it.
+# ECO_SETUP_MARGIN and ECO_HOLD_MARGIN (ps) keep slack in hand for the
+# difference between the flow's extraction and sign-off's.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_route.odb 5_route.sdc
+set_propagated_clock [all_clocks]
+if { [info exists ::env(PRE_ECO_TCL)] } {
+  source $::env(PRE_ECO_TCL)
+}
+set setup_margin [expr { [info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0 }]
+set hold_margin [expr { [info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 0 }]
+remove_fillers
+repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
+  -extract_args [list -ext_model_file $::env(RCX_RULES)] \
+  -design_args [list -slew_margin $::env(SLEW_MARGIN)] -more_rounds
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+file copy -force $::env(RESULTS_DIR)/5_route.odb $::env(RESULTS_DIR)/5_route_before_eco.odb
+write_db $::env(RESULTS_DIR)/5_route.odb
+write_sdc $::env(RESULTS_DIR)/5_route.sdc
