@@ -52,11 +52,12 @@ export SCAN_GROUP_BY_CLOCK = 1
 
 # PLACEMENT
 export PLACE_DENSITY = 0.45
-# No buffer on the ports. The AXI4 pins' registers stand right above their
-# pins in the south strip, and the port buffers, for which the strip had no
-# room left, were placed up to 110 um aside (axi_wdata) or in the upper
-# channel (axi_wready, 238 um from its pin), which cost the W channel 500 ps.
-export DONT_BUFFER_PORTS = 1
+# Port buffers are moved to their pins after global placement
+# (port_buffers.tcl), since placement drew them up to 238 um away, into the
+# upper channel for axi_wready, and the W channel missed by 669 ps.
+# Repairs keep 20% of each slew limit in hand, as in the partitions: with
+# none, 89 pins of the routed top were over the limit at sign-off.
+export SLEW_MARGIN = 20
 export PRE_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/place_pre.tcl
 export PRE_RESIZE_TCL = $(LEVEL_DIR)/set_rc.tcl
 export PRE_DETAIL_PLACE_TCL = $(LEVEL_DIR)/set_rc.tcl
@@ -81,3 +82,9 @@ export HOLD_SLACK_MARGIN = 6
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
 export POST_DETAIL_ROUTE_TCL = $(LEVEL_DIR)/route_post.tcl
 export PRE_FINAL_REPORT_TCL = $(LEVEL_DIR)/final_pre.tcl
+
+# TIMING ECO
+# Slack kept in hand by the repair on the routed layout, for the difference
+# between the flow's extraction and sign-off's.
+export ECO_SETUP_MARGIN = 10
+export ECO_HOLD_MARGIN = 5

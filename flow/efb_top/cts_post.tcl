@@ -172,15 +172,17 @@ dict for {buffer latency} $latencies {
 # cost some 40 ps at the fast corner. With no offset their input hold
 # missed by up to 102 ps and hold repair put 11,000 buffers on the quad
 # inputs (top_base_final_16); 30 ps early left 68 ps (top_base_final_18).
-# The AXI4 slice's input registers aim early for the same reason, and the
-# registers that drive its output pins 30 ps late, since an output's hold
-# counts from the mean arrival too.
+# The registers that drive the AXI4 output pins aim 20 ps late, since an
+# output's hold counts from the mean arrival too. The AXI4 slice's input
+# registers stay at the mean: their inputs fan out to 257 registers, and
+# 40 ps early they missed setup by 47 ps (top_*_final_20), while hold
+# buffers on five inputs cost little.
 proc group_aim { buffer aim } {
-  if { [string match clkbuf_tap_raw_* $buffer] || $buffer eq "clkbuf_tap_south" } {
+  if { [string match clkbuf_tap_raw_* $buffer] } {
     return [expr { $aim - 40.0 }]
   }
   if { $buffer eq "clkbuf_tap_south_out" } {
-    return [expr { $aim + 30.0 }]
+    return [expr { $aim + 20.0 }]
   }
   return $aim
 }

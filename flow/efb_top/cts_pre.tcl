@@ -73,10 +73,12 @@ set upper_west [clock_buffer trunk_upper_west [expr { $west_pin_x - 6.0 }] $uppe
 set upper_east [clock_buffer trunk_upper_east [expr { $east_pin_x - 6.0 }] $upper_y $lower_middle $spine]
 set north_west [clock_buffer trunk_north_west $west_pin_x $north_y0 $upper_west $spine]
 set north_east [clock_buffer trunk_north_east $east_pin_x $north_y0 $upper_east $spine]
-# The south strip's line ends at its tap, so that the tap's delay chain
-# stands next to it: driven from 108 um away, that group came out 90 ps
-# later after extraction than estimated (top_base_final_16).
-set south [clock_buffer trunk_south [expr { $middle_x - 10.0 }] $strip_y $root $spine]
+# The south strip's line has a repeater half way and ends at its taps, so
+# that no wire in the crowded strip is longer than 100 um: after extraction
+# its groups came out 50 to 90 ps later than estimated when one buffer drove
+# the strip from the corner (top_base_final_16, top_base_final_20).
+set south_mid [clock_buffer trunk_south_mid [expr { ($core_lx + $middle_x) / 2.0 }] $strip_y $root $spine]
+set south [clock_buffer trunk_south [expr { $middle_x - 10.0 }] $strip_y $south_mid $spine]
 
 # TAPS
 set taps [dict create]
@@ -86,7 +88,7 @@ dict set taps south [clock_buffer tap_south $middle_x $strip_y $south]
 # apart, and the south group came out 90 ps late (top_base_final_17).
 set south_region [$block findRegion axi_pins]
 if { $south_region ne "NULL" } {
-  foreach name {clkbuf_trunk_south clkbuf_tap_south} {
+  foreach name {clkbuf_trunk_south_mid clkbuf_trunk_south clkbuf_tap_south} {
     $south_region addInst [$block findInst $name]
   }
 }
@@ -179,6 +181,19 @@ foreach iterm $sinks {
         set raw_root [clock_buffer trunk_north_raw $middle_x $y $north_west $spine]
       }
       dict set taps $tap [clock_buffer tap_$tap [expr { $x - 2.0 }] $y $raw_root]
+    }
+  }
+  # A band's plain registers get a tap of their own beside its clock gates',
+  # since the gates' subtrees put their registers some 110 ps later: with
+  # one tap, the dispatch's control registers lay 120 ps ahead of the mean
+  # (top_base_final_20).
+  if { ![string match ICG* [[$inst getMaster] getName]] && ![regexp {^(south|raw_)} $tap] } {
+    set tap ${tap}_flops
+    if { ![dict exists $taps $tap] } {
+      set gate_buffer [$block findInst clkbuf_tap_[string range $tap 0 end-6]]
+      lassign [$gate_buffer getLocation] bx by
+      dict set taps $tap [clock_buffer tap_$tap [expr { $bx / double($dbu) + 3.0 }] [expr { $by / double($dbu) }] \
+        [[$gate_buffer findITerm A] getNet]]
     }
   }
   set held [$inst isDoNotTouch]

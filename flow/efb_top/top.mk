@@ -8,7 +8,7 @@ VT_TAGS = $(patsubst %VT,%,$(VT_LIST))
 
 .PHONY: top-synth top-views $(addprefix top-floorplan-,$(TOP_VARIANTS)) \
         $(addprefix top-place-,$(TOP_VARIANTS)) $(addprefix top-cts-,$(TOP_VARIANTS)) \
-        $(addprefix top-route-,$(TOP_VARIANTS)) $(addprefix top-final-,$(TOP_VARIANTS)) \
+        $(addprefix top-route-,$(TOP_VARIANTS)) $(addprefix top-eco-,$(TOP_VARIANTS)) $(addprefix top-final-,$(TOP_VARIANTS)) \
         $(addprefix top-gds-,$(TOP_VARIANTS)) $(addprefix top-flat-,$(TOP_VARIANTS)) test-check-flat top-bumps top-bumps-check \
         top-pins-check top-image
 
@@ -89,7 +89,20 @@ $(addprefix top-route-,$(TOP_VARIANTS)): top-route-%: top-cts-%
 	$(call top_orfs,$*) route
 	$(MAKE) -f $(ROOT)/flow/efb_top/top.mk $(call top_results,$*)/5_route.def
 
-$(addprefix top-final-,$(TOP_VARIANTS)): top-final-%: top-route-%
+# TIMING ECO ON THE ROUTED DATABASE
+# Once a route is new, the last timing and slew misses are repaired on its
+# extraction, and the finish stage runs again from the result.
+.PRECIOUS: $(TOP_BUILD)/%/logs/5_4_eco.log
+$(TOP_BUILD)/%/logs/5_4_eco.log: $(TOP_BUILD)/%/results/5_2_route.odb
+	$(call top_orfs,$*) run RUN_SCRIPT=$(ECO_SCRIPT) RUN_LOG_NAME_STEM=5_4_eco
+	@if grep -q '^Error\|\[ERROR' $(TOP_BUILD)/$*/logs/5_4_eco.log; then \
+	  mv $(TOP_BUILD)/$*/logs/5_4_eco.log $(TOP_BUILD)/$*/logs/5_4_eco.failed.log; exit 1; fi
+	rm -f $(call top_results,$*)/6_* $(TOP_BUILD)/$*/logs/6_*
+
+$(addprefix top-eco-,$(TOP_VARIANTS)): top-eco-%: top-route-%
+	$(MAKE) -f $(ROOT)/flow/efb_top/top.mk $(TOP_BUILD)/$*/logs/5_4_eco.log
+
+$(addprefix top-final-,$(TOP_VARIANTS)): top-final-%: top-eco-%
 	$(call top_orfs,$*) finish
 	cp $(call top_results,$*)/6_final.def $(call top_results,$*)/final.def
 
