@@ -71,9 +71,13 @@ port_inputs $fabric_edge $outside [get_ports {scan_in[43]}]
 port_outputs $fabric_edge $outside [get_ports {scan_out[43]}]
 
 # CORE RESET
-# The tester holds the reset steady through a shift, and in test mode it
-# reaches the core flops directly, so it is a plain input here.
-port_inputs $core_edge $outside [get_ports core_rst_n]
+# The tester holds the core reset inactive (high) through a shift. In test
+# mode it reaches the synchronizers' outputs directly, so as a plain input
+# it made paths from the pin through their bypass to the AXI4 ready and
+# valid pins and into the fabric side's synchronizers, which no shift
+# cycle exercises (-5.4 ns and -1.6 ns in the sign-off run of
+# top_base_final_20).
+set_case_analysis 1 [get_ports core_rst_n]
 
 # REGISTER CROSSING
 # Both clock ports carry the tester clock, but the two trees are not balanced
