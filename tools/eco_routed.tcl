@@ -15,9 +15,12 @@ if { [info exists ::env(PRE_ECO_TCL)] } {
 set setup_margin [expr { [info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0 }]
 set hold_margin [expr { [info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 0 }]
 remove_fillers
-repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
+# -case_ports: scan_en is held by case analysis in func mode, and without
+# it the repair left the scan enable tree of the south strip up to 0.85 ns
+# of slew against 0.32 ns (sign-off on top_base_final_22).
+repair_routed_timing -rounds 5 -more_rounds -setup_margin $setup_margin -hold_margin $hold_margin \
   -extract_args [list -ext_model_file $::env(RCX_RULES)] \
-  -design_args [list -slew_margin $::env(SLEW_MARGIN)] -more_rounds
+  -design_args [list -slew_margin $::env(SLEW_MARGIN) -case_ports]
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
