@@ -456,6 +456,18 @@ The floorplan, the power grid and the clock structure are derived in
 :doc:`floorplan`, and the constraints and boundary budgets in
 :doc:`constraints`.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 9715281, the RTL of every layout run since
+(``rtl/`` is unchanged from it). The first full pass of every level to GDS
+and its sign-off runs called for no RTL change: the top's misses were mended
+in its floorplan, clock tree and flow. The quad pin order is set with it:
+port 0 on the west half of the north edge from bit 0 at its west end, port 1
+on the east half from bit 0 at its east end (:doc:`floorplan`, Pins). From
+here an RTL change needs a reason from a report, a review or a failing test,
+written in its commit and run record.
+
 Sizes
 -----
 

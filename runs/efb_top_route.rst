@@ -120,3 +120,134 @@ What was not checked
 Flat timing, insertion delay and skew across the hierarchy need the top's
 extraction and did not run. The top's hand-off views were not written for
 the same reason.
+
+Second pass: a top that routes
+==============================
+
+Runs ``top_VARIANT_*_11`` to ``_21`` (this section) start from the same
+routed partitions and the same netlist, and change only the top's floorplan
+scripts, clock tree and flow settings, in the commits named.
+
+Datapath registers in the north strip (TR-1)
+--------------------------------------------
+
+The placement of ``top_base_final_10`` showed why the upper channel
+overflowed: the bus registers of the southern slices and most of port 1's
+registers sat in the middle band and the upper channel, next to their
+slices' pins, and their 597-bit buses ran along the channel. In place of a
+region, ``flow/efb_top/datapath_registers.tcl`` fixes 6,698 registers in
+bands of the north strip before global placement: the raw quad registers
+under their pins, the render-state table at the midline, the head and
+second entries under the raw bits they load, and each slice's bus
+registers over that slice's pins (the northern and southern slice of a
+column share an x). Port 1's pins were mirrored, so that each port's bit i
+lies over its own column's bit i (commit 759a228).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Placed WNS (ps)
+     - Routability (laypnr's estimate on the placed database)
+   * - ``top_base_place_11``
+     - datapath registers fixed
+     - -669.2
+     - 5% of the die over 100%
+   * - ``top_base_place_12``
+     - no port buffers
+     - -150.6
+     - 4% of the die over 100%
+   * - ``top_base_route_15``
+     - AXI4 slice and skid registers in a 40-row south strip, table spread
+     - -62.0 (narrow -13.6)
+     - global route 128 (base) and 393 (narrow) tracks over before
+       detailed routing
+
+In ``top_base_place_11`` the port buffer of ``axi_wready``, for which the
+south strip had no room, was placed 238 um from its pin in the upper
+channel, and the W channel missed by 669 ps; without port buffers
+(``DONT_BUFFER_PORTS``) it was back at -150.6 ps. The skid registers in the
+lower channel drew their source multiplexers with them, so ``resolve_wready``
+reached ``w_main`` over a southern slice and back; with every register of
+the AXI4 slice in the south strip, and the strip at 40 rows after 20 rows
+overflowed (``top_base_route_13``), the base placed at -62.0 ps.
+
+``top_*_route_15`` was the first top to finish detailed routing: 6 (base)
+and 192 (narrow) violations after the four passes then allowed, against
+750,540 and 315,723 in ``top_*_final_10``. Without the bound,
+``top_*_final_16`` and every run since end with no violation.
+
+Clock trunk
+-----------
+
+The trunk was rebuilt along the lower channel under the slices' clock pins
+(``doc/floorplan.rst``, Clock). Its estimates, read in a 2-second session on
+the placed database, put the slices' pins at 264 to 271 ps; after
+extraction (``top_base_final_16``) they were at 229 to 240 ps, so the
+slices' registers see the clock at about 570 ps. A trial of the slice with
+an SLVT tree (185 to 199 ps to its registers, against 286 to 315 ps) routed
+clean with +20.5 ps of setup, but was not kept (commit b196970).
+
+The runs after that mended what extraction showed:
+
+- clock gates placed by their enable logic, up to a column away from their
+  registers (subtrees of 230 to 455 ps): moved to their registers' middle,
+  and subtrees built of SLVT buffers (about 110 ps);
+- the builder's buffers and the south strip's tap were legalised out of the
+  AXI4 region, one 142 um from its gate and the tap 275 um from its line,
+  and the south group came out 90 ps late (``top_base_final_17``): they
+  join the region now;
+- the quad inputs, whose budgets have no hold margin against the mean
+  arrival, took 11,000 hold buffers; the raw registers' taps are fed from
+  one midline buffer and aim 40 ps early (``top_*_final_19``). Hold repair
+  still puts three or four buffers on each quad input, since the 5%
+  derates on the clock paths cost some 40 ps at the fast corner;
+- ``core_rst_n`` grew a 50-buffer chain (1.65 ns against its 909 ps bound,
+  ``top_base_final_19``): it now has a buffer at its pin and one at each
+  synchronizer;
+- the AXI4 input registers 40 ps early missed setup by 47 ps
+  (``top_*_final_20``); they aim at the mean, and the south strip's line got
+  a repeater half way (its group was 50 ps late after extraction).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Setup (ps), flow
+     - TNS (ns)
+     - Hold (ps)
+     - Detailed-route violations
+   * - ``top_base_final_16``
+     - -106.4
+     - -20.9
+     - -7.3
+     - 0
+   * - ``top_narrow_final_16``
+     - -82.5
+     - -2.0
+     - -17.6
+     - 0
+   * - ``top_base_final_18``
+     - -77.5
+     - -3.3
+     - -14.1
+     - 0
+   * - ``top_narrow_final_18``
+     - -68.1
+     - -9.0
+     - -24.4
+     - 0
+   * - ``top_base_final_20``
+     - -57.1
+     - -1.2
+     - -8.3
+     - 0
+   * - ``top_narrow_final_20``
+     - -54.3
+     - -0.9
+     - +7.1
+     - 0
+
+The flow's figures are those of its final report, from its own extraction
+at the slow corner (setup) and the fast corner (hold).

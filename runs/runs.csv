@@ -44,3 +44,19 @@ top_base_final_10,efb_top,4_cts,-495.2,-101219,-721.6,,,,,efb_top_route.rst
 top_narrow_final_10,efb_top,4_cts,-485.7,-38977,-493.9,,,,,efb_top_route.rst
 top_base_final_10,efb_top,5_2_route,,,,,750540,,96839,efb_top_route.rst
 top_narrow_final_10,efb_top,5_2_route,,,,,315723,,,efb_top_route.rst
+top_base_place_11,efb_top,3_place,-669.2,-143651,,,,,,efb_top_route.rst
+top_base_place_12,efb_top,3_place,-150.6,-8708,,,,,,efb_top_route.rst
+top_base_route_15,efb_top,3_place,-62.0,-179,,,,,,efb_top_route.rst
+top_narrow_route_15,efb_top,3_place,-13.6,-19,,,,,,efb_top_route.rst
+top_base_route_15,efb_top,4_cts,-178.6,,6.4,,,,,efb_top_route.rst
+top_narrow_route_15,efb_top,4_cts,-79.2,,7.2,,,,,efb_top_route.rst
+top_base_route_15,efb_top,5_2_route,,,,128,6,,,efb_top_route.rst
+top_narrow_route_15,efb_top,5_2_route,,,,393,192,,,efb_top_route.rst
+top_base_final_16,efb_top,6_final,-106.4,-20936,-7.3,,0,,,efb_top_route.rst
+top_narrow_final_16,efb_top,6_final,-82.5,-1997,-17.6,,0,,,efb_top_route.rst
+top_base_final_18,efb_top,6_final,-77.5,-3328,-14.1,,0,,,efb_top_route.rst
+top_narrow_final_18,efb_top,6_final,-68.1,-8981,-24.4,,0,,,efb_top_route.rst
+top_base_final_20,efb_top,6_final,-57.1,-1164,-8.3,,0,,,efb_top_route.rst
+top_narrow_final_20,efb_top,6_final,-54.3,-948,7.1,,0,,,efb_top_route.rst
+top_base_final_22,efb_top,6_final,0.0,0,6.25,,0,,,efb_top_route.rst
+top_narrow_final_22,efb_top,6_final,0.0,0,5.76,,0,,,efb_top_route.rst

@@ -88,3 +88,4 @@ export PRE_FINAL_REPORT_TCL = $(LEVEL_DIR)/final_pre.tcl
 # between the flow's extraction and sign-off's.
 export ECO_SETUP_MARGIN = 10
 export ECO_HOLD_MARGIN = 5
+export PRE_ECO_TCL = $(COMMON_DIR)/dont_use.tcl

@@ -15,6 +15,14 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.7
+# The middles of the slices' M6 supply pins, where sign-off draws each
+# slice's current, lie at x = 97.12 and 299.0 um. The periodic M7 straps pass
+# within 0.5 um of them on VDD at the western slices only, and 2.5 to 5.4 um
+# away otherwise, where the thin M6 pins carried the current the rest of the
+# way: VSS dropped 2.30% at u_slice2 (top_base_final_20). One more strap of
+# each rail passes 0.9 um from each line.
+add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch 201.88 -offset 95.86 -nets VSS
+add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch 201.88 -offset 94.06 -nets VDD
 # M8 and M9 carry no signals, so they are wide and close. Sign-off charges a
 # partition's whole current to the middles of its M6 supply pins, which lie
 # on one vertical line through the middle of each slice (x = 97.12 and

@@ -116,16 +116,22 @@ foreach {flop sync pin} {
 # the bypass gate of the W channel's synchronizer was drawn to the test and
 # reset nets in the lower channel, and axi_wvalid missed by 186 ps
 # (top_base_route_15).
+# The gate between the two stages goes with them: left free, the W
+# channel's inverter from stage 1 to stage 2 was drawn into the lower
+# channel, and that two-flop path missed setup by 32 ps at sign-off
+# (top_base_final_22).
 foreach {sync pin} {u_reset_sync_aw axi_awvalid u_reset_sync_w axi_wvalid u_reset_sync_b axi_bready} {
-  set stage2 [dict get $pin_registers::by_name $sync.stage2]
-  foreach iterm [$stage2 getITerms] {
-    if { ![$iterm isOutputSignal] || [$iterm getNet] eq "NULL" } {
-      continue
-    }
-    foreach load [[$iterm getNet] getITerms] {
-      set gate [$load getInst]
-      if { $gate ne $stage2 && ![[$gate getMaster] isSequential] && ![$gate isFixed] && [$gate getPlacementStatus] ne "FIRM" } {
-        fix_at $gate [pin_x $pin]
+  foreach stage {stage1 stage2} {
+    set flop [dict get $pin_registers::by_name $sync.$stage]
+    foreach iterm [$flop getITerms] {
+      if { ![$iterm isOutputSignal] || [$iterm getNet] eq "NULL" } {
+        continue
+      }
+      foreach load [[$iterm getNet] getITerms] {
+        set gate [$load getInst]
+        if { $gate ne $flop && ![[$gate getMaster] isSequential] && ![$gate isFixed] && [$gate getPlacementStatus] ne "FIRM" } {
+          fix_at $gate [pin_x $pin]
+        }
       }
     }
   }

@@ -8,6 +8,55 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
+
+# Ports that the flow's port buffering passed by but that meet logic: the
+# AXI4 valid and ready outputs, whose gates are fixed at their pins, and the
+# quad markers, which reach the marker logic beside their raw registers
+# (six ports at sign-off on top_base_final_22). A port that meets only
+# registers needs no buffer.
+set added 0
+set buffered {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if { $net eq "NULL" || [$net getSigType] ne "SIGNAL" } {
+    continue
+  }
+  set logic 0
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if { ![$master isSequential] && ![string match BUF* [$master getName]] && ![string match TIE* [$master getName]] && ![$master isBlock] } {
+      set logic 1
+    }
+  }
+  if { !$logic } {
+    continue
+  }
+  lappend buffered [$bterm getName]
+  set name [string map {[ _ ] _} [$bterm getName]]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL] port_buffer_$name]
+  set inner [odb::dbNet_create $block port_net_$name]
+  set iterms [$net getITerms]
+  foreach iterm $iterms {
+    set inst [$iterm getInst]
+    set held [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $iterm disconnect
+    $iterm connect $inner
+    $inst setDoNotTouch $held
+  }
+  if { [$bterm getIoType] eq "INPUT" } {
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $inner
+  } else {
+    [$buffer findITerm A] connect $inner
+    [$buffer findITerm Y] connect $net
+  }
+  $buffer setPlacementStatus PLACED
+  incr added
+}
+global_connect
+utl::info FLW 804 "$added ports that meet logic got a buffer of their own: [lrange $buffered 0 11]."
+
 set moved 0
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
