@@ -377,24 +377,48 @@ flow's setup repair, with ideal clocks. Each run is a line in
 The seventh runs had placed partitions, the AXI4 registers in the lower
 channel and the valid and ready pins in the middle of each port. The tenth
 have routed partitions, the south strip, the pins at the midline and the M5
-estimate, and their worst groups are the AXI4 W channel (``axi_wready`` and
-``resolve_wready`` into ``w_main``, the ``w_valid`` synchronizer into
-``axi_wvalid``). SLVT is 10.9% of the base's cells after routing. The plain
-channels are 11.88 um (horizontal) and 11.96 um (vertical) wide, under
-12 um.
+estimate. From the eleventh on, the datapath registers are fixed in the
+north strip (below), and the later runs are in ``runs/efb_top_route.rst``.
+The plain channels are 11.88 um (horizontal) and 11.96 um (vertical) wide,
+under 12 um.
+
+North strip. ``flow/efb_top/datapath_registers.tcl`` (before global
+placement) fixes 6,698 registers in bands of the north strip, counted in
+rows from its bottom: the dispatch's bus registers in rows 0 to 31, each
+over its slice's pin (the northern and southern slice of a column share an
+x, since their pins line up, and the southern slice's bus goes on straight
+down on M7); the head and second entries of both ports in rows 60 to 119,
+under the raw bits they load; the render-state table in rows 130 to 169, a
+column of sixteen entries for each bit within 93 um of the midline, with
+the looked-up entry bits beside their columns; and the raw quad registers
+in rows 190 to 223, under their pins. Each register keeps one free width
+beside it for the gates that placement brings. Gates, clock gates and the
+control registers are placed freely; every wire they drive or take ends in
+the strip, so they follow. Left free, placement had drawn the southern
+slices' bus registers and half of port 1 into the middle band and the upper
+channel, and their buses along the channel overflowed it (TR-1).
 
 AXI4 register slice. ``flow/efb_top/pin_registers.tcl`` (before global
 placement) fixes the 302 flops that drive or take an AXI4 pin in the south
-strip, each straight above its pin. The valid copies of the W groups sit
-above the middle of their 32 data pins. These flops are kept from resizing,
-so that the fixed rows stay legal. ``flow/efb_top/regions.tcl`` puts every
-other register of the AXI4 slice whose next state depends on an AXI4 input
-into a region over the south strip under the resolve engine, and the skid
-registers into a region in the lower channel. Only registers keep their
-names through synthesis, so each region adds the gates on its registers'
-nets, passing by wide, tie and reset nets.
+strip, each straight above its pin, with the valid and ready
+synchronizers, their inner gates and the gates between them and their
+pins. The valid copies of the W groups sit above the middle of their 32
+data pins. These cells are kept from resizing, so that the fixed rows stay
+legal. ``flow/efb_top/regions.tcl`` puts every other register of the AXI4
+slice, the skid registers too, into a region over the south strip around
+the resolve engine's span. Only registers keep their names through
+synthesis, so the region adds the gates on its registers' nets, passing by
+wide, tie and reset nets. The region holds through global placement and is
+removed after detailed placement (``flow/efb_top/place_post.tcl``), since
+the legaliser keeps every cell that is not its member out of it: repair,
+clock and ECO buffers for its own nets were put outside the strip.
 
-Routing. The top does not route yet. Global routing leaves 17% (base) and
-24% (narrow) of the die over capacity, most of it in the upper channel at
-the midline (TR-1), and a bounded detailed route leaves 750,540 and 315,723
-violations (``runs/efb_top_route.rst``).
+Ports. Each port buffer moves to its pin after global placement, and ports
+that meet logic without one get one (``flow/efb_top/port_buffers.tcl``).
+``core_rst_n`` gets a buffer at its pin and one at each of its seven
+synchronizers (``flow/efb_top/reset_tree.tcl``).
+
+Routing. The top routes with no detailed-route violation in both
+revisions since ``top_*_final_16``. A timing ECO on the routed database
+(``make -f flow/efb_top/top.mk top-eco-VARIANT``) repairs the last setup,
+hold and slew misses on the flow's extraction before the finish stage.

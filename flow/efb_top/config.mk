@@ -63,7 +63,7 @@ export PRE_RESIZE_TCL = $(LEVEL_DIR)/set_rc.tcl
 export PRE_DETAIL_PLACE_TCL = $(LEVEL_DIR)/set_rc.tcl
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(LEVEL_DIR)/set_rc.tcl
 export POST_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/global_place_post.tcl
-export POST_DETAIL_PLACE_TCL = $(COMMON_DIR)/place_repair.tcl
+export POST_DETAIL_PLACE_TCL = $(LEVEL_DIR)/place_post.tcl
 
 # CLOCK TREE
 export PRE_CTS_TCL = $(LEVEL_DIR)/cts_pre.tcl

@@ -55,6 +55,11 @@ clock_region_buffers
 # A partition's registers see the clock at its pin plus the clock tree path
 # of its view. Every tap and branch that is early on average gets delay
 # buffers before its own buffer.
+# A view gives the latest (max_clock_tree_path) and earliest
+# (min_clock_tree_path) arrival inside the partition, SRAM clock pins among
+# them; its registers lie between. The balance takes the middle: with the
+# latest, the top's registers came out some 100 ps after the slices' in
+# flat timing (top_narrow_final_24).
 proc view_insertion { cell } {
   foreach lib $::env(ADDITIONAL_LIBS) {
     if { ![string match *${cell}_slow.lib $lib] } {
@@ -63,12 +68,18 @@ proc view_insertion { cell } {
     set channel [open $lib]
     set text [read $channel]
     close $channel
-    if { [regexp {timing_type : max_clock_tree_path;.*?cell_rise[^\{]*\{[^\}]*?values\s*\(\s*"([^"]*)"} $text -> row] } {
-      set values [split [string map {" " ""} $row] ,]
-      return [lindex $values [expr { [llength $values] / 2 }]]
+    set found {}
+    foreach kind {max_clock_tree_path min_clock_tree_path} {
+      if { [regexp "timing_type : $kind;.*?cell_rise\[^\{\]*\{\[^\}\]*?values\\s*\\(\\s*\"(\[^\"\]*)\"" $text -> row] } {
+        set values [split [string map {" " ""} $row] ,]
+        lappend found [lindex $values [expr { [llength $values] / 2 }]]
+      }
+    }
+    if { [llength $found] == 2 } {
+      return [expr { ([lindex $found 0] + [lindex $found 1]) / 2.0 }]
     }
   }
-  utl::error FLW 792 "No clock tree path in the view of $cell."
+  utl::error FLW 792 "No clock tree paths in the view of $cell."
 }
 
 proc mean { values } {

@@ -14,7 +14,9 @@ foreach lib $::env(FLAT_LIBS) {
 foreach netlist $::env(FLAT_NETLISTS) {
   read_verilog $netlist
 }
-link_design efb_top
+# Linked with its hierarchy, so that each partition's extraction can be read
+# under its instance and the top's extraction finds the partitions' ports.
+link_design -hier efb_top
 
 # PARASITICS
 read_spef $::env(FLAT_TOP_SPEF)
@@ -40,10 +42,11 @@ foreach master {fakeram_256x128 fakeram7_64x256} {
 # SLACK
 set out [open $report w]
 puts $out "corner $corner mode $mode"
-puts $out [format "setup_wns_ps %.1f" [sta::worst_slack_cmd max]]
-puts $out [format "setup_tns_ps %.1f" [sta::total_negative_slack_cmd max]]
-puts $out [format "hold_wns_ps %.1f" [sta::worst_slack_cmd min]]
-puts $out [format "hold_tns_ps %.1f" [sta::total_negative_slack_cmd min]]
+# In the session's time unit (ps), as the arrivals below.
+puts $out [format "setup_wns_ps %.1f" [worst_slack -max]]
+puts $out [format "setup_tns_ps %.1f" [total_negative_slack -max]]
+puts $out [format "hold_wns_ps %.1f" [worst_slack -min]]
+puts $out [format "hold_tns_ps %.1f" [total_negative_slack -min]]
 
 # CLOCK ARRIVAL
 # Insertion delay is the latest arrival at a flop's clock pin, skew the spread
@@ -80,6 +83,18 @@ foreach clock [all_clocks] {
     puts $out [format "macros %s sinks %d arrival_min_ps %.1f arrival_max_ps %.1f" \
       $name [llength $macro_late] [lindex $macro_late 0] [lindex $macro_late end]]
   }
+}
+# The ten latest and ten earliest registers of the core clock, by name.
+set arrivals {}
+foreach pin [all_registers -clock core_clk -clock_pins] {
+  set max [get_property $pin arrival_max_rise]
+  if { $max != "" && ![get_property [$pin instance] is_macro] } {
+    lappend arrivals [list $max [get_full_name $pin]]
+  }
+}
+set arrivals [lsort -real -index 0 $arrivals]
+foreach entry [concat [lrange $arrivals 0 9] [lrange $arrivals end-9 end]] {
+  puts $out [format "arrival %.1f %s" {*}$entry]
 }
 close $out
 
