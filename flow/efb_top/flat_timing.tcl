@@ -62,7 +62,10 @@ foreach clock [all_clocks] {
     if { $max == "" || $min == "" } {
       continue
     }
-    if { [get_property [$pin instance] is_macro] } {
+    # The SRAMs are leaf cells of the flat netlist; is_macro does not tell
+    # them (they counted as flops in top_base_final_26), their cell names do.
+    if { [get_property [$pin instance] is_macro]
+         || [string match fakeram* [get_property [get_property [$pin instance] liberty_cell] name]] } {
       lappend macro_late $max
     } else {
       lappend late $max
@@ -88,7 +91,7 @@ foreach clock [all_clocks] {
 set arrivals {}
 foreach pin [all_registers -clock core_clk -clock_pins] {
   set max [get_property $pin arrival_max_rise]
-  if { $max != "" && ![get_property [$pin instance] is_macro] } {
+  if { $max != "" && ![string match fakeram* [get_property [get_property [$pin instance] liberty_cell] name]] } {
     lappend arrivals [list $max [get_full_name $pin]]
   }
 }

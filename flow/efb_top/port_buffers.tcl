@@ -52,6 +52,9 @@ foreach bterm [$block getBTerms] {
     [$buffer findITerm Y] connect $net
   }
   $buffer setPlacementStatus PLACED
+  # Kept from the repairs, which took the one on rast_ready out again
+  # (sign-off on top_base_final_26).
+  $buffer setDoNotTouch 1
   incr added
 }
 global_connect
