@@ -184,12 +184,15 @@ figures from the placed runs. The findings and their state:
        the slices' pins, and their nets cross the midline in the upper
        channel (1,227 nets in the base against about 330 free tracks).
      - high
-     - Open. A region for the ports, the dispatch and the register file in
+     - Fixed. A region for the ports, the dispatch and the register file in
        the north strip was tried twice and left placed timing at -1.3 ns,
        because repair buffers for the strip's nets were placed in the upper
-       channel, and the upper channel still overflowed (see
-       ``runs/efb_top_route.rst``).
-     - Top global route (``top_*_grt_*`` probes)
+       channel. In its place, 6,698 datapath registers are fixed in bands of
+       the north strip over the pins they take from or drive
+       (``flow/efb_top/datapath_registers.tcl``), and port 1's pins are
+       mirrored so that each port's bits lie over its own column's slice
+       pins (``runs/efb_top_route.rst``, second pass).
+     - ``top_*_final_16`` and later: no detailed-route violation
    * - TR-2
      - The north strip was sized from raw track counts, but its own grid
        blocks a third of M4 and 107 M6 tracks, so the crossing needs 93% of
@@ -246,8 +249,9 @@ figures from the placed runs. The findings and their state:
      - 42 south pins, 72 north pins and 64 to 103 pins per partition lie in
        line with a strap and need a jog.
      - low
-     - Open.
-     - None yet
+     - No change: the router makes the jogs, and the top routes with no
+       violation.
+     - ``top_*_final_16`` and later
    * - TR-10
      - The resolve's AXI4 pins are in name order, the top's by channel, so
        B runs 142 um along the lower channel.

@@ -251,3 +251,84 @@ The runs after that mended what extraction showed:
 
 The flow's figures are those of its final report, from its own extraction
 at the slow corner (setup) and the fast corner (hold).
+
+Closing the top (runs 22 to 28)
+-------------------------------
+
+``top_*_final_22`` added the timing ECO on the routed database
+(``make -f flow/efb_top/top.mk top-eco-VARIANT``): the flow's final report
+then read setup met in both revisions. Sign-off on that layout (base,
+checks ``slack``, ``clocks``, ``electrical``) showed what the flow's view
+missed, and each following run mended one cause:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Finding at sign-off
+     - Cause
+     - Mended in
+   * - 38, then 6, ports meet logic with no buffer
+     - no port buffers; the AXI4 valid and ready outputs and the quad
+       markers passed by port buffering
+     - port buffers at their pins (22), a buffer of its own for each such
+       port (24), kept from the repairs (27)
+   * - ``u_reset_sync_w`` stage 1 to stage 2, -32 ps
+     - the inverter between the stages placed in the lower channel
+     - the synchronizers' inner gates fixed at their pins (24)
+   * - paths from ``core_rst_n`` in shift, -5.4 ns and -1.6 ns
+     - the reset taken as a plain input in shift, through the
+       synchronizers' test bypass
+     - case analysis 1 on ``core_rst_n`` in the shift SDC (22)
+   * - VSS drop 2.30% at ``u_slice2``
+     - the slice's current drawn at the middle of its M6 pins, 2.5 to 5.4 um
+       from the nearest M7 strap of its rail
+     - an M7 strap of each rail 0.9 um from each slice's middle (24):
+       1.73% (VDD) and 1.32% (VSS) on ``top_narrow_final_24``
+   * - 53 to 89 pins over the slew limit, most on the scan enable tree of
+       the south strip
+     - the AXI4 region kept repair and ECO buffers out of the strip
+     - the region removed after detailed placement (26), and the ECO
+       buffers case-analysed ports (24)
+   * - 25 port registers 50 to 74 ps from the mean arrival
+       (``u_axi_slice.aw_skid``)
+     - one balance group per tap, so a small clock gate's registers came
+       out early
+     - each clock gate a group of its own (28)
+
+The balance's aim moved from a partition's latest clock tree path to the
+middle of its earliest and latest (26): in flat timing of
+``top_narrow_final_24`` the top's registers had come out some 100 ps after
+the slices'.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Setup (ps), flow after the ECO
+     - Hold (ps)
+     - Detailed-route violations
+     - Flat insertion, skew at the slow corner
+   * - ``top_base_final_26``
+     - +11.1
+     - +10.2
+     - 0
+     - 594.7 ps, 98.0 ps
+   * - ``top_base_final_28``
+     - +10.8
+     - +10.5
+     - 0
+     - 584.2 ps, 83.1 ps
+   * - ``top_narrow_final_28``
+     - +10.5
+     - +10.6
+     - 0
+     - see the README
+
+The sign-off DRC of the top was started once, on ``top_narrow_final_24``,
+and stopped after 44 of its 392 windows (about 45 minutes), since the
+whole deck would have taken about three hours. Those windows held 55,770
+``V5.M6.AUX.2``, 14,266 ``V7.M8.AUX.2``, 7,489 ``V4.M5.AUX.2``, 5,171
+``V6.M7.AUX.2`` (a via narrower or wider than its metal across the wire),
+4,526 ``M4.S.5`` and 2,062 ``M5.S.5`` (parallel run on adjacent tracks),
+2,003 ``LIG.S.4-5`` and smaller counts of 15 other rules. They were not
+traced to their cells or wires in this pass.

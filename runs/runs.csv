@@ -58,5 +58,8 @@ top_base_final_18,efb_top,6_final,-77.5,-3328,-14.1,,0,,,efb_top_route.rst
 top_narrow_final_18,efb_top,6_final,-68.1,-8981,-24.4,,0,,,efb_top_route.rst
 top_base_final_20,efb_top,6_final,-57.1,-1164,-8.3,,0,,,efb_top_route.rst
 top_narrow_final_20,efb_top,6_final,-54.3,-948,7.1,,0,,,efb_top_route.rst
-top_base_final_22,efb_top,6_final,0.0,0,6.25,,0,,,efb_top_route.rst
-top_narrow_final_22,efb_top,6_final,0.0,0,5.76,,0,,,efb_top_route.rst
+top_base_final_22,efb_top,6_final,10.9,0,6.25,,0,,,efb_top_route.rst
+top_narrow_final_22,efb_top,6_final,10.5,0,5.76,,0,,,efb_top_route.rst
+top_base_final_26,efb_top,6_final,11.1,0,10.2,,0,,,efb_top_route.rst
+top_base_final_28,efb_top,6_final,10.8,0,10.5,14,0,,,efb_top_route.rst
+top_narrow_final_28,efb_top,6_final,10.5,0,10.6,271,0,,,efb_top_route.rst

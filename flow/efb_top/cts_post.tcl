@@ -104,7 +104,11 @@ proc net_tap { net } {
     if { $driver == "" } {
       break
     }
-    if { [string match clkbuf_tap_* [$driver getName]] } {
+    # A clock gate is a group of its own: its subtree's latency depends on
+    # how many registers it clocks, and within one tap the AXI4 address
+    # skid registers' small gate put them 50 ps ahead of the W registers'
+    # (sign-off on top_narrow_final_24).
+    if { [string match clkbuf_tap_* [$driver getName]] || [string match ICG* [[$driver getMaster] getName]] } {
       set tap [$driver getName]
       break
     }
@@ -189,13 +193,19 @@ dict for {buffer latency} $latencies {
 # 40 ps early they missed setup by 47 ps (top_*_final_20), while hold
 # buffers on five inputs cost little.
 proc group_aim { buffer aim } {
-  if { [string match clkbuf_tap_raw_* $buffer] } {
+  if { [string match clkbuf_tap_raw_* $buffer] || [string match u_port?.u_raw_gate.* $buffer] } {
     return [expr { $aim - 40.0 }]
   }
-  if { $buffer eq "clkbuf_tap_south_out" } {
+  if { $buffer eq "clkbuf_tap_south_out" || [string match u_axi_slice.* $buffer] } {
     return [expr { $aim + 20.0 }]
   }
   return $aim
+}
+
+# The pin in front of which a group's delay buffers go.
+proc group_pin { buffer } {
+  set inst [[ord::get_db_block] findInst $buffer]
+  return [expr { [string match ICG* [[$inst getMaster] getName]] ? "$buffer/CLK" : "$buffer/A" }]
 }
 set step 0
 for { set round 0 } { $round < 8 } { incr round } {
@@ -211,12 +221,12 @@ for { set round 0 } { $round < 8 } { incr round } {
     set target [$block findInst $buffer]
     lassign [$target getLocation] x y
     for { set link 0 } { $link < $count } { incr link } {
-      insert_buffer -buffer_cell BUFx4_ASAP7_75t_SL -load_pins [list $buffer/A] \
+      insert_buffer -buffer_cell BUFx4_ASAP7_75t_SL -load_pins [list [sta::find_pin [group_pin $buffer]]] \
         -location [list [expr { $x / double($dbu) }] [expr { $y / double($dbu) }]] \
         -buffer_name clkbuf_delay_$step -net_name clknet_delay_$step
       # A delay buffer joins its group's region, or the legaliser keeps it out.
       if { [$target getRegion] ne "NULL" } {
-        foreach iterm [[[$target findITerm A] getNet] getITerms] {
+        foreach iterm [[[$target findITerm [lindex [split [group_pin $buffer] /] end]] getNet] getITerms] {
           if { [$iterm isOutputSignal] && [[$iterm getInst] getRegion] eq "NULL" } {
             [$target getRegion] addInst [$iterm getInst]
           }
