@@ -86,6 +86,9 @@ export PRE_FINAL_REPORT_TCL = $(LEVEL_DIR)/final_pre.tcl
 # TIMING ECO
 # Slack kept in hand by the repair on the routed layout, for the difference
 # between the flow's extraction and sign-off's.
+# The repair's slew margin is wider than the flow's (20%), since sign-off's
+# extraction put 23 pins of top_narrow_final_28 up to 4% over the limit.
 export ECO_SETUP_MARGIN = 10
 export ECO_HOLD_MARGIN = 5
-export PRE_ECO_TCL = $(COMMON_DIR)/dont_use.tcl
+export ECO_SLEW_MARGIN = 30
+export PRE_ECO_TCL = $(LEVEL_DIR)/eco_pre.tcl

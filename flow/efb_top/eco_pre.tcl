@@ -1,0 +1,64 @@
+# BEFORE THE ROUTED TIMING ECO
+source [file join [file dirname [info script]] .. common dont_use.tcl]
+
+# PORT BUFFERS KEPT
+# The repairs after placement may rebuild the logic behind a port buffer and
+# take the buffer with it: on top_base_final_28 rast_ready met a rebuilt
+# gate directly, and sign-off's port buffer check failed. A port that meets
+# logic with no buffer gets one here, at its pin, and every port buffer is
+# kept from the ECO's repairs.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set added {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if { $net eq "NULL" || [$net getSigType] ne "SIGNAL" } {
+    continue
+  }
+  set logic 0
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if { [string match BUF* [$master getName]] && [llength [$net getITerms]] == 1 } {
+      $inst setDoNotTouch 1
+    } elseif { ![$master isSequential] && ![string match BUF* [$master getName]]
+               && ![string match TIE* [$master getName]] && ![$master isBlock] } {
+      set logic 1
+    }
+  }
+  if { !$logic } {
+    continue
+  }
+  set name [string map {[ _ ] _} [$bterm getName]]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL] port_buffer_eco_$name]
+  set inner [odb::dbNet_create $block port_net_eco_$name]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set held [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $iterm disconnect
+    $iterm connect $inner
+    $inst setDoNotTouch $held
+  }
+  if { [$bterm getIoType] eq "INPUT" } {
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $inner
+  } else {
+    [$buffer findITerm A] connect $inner
+    [$buffer findITerm Y] connect $net
+  }
+  set pin [[lindex [$bterm getBPins] 0] getBBox]
+  set width [[$buffer getMaster] getWidth]
+  set height [[$buffer getMaster] getHeight]
+  set x [expr { max([$core xMin], min([$core xMax] - $width, ([$pin xMin] + [$pin xMax]) / 2 - $width / 2)) }]
+  set y [expr { max([$core yMin], min([$core yMax] - $height, ([$pin yMin] + [$pin yMax]) / 2 - $height / 2)) }]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  $buffer setDoNotTouch 1
+  lappend added [$bterm getName]
+}
+if { [llength $added] > 0 } {
+  global_connect
+  detailed_placement
+}
+utl::info FLW 805 "Port buffers added before the ECO: [llength $added] ($added)."
