@@ -5,7 +5,8 @@
 # repair_routed_timing; fillers come off before and go back after. The
 # result replaces 5_route.odb, and the flow's finish stage runs from it.
 # ECO_SETUP_MARGIN and ECO_HOLD_MARGIN (ps) keep slack in hand for the
-# difference between the flow's extraction and sign-off's.
+# difference between the flow's extraction and sign-off's, and
+# ECO_SLEW_MARGIN (percent) slew.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
 set_propagated_clock [all_clocks]
@@ -20,7 +21,7 @@ remove_fillers
 # of slew against 0.32 ns (sign-off on top_base_final_22).
 repair_routed_timing -rounds 5 -more_rounds -setup_margin $setup_margin -hold_margin $hold_margin \
   -extract_args [list -ext_model_file $::env(RCX_RULES)] \
-  -design_args [list -slew_margin $::env(SLEW_MARGIN) -case_ports]
+  -design_args [list -slew_margin [expr { [info exists ::env(ECO_SLEW_MARGIN)] ? $::env(ECO_SLEW_MARGIN) : $::env(SLEW_MARGIN) }] -case_ports]
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
