@@ -58,6 +58,8 @@ foreach bterm [$block getBTerms] {
   lappend added [$bterm getName]
 }
 if { [llength $added] > 0 } {
+  # The routed database carries fillers, which leave no room to legalise.
+  remove_fillers
   global_connect
   detailed_placement
 }

@@ -94,7 +94,8 @@ $(addprefix top-route-,$(TOP_VARIANTS)): top-route-%: top-cts-%
 # extraction, and the finish stage runs again from the result.
 .PRECIOUS: $(TOP_BUILD)/%/logs/5_4_eco.log
 $(TOP_BUILD)/%/logs/5_4_eco.log: $(TOP_BUILD)/%/results/5_2_route.odb
-	$(call top_orfs,$*) run RUN_SCRIPT=$(ECO_SCRIPT) RUN_LOG_NAME_STEM=5_4_eco
+	$(call top_orfs,$*) run RUN_SCRIPT=$(ECO_SCRIPT) RUN_LOG_NAME_STEM=5_4_eco \
+	  || { mv $(TOP_BUILD)/$*/logs/5_4_eco.log $(TOP_BUILD)/$*/logs/5_4_eco.failed.log; exit 1; }
 	@if grep -q '^Error\|\[ERROR' $(TOP_BUILD)/$*/logs/5_4_eco.log; then \
 	  mv $(TOP_BUILD)/$*/logs/5_4_eco.log $(TOP_BUILD)/$*/logs/5_4_eco.failed.log; exit 1; fi
 	rm -f $(call top_results,$*)/6_* $(TOP_BUILD)/$*/logs/6_*
