@@ -332,3 +332,33 @@ whole deck would have taken about three hours. Those windows held 55,770
 4,526 ``M4.S.5`` and 2,062 ``M5.S.5`` (parallel run on adjacent tracks),
 2,003 ``LIG.S.4-5`` and smaller counts of 15 other rules. They were not
 traced to their cells or wires in this pass.
+
+Sign-off of run 29
+------------------
+
+``top_*_final_29`` are the routes of run 28 with the routed ECO run on them
+once more (commit 4d10b73): it gave ``rast_ready`` its port buffer again
+and kept 30% of the slew limit in hand. Both revisions were signed off with
+every check but ``drc`` (``--only`` the other 32), at commit 4d10b73:
+
+.. code-block:: text
+
+   PASS  slack        39 of 39 items passed
+   FAIL  clocks       15 of 16 items passed
+           fail port_skew/func/SS/core_clk: 0.051686 ns (at most 0.04545), u_tile_ctrl.rast_data[47]$_DFF_P_/CLK at 0.4893, mean 0.541; 69 of 1500 port registers over
+   FAIL  electrical   9 of 13 items passed
+           fail slew/func/SS: 2 pins over; worst load_slew30352/A 0.474 ns (at most 0.32), rebuffer607/Y 0.3923 ns (at most 0.32)
+   PASS  ir           2 of 2 items passed
+   PASS  lvs          7 of 7 items passed
+   SIGNOFF FAIL efb_top-base (not signed off): 25 passed; failed: clocks, electrical; open: crossings, record; not applicable: frozen, antenna, rebuilt, faults; not run: drc
+
+   FAIL  electrical   11 of 13 items passed
+           fail slew/func/SS: 23 pins over; worst load_slew33526/A 0.3338 ns (at most 0.32), load_slew33495/A 0.3325 ns (at most 0.32)
+   PASS  clocks       16 of 16 items passed
+   SIGNOFF FAIL efb_top-narrow (not signed off): 26 passed; failed: electrical; open: crossings, record; not applicable: frozen, antenna, rebuilt, faults; not run: drc
+
+Setup and hold at sign-off: +11.6 ps and +8.2 ps (base), +19.8 ps and
++9.3 ps (narrow). Static drop 1.73% (VDD) and 1.32% (VSS) in both. The
+flat check (``make -f flow/efb_top/top.mk top-flat-VARIANT``) and the
+scan shift test and four-state reset check on both flat tops (run 28's
+netlists) are in the README. What failed stands in ``signoff/pending``.
