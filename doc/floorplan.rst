@@ -331,7 +331,14 @@ With the slice's own tree at 331 ps, a slice pin must see the clock within
 first trunk ran east along the south strip and up the vertical channel and
 reached the slices' pins at about 560 ps (``top_*_final_10``). The trunk
 above reaches them at 229 to 240 ps after extraction (``top_base_final_16``),
-so the slices' registers see the clock at about 570 ps. An SLVT tree inside
+so the slices' registers see the clock at about 570 ps. The balance then
+aims at the middle of a partition's earliest and latest clock tree path
+(300 ps for a slice), and pads each clock gate's registers as a group of
+their own. Flat across the hierarchy (``top_*_final_29``), the flops of
+every level see the clock within 584.2 ps with 83.1 ps of skew (base;
+575.9 ps and 81.9 ps narrow) at the slow corner; at the fast corner the
+skew is 112.8 ps and 119.2 ps, over the target, since the groups are
+balanced at the slow corner only. An SLVT tree inside
 the slice was tried (185 to 199 ps to its registers, against 286 to 315
 ps) and not kept: with it the slices would have been 100 ps ahead of the
 top's own registers, which need about 575 ps.

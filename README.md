@@ -43,6 +43,7 @@ the partitions by their Liberty views.
 | Core clock, slice | 909 ps | +21.6 ps setup, +0.004 ps hold at sign-off | `slice_final_02` |
 | Core clock, resolve | 909 ps | +11.1 ps setup, +2.5 ps hold at sign-off | `resolve_final_03` |
 | Core clock, top | 909 ps | +11.6 ps setup, +8.2 ps hold (base); +19.8 ps, +9.3 ps (narrow), at sign-off in every mode and corner | `top_base_final_29`, `top_narrow_final_29` |
+| Placed timing, top | within about 5% of the period (-45 ps) | +30.5 ps (base), +51.4 ps (narrow), TNS 0, with ideal clocks after the placement repair | placement of `top_base_final_27`, `top_narrow_final_28` |
 | Fabric clock, scan shift | 2.0 ns asynchronous, 100 MHz | met at sign-off at every level (shift mode, 10 ns) | as above |
 | Utilization | slice 53%, resolve 52% at the floorplan | 53.0%, 52.0% at the floorplan; 56.7% and 58.7% routed | `slice_final_02`, `resolve_final_03` |
 | Plain top channels | at most 12 um | 11.88 um and 11.96 um | every top run |
