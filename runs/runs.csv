@@ -65,3 +65,5 @@ top_base_final_28,efb_top,6_final,10.8,0,10.5,14,0,,,efb_top_route.rst
 top_narrow_final_28,efb_top,6_final,10.5,0,10.6,271,0,,,efb_top_route.rst
 top_base_final_29,efb_top,6_final,11.6,0,8.2,14,0,,58881,efb_top_route.rst
 top_narrow_final_29,efb_top,6_final,19.8,0,9.3,271,0,,59522,efb_top_route.rst
+top_base_final_27,efb_top,3_place,30.5,0,,,,,,efb_top_route.rst
+top_narrow_final_28,efb_top,3_place,51.4,0,,,,,,efb_top_route.rst
