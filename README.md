@@ -50,8 +50,8 @@ the partitions by their Liberty views.
 | SLVT | at most 35% of cells | slice 7.3%, resolve 4.8%, top 9.8% (base) and 5.5% (narrow), in the final netlists | final runs above |
 | Insertion delay, skew | at most 595 ps and 100 ps, flat | flops of every level, flat: 584.2 ps and 83.1 ps (base), 575.9 ps and 81.9 ps (narrow) at the slow corner; 93.1 ps and 100.0 ps of skew at the typical corner; at the fast corner 112.8 ps and 119.2 ps of skew, not met; the SRAMs' clock pins at 560 to 610 ps (slow), reported apart | `make -f flow/efb_top/top.mk top-flat-VARIANT` on the runs above |
 | Static IR drop | top 2.0%, partitions 1.0% | slice 0.58%, resolve 0.38%; top 1.73% (VDD) and 1.32% (VSS) at sign-off in both revisions, each bump fed over its pad | `slice_final_02`, `resolve_final_03`, top runs above |
-| Pins between revisions | no north, west or south pin moved | 0 moved | `top-pins-check` on the floorplans of run 28 |
-| Cells | about 130,000 placed | synthesized: slice 29,726 (x4), resolve 10,775, top 22,971, 152,650 in all; placed and routed: slice 43,825, resolve 17,958, top top 58,881 (base) and 59,522 (narrow), without taps and fill | synthesis of commit 6cd4eb6, final runs |
+| Pins between revisions | no north, west or south pin moved | 0 moved | `top-pins-check` on the floorplans of run 29 |
+| Cells | about 130,000 placed | synthesized: slice 29,726 (x4), resolve 10,775, top 22,971, 152,650 in all; placed and routed: slice 43,825, resolve 17,958, top 58,881 (base) and 59,522 (narrow), without taps and fill | synthesis of commit 6cd4eb6, final runs |
 | Scan | 8 chains a slice, 6 in the resolve, 6 at the top (one on `fabric_clk`) | 44 chains, 43,224 scan flops; the shift test passes on the slice (8 x 981), the resolve (6 x 601) and the flat top of both revisions | `make -f tests/scan/scan.mk scan-shift` on the final netlists (tops of run 28) |
 | Four-state reset check | no control output unknown after reset | passes on the RTL (in CI) and on the partitions' and both flat tops' final netlists | `make -f tests/xcheck/xcheck.mk xcheck xcheck-top-base xcheck-top-narrow` (tops of run 28) |
 | Coverage | 90% of lines and branches, in CI | 99.2% of lines, 98.9% of branches | CI, `function-efb_top` |
