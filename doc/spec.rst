@@ -459,14 +459,33 @@ The floorplan, the power grid and the clock structure are derived in
 RTL freeze
 ----------
 
-The RTL is frozen at commit 9715281, the RTL of every layout run since
-(``rtl/`` is unchanged from it). The first full pass of every level to GDS
-and its sign-off runs called for no RTL change: the top's misses were mended
-in its floorplan, clock tree and flow. The quad pin order is set with it:
-port 0 on the west half of the north edge from bit 0 at its west end, port 1
-on the east half from bit 0 at its east end (:doc:`floorplan`, Pins). From
-here an RTL change needs a reason from a report, a review or a failing test,
-written in its commit and run record.
+The RTL was frozen at commit 9715281. The first full pass of every level to
+GDS and its sign-off runs called for no RTL change: the top's misses were
+mended in its floorplan, clock tree and flow. The quad pin order is set with
+it: port 0 on the west half of the north edge from bit 0 at its west end,
+port 1 on the east half from bit 0 at its east end (:doc:`floorplan`, Pins).
+From here an RTL change needs a reason from a report, a review or a failing
+test, written in its commit and run record.
+
+Changes after the freeze:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Change
+     - Reason
+   * - ``efb_reset_sync``
+     - The test-mode bypass is written as two kept terms,
+       ``(stage2 | test_mode) & (rst_n_in | !test_mode)``, in place of a
+       multiplexer. The function is unchanged.
+     - Sign-off's crossings check on ``top_base_final_29`` found
+       ``core_rst_n`` reaching 1,152 places past the synchronizers.
+       Synthesis had mapped the multiplexer with its consensus term
+       (``rst_n_in & stage2``), which case analysis at ``test_mode = 0``
+       does not cut, so the raw reset had a gate path to every reset load.
+       With the kept terms the OR with ``!test_mode`` is constant in
+       function mode.
 
 Sizes
 -----

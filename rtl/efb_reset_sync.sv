@@ -19,6 +19,15 @@ module efb_reset_sync (
     end
   end
 
-  assign rst_n_out = test_mode ? rst_n_in : stage2;
+  // The bypass is built as (stage2 | test_mode) & (rst_n_in | !test_mode)
+  // with both terms kept, so that with test_mode at 0 no gate passes
+  // rst_n_in on to rst_n_out: a plain multiplexer may be mapped with its
+  // consensus term (rst_n_in & stage2), which leaves such a path.
+  (* keep *) logic held_by_test;
+  (* keep *) logic bypassed;
+
+  assign held_by_test = stage2 | test_mode;
+  assign bypassed     = rst_n_in | !test_mode;
+  assign rst_n_out    = held_by_test & bypassed;
 
 endmodule
