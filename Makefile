@@ -5,6 +5,7 @@ BUILD ?= $(ROOT)/build
 .DEFAULT_GOAL := help
 
 include $(ROOT)/flow/efb_top/top.mk
+include $(ROOT)/flow/efb_top/floorplan_check.mk
 include $(ROOT)/tb/tb.mk
 include $(ROOT)/model/protocol/model.mk
 
@@ -28,7 +29,8 @@ help:
 # CONTINUOUS INTEGRATION
 # Every step runs; the target fails if any of them failed.
 CI_STEPS = lock function-efb_top function-efb_slice function-efb_resolve model-test \
-           ci-place test-check-floorplan test-check-flat reset-check early-efb_resolve-synth early-efb_top-synth
+           ci-place test-check-floorplan test-check-flat reset-check early-efb_resolve-synth early-efb_top-synth \
+           top-floorplan-check
 
 ci:
 	@failed=""; passed=0; count=0; \

@@ -267,5 +267,8 @@ figures from the placed runs. The findings and their state:
      - No automatic check holds the top's floorplan rules, and the pin-move
        check runs by hand.
      - low
-     - Open.
-     - None yet
+     - Fixed: ``scripts/check_top_floorplan.py`` holds both revisions to
+       the rules of ``doc/floorplan.rst``, and CI runs it with its bad cases,
+       the pin-move check and the bump check on floorplans made from the
+       partitions' floorplans.
+     - ``make top-floorplan-check`` in CI

@@ -23,27 +23,27 @@ only top-level cells and the rasterizer pins.
      - Pin edge faces
    * - ``u_slice0``
      - ``efb_slice``
-     - 2.160, 247.860
+     - 2.160, 253.260
      - R0
      - south
    * - ``u_slice1``
      - ``efb_slice``
-     - 204.040, 247.860
+     - 204.040, 253.260
      - MY
      - south
    * - ``u_slice2``
      - ``efb_slice``
-     - 2.160, 7.560
+     - 2.160, 12.960
      - MX
      - north
    * - ``u_slice3``
      - ``efb_slice``
-     - 204.040, 7.560
+     - 204.040, 12.960
      - R180
      - north
    * - ``u_resolve``
      - ``efb_resolve``
-     - 92.256, 186.840
+     - 92.256, 192.240
      - R0
      - north and south
 
@@ -89,7 +89,7 @@ on the top's M5 tracks (48 nm). The west slices sit at x = 2.160. The east
 slices are mirrored, which puts their M5 grid in phase only for x = 0.024 -
 189.92 on the 48 nm pitch, so they sit at x = 204.040 and the channel
 between the columns is 11.96 um. The resolve engine is centred on that
-channel at x = 92.256.
+channel at x = 92.256, where its M5 pins fall on the top's tracks as well.
 
 Width. The narrow revision ends one margin east of the eastern slices:
 
@@ -185,14 +185,14 @@ evenly over their range in the order given.
        ``axi_bready``, ``axi_bresp``, ``axi_wstrb``
    * - west
      - M4
-     - y 174.96 to 247.86
+     - y 180.36 to 253.26
      - ``scan_in[k]``, ``scan_out[k]`` for k = 0 to 43, ``test_mode``,
        ``scan_en``, ``core_rst_n``, ``fabric_rst_n``, ``fabric_clk``, then
        AHB-Lite (hsel, haddr, htrans, hwrite, hsize, hwdata, hready,
        hreadyout, hresp, hrdata)
    * - east
      - M4
-     - y 186.84 to 235.98
+     - y 192.24 to 241.38
      - ``rast_valid``, ``rast_ready``, ``rast_data[0]`` to ``[63]``
 
 Buses run from bit 0 in the direction of increasing x (north, south) or y
@@ -290,6 +290,56 @@ apart along the strap. The grid step writes them to ``build/efb_top/VARIANT/resu
 ``signoff/efb_top_power_VARIANT.toml``, which the sign-off configuration
 includes as the feed points of each revision. ``top-bumps-check`` fails if a
 floorplan no longer matches the committed points.
+
+Floorplan check
+---------------
+
+``scripts/check_top_floorplan.py`` reads the floorplan DEF of one revision
+with the partitions' abstract views and its bump points, and holds them to
+the rules of this note. Like the flow scripts, it derives places and sizes
+from the partitions' outlines. It prints one line for each rule with the
+figure it measured, and it fails on a broken rule and on a rule it cannot
+measure (a missing file or a section it cannot read). It holds these rules:
+
+- The five partitions are FIXED in the orientations of the table, inside
+  the core and clear of each other, with their M5 pins on the top's tracks.
+- The west slices start at the core edge, the vertical channel is at most
+  12 um, and the channels, strips and die have the sizes derived above.
+- The resolve engine lies within half an M5 pitch of the middle of the
+  vertical channel.
+- The base keeps its east strip free of partitions, and the narrow die
+  ends one margin east of the eastern slices, rounded up by less than
+  50 nm.
+- No row lies within the halo, in the vertical channel or beside the
+  southern slices, no row is narrower than 14 um, and the south strip has
+  36 rows under the slices.
+- Every signal pin belongs to a group of the pin table and lies on its
+  edge and layer, on every second track, within its range, in its order and
+  within one pin slot of an even spread.
+- No north, west or south pin lies in the east 6% of the base width.
+- The M9 straps and the bump points are as described under Power grid.
+
+CI runs the check in one step, which takes about 5 minutes with four
+threads:
+
+.. code-block:: sh
+
+   make top-floorplan-check
+
+The step synthesizes every level and floorplans both partitions and both
+revisions of the top in ``build/floorplan_check``, so that it needs no
+routed partition and leaves the views and layouts in ``build/`` alone. The
+partition views come from the partitions' floorplans
+(``PARTITION_STAGE=2_floorplan``). Their abstract LEF is the same as that of
+the routed partitions, and the top's pins, rows, grid and partition places
+came out the same as with the routed views. Only the timing views differ,
+which the floorplan reads for its timing repair and reports alone. The step
+then runs the check on both revisions, ``top-pins-check`` and
+``top-bumps-check``. Each case in ``tests/cases/check_top_floorplan/``
+spoils one rule in a copy of a floorplan or of its bump points, and the
+check must fail every case and a missing bump file. To check the floorplans
+in ``build/`` instead, run ``make check-top-floorplan-base`` (or
+``-narrow``) and ``make test-check-top-floorplan``.
 
 Clock
 -----

@@ -1,0 +1,2 @@
+# The PINS section lost, so the check cannot run.
+/^PINS /,/^END PINS/d
