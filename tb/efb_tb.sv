@@ -9,6 +9,7 @@ module efb_tb;
   logic fabric_clk   = 1'b0;
   logic core_rst_n   = 1'b0;
   logic fabric_rst_n = 1'b0;
+  logic test_mode    = 1'b0;
   real  period_ns    = 0.909;
 
   initial begin
@@ -64,7 +65,7 @@ module efb_tb;
     .core_rst_n    (core_rst_n),
     .fabric_rst_n  (fabric_rst_n),
     .scan_en       (1'b0),
-    .test_mode     (1'b0),
+    .test_mode     (test_mode),
     .scan_in       (44'b0),
     .scan_out      (scan_out),
     .quad0_valid   (quad0_valid),
@@ -296,7 +297,8 @@ module efb_tb;
   endfunction
 
   // Both ports open in one cycle when the automatic clear is done. Nothing else runs after a
-  // release, so the ports open the same number of cycles after every release.
+  // release, so the ports open the same number of cycles after every release. In test mode
+  // the release skips the two synchronizer flops and the ports open two cycles sooner.
   function automatic void check_opening();
     longint latency;
     latency = first_ready_cycle[0] - release_cycle;
@@ -304,7 +306,9 @@ module efb_tb;
       fail($sformatf("after the reset release port 0 opened at cycle %0d and port 1 at cycle %0d",
                      first_ready_cycle[0], first_ready_cycle[1]));
     if (open_latency < 0) open_latency = latency;
-    else if (latency != open_latency)
+    else if (test_mode && latency != open_latency - 2)
+      fail($sformatf("ports opened %0d cycles after a reset release in test mode, not %0d", latency, open_latency - 2));
+    else if (!test_mode && latency != open_latency)
       fail($sformatf("ports opened %0d cycles after a reset release, %0d after the first", latency, open_latency));
   endfunction
 
@@ -320,7 +324,8 @@ module efb_tb;
         else if (cycle - release_cycle < 256) fail($sformatf("quad ready high %0d cycles after the reset release",
                                                              cycle - release_cycle));
       end
-      if (!core_rst_n && (axi_awvalid || axi_wvalid || rast_valid)) fail("AXI4 or rasterizer valid high in core reset");
+      if (!core_rst_n && (axi_awvalid || axi_wvalid || axi_bready || rast_valid))
+        fail("AXI4 valid, bready or rast_valid high in core reset");
       if (core_rst_n) begin
         for (int p = 0; p < 2; p++) begin
           if ((p == 0 ? quad0_ready : quad1_ready) && !first_ready_seen[p]) begin
@@ -522,8 +527,9 @@ module efb_tb;
     core_rst_n = 1'b0;
     forget_outputs();
     #(period_ns * 0.05);
-    if (axi_awvalid || axi_wvalid || rast_valid || quad0_ready || quad1_ready)
-      fail("valid or ready outputs still high just after core_rst_n fell");
+    if (axi_awvalid || axi_wvalid || axi_bready || rast_valid || quad0_ready || quad1_ready)
+      fail($sformatf("gated outputs still high just after core_rst_n fell%s: awvalid %b, wvalid %b, bready %b, rast_valid %b, quad0_ready %b, quad1_ready %b",
+                     test_mode ? " in test mode" : "", axi_awvalid, axi_wvalid, axi_bready, rast_valid, quad0_ready, quad1_ready));
     wait_cycles(hold_cycles);
     #(period_ns * 0.61);
     core_rst_n = 1'b1;
