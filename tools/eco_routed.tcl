@@ -6,7 +6,9 @@
 # result replaces 5_route.odb, and the flow's finish stage runs from it.
 # ECO_SETUP_MARGIN and ECO_HOLD_MARGIN (ps) keep slack in hand for the
 # difference between the flow's extraction and sign-off's, and
-# ECO_SLEW_MARGIN (percent) slew.
+# ECO_SLEW_MARGIN (percent, else SLEW_MARGIN) slew. PRE_ECO_TCL and
+# POST_ECO_TCL are sourced before the repair and before the result is
+# written.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
 set_propagated_clock [all_clocks]
@@ -28,6 +30,9 @@ check_placement
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
+if { [info exists ::env(POST_ECO_TCL)] } {
+  source $::env(POST_ECO_TCL)
+}
 file copy -force $::env(RESULTS_DIR)/5_route.odb $::env(RESULTS_DIR)/5_route_before_eco.odb
 write_db $::env(RESULTS_DIR)/5_route.odb
 write_sdc $::env(RESULTS_DIR)/5_route.sdc
