@@ -76,19 +76,18 @@ export CTS_ARGS = -buf_list {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} -max_ske
 export HOLD_SLACK_MARGIN = 6
 
 # ROUTING
-# Global route may end with a little overflow (128 tracks in the base and
-# 393 in the narrow revision, top_*_route_15), which detailed routing
+# Global route may end with a little overflow (30 tracks in the base and
+# 47 in the narrow revision, top_*_final_32), which detailed routing
 # clears; it keeps it rather than stop the flow.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
+export POST_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/global_route_post.tcl
 export POST_DETAIL_ROUTE_TCL = $(LEVEL_DIR)/route_post.tcl
 export PRE_FINAL_REPORT_TCL = $(LEVEL_DIR)/final_pre.tcl
 
 # TIMING ECO
 # Slack kept in hand by the repair on the routed layout, for the difference
 # between the flow's extraction and sign-off's.
-# The repair's slew margin is wider than the flow's (20%), since sign-off's
-# extraction put 23 pins of top_narrow_final_28 up to 4% over the limit.
 export ECO_SETUP_MARGIN = 10
 export ECO_HOLD_MARGIN = 5
-export ECO_SLEW_MARGIN = 30
 export PRE_ECO_TCL = $(LEVEL_DIR)/eco_pre.tcl
+export POST_ECO_TCL = $(LEVEL_DIR)/eco_post.tcl

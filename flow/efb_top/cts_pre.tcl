@@ -54,6 +54,76 @@ proc clock_buffer { name x y input { master BUFx16f_ASAP7_75t_SL } } {
   return $net
 }
 
+# CLOCK GATE CLONES
+# The quad ports' and the dispatch's gates clock 551 to 598 registers each
+# over a column of the north strip, and one subtree across that column is
+# mostly wire. Wire delay does not scale with the corner as the cells' does,
+# so these groups, level with the rest at the slow corner, came out up to
+# 60 ps after them at the fast corner, where flat skew missed (112.8 ps,
+# top_base_final_29). A gate of more than 320 registers is cloned, with
+# the same clock, enable and test enable, and its registers are shared out
+# among the clones in bins of equal width in x, at most 50 um wide and
+# about 160 registers on average. Bins of equal count left one clone with
+# the column's sparse tail, 135 um wide and 50 ps later than the others
+# (top_base_cts_30).
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if { ![string match ICG* [$master getName]] } {
+    continue
+  }
+  set gated [[$inst findITerm GCLK] getNet]
+  if { $gated eq "NULL" } {
+    continue
+  }
+  set loads {}
+  foreach iterm [$gated getITerms] {
+    if { [$iterm getInst] ne $inst } {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend loads [list $x $iterm]
+    }
+  }
+  if { [llength $loads] <= 320 } {
+    continue
+  }
+  set loads [lsort -integer -index 0 $loads]
+  set low [lindex $loads 0 0]
+  set span [expr { [lindex $loads end 0] - $low + 1 }]
+  set count [expr { max(int(ceil([llength $loads] / 160.0)), int(ceil($span / (50.0 * $dbu)))) }]
+  set bins [dict create]
+  foreach load $loads {
+    dict lappend bins [expr { min($count - 1, int(([lindex $load 0] - $low) * $count / $span)) }] [lindex $load 1]
+  }
+  set clone 0
+  foreach bin [lsort -integer [dict keys $bins]] {
+    # The first bin stays on the original gate.
+    if { $clone == 0 } {
+      incr clone
+      continue
+    }
+    set copy [odb::dbInst_create $block $master [$inst getName]_clone$clone]
+    foreach pin {CLK ENA SE} {
+      [$copy findITerm $pin] connect [[$inst findITerm $pin] getNet]
+    }
+    set net [odb::dbNet_create $block [$gated getName]_clone$clone]
+    $net setSigType CLOCK
+    [$copy findITerm GCLK] connect $net
+    $copy setLocation {*}[$inst getLocation]
+    $copy setPlacementStatus PLACED
+    if { [$inst getRegion] ne "NULL" } {
+      [$inst getRegion] addInst $copy
+    }
+    foreach iterm [dict get $bins $bin] {
+      set held [[$iterm getInst] isDoNotTouch]
+      [$iterm getInst] setDoNotTouch 0
+      $iterm disconnect
+      $iterm connect $net
+      [$iterm getInst] setDoNotTouch $held
+    }
+    incr clone
+  }
+  utl::info FLW 798 "[$inst getName]: $clone clock gates for [llength $loads] registers over [format %.1f [expr { $span / double($dbu) }]] um."
+}
+
 set clock_net [[$block findBTerm core_clk] getNet]
 set sinks [$clock_net getITerms]
 
@@ -137,6 +207,20 @@ detailed_placement
 
 # SINKS TO TAPS
 set ::clock_tap_sinks [dict create]
+# The rasterizer bus registers drive output pins, which have no hold budget,
+# and sign-off holds them within 45 ps of the mean arrival. On the band's
+# plain-register tap they came out 52 ps early (top_base_final_29), so they
+# get a tap of their own in their middle, which the balance aims at.
+set rast_xs {}
+set rast_ys {}
+foreach iterm $sinks {
+  set inst [$iterm getInst]
+  if { [regexp {^u_tile_ctrl\.rast_(data|valid)} [$inst getName]] } {
+    lassign [$inst getLocation] x y
+    lappend rast_xs [expr { $x / double($dbu) }]
+    lappend rast_ys [expr { $y / double($dbu) }]
+  }
+}
 foreach iterm $sinks {
   set inst [$iterm getInst]
   if { [[$inst getMaster] isBlock] } {
@@ -194,6 +278,14 @@ foreach iterm $sinks {
       lassign [$gate_buffer getLocation] bx by
       dict set taps $tap [clock_buffer tap_$tap [expr { $bx / double($dbu) + 3.0 }] [expr { $by / double($dbu) }] \
         [[$gate_buffer findITerm A] getNet]]
+    }
+  }
+  if { [regexp {^u_tile_ctrl\.rast_(data|valid)} [$inst getName]] } {
+    set tap rast
+    if { ![dict exists $taps $tap] } {
+      set feed [expr { [lindex $rast_xs 0] < $middle_x ? $band : $lower_middle }]
+      dict set taps $tap [clock_buffer tap_rast [expr { [tcl::mathop::+ {*}$rast_xs] / [llength $rast_xs] }] \
+        [expr { [tcl::mathop::+ {*}$rast_ys] / [llength $rast_ys] }] $feed]
     }
   }
   set held [$inst isDoNotTouch]

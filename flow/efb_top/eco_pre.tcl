@@ -64,3 +64,27 @@ if { [llength $added] > 0 } {
   detailed_placement
 }
 utl::info FLW 805 "Port buffers added before the ECO: [llength $added] ($added)."
+
+# PORT REFERENCE ON THE ROUTED TREE
+# The constraints take the register nearest the mean clock arrival as the
+# ports' reference when they are read, and the routed database keeps the one
+# picked once the tree was built. Sign-off picks it again on the routed
+# tree: at the fast corner its reference lay 37 ps ahead of the raw quad
+# registers, and 307 quad inputs missed hold by up to 4 ps that the ECO had
+# not seen (top_base_final_30). The constraints are read again on the
+# extracted layout first.
+set ::clock_tree_built 1
+extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+read_sdc $::env(RESULTS_DIR)/1_2_yosys.sdc
+set_propagated_clock [all_clocks]
+
+# SCAN ENABLE TREE
+# Both modes hold scan_en by case analysis, and the repair then times the
+# buffer tree behind it with no edge at its drivers, so it never saw a slew
+# over about 0.08 ns there. Sign-off times every net's slew regardless, and
+# found the tree up to 0.474 ns (top_base_final_29) and 0.334 ns
+# (top_narrow_final_29) against 0.32 ns. For the ECO the case analysis moves
+# from the port to the scan enable pins of the flops and clock gates, so the
+# tree is timed while the scan paths stay off; eco_post.tcl puts it back.
+unset_case_analysis [get_ports scan_en]
+set_case_analysis 0 [get_pins -hierarchical */SE]
