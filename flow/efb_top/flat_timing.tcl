@@ -25,8 +25,22 @@ foreach { instance spef } $::env(FLAT_PARTITION_SPEFS) {
 }
 
 # CONSTRAINTS
+# The port budgets take the top's own registers as their reference
+# (flat_reference.tcl), read right after the SDC sources the sign-off helper.
 set ::clock_tree_built 1
-read_sdc $::env(FLAT_SDC)
+set channel [open $::env(FLAT_SDC)]
+set text [read $channel]
+close $channel
+set reference [file join [file dirname [info script]] flat_reference.tcl]
+set edited [regsub -line {^source\s+\S*sdc\.tcl\s*$} $text "&\nsource $reference"]
+if { $edited eq $text } {
+  error "$::env(FLAT_SDC) sources no sign-off helper"
+}
+set flat_sdc $report.sdc
+set channel [open $flat_sdc w]
+puts -nonewline $channel $edited
+close $channel
+read_sdc $flat_sdc
 set_propagated_clock [all_clocks]
 
 # The partitions' SRAMs have a typical view only, so they keep the doubled
