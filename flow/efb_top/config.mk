@@ -86,8 +86,10 @@ export PRE_FINAL_REPORT_TCL = $(LEVEL_DIR)/final_pre.tcl
 
 # TIMING ECO
 # Slack kept in hand by the repair on the routed layout, for the difference
-# between the flow's extraction and sign-off's.
-export ECO_SETUP_MARGIN = 10
+# between the flow's timing and sign-off's. Sign-off read the AXI4 W inputs'
+# fanout 19 to 28 ps slower than the ECO (top_*_final_32 and 33), most of
+# it in the extraction, so setup keeps 30.
+export ECO_SETUP_MARGIN = 30
 export ECO_HOLD_MARGIN = 5
 export PRE_ECO_TCL = $(LEVEL_DIR)/eco_pre.tcl
 export POST_ECO_TCL = $(LEVEL_DIR)/eco_post.tcl

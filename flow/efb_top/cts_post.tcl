@@ -181,20 +181,23 @@ dict for {buffer latency} $latencies {
   }
 }
 # The raw quad registers take pin data with no hold budget, so they aim
-# 40 ps early, within the 45 ps that sign-off allows port registers from the
-# mean arrival. Their inputs' hold is timed against a register near the
+# 35 ps early, within the 45 ps that sign-off allows port registers from the
+# mean arrival (40 ps early put port 1's at 49 ps once routed,
+# top_base_final_32). Their inputs' hold is timed against a register near the
 # mean, and the 5% derates on the clock paths that the two do not share
 # cost some 40 ps at the fast corner. With no offset their input hold
 # missed by up to 102 ps and hold repair put 11,000 buffers on the quad
 # inputs (top_base_final_16); 30 ps early left 68 ps (top_base_final_18).
 # The registers that drive the AXI4 output pins aim 20 ps late, since an
-# output's hold counts from the mean arrival too. The AXI4 slice's input
+# output's hold counts from the mean arrival too. The W data registers also
+# take axi_wready through a 257-register fanout: 12 ps late, that input
+# missed setup by 5.6 ps at sign-off (top_base_final_33). The AXI4 slice's input
 # registers stay at the mean: their inputs fan out to 257 registers, and
 # 40 ps early they missed setup by 47 ps (top_*_final_20), while hold
 # buffers on five inputs cost little.
 proc group_aim { buffer aim } {
   if { [string match clkbuf_tap_raw_* $buffer] || [string match u_port?.u_raw_gate.* $buffer] } {
-    return [expr { $aim - 40.0 }]
+    return [expr { $aim - 35.0 }]
   }
   if { $buffer eq "clkbuf_tap_south_out" || [string match u_axi_slice.* $buffer] } {
     return [expr { $aim + 20.0 }]

@@ -88,3 +88,8 @@ set_propagated_clock [all_clocks]
 # tree is timed while the scan paths stay off; eco_post.tcl puts it back.
 unset_case_analysis [get_ports scan_en]
 set_case_analysis 0 [get_pins -hierarchical */SE]
+# test_mode meets only logic, the reset synchronizers' bypass terms and the
+# partitions' pins, and it has no input delay, so its case analysis comes off
+# for the ECO. Held, its inverter drove a 187 um net at 0.425 ns at sign-off
+# (top_narrow_final_32), which the repair had put at 0.085 ns.
+unset_case_analysis [get_ports test_mode]
