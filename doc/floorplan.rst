@@ -372,8 +372,21 @@ legaliser keeps other cells out. After the tree, ``cts_post.tcl`` pads every
 group (a tap's registers, or a partition's registers: its pin plus the
 clock tree path of its view, 331 ps for a slice at the slow corner) that is
 early by more than 15 ps with a chain of delay buffers, towards the latest
-partition. The raw quad registers aim 30 ps early, because their inputs
-have no hold budget against the mean clock arrival.
+partition. The raw quad registers aim 35 ps early, because their inputs
+have no hold budget against the mean clock arrival, and the registers that
+drive the AXI4 outputs aim 20 ps late for the same reason on the output
+side. The rasterizer bus registers have a tap of their own, in their
+middle, so that the balance holds them at the mean: on the band's tap they
+came out 52 ps early (``top_base_final_29``).
+
+A clock gate of more than 320 registers is cloned before the tree, with the
+same clock, enable and test enable, and its registers are shared among the
+clones in bins of x at most 50 um wide. This splits the quad ports' and the
+dispatch's gates (551 to 598 registers over a column of the north strip)
+into four to six, and the register file's state gate (816) into six. One
+subtree across a whole column is mostly wire, and wire delay does not
+scale with the corner as the cells do, so those groups, level with the rest
+at the slow corner, were up to 60 ps late at the fast corner.
 
 Budget. The flat targets are 595 ps of insertion delay and 100 ps of skew.
 With the slice's own tree at 331 ps, a slice pin must see the clock within
@@ -384,11 +397,28 @@ above reaches them at 229 to 240 ps after extraction (``top_base_final_16``),
 so the slices' registers see the clock at about 570 ps. The balance then
 aims at the middle of a partition's earliest and latest clock tree path
 (300 ps for a slice), and pads each clock gate's registers as a group of
-their own. Flat across the hierarchy (``top_*_final_29``), the flops of
-every level see the clock within 584.2 ps with 83.1 ps of skew (base;
-575.9 ps and 81.9 ps narrow) at the slow corner; at the fast corner the
-skew is 112.8 ps and 119.2 ps, over the target, since the groups are
-balanced at the slow corner only. An SLVT tree inside
+their own. Flat across the hierarchy, the flops of every level see the
+clock as below (``make -f flow/efb_top/top.mk top-flat-VARIANT``). Before
+the clock gates were cloned (``top_*_final_29``) the fast corner missed,
+with 112.8 ps (base) and 119.2 ps (narrow) of skew.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Slow: insertion, skew
+     - Typical: insertion, skew
+     - Fast: insertion, skew
+   * - ``top_base_final_34``
+     - 582.9 ps, 93.6 ps
+     - 450.5 ps, 72.4 ps
+     - 392.6 ps, 86.4 ps
+   * - ``top_narrow_final_34``
+     - 573.6 ps, 83.4 ps
+     - 450.2 ps, 68.9 ps
+     - 394.5 ps, 85.3 ps
+
+An SLVT tree inside
 the slice was tried (185 to 199 ps to its registers, against 286 to 315
 ps) and not kept: with it the slices would have been 100 ps ahead of the
 top's own registers, which need about 575 ps.
@@ -475,7 +505,29 @@ that meet logic without one get one (``flow/efb_top/port_buffers.tcl``).
 ``core_rst_n`` gets a buffer at its pin and one at each of its seven
 synchronizers (``flow/efb_top/reset_tree.tcl``).
 
+Upper channel. The register file and the tile controller's state gather in
+the channel between the resolve engine and the northern slices, next to
+the pins of both, and global routing overflowed there on M2, M4 and M6 in
+every run. ``place_pre.tcl`` limits placement to half the channel's area
+until detailed placement, and global routing runs once more in full after
+the repairs (``global_route_post.tcl``), because the flow's last
+incremental pass rerouted around congestion in three passes only and left
+420 tracks over in one run. The overflow before detailed routing fell from
+86 and 126 tracks (``top_*_final_29``) to 39 in each revision
+(``top_*_final_34``). What is left lies at the channel's west end (x = 110
+to 140 um), where 795 cells, 438 of them repair buffers on the west band's
+long nets, stood in 30 x 12 um in ``top_base_final_32``. Detailed routing
+clears it.
+
 Routing. The top routes with no detailed-route violation in both
 revisions since ``top_*_final_16``. A timing ECO on the routed database
 (``make -f flow/efb_top/top.mk top-eco-VARIANT``) repairs the last setup,
-hold and slew misses on the flow's extraction before the finish stage.
+hold and slew misses on the flow's extraction before the finish stage. It
+first reads the constraints again on the extracted layout, so that the
+ports' reference register is the one sign-off picks on the routed tree.
+Both modes hold ``scan_en`` and ``test_mode`` by case analysis, and the
+repair then sees no edge on their buffer trees, so it never finds their
+slews; sign-off times them regardless and found up to 0.474 ns against
+0.32 ns. For the ECO, ``test_mode``'s case analysis comes off and
+``scan_en``'s moves to the scan enable pins of the flops and clock gates
+(``eco_pre.tcl``, undone in ``eco_post.tcl``).

@@ -220,4 +220,4 @@ $(ROOT)/doc/images/efb_top_routed.png: $(call top_results,base)/final.def
 	IMAGE_DEF=$< IMAGE_PNG=$(TOP_BUILD)/placed_full.png QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_splash $(ROOT)/flow/efb_top/image.tcl > $(TOP_BUILD)/image.log 2>&1 \
 	  || (tail $(TOP_BUILD)/image.log; exit 1)
-	convert $(TOP_BUILD)/placed_full.png -resize 800x $@
+	convert $(TOP_BUILD)/placed_full.png -resize 1000x $@
