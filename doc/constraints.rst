@@ -45,6 +45,14 @@ sources the sign-off helper (``/opt/signoff/sdc.tcl``) and takes the clock
 arguments from ``at_mean_arrival``. Before the clock tree is built this gives
 the plain clock. Minimum delays are 0 everywhere.
 
+At the top the mean is taken over the top's own registers, as sign-off
+does with the partitions as blocks. The flat check links every level's
+netlist, where the helper would take every level's flops, so it reads the
+SDC with ``flow/efb_top/flat_reference.tcl``, which keeps the top's
+registers only. The routed ECO reads the SDC again on its extracted
+layout, so that its reference register is picked on the routed tree as at
+sign-off.
+
 Top-level budgets
 -----------------
 

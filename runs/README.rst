@@ -9,3 +9,8 @@ router's overflowing tracks at ``5_1_grt``. ``area_um2`` counts cells and
 macros without taps, ``cells`` the placed cells without taps and macros.
 Empty fields were not measured in that run. Each run that decided something
 has a record named in the last column.
+
+For the top's final runs, slack from run 32 on is the sign-off command's
+(``--only`` the timing checks, or the whole run for run 34), and that of
+runs 30 and 31 is the flow's after the routed ECO. ``signoff.csv`` holds
+the figures that whole sign-off runs wrote with ``--record``.

@@ -67,3 +67,14 @@ top_base_final_29,efb_top,6_final,11.6,0,8.2,14,0,,58881,efb_top_route.rst
 top_narrow_final_29,efb_top,6_final,19.8,0,9.3,271,0,,59522,efb_top_route.rst
 top_base_final_27,efb_top,3_place,30.5,0,,,,,,efb_top_route.rst
 top_narrow_final_28,efb_top,3_place,51.4,0,,,,,,efb_top_route.rst
+top_base_final_30,efb_top,6_final,21.3,0,-4.0,167,0,,,efb_top_signoff.rst
+top_base_final_31,efb_top,6_final,0.3,0,8.7,78,0,,,efb_top_signoff.rst
+top_narrow_final_31,efb_top,6_final,10.6,0,9.7,420,0,,,efb_top_signoff.rst
+top_base_final_31,efb_top,3_place,59.2,0,,,,,,efb_top_signoff.rst
+top_narrow_final_31,efb_top,3_place,38.5,0,,,,,,efb_top_signoff.rst
+top_base_final_32,efb_top,6_final,9.1,0,7.1,30,0,,,efb_top_signoff.rst
+top_narrow_final_32,efb_top,6_final,-8.9,-11.3,9.9,47,0,,,efb_top_signoff.rst
+top_base_final_33,efb_top,6_final,-5.6,-7.1,10.0,66,0,,,efb_top_signoff.rst
+top_narrow_final_33,efb_top,6_final,-0.6,-0.6,10.5,85,0,,,efb_top_signoff.rst
+top_base_final_34,efb_top,6_final,14.2,0,10.1,39,0,7732,57736,efb_top_signoff.rst
+top_narrow_final_34,efb_top,6_final,15.1,0,7.1,39,0,7565,56607,efb_top_signoff.rst

@@ -1,0 +1,166 @@
+Top level: closure for a whole sign-off
+=======================================
+
+Runs 30 to 34 of the top (``top_VARIANT_final_NN``) took the misses of run
+29's sign-off (``runs/efb_top_route.rst``) one by one, and run 34 went
+through the whole sign-off in both revisions. Each run started from
+synthesis (run 30), placement (31), global routing (32) or the tree (33,
+34), and took 5 to 9 minutes a revision on 6 or 7 threads. Between runs the
+sign-off command ran with ``--only`` the checks concerned (``quick`` below),
+and the flat check (``make -f flow/efb_top/top.mk top-flat-VARIANT``) ran
+on each layout.
+
+Reset crossing
+--------------
+
+Sign-off's crossings check followed ``core_rst_n`` past every synchronizer
+to 1,152 places. The bypass multiplexer of ``efb_reset_sync`` was mapped
+as ``OA222(!test_mode | !rst_n_in, test_mode | stage2_n, !rst_n_in |
+stage2_n)``: the third term is the consensus term, which case analysis at
+``test_mode = 0`` does not cut. Synthesis of the module alone gave the same
+cell. The bypass is now written as two kept terms (commit bc672c2, listed
+under RTL freeze in the specification), and the check passes from run 30
+on. The bench's ``core_reset`` run gained a test-mode phase, since the first
+mutation run after the change left the new bypass term's stuck input
+uncaught.
+
+Slew on held nets
+-----------------
+
+Run 29's slew misses (0.474 ns on a BUFx2 over a southern slice in the base,
+23 pins up to 0.334 ns in the narrow revision) lay on the ``scan_en`` tree,
+and run 32's (0.425 and 0.444 ns) on the inverter of ``test_mode`` that
+feeds the new bypass terms. Both inputs are held by case analysis, and the
+router's timing puts no edge on a held net's drivers:
+
+.. code-block:: text
+
+   load_slew30352/A, sign-off's extraction:
+     router's timing, scan_en held at the port        223.3 ps
+     router's timing, held at the SE pins instead     473.4 ps
+     OpenSTA                                          474.0 ps
+
+The routed ECO now lifts ``test_mode``'s case analysis and moves
+``scan_en``'s to the scan enable pins for its repair, and puts both back
+before writing (``eco_pre.tcl``, ``eco_post.tcl``). Electrical passes from
+run 33 on. The ECO's own slew margin went back to the flow's 20%, since
+the 30% of run 29 was set for the same misses.
+
+Port reference and port skew
+----------------------------
+
+The routed ECO kept the port reference register picked when the tree was
+built. Sign-off picks it again on the routed tree, and in run 30 its pick
+lay 37 ps ahead of the raw quad registers at FF: 307 quad inputs missed hold
+by up to 4 ps. The ECO now extracts and reads the constraints again first.
+Hold at sign-off has passed since.
+
+The rasterizer bus registers, 52 ps early on the band's tap in run 29, have
+their own tap. The raw quad registers aimed 40 ps early and came out up to
+49 ps early once routed in run 32, so they aim 35 ps early. The AXI4
+registers' 20 ps late aim was cut to 12 ps in run 33, which cost the
+``axi_wready`` inputs (257-register fanout) 8 ps of setup, and went back to
+20 ps in run 34. Sign-off read those inputs 19 to 28 ps slower than the
+ECO, most of it in the extraction (with sign-off's SPEF, the router's timing
+gave +33.8 ps against sign-off's -5.6 ps on the path into
+``u_axi_slice.w_main[121]``; with its own, +62.0 ps), so the ECO keeps 30 ps
+of setup in hand.
+
+Fast-corner skew
+----------------
+
+At the fast corner the flat skew was 112.8 and 119.2 ps (run 29): the quad
+ports' and the dispatch's clock gates clocked 551 to 598 registers each over
+a column of the north strip, and those subtrees were mostly wire, which
+does not scale with the corner as cells do. Gates of more than 320
+registers are cloned into bins of x at most 50 um wide. The first try
+shared them out by count, which left one clone with the column's sparse
+tail (135 um wide, 50 ps late); bins of equal width fixed that.
+
+Global-route overflow
+---------------------
+
+The overflow before detailed routing sits in the upper channel. Placement
+now fills that channel to half at most until detailed placement (the
+detailed placer takes the density limit for a blockage of the taps, so it
+comes off after global placement; run 31's first try stopped there with
+DPL-0033). The flow's last incremental global route, after a power
+recovery that changes nothing here, rerouted around congestion in three
+passes only and took the narrow revision from 82 to 420 tracks over, so the
+whole design is routed globally once more after the repairs.
+
+Runs
+----
+
+ECO figures are the flow's own after the routed ECO; quick figures are
+sign-off's (``--only``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - ECO setup, hold (ps)
+     - Global-route overflow before detailed routing
+     - Sign-off, quick
+     - Flat skew slow, typical, fast (ps)
+   * - ``top_base_final_30``
+     - +21.3, +10.5
+     - 167
+     - hold at FF -4.0 ps (307 quad inputs); electrical and crossings pass
+     - not run
+   * - ``top_base_final_31``
+     - +0.3, +8.7
+     - 78
+     - not run
+     - not run
+   * - ``top_narrow_final_31``
+     - +10.6, +9.7
+     - 420
+     - not run
+     - not run
+   * - ``top_base_final_32``
+     - +10.7, +7.2
+     - 30
+     - setup +9.1, hold +7.1; 7 pins over the slew limit (0.444 ns)
+     - 104.3, 69.5, 84.0
+   * - ``top_narrow_final_32``
+     - +10.8, +10.0
+     - 47
+     - setup -8.9 (``axi_wready``); 8 pins over the slew limit (0.425 ns)
+     - 89.6, 70.3, 84.8
+   * - ``top_base_final_33``
+     - +22.9, +10.5
+     - 66
+     - setup -5.6 (``axi_wready``), hold +10.0; electrical passes
+     - 74.7, 76.5, 90.4
+   * - ``top_narrow_final_33``
+     - +23.6, +10.9
+     - 85
+     - setup -0.6 (``axi_wready``), hold +10.5; electrical passes
+     - not run
+   * - ``top_base_final_34``
+     - +24.6, +10.6
+     - 39
+     - whole run below
+     - 93.6, 72.4, 86.4
+   * - ``top_narrow_final_34``
+     - +17.6, +7.3
+     - 39
+     - whole run below
+     - 83.4, 68.9, 85.3
+
+Every run had 0 detailed-route violations. The flat check passed on both
+revisions of run 34, with setup +17.2 and +16.9 ps, hold +6.5 ps at FF and
+insertion delay 582.9 and 573.6 ps at the slow corner.
+
+Whole sign-off of run 34
+------------------------
+
+Both revisions went through ``signoff run signoff/efb_top.toml --record``
+at commit ecafeb0. Every check that had ended when this was written
+passed (lock, size, structure, placement, design, bench, crossings, equiv,
+rtl, grid, parasitics, electrical, slack, corners, gatesim, power, coverage,
+macros, routing, ir, mutants); the clock audit and the DRC deck were still
+running. Worst slack over every mode and corner: setup +14.2 ps and hold
++10.1 ps (base), +15.1 ps and +7.1 ps (narrow); static drop 1.73% (VDD) and
+1.32% (VSS) in both.
