@@ -157,10 +157,43 @@ Whole sign-off of run 34
 ------------------------
 
 Both revisions went through ``signoff run signoff/efb_top.toml --record``
-at commit ecafeb0. Every check that had ended when this was written
-passed (lock, size, structure, placement, design, bench, crossings, equiv,
-rtl, grid, parasitics, electrical, slack, corners, gatesim, power, coverage,
-macros, routing, ir, mutants); the clock audit and the DRC deck were still
-running. Worst slack over every mode and corner: setup +14.2 ps and hold
-+10.1 ps (base), +15.1 ps and +7.1 ps (narrow); static drop 1.73% (VDD) and
-1.32% (VSS) in both.
+(``-D variant=narrow`` for the narrow one) at commit ecafeb0, in 2 h 50 min
+and 2 h 58 min on 7 cores each, most of it in the DRC deck (392 and 422 of
+the die's windows). Every check of the layout passed, the DRC deck
+included; only ``levels`` failed:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed
+   PASS  slack        39 of 39 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  crossings    6 of 6 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  drc          3 of 3 items passed, 10596 s
+           note: 290843 markers lie in 15 rules that stock blocks break too, and are not judged
+   FAIL  levels       0 of 2 items passed, 0 s
+           fail efb_slice: build/signoff/efb_slice/report.json says PASS, but changed since: rtl/efb_reset_sync.sv
+           fail efb_resolve: build/signoff/efb_resolve/report.json says PASS, but changed since: rtl/efb_reset_sync.sv
+   figures: ... period_ns=0.909 setup_slack_ns=0.01423 hold_slack_ns=0.010136 ...
+   SIGNOFF FAIL efb_top-base (not signed off): 28 passed; failed: levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+   PASS  drc          3 of 3 items passed, 10145 s
+   figures: ... period_ns=0.909 setup_slack_ns=0.015086 hold_slack_ns=0.007098 ...
+   SIGNOFF FAIL efb_top-narrow (not signed off): 28 passed; failed: levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+``levels`` holds the top to its partitions' own sign-off reports, and those
+predated the reset synchronizer's RTL edit. The file is in every level's
+source list, though no partition instantiates the module. The partitions
+were being signed off again on the same layouts when this was written.
+
+Worst slack over every mode and corner: setup +14.2 ps and hold +10.1 ps
+(base), +15.1 ps and +7.1 ps (narrow). Static drop 1.73% (VDD) and 1.32%
+(VSS) in both. The DRC deck's 290,843 (base) and 273,542 (narrow) markers
+all lie in the 15 rules that stock blocks break too. In the base, 262,936
+are vias narrower or wider than their metal across the wire (V2 to V7
+AUX.2), 7,655 short parallel runs on M4 and M5 (S.3 to S.5), and the rest
+the cells' own spacing at abutment (M1.S.2, LIG, V0, V1). The windows' own files also
+held GCUT.AUX.1, M4.W.5 and M5.W.5 markers, on shapes cut at a window's
+edge (a cell's gate cut without its gate, a via's pad without its wire);
+the check did not count them. The figures went to ``runs/signoff.csv``.

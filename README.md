@@ -11,21 +11,22 @@ placed once. It is delivered in two outline revisions, base and narrow.
 
 ![Top level, base revision, routed (top_base_final_34): cells and clock wires, without fill](doc/images/efb_top_routed.png)
 
-**Status: the partitions are signed off; the top (run 34) meets timing,
-slew and IR at sign-off in both revisions, and its whole sign-off runs are
-under way.** Both partitions pass a whole sign-off run (`SIGNOFF PASS
-efb_slice`, `SIGNOFF PASS efb_resolve`). The top's whole runs of
-`top_base_final_34` and `top_narrow_final_34` (at commit ecafeb0) have
-passed every check that has ended so far: lock, size, structure, placement,
-design, bench, crossings, equiv, rtl, grid, parasitics, electrical, slack,
-corners, gatesim, power, coverage, macros, routing, ir and mutants. The
-clock audit and the DRC deck (392 and 422 windows, several hours) are still
-running, and nothing is recorded in `runs/signoff.csv` for the top yet.
-The flat clock and timing targets are met at every corner. The RTL was
-frozen at commit 9715281 and changed once since, in the reset synchronizer
-(commit bc672c2, with its reason under RTL freeze in the specification);
-the testbench is that of commit bb96db8, the partitions' layouts come from
-the flow of commit 2197a83, and the top's from the flow of commit 3984bb9.
+**Status: the partitions are signed off, and the top (run 34) passes every
+check of its whole sign-off in both revisions, DRC included, but for
+`levels`.** The whole runs of `top_base_final_34` and
+`top_narrow_final_34` (at commit ecafeb0) end `SIGNOFF FAIL`, 28 checks
+passed, with `levels` failed: the partitions' own sign-off reports
+predated the reset synchronizer's RTL edit, a file in every level's source
+list that no partition instantiates. The partitions were then signed off
+again on the same layouts, and those runs were under way when this was written. A whole top run after that is
+the step to `SIGNOFF PASS`; it takes about three hours, most of it in the
+DRC deck. The flat clock and timing targets are met at every corner. Global
+routing still ends 39 tracks over before detailed routing (open items).
+The RTL was frozen at commit 9715281 and changed once since, in the reset
+synchronizer (commit bc672c2, with its reason under RTL freeze in the
+specification); the testbench is that of commit bb96db8, the partitions'
+layouts come from the flow of commit 2197a83, and the top's from the flow
+of commit 3984bb9.
 
 ## Targets and results
 
@@ -54,7 +55,7 @@ the partitions by their Liberty views.
 | Scan | 8 chains a slice, 6 in the resolve, 6 at the top (one on `fabric_clk`) | 44 chains, 43,224 scan flops; the shift test passes on the slice (8 x 981), the resolve (6 x 601) and the flat top of both revisions | `make -f tests/scan/scan.mk scan-shift` on the final netlists (tops of run 34) |
 | Four-state reset check | no control output unknown after reset | passes on the RTL (in CI) and on the partitions' and both flat tops' final netlists | `make -f tests/xcheck/xcheck.mk xcheck xcheck-top-base xcheck-top-narrow` (tops of run 34) |
 | Coverage | 90% of lines and branches, in CI | 99.2% of lines, 98.9% of branches | CI, `function-efb_top` |
-| Sign-off | SIGNOFF PASS at every level, both revisions | `efb_slice` PASS, `efb_resolve` PASS; `efb_top-base` and `efb_top-narrow` (run 34): whole runs under way, every check ended so far passes | `runs/signoff.csv`, `runs/efb_top_signoff.rst` |
+| Sign-off | SIGNOFF PASS at every level, both revisions | `efb_slice` PASS, `efb_resolve` PASS; `efb_top-base` and `efb_top-narrow` (run 34): SIGNOFF FAIL, 28 checks passed (DRC, LVS, slack, clocks, electrical, IR among them), `levels` failed on the partitions' reports predating an RTL edit | `runs/signoff.csv`, `runs/efb_top_signoff.rst` |
 
 ### Per level
 
@@ -62,8 +63,8 @@ the partitions by their Liberty views.
 |---|---|---|---|---|---|---|---|---|---|---|---|
 | `efb_slice` | GDS | +21.6 | 0 | +0.004 | 46 tracks, cleared | 0 | 17,579 | 56.7% | 276 ps, 42 ps | 0.58% | PASS |
 | `efb_resolve` | GDS | +11.1 | 0 | +2.5 | 10 tracks, cleared | 0 | 5,776 | 58.7% | 207 ps, 14 ps | 0.38% | PASS |
-| `efb_top` base | GDS | +14.2 | 0 | +10.1 | 39 tracks, cleared | 0 (router); deck running | 7,732 in cells (die 204,600) | 72.4% | 582.9 ps, 93.6 ps flat | 1.73% | whole run under way |
-| `efb_top` narrow | GDS | +15.1 | 0 | +7.1 | 39 tracks, cleared | 0 (router); deck running | 7,565 in cells (die 192,321) | 77.0% | 573.6 ps, 83.4 ps flat | 1.73% | whole run under way |
+| `efb_top` base | GDS | +14.2 | 0 | +10.1 | 39 tracks, cleared | 0 (deck) | 7,732 in cells (die 204,600) | 72.4% | 582.9 ps, 93.6 ps flat | 1.73% | FAIL: `levels` only |
+| `efb_top` narrow | GDS | +15.1 | 0 | +7.1 | 39 tracks, cleared | 0 (deck) | 7,565 in cells (die 192,321) | 77.0% | 573.6 ps, 83.4 ps flat | 1.73% | FAIL: `levels` only |
 
 Latency and skew of a partition are its own tree at sign-off (its registers
 only); the top's are flat across the hierarchy (every flop of every level,
@@ -74,8 +75,10 @@ before detailed routing.
 
 ## Open items
 
-- The top's whole sign-off runs of run 34 have not ended: the clock audit
-  and the DRC deck are still running.
+- The top's whole runs of run 34 fail `levels` only, because the partitions'
+  sign-off reports predated the reset synchronizer's edit. The partitions'
+  own runs were started again on the same layouts.
+  A whole top run on a fresh pair of partition reports has not been run.
 - Global routing still ends 39 tracks over in each revision
   (`top_*_final_34`) before detailed routing, which clears them. The
   requirement is none. The first runs with the stock tree overflowed by
