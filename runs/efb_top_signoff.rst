@@ -185,7 +185,11 @@ included; only ``levels`` failed:
 ``levels`` holds the top to its partitions' own sign-off reports, and those
 predated the reset synchronizer's RTL edit. The file is in every level's
 source list, though no partition instantiates the module. The partitions
-were being signed off again on the same layouts when this was written.
+were signed off again on the same layouts at commit 4c1caaf
+(``SIGNOFF PASS efb_slice: 27 passed``, ``SIGNOFF PASS efb_resolve: 27
+passed``), and ``signoff run signoff/efb_top.toml --only levels`` then
+passed on both revisions (``PASS levels 2 of 2 items passed``). A whole
+top run on those reports has not been run.
 
 Worst slack over every mode and corner: setup +14.2 ps and hold +10.1 ps
 (base), +15.1 ps and +7.1 ps (narrow). Static drop 1.73% (VDD) and 1.32%

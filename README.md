@@ -18,9 +18,11 @@ check of its whole sign-off in both revisions, DRC included, but for
 passed, with `levels` failed: the partitions' own sign-off reports
 predated the reset synchronizer's RTL edit, a file in every level's source
 list that no partition instantiates. The partitions were then signed off
-again on the same layouts, and those runs were under way when this was written. A whole top run after that is
-the step to `SIGNOFF PASS`; it takes about three hours, most of it in the
-DRC deck. The flat clock and timing targets are met at every corner. Global
+again on the same layouts (`SIGNOFF PASS efb_slice`, `SIGNOFF PASS
+efb_resolve`, at commit 4c1caaf), and `levels` alone then passes on both
+revisions (`signoff run signoff/efb_top.toml --only levels`). A whole top
+run after that is the step to `SIGNOFF PASS`; it takes about three hours,
+most of it in the DRC deck. The flat clock and timing targets are met at every corner. Global
 routing still ends 39 tracks over before detailed routing (open items).
 The RTL was frozen at commit 9715281 and changed once since, in the reset
 synchronizer (commit bc672c2, with its reason under RTL freeze in the
@@ -76,9 +78,10 @@ before detailed routing.
 ## Open items
 
 - The top's whole runs of run 34 fail `levels` only, because the partitions'
-  sign-off reports predated the reset synchronizer's edit. The partitions'
-  own runs were started again on the same layouts.
-  A whole top run on a fresh pair of partition reports has not been run.
+  sign-off reports predated the reset synchronizer's edit. The partitions
+  pass their own whole runs again, and `levels` alone then passes on both
+  revisions, but a whole top run on the fresh partition reports has not
+  been run, so the top is not signed off.
 - Global routing still ends 39 tracks over in each revision
   (`top_*_final_34`) before detailed routing, which clears them. The
   requirement is none. The first runs with the stock tree overflowed by
