@@ -185,7 +185,7 @@ included; only ``levels`` failed:
 ``levels`` holds the top to its partitions' own sign-off reports, and those
 predated the reset synchronizer's RTL edit. The file is in every level's
 source list, though no partition instantiates the module. The partitions
-were signed off again on the same layouts at commit 4c1caaf
+were signed off again on the same layouts at commit 27e06f5
 (``SIGNOFF PASS efb_slice: 27 passed``, ``SIGNOFF PASS efb_resolve: 27
 passed``), and ``signoff run signoff/efb_top.toml --only levels`` then
 passed on both revisions (``PASS levels 2 of 2 items passed``). A whole

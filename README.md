@@ -19,7 +19,7 @@ passed, with `levels` failed: the partitions' own sign-off reports
 predated the reset synchronizer's RTL edit, a file in every level's source
 list that no partition instantiates. The partitions were then signed off
 again on the same layouts (`SIGNOFF PASS efb_slice`, `SIGNOFF PASS
-efb_resolve`, at commit 4c1caaf), and `levels` alone then passes on both
+efb_resolve`, at commit 27e06f5), and `levels` alone then passes on both
 revisions (`signoff run signoff/efb_top.toml --only levels`). A whole top
 run after that is the step to `SIGNOFF PASS`; it takes about three hours,
 most of it in the DRC deck. The flat clock and timing targets are met at every corner. Global
