@@ -67,3 +67,8 @@ min = 4.0
 [[goal]]
 figure = "bench_resolve_cycles"
 max = 512
+
+# OUTLINE AT RTL FREEZE
+[[goal]]
+figure = "die_area_um2"
+max = 204600
