@@ -1,9 +1,16 @@
 set block [ord::get_db_block]
 
 # MACRO CLOCK PINS
-# Each macro gets a leaf buffer of its own, driven from the net above the leaf
-# buffer of the nearest flop whose clock comes from the macro's root through
-# buffers alone, not a clock gate. The macro then sees the flops' latency.
+# Each macro gets a leaf buffer of its own, driven from the net two levels
+# above the leaf buffer of the nearest flop whose clock comes from the macro's
+# root through buffers alone, not a clock gate. Hung one level below that
+# (the net above the leaf buffer), the macros' clock pins reached 611 ps flat
+# at the top's slow corner, 28 ps after the latest flop (top_base_final_34),
+# with the macro pin's 25 fF on a BUFx4. One level higher puts them inside
+# the flops' spread, and gives the bank inputs, whose Liberty asks 50 ps of
+# hold, that much more hold in hand.
+# Where the net above the leaf buffer is driven by the root, the macro stays
+# on it.
 proc ungated_leaf { net root } {
   for { set depth 0 } { $depth < 32 } { incr depth } {
     if { [$net getName] == $root } {
@@ -56,6 +63,13 @@ foreach entry $::macro_clock_pins {
   foreach iterm [$best getITerms] {
     if { [$iterm isOutputSignal] } {
       set parent [[[$iterm getInst] findITerm A] getNet]
+    }
+  }
+  if { [$parent getName] != $root } {
+    foreach iterm [$parent getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set parent [[[$iterm getInst] findITerm A] getNet]
+      }
     }
   }
   set buffer [odb::dbInst_create $block $leaf_master clkbuf_macro_$index]
