@@ -77,21 +77,52 @@ early-efb_top-synth: $(BUILD)/efb_top/synth.v
 
 # SIGN-OFF
 # Every level from the committed files to GDS, the whole sign-off of each
-# level and revision, and our own checks. While the top does not extract,
-# its GDS is merged from the final DEF (top-gds). Run it with -k to carry on
-# past a level that fails.
-signoff: signoff-efb_slice signoff-efb_resolve signoff-efb_top-base signoff-efb_top-narrow signoff-checks
+# level and revision, and our own checks, in three phases on 15 cores:
+#   1. both partitions' layouts (8 and 6 threads)
+#   2. their sign-off (4 and 3 cores) beside both tops' layouts (4 threads
+#      each), then our own checks on the tops
+#   3. both tops' sign-off (7 cores each)
+# Make runs it with four jobs, so no phase takes more than 15 cores. A stage
+# that fails stops its level, and the run goes on with the others (-k).
+SIGNOFF_JOBS = 4
+THREADS_efb_slice = 8
+THREADS_efb_resolve = 6
+SIGNOFF_CORES_efb_slice = 4
+SIGNOFF_CORES_efb_resolve = 3
+TOP_LAYOUT_THREADS = 4
+TOP_SIGNOFF_CORES = 7
+CHECK_THREADS = 2
 
-signoff-efb_slice signoff-efb_resolve: signoff-%:
-	$(MAKE) -f $(ROOT)/flow/flow.mk final-$*
-	cd $(ROOT) && signoff run signoff/$*.toml
+.PHONY: layout-efb_slice layout-efb_resolve layout-top-views layout-efb_top-base layout-efb_top-narrow
 
-signoff-efb_top-base signoff-efb_top-narrow: signoff-efb_top-%: signoff-efb_slice signoff-efb_resolve
-	$(MAKE) -f $(ROOT)/flow/efb_top/top.mk top-views
-	$(MAKE) -f $(ROOT)/flow/efb_top/top.mk top-final-$* || $(MAKE) -f $(ROOT)/flow/efb_top/top.mk top-gds-$*
-	cd $(ROOT) && signoff run signoff/efb_top.toml -D variant=$*
+signoff:
+	$(MAKE) -k -j $(SIGNOFF_JOBS) signoff-efb_slice signoff-efb_resolve \
+	  signoff-efb_top-base signoff-efb_top-narrow signoff-checks
 
-signoff-checks: signoff-efb_top-base signoff-efb_top-narrow
-	$(MAKE) -f $(ROOT)/flow/efb_top/top.mk top-pins-check top-bumps-check test-check-flat top-flat-base top-flat-narrow
+layout-efb_slice layout-efb_resolve: layout-%:
+	$(MAKE) -f $(ROOT)/flow/flow.mk THREADS=$(THREADS_$*) final-$*
+
+signoff-efb_slice signoff-efb_resolve: signoff-%: layout-%
+	cd $(ROOT) && signoff run signoff/$*.toml -j $(SIGNOFF_CORES_$*) --record
+
+# The views and the top's synthesis are shared by both revisions, so they
+# are built once, ahead of the two layouts.
+layout-top-views: layout-efb_slice layout-efb_resolve
+	$(MAKE) -f $(ROOT)/flow/efb_top/top.mk THREADS=$(TOP_LAYOUT_THREADS) top-views top-synth
+
+layout-efb_top-base layout-efb_top-narrow: layout-efb_top-%: layout-top-views
+	$(MAKE) -f $(ROOT)/flow/efb_top/top.mk THREADS=$(TOP_LAYOUT_THREADS) top-final-$*
+
+signoff-efb_top-base signoff-efb_top-narrow: signoff-efb_top-%: layout-efb_top-% signoff-efb_slice signoff-efb_resolve
+	cd $(ROOT) && signoff run signoff/efb_top.toml -D variant=$* -j $(TOP_SIGNOFF_CORES) --record
+
+# OWN CHECKS
+# Floorplan targets of each level, flat timing, insertion delay and skew over
+# every sink, scan shift through every chain, the four-state reset check,
+# cell classes and SLVT share, and the pins and bumps of both revisions.
+signoff-checks: layout-efb_top-base layout-efb_top-narrow
+	$(MAKE) -f $(ROOT)/flow/flow.mk check-floorplan-efb_slice check-floorplan-efb_resolve
+	$(MAKE) THREADS=$(CHECK_THREADS) check-top-floorplan-base check-top-floorplan-narrow \
+	  top-pins-check top-bumps-check test-check-flat top-flat-base top-flat-narrow
 	$(MAKE) -f $(ROOT)/tests/scan/scan.mk scan-shift scan-shift-fault
 	$(MAKE) -f $(ROOT)/tests/xcheck/xcheck.mk xcheck-top-base xcheck-top-narrow xcheck-netlist-fault
