@@ -63,13 +63,23 @@ puts $out [format "hold_wns_ps %.1f" [worst_slack -min]]
 puts $out [format "hold_tns_ps %.1f" [total_negative_slack -min]]
 
 # CLOCK ARRIVAL
-# Insertion delay is the latest arrival at a flop's clock pin, skew the spread
-# of the late arrivals. SRAM clock pins are reported apart.
+# Insertion delay is the latest arrival at a sink's clock pin, skew the
+# spread of the late arrivals. Both are judged over every sink, flops and
+# SRAM clock pins together, and each group is also given apart.
+proc arrival_line { label name arrivals early } {
+  set late [lsort -real $arrivals]
+  set early [lsort -real $early]
+  return [format "%s %s sinks %d insertion_max_ps %.1f insertion_min_ps %.1f skew_ps %.1f" \
+    $label $name [llength $late] [lindex $late end] [lindex $early 0] \
+    [expr { [lindex $late end] - [lindex $late 0] }]]
+}
+
 foreach clock [all_clocks] {
   set name [get_name $clock]
-  set late {}
-  set early {}
+  set flop_late {}
+  set flop_early {}
   set macro_late {}
+  set macro_early {}
   foreach pin [all_registers -clock $name -clock_pins] {
     set max [get_property $pin arrival_max_rise]
     set min [get_property $pin arrival_min_rise]
@@ -81,31 +91,29 @@ foreach clock [all_clocks] {
     if { [get_property [$pin instance] is_macro]
          || [string match fakeram* [get_property [get_property [$pin instance] liberty_cell] name]] } {
       lappend macro_late $max
+      lappend macro_early $min
     } else {
-      lappend late $max
-      lappend early $min
+      lappend flop_late $max
+      lappend flop_early $min
     }
   }
-  if { [llength $late] == 0 } {
+  if { [llength $flop_late] + [llength $macro_late] == 0 } {
     puts $out "clock $name sinks 0"
     continue
   }
-  set late [lsort -real $late]
-  set early [lsort -real $early]
-  puts $out [format "clock %s sinks %d insertion_max_ps %.1f insertion_min_ps %.1f skew_ps %.1f" \
-    $name [llength $late] [lindex $late end] [lindex $early 0] \
-    [expr { [lindex $late end] - [lindex $late 0] }]]
+  puts $out [arrival_line clock $name [concat $flop_late $macro_late] [concat $flop_early $macro_early]]
+  if { [llength $flop_late] > 0 } {
+    puts $out [arrival_line flops $name $flop_late $flop_early]
+  }
   if { [llength $macro_late] > 0 } {
-    set macro_late [lsort -real $macro_late]
-    puts $out [format "macros %s sinks %d arrival_min_ps %.1f arrival_max_ps %.1f" \
-      $name [llength $macro_late] [lindex $macro_late 0] [lindex $macro_late end]]
+    puts $out [arrival_line macros $name $macro_late $macro_early]
   }
 }
-# The ten latest and ten earliest registers of the core clock, by name.
+# The ten latest and ten earliest sinks of the core clock, by name.
 set arrivals {}
 foreach pin [all_registers -clock core_clk -clock_pins] {
   set max [get_property $pin arrival_max_rise]
-  if { $max != "" && ![string match fakeram* [get_property [get_property [$pin instance] liberty_cell] name]] } {
+  if { $max != "" } {
     lappend arrivals [list $max [get_full_name $pin]]
   }
 }

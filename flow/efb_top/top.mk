@@ -200,7 +200,7 @@ top-bumps-check:
 # skew and one with a line missing.
 test-check-flat:
 	python3 $(ROOT)/scripts/check_flat.py $(ROOT)/tests/cases/check_flat/good > /dev/null
-	for case in skew missing; do \
+	for case in skew missing macro_late macro_count; do \
 	  if python3 $(ROOT)/scripts/check_flat.py $(ROOT)/tests/cases/check_flat/$$case > /dev/null; then \
 	    echo "$$case: passed, but must fail"; exit 1; \
 	  fi; \
