@@ -149,7 +149,7 @@ lies over its own column's bit i (commit 759a228).
    * - Run
      - Change
      - Placed WNS (ps)
-     - Routability (laypnr's estimate on the placed database)
+     - Routability (the router's estimate on the placed database)
    * - ``top_base_place_11``
      - datapath registers fixed
      - -669.2
