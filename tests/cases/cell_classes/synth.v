@@ -1,0 +1,12 @@
+module case_block(clk, scan_in, quad_data, result);
+  input clk;
+  input scan_in;
+  input [1:0] quad_data;
+  output result;
+  wire _1_;
+  wire _2_;
+  DFFHQNx1_ASAP7_75t_R \stage[0]$_DFF_P_  (.CLK(clk), .D(quad_data[0]), .QN(_1_));
+  DFFHQNx1_ASAP7_75t_R \stage[1]$_DFF_P_  (.CLK(clk), .D(_1_), .QN(_2_));
+  INVx1_ASAP7_75t_R _3_ (.A(_2_), .Y(result));
+  fakeram_256x128 \u_bank.u_sram  (.clk(clk), .wd_in({127'b0, _1_}));
+endmodule
