@@ -1,10 +1,33 @@
 Integration notes
 =================
 
-These notes are for the GPU's top level. The block is delivered as one hard
-macro in two revisions, with the same pins on the north, west and south
-edges. The signals themselves are described in :doc:`interface`, and the
-derivation of sizes and pins in :doc:`floorplan`.
+The block ``efb_top`` is delivered to the GPU's top level as one hard macro
+in two outline revisions. Both hold the same four slices and resolve engine
+in the same places, and both have the same pins on the north, west and
+south edges. The signals are described in :doc:`interface`, the constraints
+in :doc:`constraints` and the derivation of sizes, pins and the power grid
+in :doc:`floorplan`.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Outline (um)
+     - Die area (um2)
+     - East edge
+   * - base
+     - 421.45 x 485.46
+     - 204,597
+     - x = 421.45
+   * - narrow
+     - 396.163 x 485.46
+     - 192,321
+     - x = 396.163
+
+The narrow revision gives the east 6% of the base width (25.287 um, full
+height) to the rasterizer. Its east pins keep their layer, height and order
+and move with the edge. Either revision is placed with its south-west
+corner at the same point of the GPU floorplan.
 
 Clocks
 ------
@@ -13,145 +36,124 @@ Clocks
    :header-rows: 1
 
    * - Clock
-     - Period
      - Pin
+     - Functional
+     - Scan shift
      - Domain
    * - ``core_clk``
-     - 909 ps
-     - south edge, x 0 to 2.16 um, M7
+     - south edge, x = 1.040 um, M7
+     - 909 ps (1.1 GHz)
+     - 10 ns
      - quad ports, rasterizer bus, AXI4, scan chains 0 to 42
    * - ``fabric_clk``
-     - 2,000 ps
-     - west edge, M4
-     - AHB-Lite, scan chain 43
+     - west edge, y = 218.028 um, M4
+     - 2,000 ps, asynchronous to ``core_clk``
+     - 10 ns, the same tester clock as ``core_clk``
+     - AHB-Lite, ``fabric_rst_n``, scan chain 43
 
-The two clocks are asynchronous. The block crosses between them inside, so
-the GPU needs no relation between them. The clock spine of the GPU arrives
-at the south-west corner, where the ``core_clk`` pin is placed.
+The block crosses between the two clocks inside, so the GPU needs no phase
+or frequency relation between them. The ``core_clk`` pin lies at the
+south-west corner, where the GPU's clock spine should arrive. Each clock pin
+is characterized with a ``BUFx4_ASAP7_75t_R`` driver, and the constraints
+keep 27 ps of setup and 10 ps of hold uncertainty for what the clock brings
+from outside.
 
-Resets
-------
+The port budgets below count from the mean clock arrival at the block's
+registers, so the GPU must balance its interface registers to the block's
+insertion delay. Flat across the hierarchy, the block's flops see
+``core_clk`` at most 582.9 ps (base) and 573.6 ps (narrow) after the pin at
+the slow corner, with 93.6 ps and 83.4 ps of skew (``top_*_final_34``). The
+other corners are given in :doc:`floorplan` (Clock). The insertion delay of
+``fabric_clk`` was not reported.
 
-``core_rst_n`` can be asserted at any time, without a clock. It is released
-through synchronizers inside the block, so the release need not be
-synchronous to ``core_clk``. The neighbours must keep these rules:
+Resets and start-up
+-------------------
+
+``core_rst_n`` can be asserted at any time, without a clock. Its release
+passes through two-flop synchronizers inside the block, so it need not be
+synchronous to ``core_clk``. ``fabric_rst_n`` is the AHB-Lite HRESETn and
+must be released synchronously to ``fabric_clk``, because it is timed as an
+AHB-Lite input. It resets the AHB-Lite interface only. From the assertion
+of ``core_rst_n``, ``axi_awvalid``, ``axi_wvalid``, ``axi_bready``,
+``rast_valid``, ``quad0_ready`` and ``quad1_ready`` are low, without
+waiting for a clock edge.
+
+The GPU brings the block up in this order:
+
+1. The supply is up, both clocks run, ``test_mode`` and ``scan_en`` are
+   low, and both resets are asserted.
+2. ``fabric_rst_n`` is released on a ``fabric_clk`` edge.
+3. ``core_rst_n`` is released after it has been low for at least four
+   ``core_clk`` cycles with the clock running, as in the testbench. The
+   core's flops take the reset synchronously from the synchronizer, and the
+   partitions one edge later.
+4. The block clears its tile memory (256 cycles). Until the clear is done,
+   the quad ports stay closed and every AHB-Lite access completes with
+   ERROR. ``STATUS.READY`` is then set and the quad ports open.
+5. Software writes the render states and the resolve registers, and the
+   exporters start sending quads.
+
+Steps 2 and 3 can come in either order, because each reset acts alone.
+
+The neighbours must keep these rules:
 
 - ``core_rst_n`` must also reset the AXI4 slave port on the fabric, the
   rasterizer's receiving port and both shader export pipes. The block drops
-  any AXI4 burst that is open at the assertion, and AXI4 has no ID by which a
-  slave could tell the old burst from the next one.
-- From the assertion, ``axi_awvalid``, ``axi_wvalid``, ``axi_bready``,
-  ``rast_valid``, ``quad0_ready`` and ``quad1_ready`` are low.
+  any AXI4 burst that is open at the assertion, and AXI4 has no ID by which
+  a slave could tell the old burst from the next one.
 - After the release, the shader export pipes must restart at the beginning
   of a tile, namely the first tile whose tile-done the rasterizer has not
-  taken. The quad ports stay closed until the block has cleared its tile
-  memory (256 cycles).
+  taken.
 
-``fabric_rst_n`` is the AHB-Lite HRESETn. It must be released synchronously
-to ``fabric_clk``, because it is timed as an AHB-Lite input. It resets the
-AHB-Lite interface only.
-
-In functional mode ``scan_en`` and ``test_mode`` must be tied low.
-
-Pins
-----
-
-.. list-table::
-   :header-rows: 1
-
-   * - Edge
-     - Layer
-     - Range (um)
-     - Pins, in order
-   * - north
-     - M5
-     - x 2.16 to 198.06
-     - ``quad0_data[0]`` to ``[279]``, ``quad0_valid``, ``quad0_ready``,
-       ``quad0_data[280]`` to ``[559]``
-   * - north
-     - M5
-     - x 198.06 to 393.96
-     - the same for ``quad1_``
-   * - south
-     - M7
-     - x 0 to 2.16
-     - ``core_clk``
-   * - south
-     - M7
-     - x 92.256 to 303.882
-     - ``axi_awvalid``, ``axi_awready``, ``axi_awaddr``, ``axi_awlen``,
-       ``axi_awsize``, ``axi_awburst``, ``axi_wvalid``, ``axi_wready``,
-       ``axi_wdata``, ``axi_wstrb``, ``axi_wlast``, ``axi_bvalid``,
-       ``axi_bready``, ``axi_bresp``
-   * - west
-     - M4
-     - y 169.56 to 242.46
-     - ``scan_in[k]`` and ``scan_out[k]`` for k = 0 to 43, ``test_mode``,
-       ``scan_en``, ``core_rst_n``, ``fabric_rst_n``, ``fabric_clk``, then
-       AHB-Lite in signal order
-   * - east
-     - M4
-     - y 181.44 to 230.58
-     - ``rast_valid``, ``rast_ready``, ``rast_data[0]`` to ``[63]``
-
-Pins are spread evenly over their range, on every second track of their
-layer. Buses run from bit 0 in the direction of increasing x or y, but for
-port 1: port 0 takes the west half of the north edge from bit 0 at its west
-end, and port 1 the east half from bit 0 at its east end, so the two ports
-are mirror images about the middle of the north edge. The exporters route
-port 1 in that mirrored order.
-
-The fixed AXI4 fields are tied inside the block: ``axi_awaddr[7:0]`` is 0,
-``axi_awlen`` 7, ``axi_awsize`` 5 (32 bytes), ``axi_awburst`` INCR and
-``axi_wstrb`` all ones. Their pins are present and can be left to the
-fabric as constants.
-
-Revisions
+Test mode
 ---------
 
 .. list-table::
    :header-rows: 1
 
-   * - Revision
-     - Outline (um)
-     - East edge
-   * - base
-     - 421.45 x 459.00
-     - x = 421.45
-   * - narrow
-     - 396.163 x 459.00
-     - x = 396.163
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - ``core_rst_n``
+     - Clocks
+   * - functional
+     - 0
+     - 0
+     - as above
+     - 909 ps and 2,000 ps
+   * - scan shift
+     - 1
+     - 1
+     - held at 1 through the shift
+     - one 10 ns tester clock on both pins
 
-The narrow revision gives the east 6% of the base width (25.287 um, full
-height) to the rasterizer. The north, west and south pins keep their
-position and layer. The east pins keep their layer, height and order and
-move with the edge. Either revision can be placed with its south-west
-corner at the same point of the GPU floorplan.
-
-Power
------
-
-The block is supplied on M9, where VDD and VSS straps (1.6 um wide) run
-vertically as pairs on a 50 um pitch. The package's bumps must land on these
-straps, 50 um apart along a strap and between straps of one rail, with VSS
-25 um above VDD. The block's static drop budget of 3% counts from the bumps,
-so the package must deliver the nominal supply at every bump. No supply pin
-lies on a lower layer.
+``test_mode`` routes ``core_rst_n`` around all seven reset synchronizers
+to every core flop, so that the tester controls the core reset directly.
+``scan_en`` selects the scan input of every scan flop and enables every
+clock gate through its test enable, so that every register shifts. Both
+are static inputs and are held by case analysis in both modes, so neither
+has a timing budget. Capture with ``test_mode`` at 1 and ``scan_en`` at 0
+is covered by neither mode's constraints and has not been timed.
 
 Port budgets
 ------------
 
-Delays are from the mean clock arrival at the block's registers, in ps, and
-apply to input and output alike. Every input is characterized with a
-``BUFx4`` driver and every output with a 10 fF load.
+Each figure is the delay that the GPU may take outside the block, counted
+from the clock's mean arrival at the block's registers. For an input it runs
+from that edge to the pin, and for an output from the pin to the GPU's
+capturing register, its setup included. The minimum is 0 ps on every port
+in both modes. Inputs must therefore stay stable until that edge, and the
+GPU's path from an output pin to its register must cover that register's
+hold time. Every input is characterized with a ``BUFx4_ASAP7_75t_R``
+driver, and every output with a 10 fF load, the GPU's wire included.
 
 .. list-table::
    :header-rows: 1
 
    * - Ports
      - Clock
-     - Outside the block, functional
-     - Outside the block, scan shift
+     - Functional, max (ps)
+     - Scan shift, max (ps)
    * - ``quad0_*``, ``quad1_*``
      - ``core_clk``
      - 360
@@ -176,9 +178,212 @@ apply to input and output alike. Every input is characterized with a
      - ``fabric_clk``
      - 100
      - 5,000
+   * - ``core_rst_n``
+     - none
+     - asynchronous, no budget
+     - held at 1
+   * - ``test_mode``, ``scan_en``
+     - none
+     - held at 0
+     - held at 1
 
-``core_rst_n`` has no budget in functional mode, because it is asynchronous.
-In scan shift the tester clock is 10 ns on both clock pins.
+The quad, rasterizer, AXI4 and AHB-Lite figures in functional mode are the
+specification's locked budgets. In shift the tester, the package and the
+GPU's wiring share half the 10 ns period on every pin. The scan pins carry
+nothing in functional mode, and their 100 ps only keeps the paths from them
+timed.
+
+Some pins carry no logic. The fixed AXI4 fields are tied inside the block,
+where ``axi_awaddr[7:0]`` is 0, ``axi_awlen`` 7, ``axi_awsize`` 5 (32 bytes),
+``axi_awburst`` INCR and ``axi_wstrb`` all ones. ``ahb_htrans[0]`` and
+``quad1_data[559:551]`` (port 1's tile index) are not read, because SEQ is
+taken as NONSEQ and the tile index comes from port 0's marker.
+
+Pins
+----
+
+Pins sit on every second track of their layer and are spread evenly over
+their range, in the order of the tables. Buses run from bit 0 towards
+increasing x or y, except quad port 1, which mirrors port 0 about the middle
+of the north edge. Bit i of both ports lies at the same distance from the
+midline, and the exporters route port 1 in that mirrored order. Each pin is
+reached from outside the die along its layer's direction (M5 and M7
+vertical, M4 horizontal).
+
+The tables are generated by ``scripts/pin_table.py`` from the floorplan DEF
+of each revision, as the CI floorplan step writes it
+(``make top-floorplan-check``), at commit 1ea9344. Pins are placed and fixed
+at the floorplan, and the routed layout keeps them, so the floorplan's pins
+are the block's. The script fails on a DEF that it cannot read in full, and
+it was seen to fail on each case in ``tests/cases/pin_table/`` (a polygon
+pin, a pin off the die's edge and a wrong pin count).
+
+Base revision
+~~~~~~~~~~~~~
+
+.. include:: generated/pins_base.rst
+
+Narrow revision
+~~~~~~~~~~~~~~~
+
+.. include:: generated/pins_narrow.rst
+
+Power
+-----
+
+The block has one supply domain, with the rails ``VDD`` and ``VSS``, and
+no power switch. Its only supply pins are the M9 straps of the pin tables.
+They run over the full height of the core in pairs on a 50 um pitch, with
+each VDD strap 5.4 um east of its VSS strap. The base has eight pairs and
+the narrow revision seven.
+
+The package's bumps land on these straps, 50 um apart along a strap and
+between straps of one rail, and each 16 um bump pad must touch its strap
+over its width. In the table, k counts the strap pairs from the west (0 to
+7 in the base, 0 to 6 in the narrow revision).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Bump centres (um)
+     - Bumps, base
+     - Bumps, narrow
+   * - ``VDD``
+     - x = 49.82 + 50k, y = 25 + 50j (j = 0 to 9)
+     - 80
+     - 70
+   * - ``VSS``
+     - x = 44.42 + 50k, y = 50 + 50j (j = 0 to 8)
+     - 72
+     - 63
+
+These are the feed points of sign-off's drop analysis (nine points 2 um
+apart along the strap for each bump), in ``signoff/efb_top_power_base.toml``
+and ``signoff/efb_top_power_narrow.toml``.
+
+Sign-off computes power on the bench's workload run at the 909 ps period,
+at the typical corner (0.7 V), with each partition charged at its own run's
+figure. The current below is that power over 0.7 V, and it flows in on
+``VDD`` and out on ``VSS``. Power was not computed at the slow or fast
+corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Power (mW)
+     - Current (mA)
+     - Run
+   * - ``efb_slice``, each of four
+     - 59.6
+     - 85
+     - ``slice_final_02``
+   * - ``efb_resolve``
+     - 14.1
+     - 20
+     - ``resolve_final_03``
+   * - ``efb_top`` base, whole block
+     - 274.0
+     - 391
+     - ``top_base_final_34``
+   * - ``efb_top`` narrow, whole block
+     - 273.7
+     - 391
+     - ``top_narrow_final_34``
+
+The block's static drop budget is 3% of the supply, counted from the bumps,
+so the package must deliver the nominal supply at every bump. The top's
+grid takes at most 2.0% of it and each partition's own grid 1.0%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grid
+     - Budget
+     - Static drop at sign-off
+     - Run
+   * - top, base
+     - 2.0%
+     - 1.73% (VDD), 1.32% (VSS)
+     - ``top_base_final_34``
+   * - top, narrow
+     - 2.0%
+     - 1.73% (VDD), 1.32% (VSS)
+     - ``top_narrow_final_34``
+   * - ``efb_slice``
+     - 1.0%
+     - 0.58%
+     - ``slice_final_02``
+   * - ``efb_resolve``
+     - 1.0%
+     - 0.38%
+     - ``resolve_final_03``
+
+Added in series, the worst path from a bump to a cell takes at most 2.31%
+(the top's VDD and the slice) of the 3%. Current density and dynamic drop
+were not checked.
+
+Halo and routing over the block
+-------------------------------
+
+The block's signals use M1 to M7, and M8 and M9 carry its supply mesh over
+the whole core and nothing else. The GPU must route no wire over the
+block. Its abstract is written as the partitions' are, with every occupied
+layer blocked over the whole outline
+(``write_abstract_lef -bloat_occupied_layers``).
+
+The block's own cells start 2.16 um inside its edge, while its pins lie on
+the edge. We ask the GPU to keep its rows 1.08 um (four rows) clear of the
+block on every side. This is the halo that the top keeps round its own
+partitions, with which the top's placement and DRC checks passed in
+``top_*_final_34``.
+
+Scan chains
+-----------
+
+All 44 chains shift on the 10 ns tester clock. No chain mixes clock
+domains, and none ends on a synchronizer's first stage. The kit's scan flop
+has only an inverted output, so every link of a chain inverts the shifted
+bit, and the patterns must allow for it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Level
+     - Clock
+     - Length (flops)
+   * - 0 to 7, 8 to 15, 16 to 23, 24 to 31
+     - ``u_slice0`` to ``u_slice3``
+     - ``core_clk``
+     - 981 each
+   * - 32 to 37
+     - ``u_resolve``
+     - ``core_clk``
+     - 601 each
+   * - 38, 40
+     - top
+     - ``core_clk``
+     - 1,625 each
+   * - 39, 41, 42
+     - top
+     - ``core_clk``
+     - 1,626 each
+   * - 43
+     - top
+     - ``fabric_clk``
+     - 98
+
+The block has 43,224 scan flops, and the shift test passed on the final
+netlists of every level and on the flat top of both revisions of run 34
+(``make -f tests/scan/scan.mk scan-shift``). The partitions' lengths are
+those of their final netlists. The top's lengths were not traced on a
+stitched netlist. They follow from the 8,226 scan flops of its floorplan
+at commit 1ea9344 (8,128 on ``core_clk`` and 98 on ``fabric_clk``), which
+the stitching cuts by place into five groups equal to one flop, and one
+group for ``fabric_clk``. The longest chain takes 16.3 us to load at
+100 MHz.
 
 Hand-off views
 --------------
@@ -192,21 +397,52 @@ Hand-off views
    * - SDC
      - ``constraints/efb_top_func.sdc`` and ``efb_top_shift.sdc``
      - available
-   * - netlist
-     - Verilog of the top with the partitions as instances
-     - placed only, not routed
-   * - LEF
-     - abstract of the block, pins and blockages
-     - not built
-   * - Liberty
-     - timing model per corner (slow, typical, fast)
-     - not built
-   * - SPEF
-     - parasitics of the routed top and partitions
-     - not built
-   * - GDS
-     - merged layout of the top and the partitions
-     - not built
+   * - pin tables, bump points
+     - these notes
+     - available
+   * - netlist, LEF, Liberty (slow, typical, fast), SPEF, GDS
+     - one folder for each revision, written by ``make handoff`` from the
+       routed top
+     - not yet written for any recorded run
 
-The LEF, Liberty, SPEF and GDS views will be written from the routed block.
-Until then, any figure that rests on the placed partitions is an estimate.
+Until the Liberty views exist, the port budgets above are the interface
+timing.
+
+Known weaknesses
+----------------
+
+Both revisions share the synthesized netlist and the partitions, so most of
+these apply to both.
+
+- The top is not signed off. The whole sign-off runs of
+  ``top_base_final_34`` and ``top_narrow_final_34`` (commit ecafeb0) ended
+  ``SIGNOFF FAIL``, 28 checks passed, with ``levels`` failed because the
+  partitions' reports predated the reset synchronizer's RTL edit. The
+  partitions were signed off again at commit 27e06f5, and ``levels`` alone
+  then passed, but no whole top run has followed. The slice's clock tree
+  has changed since (commit 428b0ac), and every figure here is from the
+  runs named, before that change.
+- Slack at sign-off is small, with setup +14.2 ps and hold +10.1 ps (base),
+  +15.1 ps and +7.1 ps (narrow), over every mode and corner. The slice's
+  own hold slack is +0.004 ps (``slice_final_02``).
+- The quad inputs have no hold margin against the mean clock arrival. Hold
+  repair put 15,532 buffers into the base top and 14,711 into the narrow
+  one, 11,330 of the base's in the north strip, most of them on those
+  inputs. A quad input that changes before the block's mean clock arrival
+  breaks hold.
+- The flat insertion delay is 582.9 ps (base) and 573.6 ps (narrow) at the
+  slow corner against a target of 595 ps, and the fast-corner skew is
+  86.4 ps and 85.3 ps against 100 ps (``top_*_final_34``). The SRAMs' clock
+  pins lie at 553 to 611 ps, beside the flops.
+- Global routing ends 39 tracks over in each revision before detailed
+  routing (``top_*_final_34``), at the west end of the upper channel.
+  Detailed routing clears them with no violation.
+- The DRC deck left 290,843 (base) and 273,542 (narrow) markers in 15 rules
+  that stock blocks break too, which sign-off does not judge
+  (``top_*_final_34``).
+- The narrow revision is the denser, at 77.0% utilization against 72.4%,
+  and has the smaller hold slack.
+- Power and drop rest on one workload at the typical corner. Current
+  density and dynamic drop were not checked.
+- Scan capture (``test_mode`` at 1, ``scan_en`` at 0) has no constraints
+  and was not timed. The top's chain lengths are derived, not traced.
