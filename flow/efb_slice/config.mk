@@ -37,10 +37,6 @@ export MAX_ROUTING_LAYER = M6
 
 # PLACEMENT
 export PLACE_DENSITY = 0.55
-# Both directions named, so that every port but the clock gets a buffer. With
-# the default, placement left rb_read_row[5] and [7] of the slice straight on
-# their registers (slice_final_03), and sign-off's port buffer check failed.
-export BUFFER_PORTS_ARGS = -inputs -outputs
 export POST_GLOBAL_PLACE_TCL = $(COMMON_DIR)/global_place_post.tcl
 export POST_DETAIL_PLACE_TCL = $(COMMON_DIR)/place_repair.tcl
 
