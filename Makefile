@@ -32,13 +32,53 @@ CI_STEPS = lock function-efb_top function-efb_slice function-efb_resolve model-t
            ci-place test-check-floorplan test-check-flat reset-check early-efb_resolve-synth early-efb_top-synth \
            top-floorplan-check
 
+# Three lanes run side by side on 14 cores, each lane on cores of its own. A
+# lane runs its steps in order, each with as many threads as the lane has
+# cores. The sign-off command takes its core count from the CPU affinity, so
+# taskset also sets its -j. A step that reads another's results stays in that
+# step's lane, after it. The last lane takes every step that the others leave.
+CI_LOG = $(BUILD)/ci
+CI_LANES = 1 2 3
+CI_CORES_1 = 0-5
+CI_STEPS_1 = function-efb_top function-efb_resolve
+CI_CORES_2 = 6-9
+CI_STEPS_2 = ci-place test-check-floorplan function-efb_slice
+CI_CORES_3 = 10-13
+CI_STEPS_3 = $(filter-out $(CI_STEPS_1) $(CI_STEPS_2),$(CI_STEPS))
+
+# The floorplan check synthesizes every level again in a folder of its own.
+# It is given the resolve and top netlists of the early steps before it in
+# its lane, where those passed. The slice is still synthesized twice, because
+# ci-place builds its netlist in another lane at the same time.
+CI_BEFORE_top-floorplan-check = $(foreach level,efb_resolve efb_top, \
+  grep -qx passed $(CI_LOG)/early-$(level)-synth.result 2>/dev/null \
+    && mkdir -p $(BUILD)/floorplan_check/$(level) && cp -v $(BUILD)/$(level)/synth.v $(BUILD)/floorplan_check/$(level)/;)
+
+# $(1) cores, $(2) step
+define ci_step
+start=$$(date +%s); \
+if { $(CI_BEFORE_$(2)) taskset -c $(1) $(MAKE) --no-print-directory $(2) \
+       THREADS=$(words $(shell seq $(subst -, ,$(1)))); } > $(CI_LOG)/$(2).log 2>&1; \
+then result=passed; else result=FAILED; fi; \
+seconds=$$(( $$(date +%s) - start )); \
+echo $$result > $(CI_LOG)/$(2).result; echo $$seconds > $(CI_LOG)/$(2).seconds; \
+{ echo "=== $(2) on cores $(1)"; cat $(CI_LOG)/$(2).log; echo "=== $(2) $$result in $$seconds s"; } \
+  | flock $(CI_LOG)/print.lock cat;
+endef
+
 ci:
+	@rm -rf $(CI_LOG) && mkdir -p $(CI_LOG)
+	@start=$$(date +%s); \
+	$(foreach lane,$(CI_LANES),( $(foreach step,$(CI_STEPS_$(lane)),$(call ci_step,$(CI_CORES_$(lane)),$(step))) ) &) \
+	wait; \
+	echo "=== all steps ended after $$(( $$(date +%s) - start )) s"
 	@failed=""; passed=0; count=0; \
 	for step in $(CI_STEPS); do \
-	  echo "=== $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then echo "=== $$step passed"; passed=$$((passed + 1)); \
-	  else echo "=== $$step FAILED"; failed="$$failed $$step"; count=$$((count + 1)); fi; \
+	  result=$$(cat $(CI_LOG)/$$step.result 2>/dev/null || echo "did not end"); \
+	  printf '%-26s %-12s %6s s\n' $$step "$$result" "$$(cat $(CI_LOG)/$$step.seconds 2>/dev/null)"; \
+	  if [ "$$result" = passed ]; then passed=$$((passed + 1)); else failed="$$failed $$step"; count=$$((count + 1)); fi; \
 	done; \
+	for step in $$failed; do echo "--- last lines of $(CI_LOG)/$$step.log"; tail -n 20 $(CI_LOG)/$$step.log; done; \
 	if [ -n "$$failed" ]; then echo "failed steps:$$failed"; fi; \
 	echo "$$passed passed, $$count failed"; \
 	test -z "$$failed"
