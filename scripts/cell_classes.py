@@ -22,18 +22,20 @@ CLASSES = (
     ("electrical", "Slew and load repair"),
     ("hold", "Hold repair"),
     ("port", "Port and reset buffers"),
+    ("tie", "Tie cells, one a load"),
 )
 # A known name on a master outside its rule fails too.
 NAME_RULES = (
     ("clock", r"^clkbuf_((leaf_)?\d+_.+|macro_\d+|trunk_\w+|tap_\w+|branch_\w+|delay_\d+)$", r"^(BUF|INV)"),
     ("clock", r"^.+_clone\d+$", r"^ICG"),
     ("setup", r"^(rebuffer|remap)\d+$", r"^(?!DFF|SDF|ICG|TAPCELL|FILLER|DECAP)"),
-    ("electrical", r"^load_slew\d+$", r"^(BUF|INV)"),
+    ("electrical", r"^(load_slew|wire|max_length)\d+$", r"^(BUF|INV)"),
     ("hold", r"^hold\d+$", r"^BUF"),
     ("port", r"^(input|output)\d+$", r"^BUF"),
     ("port", r"^port_buffer_(eco_)?\w+$", r"^BUF"),
     ("port", r"^scan_out_buffer_\d+$", r"^BUF"),
     ("port", r"^core_rst_n_(root|leaf_u_reset_sync\w*)$", r"^BUF"),
+    ("tie", r"^.+_\d+$", r"^TIE"),
 )
 TAP_MASTER = re.compile(r"^TAPCELL")
 FILL_MASTER = re.compile(r"^(FILLER|DECAP)")
@@ -383,7 +385,7 @@ def main():
 
     rows = []
     for kind, label in CLASSES:
-        if kind in ("sram", "partition") and counts[kind] == 0:
+        if kind in ("sram", "partition", "tie") and counts[kind] == 0:
             continue
         rows.append((label, f"{counts[kind]:,}"))
         if kind == "hold":
