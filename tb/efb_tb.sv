@@ -441,6 +441,8 @@ module efb_tb;
     end
   end
 
+  `include "efb_bank_schedule.svh"
+
   // WAITING
   task automatic wait_cycles(int count);
     repeat (count) @(posedge core_clk);
@@ -795,6 +797,7 @@ module efb_tb;
     if (u_ahb.protocol_errors != 0 || u_ahb.idle_errors != 0) fail("AHB-Lite protocol errors");
     $display("summary: %0d quads, %0d markers, %0d tiles, %0d beats and %0d tile-done messages checked, %0d AHB-Lite transfers, %0d cycles",
              quads_taken, markers_taken, model.tiles_resolved, beats_checked, messages_checked, ahb_transfers, cycle);
+    report_schedule();
     if (errors == 0) $display("BENCH PASS");
     else             $display("BENCH FAIL %0d mismatches", errors);
     $finish;
