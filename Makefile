@@ -36,13 +36,15 @@ CI_STEPS = lock function-efb_top function-efb_slice function-efb_resolve model-t
 # lane runs its steps in order, each with as many threads as the lane has
 # cores. The sign-off command takes its core count from the CPU affinity, so
 # taskset also sets its -j. A step that reads another's results stays in that
-# step's lane, after it. The last lane takes every step that the others leave.
+# step's lane, after it. The top's function step, whose mutants take longest,
+# has the widest lane to itself. The last lane takes every step that the
+# others leave.
 CI_LOG = $(BUILD)/ci
 CI_LANES = 1 2 3
 CI_CORES_1 = 0-5
-CI_STEPS_1 = function-efb_top function-efb_resolve
+CI_STEPS_1 = function-efb_top
 CI_CORES_2 = 6-9
-CI_STEPS_2 = ci-place test-check-floorplan function-efb_slice
+CI_STEPS_2 = ci-place test-check-floorplan function-efb_slice function-efb_resolve
 CI_CORES_3 = 10-13
 CI_STEPS_3 = $(filter-out $(CI_STEPS_1) $(CI_STEPS_2),$(CI_STEPS))
 
