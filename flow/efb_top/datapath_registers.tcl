@@ -27,6 +27,7 @@ namespace eval datapath {
   variable cursor         ;# per row: list of free spans {from to}, in dbu
   variable placed 0
   variable missing 0
+  variable driven 0
 }
 
 # Flat instance names without the escapes and the register suffix of synthesis.
@@ -144,7 +145,7 @@ proc datapath::fix_at { name x band } {
   variable missing
   if { ![dict exists $by_name $name] } {
     incr missing
-    return
+    return {}
   }
   set inst [dict get $by_name $name]
   set width [[$inst getMaster] getWidth]
@@ -183,6 +184,44 @@ proc datapath::fix_at { name x band } {
   $inst setPlacementStatus FIRM
   $inst setDoNotTouch 1
   incr placed
+  return $inst
+}
+
+# The inverter that the register's QN feeds and that drives a slice pin goes
+# into the gap right of the register, at a size that drives the whole bus
+# wire. The repairs still put a buffer on about half of these nets in the
+# upper channel; with the nets kept from them, global routing overflowed
+# more, in the north strip and at the west end of the upper channel
+# (top_*_final_37).
+proc datapath::fix_driver { register } {
+  variable driven
+  set output [$register findITerm QN]
+  if { $output eq "NULL" || [$output getNet] eq "NULL" } {
+    return
+  }
+  foreach iterm [[$output getNet] getITerms] {
+    set inst [$iterm getInst]
+    if { $inst eq $register || ![string match INV* [[$inst getMaster] getName]] } {
+      continue
+    }
+    set net [[$inst findITerm Y] getNet]
+    set to_slice 0
+    foreach load [$net getITerms] {
+      if { [[[$load getInst] getMaster] isBlock] } {
+        set to_slice 1
+      }
+    }
+    if { !$to_slice } {
+      continue
+    }
+    lassign [$register getLocation] x y
+    $inst swapMaster [[ord::get_db] findMaster INVx8_ASAP7_75t_R]
+    $inst setOrient [$register getOrient]
+    $inst setLocation [expr { $x + [[$register getMaster] getWidth] }] $y
+    $inst setPlacementStatus FIRM
+    $inst setDoNotTouch 1
+    incr driven
+  }
 }
 
 # PLACES
@@ -255,14 +294,25 @@ foreach port {0 1} {
 
 # BUS REGISTERS
 # Each over its slice's pin; the southern slice's register next to the
-# northern one's, whose pin has the same x.
+# northern one's, whose pin has the same x. The bus bit leaves the register
+# through the inverter on its QN. Left free, placement put that inverter at
+# the far end of its 170 to 240 um wire, in the upper channel, the only rows
+# on the way, and the repairs added buffers around it there: 4,152 of the
+# 7,812 cells in the channel served the buses (top_base_final_35), and
+# global routing overflowed at the channel. The inverter now stands beside its
+# register, sized to drive the wire down to the slice on M7.
 foreach {north south} {0 2 1 3} {
   for { set bit 0 } { $bit < 597 } { incr bit } {
     set x [datapath::iterm_x u_slice$north "quad_data\[$bit\]"]
-    datapath::fix_at "u_dispatch.g_slice\[$north\].bus_data\[$bit\]" $x $band_bus
-    datapath::fix_at "u_dispatch.g_slice\[$south\].bus_data\[$bit\]" $x $band_bus
+    foreach slice [list $north $south] {
+      set register [datapath::fix_at "u_dispatch.g_slice\[$slice\].bus_data\[$bit\]" $x $band_bus]
+      if { $register ne {} } {
+        datapath::fix_driver $register
+      }
+    }
   }
 }
+utl::info FLW 796 "Fixed $datapath::driven bus drivers beside their registers."
 
 utl::info FLW 794 "Fixed $datapath::placed datapath registers in the north strip; $datapath::missing named registers are not in the netlist (constant or merged in synthesis)."
 if { $datapath::placed < 6500 } {
