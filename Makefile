@@ -6,13 +6,14 @@ BUILD ?= $(ROOT)/build
 
 include $(ROOT)/flow/efb_top/top.mk
 include $(ROOT)/flow/efb_top/floorplan_check.mk
+include $(ROOT)/flow/cell_classes.mk
 include $(ROOT)/tb/tb.mk
 include $(ROOT)/model/protocol/model.mk
 
 LEVEL_CONFIGS = efb_top efb_slice efb_resolve
 SIGNOFF_OUT = $(BUILD)/signoff
 
-.PHONY: help ci lock function-efb_top function-efb_slice function-efb_resolve \
+.PHONY: pin-tables test-pin-table help ci lock function-efb_top function-efb_slice function-efb_resolve \
         model-test early-efb_resolve-synth early-efb_top-synth tools-check-all \
         signoff signoff-efb_slice signoff-efb_resolve signoff-efb_top-base signoff-efb_top-narrow \
         signoff-checks reset-check
@@ -30,7 +31,7 @@ help:
 # Every step runs; the target fails if any of them failed.
 CI_STEPS = lock function-efb_top function-efb_slice function-efb_resolve model-test \
            ci-place test-check-floorplan test-check-flat reset-check early-efb_resolve-synth early-efb_top-synth \
-           top-floorplan-check
+           top-floorplan-check bench-fault test-cell-classes test-pin-table
 
 # Three lanes run side by side on 14 cores, each lane on cores of its own. A
 # lane runs its steps in order, each with as many threads as the lane has
@@ -104,6 +105,26 @@ function-efb_slice function-efb_resolve: function-%:
 reset-check:
 	$(MAKE) -f $(ROOT)/tests/xcheck/xcheck.mk xcheck xcheck-fault
 
+# PIN TABLES
+# The integration notes' pin tables, from each revision's final DEF. The
+# committed pin DEFs must pass and every bad case must fail.
+PIN_TABLE_CASES = $(wildcard $(ROOT)/tests/cases/pin_table/*.def)
+pin-tables:
+	for variant in base narrow; do \
+	  python3 $(ROOT)/scripts/pin_table.py $(BUILD)/efb_top/$$variant/results/final.def \
+	    --made-by 'make -f flow/efb_top/top.mk top-final-'$$variant -o $(ROOT)/doc/generated/pins_$$variant.rst || exit 1; \
+	done
+
+test-pin-table:
+	python3 $(ROOT)/scripts/pin_table.py $(ROOT)/tests/cases/pins_base.def > /dev/null
+	python3 $(ROOT)/scripts/pin_table.py $(ROOT)/tests/cases/pins_narrow.def > /dev/null
+	for case in $(PIN_TABLE_CASES); do \
+	  if python3 $(ROOT)/scripts/pin_table.py $$case > /dev/null 2> $(BUILD)/pin_table_case.log; then \
+	    echo "$$(basename $$case): passed, but must fail"; exit 1; \
+	  fi; \
+	  echo "$$(basename $$case): $$(tail -n 1 $(BUILD)/pin_table_case.log)"; \
+	done
+
 # REFERENCE MODEL
 model-test:
 	cd $(ROOT) && python3 -m unittest discover -s model/tests -v
@@ -168,3 +189,4 @@ signoff-checks: layout-efb_top-base layout-efb_top-narrow
 	  top-pins-check top-bumps-check test-check-flat top-flat-base top-flat-narrow
 	$(MAKE) -f $(ROOT)/tests/scan/scan.mk scan-shift scan-shift-fault
 	$(MAKE) -f $(ROOT)/tests/xcheck/xcheck.mk xcheck-top-base xcheck-top-narrow xcheck-netlist-fault
+	$(MAKE) cell-classes
