@@ -486,6 +486,17 @@ Changes after the freeze:
        does not cut, so the raw reset had a gate path to every reset load.
        With the kept terms the OR with ``!test_mode`` is constant in
        function mode.
+   * - ``efb_slice``, ``efb_lane``, ``efb_slice_fifo``, ``efb_tile_ctrl``,
+       ``efb_resolve_seq``, ``efb_resolve_stage``
+     - The assertions' reset flag is set once the reset is low at two
+       edges in a row, in place of one. Only assertions read the flag, and
+       synthesis removes it, so no netlist changes.
+     - Sign-off's gate-level run of the resolve's final netlist
+       (``resolve_final_05``) failed ``disjoint_resolve`` in a slice from
+       its second random start. The slice's registered reset started low
+       and then took the top synchronizer's random high for one cycle, so
+       the flag was set and the checks ran before the real reset had
+       acted, on random state.
 
 Sizes
 -----

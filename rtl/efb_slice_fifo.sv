@@ -73,12 +73,15 @@ module efb_slice_fifo (
   assign head = entry[read_pointer];
 
   // ASSERTIONS
-  // The checks wait for a reset to have acted, because a random start can hold any count. The flag
-  // feeds only the assertions, so synthesis removes it.
+  // The checks wait for a reset to have acted, because a random start can hold any count. A reset
+  // counts once it is low at two edges in a row: a random start can also give one low sample just
+  // before the real reset arrives. The flags feed only the assertions, so synthesis removes them.
   logic reset_seen = 1'b0;
+  logic reset_held = 1'b0;
 
   always_ff @(posedge core_clk) begin
-    if (!core_rst_n) reset_seen <= 1'b1;
+    reset_held <= !core_rst_n;
+    if (!core_rst_n && reset_held) reset_seen <= 1'b1;
   end
 
   no_overflow: assert property (@(posedge core_clk) disable iff (!core_rst_n || !reset_seen) push |-> !full);

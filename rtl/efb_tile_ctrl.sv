@@ -298,12 +298,15 @@ module efb_tile_ctrl (
                    marked, pass_active && !pass_clear, clear_request || (pass_active && pass_clear), ready};
 
   // CHECKS
-  // The checks wait for a reset to have acted, because a random start can hold any state. The flag
-  // feeds only the assertions, so synthesis removes it.
+  // The checks wait for a reset to have acted, because a random start can hold any state. A reset
+  // counts once it is low at two edges in a row: a random start can also give one low sample just
+  // before the real reset arrives. The flags feed only the assertions, so synthesis removes them.
   logic reset_seen = 1'b0;
+  logic reset_held = 1'b0;
 
   always_ff @(posedge core_clk) begin
-    if (!rst_n) reset_seen <= 1'b1;
+    reset_held <= !rst_n;
+    if (!rst_n && reset_held) reset_seen <= 1'b1;
   end
 
   assert property (@(posedge core_clk) disable iff (!rst_n || !reset_seen) done_q |-> record_used[done_target] && !record_done[done_target]);
