@@ -13,7 +13,7 @@ include $(ROOT)/model/protocol/model.mk
 LEVEL_CONFIGS = efb_top efb_slice efb_resolve
 SIGNOFF_OUT = $(BUILD)/signoff
 
-.PHONY: pin-tables test-pin-table help ci lock function-efb_top function-efb_slice function-efb_resolve \
+.PHONY: pin-tables test-pin-table signoff-ir-share test-ir-share help ci lock function-efb_top function-efb_slice function-efb_resolve \
         model-test early-efb_resolve-synth early-efb_top-synth tools-check-all \
         signoff signoff-efb_slice signoff-efb_resolve signoff-efb_top-base signoff-efb_top-narrow \
         signoff-checks reset-check
@@ -31,7 +31,7 @@ help:
 # Every step runs; the target fails if any of them failed.
 CI_STEPS = lock function-efb_top function-efb_slice function-efb_resolve model-test \
            ci-place test-check-floorplan test-check-flat reset-check early-efb_resolve-synth early-efb_top-synth \
-           top-floorplan-check bench-fault test-cell-classes test-pin-table
+           top-floorplan-check bench-fault test-cell-classes test-pin-table test-ir-share
 
 # Three lanes run side by side on 14 cores, each lane on cores of its own. A
 # lane runs its steps in order, each with as many threads as the lane has
@@ -160,7 +160,7 @@ CHECK_THREADS = 2
 
 signoff:
 	$(MAKE) -k -j $(SIGNOFF_JOBS) signoff-efb_slice signoff-efb_resolve \
-	  signoff-efb_top-base signoff-efb_top-narrow signoff-checks
+	  signoff-efb_top-base signoff-efb_top-narrow signoff-checks signoff-ir-share
 
 layout-efb_slice layout-efb_resolve: layout-%:
 	$(MAKE) -f $(ROOT)/flow/flow.mk THREADS=$(THREADS_$*) final-$*
@@ -178,6 +178,22 @@ layout-efb_top-base layout-efb_top-narrow: layout-efb_top-%: layout-top-views
 
 signoff-efb_top-base signoff-efb_top-narrow: signoff-efb_top-%: layout-efb_top-% signoff-efb_slice signoff-efb_resolve
 	cd $(ROOT) && signoff run signoff/efb_top.toml -D variant=$* -j $(TOP_SIGNOFF_CORES) --record
+
+# IR DROP OVER THE LEVELS
+# A partition's drop and the top's add up at the partition's cells, so each
+# sum is held to the block's budget, from the sign-off reports.
+signoff-ir-share: signoff-efb_slice signoff-efb_resolve signoff-efb_top-base signoff-efb_top-narrow
+	python3 $(ROOT)/scripts/check_ir_share.py $(SIGNOFF_OUT)
+
+IR_SHARE_CASES = $(ROOT)/tests/cases/check_ir_share
+test-ir-share:
+	python3 $(ROOT)/scripts/check_ir_share.py $(IR_SHARE_CASES)/good > /dev/null
+	for case in over_budget missing_level ir_not_passed; do \
+	  if python3 $(ROOT)/scripts/check_ir_share.py $(IR_SHARE_CASES)/$$case > $(BUILD)/ir_share_case.log; then \
+	    echo "$$case: passed, but must fail"; exit 1; \
+	  fi; \
+	  echo "$$case: $$(grep -m1 FAIL $(BUILD)/ir_share_case.log)"; \
+	done
 
 # OWN CHECKS
 # Floorplan targets of each level, flat timing, insertion delay and skew over
