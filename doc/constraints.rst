@@ -90,7 +90,7 @@ Top-level budgets
    * - ``core_rst_n``
      - ``core_clk``
      - bounded, see below
-     - 5,000 ps (input)
+     - held at 1 by case analysis
 
 ``fabric_rst_n`` is released by the fabric on its own clock, so it is timed
 as an AHB-Lite input. In shift the tester drives and strobes every pin, and
