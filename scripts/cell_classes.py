@@ -29,7 +29,7 @@ NAME_RULES = (
     ("clock", r"^clkbuf_((leaf_)?\d+_.+|macro_\d+|trunk_\w+|tap_\w+|branch_\w+|delay_\d+)$", r"^(BUF|INV)"),
     ("clock", r"^.+_clone\d+$", r"^ICG"),
     ("setup", r"^(rebuffer|remap)\d+$", r"^(?!DFF|SDF|ICG|TAPCELL|FILLER|DECAP)"),
-    ("electrical", r"^(load_slew|wire|max_length)\d+$", r"^(BUF|INV)"),
+    ("electrical", r"^(load_slew|max_cap|wire|max_length)\d+$", r"^(BUF|INV)"),
     ("hold", r"^hold\d+$", r"^BUF"),
     ("port", r"^(input|output)\d+$", r"^BUF"),
     ("port", r"^port_buffer_(eco_)?\w+$", r"^BUF"),
@@ -397,6 +397,7 @@ def main():
     rows.append(("SLVT cells among these", f"{slvt:,} ({slvt_percent:.1f}%)"))
     rows.append(("Taps and end caps", f"{counts['tap']:,}"))
     rows.append(("Fillers and decaps", f"{counts['fill']:,}"))
+    rows.append(("Synthesized netlist, for comparison", f"{len(synthesized):,}"))
     text = table(f"Cells of the {args.run}", rows)
     print(text)
     print(f"synthesized netlist: {len(synthesized):,} cells, of which {kept:,} are in the DEF")
