@@ -512,12 +512,20 @@ every run. ``place_pre.tcl`` limits placement to half the channel's area
 until detailed placement, and global routing runs once more in full after
 the repairs (``global_route_post.tcl``), because the flow's last
 incremental pass rerouted around congestion in three passes only and left
-420 tracks over in one run. The overflow before detailed routing fell from
-86 and 126 tracks (``top_*_final_29``) to 39 in each revision
-(``top_*_final_34``). What is left lies at the channel's west end (x = 110
-to 140 um), where 795 cells, 438 of them repair buffers on the west band's
-long nets, stood in 30 x 12 um in ``top_base_final_32``. Detailed routing
-clears it.
+420 tracks over in one run.
+
+The channel is also the only row space on the way from the dispatch's bus
+registers down to the slices' pins. Each bus bit leaves its register
+through the inverter on the scan flop's QN, and placement had put that
+inverter at the far end of its wire, in the channel, where the repairs
+added buffers around it: 4,152 of the channel's 7,812 cells in
+``top_base_final_35``. ``datapath_registers.tcl`` now fixes each of these
+2,388 inverters beside its register as an INVx8, and the channel holds
+5,196 cells. The overflow before detailed routing is 88 tracks in the base
+and 89 in the narrow revision (``top_*_final_39``), at the channel's west
+end and in the north strip beside the vertical channel between the
+northern slices (``runs/efb_top_overflow.rst`` has the runs). Detailed
+routing clears it.
 
 Routing. The top routes with no detailed-route violation in both
 revisions since ``top_*_final_16``. A timing ECO on the routed database

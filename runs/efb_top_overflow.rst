@@ -1,0 +1,82 @@
+Top: global-route overflow and the dispatch buses
+=================================================
+
+Runs ``top_*_final_35`` to ``top_*_final_38``. Global routing must end with
+no overflow before detailed routing. Run 34 ended 39 tracks over in each
+revision, at the west end of the upper channel, where repair buffers on the
+west band's long nets crowded the cells. Detailed routing has cleared every
+such overflow so far, but the requirement is none.
+
+What the channel holds
+----------------------
+
+We wrote the global-routed database of ``top_base_final_35`` (the partitions
+of ``slice_final_03`` and ``resolve_final_04``) as DEF and traced every
+buffer and inverter chain that ends at a slice's ``quad_data`` pin back to
+its register. Of the 7,812 cells in the upper channel, 4,152 were on those
+chains: the dispatch's bus registers sit in the north strip over their
+slice's pin, and each bus bit leaves through the inverter on the register's
+QN (the scan flops have no Q). Placement put that inverter at the far end of
+the 170 to 240 um wire, in the upper channel, the only rows on the way down
+to the pins, and the repairs added buffers around it there. A typical bit of
+``u_slice2``:
+
+.. code-block:: text
+
+   u_dispatch.g_slice[2].bus_data[100]/QN     (35, 424) north strip
+   rebuffer3351 BUFx2, rebuffer3352 BUFx12     (35, 423)
+   _26869_ INVx1                               (35, 252) upper channel
+   rebuffer9143 BUFx2                          (34, 239)
+   u_slice2/quad_data[100]
+
+The path has 352 ps of setup slack at the slow corner, so none of these
+cells is there for timing. The rest of the channel holds the register file,
+the tile controller's state, the slices' ``zb_min`` and ``zb_max`` inputs
+with their hold buffers, and the clear values.
+
+Fixes tried
+-----------
+
+- Run 36 (base) and run 38: ``flow/efb_top/datapath_registers.tcl`` puts
+  each bus register's inverter into the free site beside the register,
+  as INVx8, fixed. The bus cells in the channel fell from 4,152 to 1,364
+  (base) and the channel's cells from 7,812 to 5,196. About half of the bus
+  nets still get one repair buffer in the channel.
+- Run 37: the same, with the bus nets also kept from the repairs. The
+  channel held no bus cell, but the unbuffered nets took other routes:
+  overflow rose to 174 (base) and 231 (narrow), in the north strip beside
+  the vertical channel (1,442 of the 1,549 nets there are the strip's own)
+  and at the channel's west end. We took this back.
+
+Global route before detailed routing:
+
+======================  =============  ========  ========  ====================
+Run                     Partitions     Base      Narrow    Tightest (base)
+======================  =============  ========  ========  ====================
+``top_*_final_34``      slice_final_02 39        39        upper channel west
+``top_*_final_35``      slice_final_03 140       51        (208.6, 440.0) um
+``top_base_final_36``   slice_final_04 88        not run   (218.9, 441.2) um
+``top_*_final_37``      slice_final_04 174       231       (12.5, 254.2) um
+``top_*_final_38``      slice_final_04 88        89        (218.9, 441.2) um
+======================  =============  ========  ========  ====================
+
+In run 38 the base's 88 tracks lie 57 in the upper channel's west end
+(x = 120 to 160 um) and 31 in the north strip next to the vertical channel
+between the northern slices; the narrow's 89 lie 60 in the upper channel's
+west end (x = 100 to 140 um) and 29 in the north strip. Detailed routing
+clears them in both revisions.
+
+What is open
+------------
+
+The overflow is not closed. The partitions of this series alone took the
+base from 39 tracks (run 34) to 140 (run 35), so it moves with small
+changes in the repairs. The upper channel's west end holds the tile
+controller's ``zb_min`` and ``zb_max`` registers, whose inputs come from
+``u_slice0`` and need hold buffers, and the register file's read path; the
+north strip beside the vertical channel carries the ports' crossing of the
+midline. Neither was changed here. The item stays in ``signoff/pending`` as
+``own:route_overflow`` with the figures of run 38, after three attempts in
+all: the upper channel's density limit with a last full global route (runs
+30 to 34), the bus drivers at their registers (runs 36 and 38), and the bus
+nets kept from the repairs (run 37).
