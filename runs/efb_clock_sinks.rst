@@ -35,20 +35,19 @@ own). Figures from a timing session on each routed slice with its
 extraction, the slow corner for setup and the fast one for hold, the SRAM
 derates as at sign-off:
 
-=====================================  ==================  ==================
-Slice                                  SRAM one level down  one level up
-                                       (old hook)           (slice_final_04)
-=====================================  ==================  ==================
-SRAM clock arrival, slow               346.8 to 359.5 ps    319.0 to 328.6 ps
-SRAM clock arrival, fast               179.6 to 193.2 ps    181.4 to 189.2 ps
-Flop clock arrival, slow               not measured         284.2 to 342.6 ps
-Setup into the banks, slow             +65.6 ps             +35.4 ps
-Hold into the banks, fast              +11.3 ps             +14.3 ps
-Setup out of the banks, slow           +160.9 ps            +189.6 ps
-Hold out of the banks, fast            +183.9 ps            +184.8 ps
-Hold buffers inserted at the tree      7,792                8,221
-Hold-named cells in the final DEF      8,926                9,335
-=====================================  ==================  ==================
+=================================  ==============================  =============================
+Slice                              SRAM one level down (old hook)  One level up (slice_final_04)
+=================================  ==============================  =============================
+SRAM clock arrival, slow           346.8 to 359.5 ps               319.0 to 328.6 ps
+SRAM clock arrival, fast           179.6 to 193.2 ps               181.4 to 189.2 ps
+Flop clock arrival, slow           not measured                    284.2 to 342.6 ps
+Setup into the banks, slow         +65.6 ps                        +35.4 ps
+Hold into the banks, fast          +11.3 ps                        +14.3 ps
+Setup out of the banks, slow       +160.9 ps                       +189.6 ps
+Hold out of the banks, fast        +183.9 ps                       +184.8 ps
+Hold buffers inserted at the tree  7,792                           8,221
+Hold-named cells in the final DEF  8,926                           9,335
+=================================  ==============================  =============================
 
 At the slow corner the SRAMs moved 29 ps earlier and now lie inside the
 flops' spread. At the fast corner they hardly moved, because there one tree
@@ -88,3 +87,41 @@ port buffering changed nothing, so ``flow/common/global_place_post.tcl``
 now gives every switching port that is left without a buffer one of its
 own, kept from the repairs: 23 ports of the slice and 7 of the resolve
 (``scan_en`` and the scan inputs).
+
+Sign-off of the partitions
+--------------------------
+
+The whole run of ``resolve_final_05`` passed every check but ``gatesim``:
+from its second random start, the final netlist stopped on the slice RTL's
+``disjoint_resolve`` assertion one clock after the start.
+
+.. code-block:: text
+
+   FAIL  gatesim      12 of 24 items passed, 2074 s
+           fail final/test=workload: fails from seed2: %Error: efb_slice.sv:579:
+           Assertion failed in efb_tb.dut.u_slice2.disjoint_resolve
+
+A trace of that run showed the slice's registered reset starting low, then
+taking the top synchronizer's random high for one cycle before the real
+reset reached it. The assertions' reset flag had been set by the first low
+sample, so the checks ran on random state. The flag now needs the reset low
+at two edges in a row, in the six modules that have one (RTL freeze table
+in the specification). The flag feeds only assertions, so the netlists came
+out the same, and the partitions were rebuilt from them as
+``slice_final_05`` and ``resolve_final_06``, equal to runs 04 and 05.
+
+==============  ==================  ==================  ====================
+Figure          ``slice_final_02``  ``slice_final_05``  ``resolve_final_06``
+==============  ==================  ==================  ====================
+Verdict         PASS                PASS                PASS
+Setup slack     +21.6 ps            +15.8 ps            +19.9 ps
+Hold slack      +0.004 ps           +7.1 ps             +6.0 ps
+Latency, skew   276 ps, 42 ps       272 ps, 66 ps       209 ps, 23 ps
+Static IR drop  0.58%               0.51%               0.39%
+Placed cells    43,825              43,830              17,658
+==============  ==================  ==================  ====================
+
+The whole runs were made at commit a7894b6 (``SIGNOFF PASS efb_slice``,
+``SIGNOFF PASS efb_resolve``, 28 checks passed each). Latency and skew are
+the sign-off command's, over each partition's own registers. The resolve's
+figures before this series were +11.1 ps and +2.5 ps (``resolve_final_03``).

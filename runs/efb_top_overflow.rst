@@ -50,17 +50,19 @@ Fixes tried
 
 Global route before detailed routing:
 
-======================  =============  ========  ========  ====================
-Run                     Partitions     Base      Narrow    Tightest (base)
-======================  =============  ========  ========  ====================
-``top_*_final_34``      slice_final_02 39        39        upper channel west
-``top_*_final_35``      slice_final_03 140       51        (208.6, 440.0) um
-``top_base_final_36``   slice_final_04 88        not run   (218.9, 441.2) um
-``top_*_final_37``      slice_final_04 174       231       (12.5, 254.2) um
-``top_*_final_38``      slice_final_04 88        89        (218.9, 441.2) um
-======================  =============  ========  ========  ====================
+=====================  ==============  ====  =======  =======================
+Run                    Partitions      Base  Narrow   Tightest area (base)
+=====================  ==============  ====  =======  =======================
+``top_*_final_34``     slice_final_02  39    39       upper channel, west end
+``top_*_final_35``     slice_final_03  140   51       (208.6, 440.0) um
+``top_base_final_36``  slice_final_04  88    not run  (218.9, 441.2) um
+``top_*_final_37``     slice_final_04  174   231      (12.5, 254.2) um
+``top_*_final_38``     slice_final_04  88    89       (218.9, 441.2) um
+=====================  ==============  ====  =======  =======================
 
-In run 38 the base's 88 tracks lie 57 in the upper channel's west end
+Run 39 rebuilt both revisions from the same netlists after an edit to the
+RTL's assertions alone (commit daa4c6e) and reproduced run 38 exactly: 88
+and 89 tracks, and the same final slack. In run 38 the base's 88 tracks lie 57 in the upper channel's west end
 (x = 120 to 160 um) and 31 in the north strip next to the vertical channel
 between the northern slices; the narrow's 89 lie 60 in the upper channel's
 west end (x = 100 to 140 um) and 29 in the north strip. Detailed routing

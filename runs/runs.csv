@@ -78,3 +78,16 @@ top_base_final_33,efb_top,6_final,-5.6,-7.1,10.0,66,0,,,efb_top_signoff.rst
 top_narrow_final_33,efb_top,6_final,-0.6,-0.6,10.5,85,0,,,efb_top_signoff.rst
 top_base_final_34,efb_top,6_final,14.2,0,10.1,39,0,7732,57736,efb_top_signoff.rst
 top_narrow_final_34,efb_top,6_final,15.1,0,7.1,39,0,7565,56607,efb_top_signoff.rst
+slice_final_03,efb_slice,6_final,24.8,0,-10.1,87,,,,efb_clock_sinks.rst
+resolve_final_04,efb_resolve,6_final,14.0,0,,,,,,efb_clock_sinks.rst
+slice_final_04,efb_slice,6_final,13.8,0,,46,,,,efb_clock_sinks.rst
+resolve_final_05,efb_resolve,6_final,19.9,0,6.0,15,0,5764,17658,efb_clock_sinks.rst
+slice_final_05,efb_slice,6_final,15.8,0,7.1,46,0,17582,43830,efb_clock_sinks.rst
+resolve_final_06,efb_resolve,6_final,19.9,0,6.0,15,0,5764,17658,efb_clock_sinks.rst
+top_base_final_35,efb_top,5_1_grt,,,,140,,,,efb_top_overflow.rst
+top_narrow_final_35,efb_top,5_1_grt,,,,51,,,,efb_top_overflow.rst
+top_base_final_36,efb_top,6_final,21.0,0,,88,,,,efb_top_overflow.rst
+top_base_final_37,efb_top,5_1_grt,,,,174,,,,efb_top_overflow.rst
+top_narrow_final_37,efb_top,5_1_grt,,,,231,,,,efb_top_overflow.rst
+top_base_final_38,efb_top,6_final,6.1,0,10.4,88,,,,efb_top_overflow.rst
+top_narrow_final_38,efb_top,6_final,20.8,0,9.5,89,,,,efb_top_overflow.rst
