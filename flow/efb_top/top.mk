@@ -114,44 +114,7 @@ $(addprefix top-gds-,$(TOP_VARIANTS)): top-gds-%:
 	$(call top_orfs,$*) do-gds
 	cp $(call top_results,$*)/6_final.def $(call top_results,$*)/final.def
 
-# HAND-OFF VIEWS
-# Every level and revision: GDS, abstract LEF, one Liberty view a corner,
-# netlist, extraction and constraints, gathered in one folder each.
-HANDOFF_DIR = $(BUILD)/handoff
-PARTITION_VIEW_LIBS = $(VIEWS_DIR)/efb_slice_$(1).lib $(VIEWS_DIR)/efb_resolve_$(1).lib
-
-# $(1) variant, $(2) corner, $(3) kit corner
-define top_view
-VIEW_LEVEL=efb_top VIEW_CORNER=$(2) VIEW_DIR=$(HANDOFF_DIR)/efb_top-$(1) PLATFORM_DIR=$(PLATFORM_DIR) \
-VIEW_LEFS="$(CELL_LEFS) $(VIEWS_DIR)/efb_slice.lef $(VIEWS_DIR)/efb_resolve.lef" \
-VIEW_LIBS="$(call CORNER_LIBS,$(3)) $(call PARTITION_VIEW_LIBS,$(2))" \
-VIEW_DEF=$(call top_results,$(1))/6_final.def VIEW_SPEF=$(call top_results,$(1))/6_final.spef \
-VIEW_SDC=$(ROOT)/constraints/efb_top_func.sdc \
-$(PNR_SCRIPT) $(ROOT)/flow/efb_top/views.tcl > $(HANDOFF_DIR)/efb_top-$(1)/view_$(2).log 2>&1 \
-  || (tail $(HANDOFF_DIR)/efb_top-$(1)/view_$(2).log; exit 1)
-endef
-
-.PHONY: handoff $(addprefix handoff-,efb_slice efb_resolve $(TOP_VARIANTS))
-handoff: $(addprefix handoff-,efb_slice efb_resolve $(TOP_VARIANTS))
-
-$(addprefix handoff-,efb_slice efb_resolve): handoff-%: $(VIEWS_DIR)/%.lef
-	rm -rf $(HANDOFF_DIR)/$* && mkdir -p $(HANDOFF_DIR)/$*
-	cp $(VIEWS_DIR)/$*.lef $(VIEWS_DIR)/$*_slow.lib $(VIEWS_DIR)/$*_typical.lib $(VIEWS_DIR)/$*_fast.lib \
-	  $(HANDOFF_DIR)/$*/
-	cp $(BUILD)/$*/results/6_final.gds $(HANDOFF_DIR)/$*/$*.gds
-	cp $(BUILD)/$*/results/6_final.v $(HANDOFF_DIR)/$*/$*.v
-	cp $(BUILD)/$*/results/6_final.spef $(HANDOFF_DIR)/$*/$*.spef
-	cp $(ROOT)/constraints/$*_func.sdc $(ROOT)/constraints/$*_shift.sdc $(HANDOFF_DIR)/$*/
-
-$(addprefix handoff-,$(TOP_VARIANTS)): handoff-%:
-	rm -rf $(HANDOFF_DIR)/efb_top-$* && mkdir -p $(HANDOFF_DIR)/efb_top-$*
-	$(call top_view,$*,slow,SS)
-	$(call top_view,$*,typical,TT)
-	$(call top_view,$*,fast,FF)
-	cp $(call top_results,$*)/6_final.gds $(HANDOFF_DIR)/efb_top-$*/efb_top.gds
-	cp $(call top_results,$*)/6_final.v $(HANDOFF_DIR)/efb_top-$*/efb_top.v
-	cp $(call top_results,$*)/6_final.spef $(HANDOFF_DIR)/efb_top-$*/efb_top.spef
-	cp $(ROOT)/constraints/efb_top_func.sdc $(ROOT)/constraints/efb_top_shift.sdc $(HANDOFF_DIR)/efb_top-$*/
+include $(ROOT)/flow/handoff.mk
 
 # FLAT TIMING, INSERTION DELAY AND SKEW
 # Each level's final netlist and extraction, linked flat, one session for

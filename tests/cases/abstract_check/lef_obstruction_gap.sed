@@ -1,0 +1,6 @@
+/^  OBS$/,/^  END$/{
+  /LAYER M3 ;/{
+    n
+    s/RECT .*;/RECT  0 0 20 20 ;/
+  }
+}

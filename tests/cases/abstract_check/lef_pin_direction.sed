@@ -1,0 +1,1 @@
+/^  PIN quad_credit$/,/^  END quad_credit$/s/DIRECTION OUTPUT ;/DIRECTION INPUT ;/

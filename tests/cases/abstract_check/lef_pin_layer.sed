@@ -1,0 +1,1 @@
+/^  PIN rb_start$/,/^  END rb_start$/s/LAYER M5 ;/LAYER M4 ;/

@@ -1,0 +1,1 @@
+/^  PIN VDD$/,/^  END VDD$/s/LAYER M6 ;/LAYER M5 ;/

@@ -1,0 +1,1 @@
+/^    pin("quad_credit") {$/,/direction/s/direction : output;/direction : input;/
