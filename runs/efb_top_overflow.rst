@@ -68,17 +68,34 @@ between the northern slices; the narrow's 89 lie 60 in the upper channel's
 west end (x = 100 to 140 um) and 29 in the north strip. Detailed routing
 clears them in both revisions.
 
+A fourth trial, not kept
+------------------------
+
+In ``top_base_final_39`` the channel's west end (x = 100 to 170 um) holds
+574 hold buffers, 551 of them on ``u_slice0``'s read data into the
+resolve's ``rb0_data``, whose registers are clocked after the slice's. A
+trial in a build folder of its own (``top_base_trial_40``, from run 39's
+floorplan) aimed the resolve's clock branch 40 ps early in
+``flow/efb_top/cts_post.tcl``, which took one 25 ps delay buffer off it.
+The window's hold buffers fell to 28, but the overflow rose from 88 to 98
+tracks: the west end still held 48 of them, with 423 repair buffers and
+202 gates there, and the north strip took more. So the hold buffers are not
+what fills the channel's west end, and the trial was dropped.
+
 What is open
 ------------
 
 The overflow is not closed. The partitions of this series alone took the
 base from 39 tracks (run 34) to 140 (run 35), so it moves with small
-changes in the repairs. The upper channel's west end holds the tile
-controller's ``zb_min`` and ``zb_max`` registers, whose inputs come from
-``u_slice0`` and need hold buffers, and the register file's read path; the
-north strip beside the vertical channel carries the ports' crossing of the
-midline. Neither was changed here. The item stays in ``signoff/pending`` as
-``own:route_overflow`` with the figures of run 38, after three attempts in
-all: the upper channel's density limit with a last full global route (runs
-30 to 34), the bus drivers at their registers (runs 36 and 38), and the bus
-nets kept from the repairs (run 37).
+changes in the repairs. At the upper channel's west end the cells that
+remain are the register file's and tile controller's, the repair buffers
+still left on about half of the southern slices' bus bits, and the hold
+buffers on ``u_slice0``'s read data into the resolve; the north strip
+beside the vertical channel carries the ports' crossing of the midline. The
+next step is a planned site for the remaining bus repeaters outside the
+channel, or repeaters of a size that makes them unnecessary. The item stays
+in ``signoff/pending`` as ``own:route_overflow`` with the figures of run 39,
+after these attempts: the upper channel's density limit with a last full
+global route (runs 30 to 34), the bus drivers at their registers (runs 36,
+38 and 39), the bus nets kept from the repairs (run 37), and the resolve's
+clock aimed early (trial 40).
