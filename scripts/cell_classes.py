@@ -22,7 +22,7 @@ CLASSES = (
     ("electrical", "Slew and load repair"),
     ("hold", "Hold repair"),
     ("port", "Port and reset buffers"),
-    ("tie", "Tie cells, one a load"),
+    ("tie", "Tie cells, one per load"),
 )
 # A known name on a master outside its rule fails too.
 NAME_RULES = (
