@@ -537,6 +537,253 @@ units (about 5,000 cells) and come nearer its planned size, but blended fill
 would drop to 2 pixels per cycle, below the 4 that the block owes. The slice's
 planned size is corrected instead.
 
-Placement adds repair and hold buffers: the slice had 34,105 cells placed and
-45,467 after the clock tree, most of the increase being hold buffers on the
-bank inputs, whose 50 ps hold time the tree's early macro clocks make hard.
+Placed and routed cells
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The requirements estimate about 130,000 cells as placed, which is close to
+the sum of the planned synthesized sizes above (131,000) and leaves nothing
+for layout. The figures here are counted from the final databases that the
+tables below name.
+
+The placed count is far above the estimate. The block as built holds
+250,474 cells placed and routed without taps and fill in the base revision
+(244,873 in the narrow one, both without the five partition instances),
+nearly twice the estimate. The synthesized netlists already hold 153,880
+cells (4 x 29,726 + 10,775 + 24,201, the top's own cells having grown to
+24,201 since the table above), of which repair rebuilt or removed 2,724.
+Layout adds 99,318:
+
+- Hold repair, 59,366 buffers in the base block, 60% of what layout adds.
+  The largest groups are the bank inputs of the slices (4 x 4,393), whose
+  50 ps hold time the tree's early macro clocks make hard, and the quad
+  inputs (4 x 1,957 in the slices and 6,770 at the top). These take their
+  data from ports whose minimum delay is 0 from the mean clock arrival, so
+  registers clocked after the mean need hold buffers.
+- Setup repair, 24,805 cells, two thirds of them in the slices, and slew
+  and load repair, 5,506, nearly all at the top.
+- Scan. The scan flops replace the synthesized flops one for one and add no
+  cells, but each chain link is a flop-to-flop path with no logic in it,
+  and 13,136 hold buffers stand on these links in the block.
+- Port and reset buffers, 7,185, one on nearly every partition and top port.
+- The clock tree, 2,417 buffers, only a small part of the increase.
+
+The tables below are written by ``scripts/cell_classes.py`` (``make
+cell-classes``) from each level's final DEF, and name the database that they
+were counted from. Taps and end caps, fillers and decaps are counted apart.
+Every other cell falls into exactly one class, and a name that no rule
+covers fails the count:
+
+- Synthesized logic and scan flops carry their names from the synthesized
+  netlist, and scan flops are those swapped to the kit's ``SDF`` cells.
+- The clock tree holds the builder's buffers (``clkbuf_*``), our own trunk,
+  taps, branches, balance delays and macro leaf buffers, and the clock gate
+  clones.
+- Setup repair holds the router's rebuffering and rebuilt logic
+  (``rebuffer*``, ``remap*``), slew and load repair its ``load_slew*``,
+  ``max_cap*``, ``max_length*`` and ``wire*`` buffers, and hold repair its
+  ``hold*`` buffers.
+- Port and reset buffers are the flow's ``input*`` and ``output*`` buffers,
+  our port buffers, the scan output buffers and the top's reset tree.
+- Tie cells are copied by the flow, one per load, and named after the load.
+
+Each hold buffer is traced forward through buffers to the endpoints that it
+feeds, and through logic where it stands in front of a gate. It is counted
+in the first of these groups that one of its endpoints falls in:
+
+#. bank inputs, the SRAMs' input pins,
+#. quad inputs, register pins in the combinational fan-out of a ``quad*``
+   input port,
+#. the dispatch's bus registers (``u_dispatch.g_slice[*].bus_*``),
+#. partition inputs, at the top,
+#. scan chain links, the ``SI`` pins,
+#. other endpoints.
+
+The count also reports, for the same databases, that 12,645 hold buffers
+of the base block reach their endpoints through logic, that 618 reach
+endpoints of more than one group, and where the other endpoints lie. They
+are mostly the resolve's read-back data registers (``u_avg.input_data``,
+2,959 endpoints), which take the slices' ``rb*_data`` ports, and at the top
+the quad ports' entry registers (``u_port*.head`` and ``u_port*.second``),
+which load from the raw quad registers, and the register file's render
+states (``u_regfile.state_*``).
+
+SLVT cells (the kit's masters ending in ``_SL``) must stay at or below 35% of
+the cells without taps and fill at every level, and the count fails above
+it. They are 7.3% of the slice, 5.3% of the resolve, and 8.7% and 13.7% of
+the top in the base and narrow revisions.
+
+.. list-table:: Cells of the final database of efb_slice built at commit 56e6076
+   :header-rows: 1
+   :widths: 60 20
+
+   * - Class
+     - Cells
+   * - Synthesized logic
+     - 21,280
+   * - Scan flops
+     - 7,848
+   * - SRAM macros
+     - 8
+   * - Clock tree
+     - 370
+   * - Setup repair
+     - 3,970
+   * - Slew and load repair
+     - 14
+   * - Hold repair
+     - 9,335
+   * - Hold repair on bank inputs (SRAM macro pins)
+     - 4,393
+   * - Hold repair on quad inputs (registers fed from quad ports)
+     - 1,957
+   * - Hold repair on scan chain links (SI pins)
+     - 2,756
+   * - Hold repair on other endpoints
+     - 229
+   * - Port and reset buffers
+     - 1,013
+   * - **Placed and routed, without taps and fill**
+     - **43,838**
+   * - SLVT cells among these
+     - 3,196 (7.3%)
+   * - Taps and end caps
+     - 4,163
+   * - Fillers and decaps
+     - 72,020
+   * - Synthesized netlist, for comparison
+     - 29,726
+
+.. list-table:: Cells of the final database of efb_resolve built at commit 56e6076
+   :header-rows: 1
+   :widths: 60 20
+
+   * - Class
+     - Cells
+   * - Synthesized logic
+     - 7,044
+   * - Scan flops
+     - 3,606
+   * - SRAM macros
+     - 2
+   * - Clock tree
+     - 209
+   * - Setup repair
+     - 708
+   * - Slew and load repair
+     - 0
+   * - Hold repair
+     - 4,586
+   * - Hold repair on bank inputs (SRAM macro pins)
+     - 368
+   * - Hold repair on quad inputs (registers fed from quad ports)
+     - 0
+   * - Hold repair on scan chain links (SI pins)
+     - 1,079
+   * - Hold repair on other endpoints
+     - 3,139
+   * - Port and reset buffers
+     - 1,505
+   * - **Placed and routed, without taps and fill**
+     - **17,660**
+   * - SLVT cells among these
+     - 928 (5.3%)
+   * - Taps and end caps
+     - 788
+   * - Fillers and decaps
+     - 25,039
+   * - Synthesized netlist, for comparison
+     - 10,775
+
+.. list-table:: Cells of the final database of efb_top base built at commit 56e6076
+   :header-rows: 1
+   :widths: 60 20
+
+   * - Class
+     - Cells
+   * - Synthesized logic
+     - 15,734
+   * - Scan flops
+     - 8,226
+   * - Partitions
+     - 5
+   * - Clock tree
+     - 728
+   * - Setup repair
+     - 8,217
+   * - Slew and load repair
+     - 5,450
+   * - Hold repair
+     - 17,440
+   * - Hold repair on bank inputs (SRAM macro pins)
+     - 0
+   * - Hold repair on quad inputs (registers fed from quad ports)
+     - 6,770
+   * - Hold repair on dispatch bus registers
+     - 266
+   * - Hold repair on partition inputs
+     - 1,820
+   * - Hold repair on scan chain links (SI pins)
+     - 1,033
+   * - Hold repair on other endpoints
+     - 7,551
+   * - Port and reset buffers
+     - 1,628
+   * - Tie cells, one per load
+     - 39
+   * - **Placed and routed, without taps and fill**
+     - **57,467**
+   * - SLVT cells among these
+     - 5,013 (8.7%)
+   * - Taps and end caps
+     - 6,121
+   * - Fillers and decaps
+     - 179,545
+   * - Synthesized netlist, for comparison
+     - 24,206
+
+.. list-table:: Cells of the final database of efb_top narrow built at commit 56e6076
+   :header-rows: 1
+   :widths: 60 20
+
+   * - Class
+     - Cells
+   * - Synthesized logic
+     - 15,444
+   * - Scan flops
+     - 8,226
+   * - Partitions
+     - 5
+   * - Clock tree
+     - 706
+   * - Setup repair
+     - 7,954
+   * - Slew and load repair
+     - 4,502
+   * - Hold repair
+     - 13,368
+   * - Hold repair on bank inputs (SRAM macro pins)
+     - 0
+   * - Hold repair on quad inputs (registers fed from quad ports)
+     - 6,990
+   * - Hold repair on dispatch bus registers
+     - 98
+   * - Hold repair on partition inputs
+     - 371
+   * - Hold repair on scan chain links (SI pins)
+     - 847
+   * - Hold repair on other endpoints
+     - 5,062
+   * - Port and reset buffers
+     - 1,625
+   * - Tie cells, one per load
+     - 36
+   * - **Placed and routed, without taps and fill**
+     - **51,866**
+   * - SLVT cells among these
+     - 7,131 (13.7%)
+   * - Taps and end caps
+     - 4,582
+   * - Fillers and decaps
+     - 154,125
+   * - Synthesized netlist, for comparison
+     - 24,206
