@@ -612,7 +612,7 @@ the cells without taps and fill at every level, and the count fails above
 it. They are 7.3% of the slice, 5.3% of the resolve, and 8.7% and 13.7% of
 the top in the base and narrow revisions.
 
-.. list-table:: Cells of the final database of efb_slice built at commit 56e6076
+.. list-table:: Cells of efb_slice, final database of slice_final_05 (counted at commit 56e6076)
    :header-rows: 1
    :widths: 60 20
 
@@ -653,7 +653,7 @@ the top in the base and narrow revisions.
    * - Synthesized netlist, for comparison
      - 29,726
 
-.. list-table:: Cells of the final database of efb_resolve built at commit 56e6076
+.. list-table:: Cells of efb_resolve, final database of resolve_final_06 (counted at commit 56e6076)
    :header-rows: 1
    :widths: 60 20
 
@@ -694,7 +694,7 @@ the top in the base and narrow revisions.
    * - Synthesized netlist, for comparison
      - 10,775
 
-.. list-table:: Cells of the final database of efb_top base built at commit 56e6076
+.. list-table:: Cells of efb_top, base revision, final database of top_base_final_39 (counted at commit 56e6076)
    :header-rows: 1
    :widths: 60 20
 
@@ -741,7 +741,7 @@ the top in the base and narrow revisions.
    * - Synthesized netlist, for comparison
      - 24,206
 
-.. list-table:: Cells of the final database of efb_top narrow built at commit 56e6076
+.. list-table:: Cells of efb_top, narrow revision, final database of top_narrow_final_39 (counted at commit 56e6076)
    :header-rows: 1
    :widths: 60 20
 

@@ -27,10 +27,10 @@ python3 $(CELL_CLASSES_SCRIPT) --def $(2) --synth $(3) --lef $(CELL_CLASSES_LEFS
 endef
 
 cell-classes-efb_slice cell-classes-efb_resolve: cell-classes-%:
-	$(call cell_classes_run,$*,$(BUILD)/$*/results/final.def,$(BUILD)/$*/synth.v,$(CELL_CLASSES_MACRO_$*),final database of $* built at commit $(CELL_CLASSES_COMMIT))
+	$(call cell_classes_run,$*,$(BUILD)/$*/results/final.def,$(BUILD)/$*/synth.v,$(CELL_CLASSES_MACRO_$*),final database of $* counted at commit $(CELL_CLASSES_COMMIT))
 
 cell-classes-efb_top-base cell-classes-efb_top-narrow: cell-classes-efb_top-%:
-	$(call cell_classes_run,efb_top-$*,$(BUILD)/efb_top/$*/results/final.def,$(BUILD)/efb_top/synth.v,$(CELL_CLASSES_PARTITIONS),final database of efb_top $* built at commit $(CELL_CLASSES_COMMIT))
+	$(call cell_classes_run,efb_top-$*,$(BUILD)/efb_top/$*/results/final.def,$(BUILD)/efb_top/synth.v,$(CELL_CLASSES_PARTITIONS),final database of efb_top $* counted at commit $(CELL_CLASSES_COMMIT))
 
 # CHECK OF THE COUNT
 # The small case must pass with its known count, and every bad input must
