@@ -14,3 +14,12 @@ For the top's final runs, slack from run 32 on is the sign-off command's
 (``--only`` the timing checks, or the whole run for run 34), and that of
 runs 30 and 31 is the flow's after the routed ECO. ``signoff.csv`` holds
 the figures that whole sign-off runs wrote with ``--record``.
+
+Runs 35 to 39 of the top and the partitions' runs of the same series are
+recorded in ``efb_clock_sinks.rst`` (the core clock over every sink, the
+partitions' port buffers and sign-off) and ``efb_top_overflow.rst`` (the
+dispatch's bus drivers and the global-route overflow). Their slack is the
+flow's final report for run 36, and the sign-off command's for runs 38 and
+39 and for the partitions' whole runs. ``top_base_trial_40`` was a trial in
+a build folder of its own and is not a layout of the project.
+

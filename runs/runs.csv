@@ -91,3 +91,4 @@ top_base_final_37,efb_top,5_1_grt,,,,174,,,,efb_top_overflow.rst
 top_narrow_final_37,efb_top,5_1_grt,,,,231,,,,efb_top_overflow.rst
 top_base_final_38,efb_top,6_final,6.1,0,10.4,88,,,,efb_top_overflow.rst
 top_narrow_final_38,efb_top,6_final,20.8,0,9.5,89,,,,efb_top_overflow.rst
+top_base_trial_40,efb_top,5_1_grt,,,,98,,,,efb_top_overflow.rst
