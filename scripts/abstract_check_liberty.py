@@ -176,7 +176,7 @@ def compare_corner(liberty, arcs, corner, tolerance, relative, report):
     # largest difference and whether the view errs on the safe side.
     for (name, kind, side), (count, largest, where) in sorted(beyond.items(), key=lambda item: (item[0][2] != "optimistic", -abs(item[1][1]))):
         failures.append(f"{corner}: {name} {kind} {largest:+.2f} ps ({side}), {count} of its points beyond "
-                        f"{tolerance + relative * 0:.2f} ps, largest {where}")
+                        f"the tolerance, largest {where}")
     sides = collections.Counter(side for (_, _, side) in beyond)
     report.append(f"{corner:8} {len(beyond)} port arcs beyond the tolerance: {sides['optimistic']} optimistic, "
                   f"{sides['pessimistic']} pessimistic")
@@ -283,10 +283,8 @@ def main():
 
     for line in report:
         print(line)
-    for failure in failures[:50]:
+    for failure in failures:
         print(f"FAIL {failure}")
-    if len(failures) > 50:
-        print(f"FAIL and {len(failures) - 50} more")
     print(f"{args.cell}: Liberty {'FAIL' if failures else 'PASS'} "
           f"(tolerance {args.tolerance_ps} ps + {args.tolerance_relative * 100:g}%)")
     return 1 if failures else 0

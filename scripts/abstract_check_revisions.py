@@ -29,6 +29,11 @@ def edge_pins(macro):
     return pins
 
 
+def describe(pin):
+    edge, layer, rect = pin
+    return f"{edge} {layer} ({' '.join(f'{value * GRID:g}' for value in rect)})"
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("base")
@@ -55,8 +60,8 @@ def main():
             names = [name for name in common if base[name][0] == edge]
             moved = [name for name in names if narrow[name] != base[name]]
             results.append((not moved and bool(names), f"{edge}: {len(names)} pins, {len(moved)} moved or on another layer"
-                            + (f": {moved[0]} {base[moved[0]][1]} {base[moved[0]][2]} against "
-                               f"{narrow[moved[0]][0]} {narrow[moved[0]][1]} {narrow[moved[0]][2]}" if moved else "")))
+                            + (f": {moved[0]} {describe(base[moved[0]])} in the base, "
+                               f"{describe(narrow[moved[0]])} in the narrow revision" if moved else "")))
         base_east = sorted((base[name][2][1], name) for name in common if base[name][0] == "east")
         narrow_east = sorted((narrow[name][2][1], name) for name in common if narrow[name][0] == "east")
         base_order = [name for _, name in base_east]
