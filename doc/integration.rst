@@ -53,18 +53,21 @@ Clocks
 
 The block crosses between the two clocks inside, so the GPU needs no phase
 or frequency relation between them. The ``core_clk`` pin lies at the
-south-west corner, where the GPU's clock spine should arrive. Each clock pin
-is characterized with a ``BUFx4_ASAP7_75t_R`` driver, and the constraints
+south-west corner, where the GPU's clock spine should arrive. The block's
+sign-off times each clock pin with a ``BUFx4_ASAP7_75t_R`` driver, but the
+Liberty views are written without a driver on the clock pins, so that the
+GPU's own clock buffer is not counted twice into every arc. The constraints
 keep 27 ps of setup and 10 ps of hold uncertainty for what the clock brings
 from outside.
 
 The port budgets below count from the mean clock arrival at the block's
 registers, so the GPU must balance its interface registers to the block's
-insertion delay. Flat across the hierarchy, the block's flops see
-``core_clk`` at most 582.9 ps (base) and 573.6 ps (narrow) after the pin at
-the slow corner, with 93.6 ps and 83.4 ps of skew (``top_*_final_34``). The
-other corners are given in :doc:`floorplan` (Clock). The insertion delay of
-``fabric_clk`` was not reported.
+insertion delay. Flat across the hierarchy, every sink of ``core_clk``
+(flops and SRAM clock pins) sees the clock at most 574.8 ps (base) and
+572.1 ps (narrow) after the pin at the slow corner, with 94.7 ps and
+94.2 ps of skew (``top_*_final_39``). At the fast corner the figures are
+399.2 ps and 94.9 ps (base), 382.5 ps and 83.3 ps (narrow). The insertion
+delay of ``fabric_clk`` was not reported.
 
 Resets and start-up
 -------------------
@@ -446,3 +449,107 @@ these apply to both.
   density and dynamic drop were not checked.
 - Scan capture (``test_mode`` at 1, ``scan_en`` at 0) has no constraints
   and was not timed. The top's chain lengths are derived, not traced.
+
+Abstract check and acceptance
+-----------------------------
+
+Before an abstract is accepted, ``make -f flow/efb_top/top.mk
+abstract-check-VARIANT`` checks one revision's hand-off (``make -f
+flow/efb_top/top.mk handoff`` builds it), and ``abstract-check-efb_slice``
+and ``abstract-check-efb_resolve`` check the partitions' views as the top
+reads them. Every part runs, and the target fails if any part fails or
+cannot run. ``test-abstract-check`` shows each part failing on a spoiled
+copy (16 cases in ``tests/cases/abstract_check/``).
+
+- LEF against the routed DEF and the GDS: the outline, every pin's name,
+  direction, layer and shape, an obstruction over the whole outline outside
+  the pins (M1 to M6 in a partition, M1 to M9 at the top), and the supply
+  straps (M9, 4 um wide on a 50 um pitch at the top, VSS 5.4 um west of
+  VDD).
+- Liberty against the layout: the level's routed netlist and extraction are
+  timed one corner a session, and each input's setup and hold arc and each
+  output's early and late clock-to-output arc is compared with the view at
+  three breakpoints (0 ps and 40 ps of slew, and the load nearest 10 fF).
+  The ports of the Liberty, the LEF and the netlist must agree in direction
+  and width.
+- Trial integration: a parent session reads the kit, the LEF and the
+  Liberty, places the block 10 um inside a parent outline, ties every pin
+  to a parent port and times it at the budgets above with propagated clocks.
+  It must show no unlinked pin, no unconstrained port and no negative slack.
+- Revisions: the narrow abstract keeps the base's north, west and south pins
+  in position and layer, and its east pins in order.
+
+Both timers read the same tables, netlist, extraction and constraints at
+breakpoints, so a sound view differs from the layout only by rounding and
+by how the two reduce wire delay: 0.33 ps at most on the slice over some
+6,000 arc points a corner. The tolerance is 1 ps for every arc and either
+sign. That is three times what a sound view shows, a fifth of the 5 ps of
+hold margin that the top's routed repair keeps, and a tenth of the faults
+the check is there to find (a view one repair buffer stale, about 20 ps, or
+written with the clock driver, about 25 ps). The difference did not grow
+with the size of the arc, so there is no relative term.
+
+Results on ``slice_final_05``, ``resolve_final_06`` and ``top_*_final_39``
+(``runs/abstract_check.rst``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - LEF
+     - Liberty, slow corner
+     - Trial, setup / hold at slow, typical, fast (ps)
+     - Revisions
+   * - ``efb_slice``
+     - 25 of 25
+     - pass, largest difference 0.33 ps
+     - +25.2 / +35.0, +88.7 / +19.9, +117.5 / +11.4
+     - not applicable
+   * - ``efb_resolve``
+     - 25 of 25
+     - fail: ``axi_wready`` and ``axi_awready``, the view up to 5.56 ps pessimistic
+     - +40.6 / +41.4, +94.4 / +26.8, +123.2 / +16.5
+     - not applicable
+   * - ``efb_top`` base
+     - 29 of 29
+     - fail: 102 port arcs, 5 of them optimistic by up to 5.06 ps
+     - +54.1 / +55.4, +145.4 / +34.4, +182.2 / +23.3
+     - 9 of 9
+   * - ``efb_top`` narrow
+     - 29 of 29
+     - fail: 93 port arcs, 2 of them optimistic by up to 3.65 ps
+     - +57.5 / +48.6, +155.1 / +25.4, +199.4 / +15.4
+     - 9 of 9
+
+The top's pessimistic arcs are the AHB-Lite inputs and ``fabric_rst_n`` (up
+to 20.4 ps of hold), ``quad0_data[551:558]`` (14 to 16 ps) and some valid
+and ready pins (5 to 10 ps). The optimistic ones are the late
+clock-to-output arcs of the outputs gated by a reset synchronizer
+(``quad0_ready``, ``quad1_ready``, ``rast_valid``, ``axi_awvalid`` and
+``axi_bready`` in the base, ``axi_wvalid`` and ``axi_awvalid`` in the
+narrow revision). Their cause was not found, and the views are handed over
+with these figures. The views cover functional mode only, so the shift
+mode is not checked here, and the clock pins' own arcs are not compared.
+
+The abstract is handed over with these results. The GPU's top-level owner
+decides its acceptance, and this checklist is what we ask the owner to go
+through:
+
+#. Each hand-off folder holds its 11 files and ``MANIFEST.txt``;
+   ``sha256sum`` matches the manifest, which names the layout run and the
+   commit.
+#. ``abstract-check-VARIANT`` ends PASS, or every FAIL line is read and
+   accepted by port, with its figure. No optimistic difference beyond 1 ps
+   is accepted without a timing margin of the GPU's own on that port.
+#. The block is timed with propagated clocks and with the 5% early and late
+   derates on the block instance. With an ideal clock the view's clock
+   path drops out of every arc.
+#. The port budgets count from the block's mean clock arrival, not from the
+   pin. The trial took the middle of the view's clock paths: 483.8 ps
+   (``core_clk``) and 170.9 ps (``fabric_clk``) for the base at the slow
+   corner, 481.3 ps and 97.7 ps for the narrow revision.
+#. ``core_rst_n`` is bounded by one core period with hold cut, as the
+   block's constraints do, and not timed by the view's arcs.
+#. The tied AXI4 outputs are constants. Scan shift is timed flat.
+#. Where the GPU's router cannot reach a pin under the obstruction, the
+   obstructions are cut at the pins first; this was not tried here.
