@@ -375,7 +375,11 @@ early by more than 15 ps with a chain of delay buffers, towards the latest
 partition. The raw quad registers aim 35 ps early, because their inputs
 have no hold budget against the mean clock arrival, and the registers that
 drive the AXI4 outputs aim 20 ps late for the same reason on the output
-side. The rasterizer bus registers have a tap of their own, in their
+side. So does the south strip's own tap, which clocks the AXI4 valid and
+ready pin registers: its chain of 16 delay buffers shrinks more than the
+trunk at the fast corner, where those registers came out 54 ps early in
+``top_base_final_39``, over the 45 ps that sign-off allows a port register.
+The rasterizer bus registers have a tap of their own, in their
 middle, so that the balance holds them at the mean: on the band's tap they
 came out 52 ps early (``top_base_final_29``).
 

@@ -195,11 +195,16 @@ dict for {buffer latency} $latencies {
 # registers stay at the mean: their inputs fan out to 257 registers, and
 # 40 ps early they missed setup by 47 ps (top_*_final_20), while hold
 # buffers on five inputs cost little.
+# The south strip's own tap, which clocks the AXI4 valid and ready pin
+# registers and their synchronizers, aims 20 ps late as well: its chain of
+# 16 delay buffers shrinks more than the trunk at the fast corner, and at the
+# mean aim those registers came 54 ps early there, over the 45 ps that
+# sign-off allows (top_base_final_39).
 proc group_aim { buffer aim } {
   if { [string match clkbuf_tap_raw_* $buffer] || [string match u_port?.u_raw_gate.* $buffer] } {
     return [expr { $aim - 35.0 }]
   }
-  if { $buffer eq "clkbuf_tap_south_out" || [string match u_axi_slice.* $buffer] } {
+  if { $buffer in {clkbuf_tap_south_out clkbuf_tap_south} || [string match u_axi_slice.* $buffer] } {
     return [expr { $aim + 20.0 }]
   }
   return $aim
