@@ -82,6 +82,13 @@ tracks: the west end still held 48 of them, with 423 repair buffers and
 202 gates there, and the north strip took more. So the hold buffers are not
 what fills the channel's west end, and the trial was dropped.
 
+Run 40 of the base, which aims the south strip's tap 20 ps late to mend a
+port skew miss of run 39 (``runs/efb_top_signoff.rst``), took one more
+delay buffer on that tap, and the repairs that followed ended at 126 tracks
+over; the narrow revision, rebuilt the same way, ended at 1,223, with 3.7%
+of the die over capacity at the channel's west end, and detailed routing
+still cleared it. The overflow moves this much with one clock buffer.
+
 What is open
 ------------
 

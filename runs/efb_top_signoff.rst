@@ -201,3 +201,46 @@ the cells' own spacing at abutment (M1.S.2, LIG, V0, V1). The windows' own files
 held GCUT.AUX.1, M4.W.5 and M5.W.5 markers, on shapes cut at a window's
 edge (a cell's gate cut without its gate, a via's pad without its wire);
 the check did not count them. The figures went to ``runs/signoff.csv``.
+
+Runs 35 to 40
+-------------
+
+Runs 35 to 39 took the partitions' new clock trees and port buffers and the
+dispatch's bus drivers (``runs/efb_clock_sinks.rst``,
+``runs/efb_top_overflow.rst``). Run 39 rebuilt run 38 after an edit to the
+RTL's assertions alone, from the same netlists, and reproduced it. Both
+revisions of run 39 went through the whole sign-off at commit a7894b6, on
+7 cores each, started once both partitions had passed theirs.
+
+.. code-block:: text
+
+   FAIL  clocks       15 of 16 items passed, 3100 s
+           fail port_skew/func/FF/core_clk: 0.053754 ns (at most 0.04545),
+           u_axi_slice.w_valid$_SDFFE_PP0P_/CLK at 0.3237, mean 0.3775; 22 of 1499 port registers over
+
+The base failed ``clocks`` at the fast corner. The 22 registers are the
+AXI4 valid and ready pin registers and their reset synchronizers, all on
+the south strip's own tap, which the balance pads with 16 SLVT delay
+buffers to the mean arrival at the slow corner. That chain shrinks more
+than the trunk at the fast corner, where the registers sat 45 to 54 ps
+ahead of the mean (377.5 ps). Run 34 had passed with the same tap a few ps
+inside the bound. The base's run was stopped in its DRC deck after every
+other check had passed (26 checks, setup +6.1 ps, hold +10.4 ps, drop
+1.73% and 1.32%), to give the narrow revision's run the cores.
+
+The south strip's tap now aims 20 ps late, as the AXI4 output registers
+already did. Run 40 rebuilt both revisions with it, in a build folder of
+their own:
+
+=======================  ==========================================  ================  ====================
+Run                      Sign-off with --only                        Setup, hold (ps)  Flat skew, SS and FF
+=======================  ==========================================  ================  ====================
+``top_base_final_40``    clocks, slack, electrical, crossings: pass  +19.4, +9.8       96.3 and 83.5 ps
+``top_narrow_final_40``  slack, electrical: pass                     +27.7, +7.8       99.0 and 78.8 ps
+=======================  ==========================================  ================  ====================
+
+Run 40 took one more delay buffer on the south tap. The base then ended
+global routing 126 tracks over (88 in run 39) and the narrow revision
+1,223 (89), 3.7% of the die over capacity at the west end of the upper
+channel; detailed routing cleared both, with no violation. Neither has had
+a whole run, and the narrow revision's slow-corner skew leaves 1 ps.
