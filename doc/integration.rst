@@ -417,34 +417,29 @@ Known weaknesses
 Both revisions share the synthesized netlist and the partitions, so most of
 these apply to both.
 
-- The top is not signed off. The whole sign-off runs of
-  ``top_base_final_34`` and ``top_narrow_final_34`` (commit ecafeb0) ended
-  ``SIGNOFF FAIL``, 28 checks passed, with ``levels`` failed because the
-  partitions' reports predated the reset synchronizer's RTL edit. The
-  partitions were signed off again at commit 27e06f5, and ``levels`` alone
-  then passed, but no whole top run has followed. The slice's clock tree
-  has changed since (commit 428b0ac), and every figure here is from the
-  runs named, before that change.
-- Slack at sign-off is small, with setup +14.2 ps and hold +10.1 ps (base),
-  +15.1 ps and +7.1 ps (narrow), over every mode and corner. The slice's
-  own hold slack is +0.004 ps (``slice_final_02``).
-- The quad inputs have no hold margin against the mean clock arrival. Hold
-  repair put 15,532 buffers into the base top and 14,711 into the narrow
-  one, 11,330 of the base's in the north strip, most of them on those
-  inputs. A quad input that changes before the block's mean clock arrival
-  breaks hold.
-- The flat insertion delay is 582.9 ps (base) and 573.6 ps (narrow) at the
-  slow corner against a target of 595 ps, and the fast-corner skew is
-  86.4 ps and 85.3 ps against 100 ps (``top_*_final_34``). The SRAMs' clock
-  pins lie at 553 to 611 ps, beside the flops.
-- Global routing ends 39 tracks over in each revision before detailed
-  routing (``top_*_final_34``), at the west end of the upper channel.
-  Detailed routing clears them with no violation.
-- The DRC deck left 290,843 (base) and 273,542 (narrow) markers in 15 rules
-  that stock blocks break too, which sign-off does not judge
-  (``top_*_final_34``).
-- The narrow revision is the denser, at 77.0% utilization against 72.4%,
-  and has the smaller hold slack.
+- The base revision is not signed off. Its whole run of
+  ``top_base_final_39`` failed sign-off's port skew at the fast corner (the
+  AXI4 valid and ready pin registers up to 54 ps ahead of the mean arrival,
+  against 45 ps). The flow was mended and ``top_base_final_40`` passes the
+  clock and timing checks, but has had no whole run. The narrow revision's
+  whole run of ``top_narrow_final_39`` ended ``SIGNOFF PASS efb_top-narrow``. Neither comes
+  from one ``make signoff`` on a clean checkout.
+- Slack at sign-off is small: setup +20.8 ps and hold +9.5 ps in the narrow
+  revision (run 39), +19.4 ps and +9.8 ps in the base (run 40), over every
+  mode and corner.
+- The clock targets hold over every sink with little margin: 94.9 ps of
+  skew at the fast corner of the base (run 39), and 99.0 ps at the slow
+  corner of the narrow revision of run 40, against 100 ps.
+- The quad inputs and the banks' inputs carry most of the 59,366 hold
+  buffers of the block. A quad input that changes before the block's mean
+  clock arrival breaks hold.
+- Global routing ends 88 and 89 tracks over before detailed routing
+  (run 39), and 126 and 1,223 in run 40, at the west end of the upper
+  channel and in the north strip. Detailed routing clears it with no
+  violation.
+- The top's Liberty views differ from the layout's own timing on about 100
+  port arcs, five of them optimistic by up to 5.06 ps (Abstract check,
+  below).
 - Power and drop rest on one workload at the typical corner. Current
   density and dynamic drop were not checked.
 - Scan capture (``test_mode`` at 1, ``scan_en`` at 0) has no constraints

@@ -48,16 +48,16 @@ efb_top-base,wire_length_um,1.5087e+06
 efb_top-narrow,bench_blended_pixels_per_cycle,4.055
 efb_top-narrow,bench_resolve_cycles,512
 efb_top-narrow,bench_unblended_pixels_per_cycle,8
-efb_top-narrow,cell_area_um2,7431.38
+efb_top-narrow,cell_area_um2,7222.23
 efb_top-narrow,core_area_um2,188522
 efb_top-narrow,die_area_um2,192321
 efb_top-narrow,excepted_endpoints,4030
 efb_top-narrow,exceptions,23
-efb_top-narrow,hold_slack_ns,0.007098
+efb_top-narrow,hold_slack_ns,0.009508
 efb_top-narrow,max_delays_ns,2.272
 efb_top-narrow,period_ns,0.909
-efb_top-narrow,power_mw,273.675
-efb_top-narrow,setup_slack_ns,0.015086
+efb_top-narrow,power_mw,273.409
+efb_top-narrow,setup_slack_ns,0.020763
 efb_top-narrow,synth_cells,24201
 efb_top-narrow,timed_endpoints,41644
-efb_top-narrow,wire_length_um,1.46211e+06
+efb_top-narrow,wire_length_um,1.48468e+06

@@ -9,26 +9,34 @@ ASAP7 at 1.1 GHz (909 ps) at SS, 0.63 V, 100 C, built as a top level with two
 hardened partitions: `efb_slice`, placed four times, and `efb_resolve`,
 placed once. It is delivered in two outline revisions, base and narrow.
 
-![Top level, base revision, routed (top_base_final_34): cells and clock wires, without fill](doc/images/efb_top_routed.png)
+![Top level, base revision, routed (top_base_final_39): cells and clock wires, without fill](doc/images/efb_top_routed.png)
 
-**Status: the partitions are signed off, and the top (run 34) passes every
-check of its whole sign-off in both revisions, DRC included, but for
-`levels`.** The whole runs of `top_base_final_34` and
-`top_narrow_final_34` (at commit ecafeb0) end `SIGNOFF FAIL`, 28 checks
-passed, with `levels` failed: the partitions' own sign-off reports
-predated the reset synchronizer's RTL edit, a file in every level's source
-list that no partition instantiates. The partitions were then signed off
-again on the same layouts (`SIGNOFF PASS efb_slice`, `SIGNOFF PASS
-efb_resolve`, at commit 27e06f5), and `levels` alone then passes on both
-revisions (`signoff run signoff/efb_top.toml --only levels`). A whole top
-run after that is the step to `SIGNOFF PASS`; it takes about three hours,
-most of it in the DRC deck. The flat clock and timing targets are met at every corner. Global
-routing still ends 39 tracks over before detailed routing (open items).
-The RTL was frozen at commit 9715281 and changed once since, in the reset
-synchronizer (commit bc672c2, with its reason under RTL freeze in the
-specification); the testbench is that of commit bb96db8, the partitions'
-layouts come from the flow of commit 2197a83, and the top's from the flow
-of commit 3984bb9.
+**Status: the partitions and the narrow revision of the top pass their whole sign-off; the base revision does not yet.** The partitions
+pass their whole sign-off (`SIGNOFF PASS efb_slice` on `slice_final_05`,
+`SIGNOFF PASS efb_resolve` on `resolve_final_06`, at commit a7894b6).
+The top's whole sign-off of run 39 (at commit a7894b6, on the layouts of
+the flow of commit dc7a6cb) ends `SIGNOFF PASS efb_top-narrow` in the narrow revision
+(29 checks passed, DRC and LVS among them). In the base revision it failed `clocks`: 22 of the 1,499
+port registers, the AXI4 valid and ready pin registers and their reset
+synchronizers, came up to 54 ps early at the fast corner, against the 45 ps
+allowed a port register; that run was stopped in its DRC deck, with every
+other check passed. The flow now aims the south strip's tap 20 ps late
+(commit 1ba506f), and run 40 of the base passes `clocks`, `slack`,
+`electrical` and `crossings` and the flat check, but has had no whole run,
+so the base is not signed off. The flat clock
+targets now hold over every sink of `core_clk`, the SRAM clock pins
+included, at every corner of both revisions. Every own check passes on
+run 39 but the IR budget over the levels, which reads each level's sign-off
+report and found none for the base's stopped run (the narrow revision's
+sums are 2.24% and 2.12% of 3%). Global routing still ends 88 and 89 tracks over before detailed
+routing (open items). These figures come from runs made stage by stage in a
+working build; the one `make signoff` from a clean checkout that signs the
+block off has not been run yet. The RTL was frozen at commit 9715281 and
+changed twice since, both listed under RTL freeze in the specification:
+the reset synchronizer (commit bc672c2) and the assertions' reset flag
+(commit daa4c6e, no netlist change). The partitions' layouts come from the
+flow of commit 9393e49 and the top's from that of commit dc7a6cb, both
+built with the RTL of commit daa4c6e.
 
 ## Targets and results
 
@@ -42,85 +50,93 @@ the partitions by their Liberty views.
 | Unblended fill | 8 pixels per cycle | 8.000 | bench `workload` |
 | Blended fill | 4 pixels per cycle | 4.055 | bench `workload` |
 | Tile resolve | 512 cycles | 512 | bench `workload` |
-| Core clock, slice | 909 ps | +21.6 ps setup, +0.004 ps hold at sign-off | `slice_final_02` |
-| Core clock, resolve | 909 ps | +11.1 ps setup, +2.5 ps hold at sign-off | `resolve_final_03` |
-| Core clock, top | 909 ps | +14.2 ps setup, +10.1 ps hold (base); +15.1 ps, +7.1 ps (narrow), at sign-off in every mode and corner | `top_base_final_34`, `top_narrow_final_34` |
-| Placed timing, top | within about 5% of the period (-45 ps) | +59.2 ps (base), +38.5 ps (narrow), TNS 0, with ideal clocks after the placement repair | placement of `top_*_final_31`, which runs 32 to 34 kept |
+| Core clock, slice | 909 ps | +15.8 ps setup, +7.1 ps hold at sign-off | `slice_final_05` |
+| Core clock, resolve | 909 ps | +19.9 ps setup, +6.0 ps hold at sign-off | `resolve_final_06` |
+| Core clock, top | 909 ps | narrow, run 39, whole run: +20.8 ps setup, +9.5 ps hold; base: +6.1 ps setup, +10.4 ps hold in run 39 (whole run, `clocks` failed), +19.4 ps and +9.8 ps in run 40 (`--only clocks,slack,electrical,crossings`, all passed); every mode and corner | `top_base_final_39`, `top_narrow_final_39` |
+| Placed timing, top | within about 5% of the period (-45 ps) | +66.3 ps (base), +54.1 ps (narrow), TNS 0, with ideal clocks after the placement repair | `top_*_final_39` |
 | Fabric clock, scan shift | 2.0 ns asynchronous, 100 MHz | met at sign-off at every level (shift mode, 10 ns) | as above |
-| Utilization | slice 53%, resolve 52% at the floorplan | 53.0%, 52.0% at the floorplan; 56.7% and 58.7% routed | `slice_final_02`, `resolve_final_03` |
-| Plain top channels | at most 12 um | 11.88 um and 11.96 um | every top run |
-| SLVT | at most 35% of cells | slice 7.3%, resolve 4.8%, top 8.4% (base) and 7.2% (narrow), in the final netlists | final runs above |
-| Insertion delay, skew | at most 595 ps and 100 ps, flat | flops of every level, flat, at the slow, typical and fast corners: 582.9, 450.5 and 392.6 ps with 93.6, 72.4 and 86.4 ps of skew (base); 573.6, 450.2 and 394.5 ps with 83.4, 68.9 and 85.3 ps (narrow); the SRAMs' clock pins are reported apart | `make -f flow/efb_top/top.mk top-flat-VARIANT` on `top_*_final_34` |
-| Static IR drop | top 2.0%, partitions 1.0% | slice 0.58%, resolve 0.38%; top 1.73% (VDD) and 1.32% (VSS) at sign-off in both revisions, each bump fed over its pad | `slice_final_02`, `resolve_final_03`, `top_*_final_34` |
-| Pins between revisions | no north, west or south pin moved | 0 moved | `top-pins-check` in CI (`top-floorplan-check`) and on the floorplans of run 34 |
-| Cells | about 130,000 placed | synthesized: slice 29,726 (x4), resolve 10,775, top 22,971, 152,650 in all; placed and routed: slice 43,825, resolve 17,958, top 57,736 (base) and 56,607 (narrow), without taps and fill | synthesis of commit 6cd4eb6 (top: bc672c2), final runs |
-| Scan | 8 chains a slice, 6 in the resolve, 6 at the top (one on `fabric_clk`) | 44 chains, 43,224 scan flops; the shift test passes on the slice (8 x 981), the resolve (6 x 601) and the flat top of both revisions | `make -f tests/scan/scan.mk scan-shift` on the final netlists (tops of run 34) |
-| Four-state reset check | no control output unknown after reset | passes on the RTL (in CI) and on the partitions' and both flat tops' final netlists | `make -f tests/xcheck/xcheck.mk xcheck xcheck-top-base xcheck-top-narrow` (tops of run 34) |
-| Coverage | 90% of lines and branches, in CI | 99.2% of lines, 98.9% of branches | CI, `function-efb_top` |
-| Sign-off | SIGNOFF PASS at every level, both revisions | `efb_slice` PASS, `efb_resolve` PASS; `efb_top-base` and `efb_top-narrow` (run 34): SIGNOFF FAIL, 28 checks passed (DRC, LVS, slack, clocks, electrical, IR among them), `levels` failed on the partitions' reports predating an RTL edit | `runs/signoff.csv`, `runs/efb_top_signoff.rst` |
+| Utilization | slice 53%, resolve 52% at the floorplan | 53.0%, 52.0% at the floorplan; 57.1% and 58.8% routed | `slice_final_05`, `resolve_final_06` |
+| Plain top channels | at most 12 um | 11.88 um and 11.96 um | every top run, `check-top-floorplan-VARIANT` |
+| SLVT | at most 35% of cells | slice 7.3%, resolve 5.3%, top 8.7% (base) and 13.7% (narrow), in the final databases | `make cell-classes` on the runs above |
+| Insertion delay, skew | at most 595 ps and 100 ps over every sink of `core_clk` | flat, flops and the 34 SRAM clock pins together, at the slow, typical and fast corners: 574.8, 447.8 and 399.2 ps with 94.7, 74.5 and 94.9 ps of skew (base); 572.1, 437.7 and 382.5 ps with 94.2, 69.9 and 83.3 ps (narrow); the SRAM pins alone reach 566.7 and 564.0 ps | `make -f flow/efb_top/top.mk top-flat-VARIANT` on `top_*_final_39` |
+| Static IR drop | top 2.0%, partitions 1.0%, 3% in all | slice 0.51%, resolve 0.39%; top 1.73% (VDD) and 1.32% (VSS) in both revisions, each bump fed over its pad; partition plus top at most 2.24% | `slice_final_05`, `resolve_final_06`, `top_*_final_39` |
+| Global routing | no overflow before detailed routing | 88 tracks (base) and 89 (narrow) over, cleared by detailed routing; slice 46, resolve 15, cleared | `top_*_final_39`; pending in `signoff/pending` |
+| Pins between revisions | no north, west or south pin moved | 0 moved | `top-pins-check` in CI and on the floorplans of run 39 |
+| Cells | about 130,000 placed | 250,474 placed and routed without taps and fill (slice 43,838 x4, resolve 17,660, top 57,462 in the base; 244,873 with the narrow top at 51,861), nearly twice the estimate: hold repair 59,366 (bank inputs 17,940, quad inputs 14,598, scan links 13,136), setup repair 24,805, slew and load repair 5,506, port buffers 7,185, clock tree 2,417, on 153,880 synthesized | `make cell-classes` on the final databases of the runs above; the Sizes section of the specification has the tables |
+| Scan | 8 chains a slice, 6 in the resolve, 6 at the top (one on `fabric_clk`) | 44 chains, 43,224 scan flops; the shift test passes on the slice (8 x 981), the resolve (6 x 601) and the flat top of both revisions | `make -f tests/scan/scan.mk scan-shift` on the final netlists of run 39 |
+| Four-state reset check | no control output unknown after reset | passes on the RTL (in CI) and on both flat tops' final netlists | `make -f tests/xcheck/xcheck.mk xcheck xcheck-top-base xcheck-top-narrow` on run 39 |
+| Coverage, mutants | 90% of lines and branches, in CI | 99.2% of lines, 99.2% of branches; mutants 30 of 30 over all modules and 20 of 20 in control logic | CI, `function-efb_top`; whole runs of run 39 |
+| Sign-off | SIGNOFF PASS at every level, both revisions | `efb_slice` PASS, `efb_resolve` PASS (whole runs at commit a7894b6); `efb_top-narrow` (run 39): SIGNOFF PASS, 29 checks passed; `efb_top-base`: run 39 failed `clocks` (port skew at the fast corner), run 40 passed the checks it ran, no whole run; not from one `make signoff` on a clean checkout | `runs/signoff.csv`, `runs/efb_top_signoff.rst` |
 
 ### Per level
 
 | Level | Stage | WNS (ps) | TNS (ns) | Hold (ps) | GRT overflow | DRC | Area (um2) | Utilization | Latency, skew | IR drop | Verdict |
 |---|---|---|---|---|---|---|---|---|---|---|---|
-| `efb_slice` | GDS | +21.6 | 0 | +0.004 | 46 tracks, cleared | 0 | 17,579 | 56.7% | 276 ps, 42 ps | 0.58% | PASS |
-| `efb_resolve` | GDS | +11.1 | 0 | +2.5 | 10 tracks, cleared | 0 | 5,776 | 58.7% | 207 ps, 14 ps | 0.38% | PASS |
-| `efb_top` base | GDS | +14.2 | 0 | +10.1 | 39 tracks, cleared | 0 (deck) | 7,732 in cells (die 204,600) | 72.4% | 582.9 ps, 93.6 ps flat | 1.73% | FAIL: `levels` only |
-| `efb_top` narrow | GDS | +15.1 | 0 | +7.1 | 39 tracks, cleared | 0 (deck) | 7,565 in cells (die 192,321) | 77.0% | 573.6 ps, 83.4 ps flat | 1.73% | FAIL: `levels` only |
+| `efb_slice` | GDS | +15.8 | 0 | +7.1 | 46 tracks, cleared | 0 | 17,582 | 57.1% | 272 ps, 66 ps | 0.51% | PASS |
+| `efb_resolve` | GDS | +19.9 | 0 | +6.0 | 15 tracks, cleared | 0 | 5,764 | 58.8% | 209 ps, 23 ps | 0.39% | PASS |
+| `efb_top` base | GDS | +6.1 (run 39), +19.4 (run 40) | 0 | +10.4, +9.8 | 88 tracks (run 39), 126 (run 40), cleared | not finished (run 39) | die 204,597; cells not measured (run stopped) | not measured | 574.8 ps, 94.7 ps flat, every sink | 1.73% | FAIL: `clocks` (run 39); run 40 not run whole |
+| `efb_top` narrow | GDS | +20.8 | 0 | +9.5 | 89 tracks, cleared | 0 (deck) | 7,222 in cells, die 192,321 | 76.9% | 572.1 ps, 94.2 ps flat, every sink | 1.73% | PASS (run 39) |
 
-Latency and skew of a partition are its own tree at sign-off (its registers
-only); the top's are flat across the hierarchy (every flop of every level,
-the SRAMs' clock pins apart), at the slow corner. The top's slack, IR and
-DRC figures are the sign-off command's, from the whole runs of
-`top_*_final_34` at commit ecafeb0; the overflow is the global router's
-before detailed routing.
+Area counts cells and SRAMs without taps. Latency and skew of a partition
+are its own tree at sign-off (its registers only); the top's are flat
+across the hierarchy over every sink, at the slow corner. The top's slack,
+IR and DRC figures are the sign-off command's, from the whole runs of
+`top_*_final_39`; the overflow is the global router's before detailed
+routing.
 
 ## Open items
 
-- The top's whole runs of run 34 fail `levels` only, because the partitions'
-  sign-off reports predated the reset synchronizer's edit. The partitions
-  pass their own whole runs again, and `levels` alone then passes on both
-  revisions, but a whole top run on the fresh partition reports has not
-  been run, so the top is not signed off.
-- Global routing still ends 39 tracks over in each revision
-  (`top_*_final_34`) before detailed routing, which clears them. The
-  requirement is none. The first runs with the stock tree overflowed by
-  464,107 and 212,565 tracks; the north-strip datapath bands and the south
-  strip brought that to 86 and 126 (run 29), and the upper channel's
-  density limit and a final full global route to 30 and 47 (run 32) and 39
-  and 39 (run 34). What is left lies at the west end of the upper channel
-  (x = 110 to 140 um), where repair buffers on the west band's long nets
-  crowd 795 cells into 30 x 12 um (`top_base_final_32`). It is listed in
-  `signoff/pending` as `own:route_overflow`.
-- Hold repair puts 15,532 buffers into the base top and 14,711 into the
-  narrow one, 11,330 of the base's in the north strip, most of them on the
-  quad inputs. Those inputs have no hold margin against the mean arrival,
-  and the 5% derates on the clock paths cost some 40 ps at the fast corner.
+- The base revision is not signed off. Its whole run of run 39 failed
+  `clocks` on the port registers' skew at the fast corner (54 ps against
+  45 ps). The mended flow (run 40) passes that check and the timing checks,
+  but its whole run, three hours, has not been made. The signed-off narrow
+  revision is run 39, built before that change; rebuilt with it (run 40),
+  it passes slack and electrical and routes clean, but went from 89 to
+  1,223 tracks over at global routing (`runs/efb_top_signoff.rst`).
+- One `make signoff` from a clean checkout, which is what signs the block
+  off, has not been run. It takes about four hours (Use, below).
+- Global routing ends 88 and 89 tracks over (run 39), 126 in run 40 of the
+  base, against none; detailed routing clears every one. It sits at the
+  west end of the upper channel and in the north strip beside the vertical
+  channel, and it moves a great deal with small changes in the repairs.
+  Three different attempts and a trial missed it
+  (`runs/efb_top_overflow.rst`), and it stays in `signoff/pending` as
+  `own:route_overflow`.
+- The placed count is nearly twice the estimate of 130,000 cells: 250,474
+  in the base, with 59,366 hold buffers. Hanging the SRAMs one tree level
+  higher did not reduce the bank inputs' hold buffers, because at the fast
+  corner, where hold is judged, the SRAM clock hardly moved
+  (`runs/efb_clock_sinks.rst`).
+- The clock targets hold over every sink with little to spare: 94.9 ps of
+  skew at the fast corner of the base against 100 ps (run 39), and 99.0 ps
+  at the slow corner of the narrow revision of run 40.
+- The abstract check fails in its Liberty part on the resolve and on both
+  top revisions: the top's views differ from the layout's timing on about
+  100 port arcs, five of them optimistic by up to 5.06 ps
+  (`runs/abstract_check.rst`, integration notes). Release 1.0 has not been
+  made.
 - The router's own timing is optimistic against sign-off in two places,
   which the routed ECO works round (`tools/README.rst`): it puts no edge on
   nets held by case analysis (the scan enable and test-mode trees), and it
   read the AXI4 W inputs' fanout 19 to 28 ps faster than sign-off.
-- The SRAMs' clock pins lie at 553 to 611 ps flat at the slow corner, beside
-  the flops' 583 ps at most. The slice hangs them on its register tree, and
-  they are reported apart from the flops.
-- The slice's hold slack at sign-off is 0.004 ps, with no margin for flat
-  timing at the top. Flat timing at the top passes at every corner.
-- Mutants at the top: 30 of 30 over all modules and 19 of 20 in control
-  logic. The survivor, a bank enable held high in a slice, only adds idle
-  reads.
+- Scan capture (`test_mode` at 1, `scan_en` at 0) has no constraints and is
+  not timed.
 
 ## Use
 
 | Command | What it does |
 |---|---|
-| `make ci` | What CI runs (through `.ci/run`): the lock check and the sign-off command's design and bench checks at every level, with coverage and mutants at the top, the reference model's tests, the slice through global placement with its floorplan, constraint and equivalence checks, the early sign-off of the resolve and the top, and the top's floorplans of both revisions with their floorplan, pin-move and bump checks (`top-floorplan-check`) |
+| `make ci` | What CI runs (through `.ci/run`), in three lanes side by side on 14 cores, each step's log in `build/ci/`: the lock check and the sign-off command's design and bench checks at every level, with coverage and mutants at the top, the reference model's tests, the slice through global placement with its floorplan, constraint and equivalence checks, the early sign-off of the resolve and the top, the top's floorplans of both revisions with their floorplan, pin-move and bump checks, and the bad cases of the bank-schedule check, the cell count, the pin tables and the IR budget. About 13 minutes |
+| `make signoff` | Every level from the committed files to GDS, the whole sign-off of each level and revision (`--record`), and our own checks: floorplan targets, flat timing and clock over every sink, scan shift, four-state reset, cell classes and SLVT share, pins and bumps, and the IR budget over the levels. It runs with four jobs at pinned thread counts on 15 cores: both partitions' layouts (8 and 6 threads, a few minutes), their sign-off (4 and 3 cores, about 45 minutes) beside both tops' layouts (4 threads each, about 20 minutes) and the own checks, then both tops' sign-off (7 cores each, about three hours, most of it in the DRC deck). About four hours in all |
 | `make bench` | Every testbench run in Verilator, as the sign-off command runs it |
 | `make sim` | Every testbench run in the simulator |
 | `make model` | The protocol models (needs the Debian package `rumur`; outside CI) |
 | `make -f flow/flow.mk THREADS=8 final-efb_slice` | A partition from synthesis to routed GDS and `final.def` (also `efb_resolve`, and the stages `place-`, `cts-`, `global-route-`, `route-`) |
 | `signoff run signoff/efb_slice.toml` | The whole sign-off of a partition (also `efb_resolve`; `efb_top` with `-D variant=narrow` for the narrow revision) |
-| `make -f flow/efb_top/top.mk THREADS=6 top-views top-final-base top-final-narrow` | The top level with the routed partitions as blocks, to GDS, through the routed timing ECO (`top-eco-VARIANT`); `top-gds-VARIANT` merges the GDS of a layout that does not extract |
-| `make -f flow/efb_top/top.mk top-flat-base handoff` | Flat timing, insertion delay and skew at every corner and mode; the hand-off views of every level |
+| `make -f flow/efb_top/top.mk THREADS=6 top-views top-final-base top-final-narrow` | The top level with the routed partitions as blocks, to GDS, through the routed timing ECO (`top-eco-VARIANT`) |
+| `make -f flow/efb_top/top.mk top-flat-base` | Flat timing, insertion delay and skew over every sink at every corner and mode |
+| `make cell-classes`, `make pin-tables` | Each level's final cells by class, and the integration notes' pin tables from the final DEFs |
+| `make -f flow/efb_top/top.mk handoff` | The hand-off views of every level and revision |
 
 `build/` may be a link to a folder outside the checkout; a clean checkout
 builds into a plain `build/` folder.
