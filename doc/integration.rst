@@ -292,8 +292,7 @@ corner.
      - ``top_narrow_final_39``
 
 The base revision's whole run of run 39 was stopped before its report was
-written, so its power is that of run 34, 274.0 mW (391 mA), on the same
-netlists before this series.
+written, so its power is that of run 34, 274.0 mW (391 mA).
 
 The block's static drop budget is 3% of the supply, counted from the bumps,
 so the package must deliver the nominal supply at every bump. The top's
