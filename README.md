@@ -126,7 +126,7 @@ routing.
 
 | Command | What it does |
 |---|---|
-| `make ci` | What CI runs (through `.ci/run`), in three lanes side by side on 14 cores, each step's log in `build/ci/`: the lock check and the sign-off command's design and bench checks at every level, with coverage and mutants at the top, the reference model's tests, the slice through global placement with its floorplan, constraint and equivalence checks, the early sign-off of the resolve and the top, the top's floorplans of both revisions with their floorplan, pin-move and bump checks, and the bad cases of the bank-schedule check, the cell count, the pin tables and the IR budget. About 13 minutes |
+| `make ci` | What CI runs (through `.ci/run`), in three lanes side by side on 14 cores, each step's log in `build/ci/`: the lock check and the sign-off command's design and bench checks at every level, with coverage and mutants at the top, the reference model's tests, the slice through global placement with its floorplan, constraint and equivalence checks, the early sign-off of the resolve and the top, the top's floorplans of both revisions with their floorplan, pin-move and bump checks, and the bad cases of the bank-schedule check, the cell count, the pin tables and the IR budget. 555 s on an idle machine, about 13 minutes under load |
 | `make signoff` | Every level from the committed files to GDS, the whole sign-off of each level and revision (`--record`), and our own checks: floorplan targets, flat timing and clock over every sink, scan shift, four-state reset, cell classes and SLVT share, pins and bumps, and the IR budget over the levels. It runs with four jobs at pinned thread counts on 15 cores: both partitions' layouts (8 and 6 threads, a few minutes), their sign-off (4 and 3 cores, about 45 minutes) beside both tops' layouts (4 threads each, about 20 minutes) and the own checks, then both tops' sign-off (7 cores each, about three hours, most of it in the DRC deck). About four hours in all |
 | `make bench` | Every testbench run in Verilator, as the sign-off command runs it |
 | `make sim` | Every testbench run in the simulator |
