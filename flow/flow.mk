@@ -74,8 +74,11 @@ $(BUILD)/%/results/1_synth.odb: $(BUILD)/%/synth.v $(ROOT)/constraints/%_func.sd
 	cp -p $(ROOT)/constraints/$*_func.sdc $(call results,$*)/1_2_yosys.sdc
 	$(call orfs,$*) do-1_synth
 
+# The first floorplan step is built on its own: the stage's SDC copies the
+# SDC that step writes, for which the stock makefile has no rule of its own.
 $(addprefix floorplan-,$(LEVELS)): floorplan-%: $(BUILD)/%/results/1_synth.odb
 	@$(call drop_stale,$*)
+	$(call orfs,$*) $(call results,$*)/2_1_floorplan.odb
 	$(call orfs,$*) floorplan
 	$(MAKE) -f $(ROOT)/flow/flow.mk $(call results,$*)/2_floorplan.def
 

@@ -73,7 +73,11 @@ $(TOP_BUILD)/%/results/1_synth.odb: $(TOP_BUILD)/synth.v $(ROOT)/constraints/efb
 	cp -p $(ROOT)/constraints/efb_top_func.sdc $(call top_results,$*)/1_2_yosys.sdc
 	$(call top_orfs,$*) do-1_synth
 
+# The first floorplan and global-route steps are built on their own: the
+# stages' SDCs copy the SDCs those steps write, for which the stock makefile
+# has no rule of its own, so a build from an empty folder stopped there.
 $(addprefix top-floorplan-,$(TOP_VARIANTS)): top-floorplan-%: $(TOP_BUILD)/%/results/1_synth.odb
+	$(call top_orfs,$*) $(call top_results,$*)/2_1_floorplan.odb
 	$(call top_orfs,$*) floorplan
 	$(MAKE) -f $(ROOT)/flow/efb_top/top.mk $(call top_results,$*)/2_floorplan.def
 
@@ -86,6 +90,7 @@ $(addprefix top-cts-,$(TOP_VARIANTS)): top-cts-%: top-place-%
 	$(MAKE) -f $(ROOT)/flow/efb_top/top.mk $(call top_results,$*)/4_cts.def
 
 $(addprefix top-route-,$(TOP_VARIANTS)): top-route-%: top-cts-%
+	$(call top_orfs,$*) $(call top_results,$*)/5_1_grt.odb
 	$(call top_orfs,$*) route
 	$(MAKE) -f $(ROOT)/flow/efb_top/top.mk $(call top_results,$*)/5_route.def
 
