@@ -186,14 +186,17 @@ test-abstract-check:
 
 # HELD NETS
 # The late clock-to-output arcs that the abstract check finds optimistic,
-# read by OpenSTA and by the router's timer, with and without the case
-# analysis of the functional constraints (runs/abstract_check.rst).
+# and the hold arcs of AHB-Lite inputs that it finds pessimistic, read by
+# OpenSTA and by the router's timer, with and without the case analysis of
+# the functional constraints (runs/abstract_check.rst).
 HELD_PORTS = quad1_ready quad0_ready rast_valid axi_awvalid axi_wvalid axi_bready
+HELD_INPUTS = ahb_hwdata[2] ahb_hwdata[4] ahb_hwdata[8]
 HELD_DIR = $(ABSTRACT_DIR)/held-$(1)
 # $(1) variant, $(2) 1 to keep the case analysis
 held_env = HELD_LEVEL=efb_top HELD_LIBS="$(call abstract_libs,$(1),slow,SS)" \
   HELD_NETLIST=$(call top_results,$(1))/6_final.v HELD_SPEF=$(call top_results,$(1))/6_final.spef \
-  HELD_SDC=$(ROOT)/constraints/efb_top_func.sdc HELD_PORTS="$(HELD_PORTS)" HELD_CASE=$(2)
+  HELD_SDC=$(ROOT)/constraints/efb_top_func.sdc HELD_PORTS="$(HELD_PORTS)" HELD_CASE=$(2) \
+  HELD_INPUTS="$(HELD_INPUTS)" HELD_INPUT_CLOCK=fabric_clk
 
 .PHONY: $(addprefix held-slews-,$(TOP_VARIANTS))
 $(addprefix held-slews-,$(TOP_VARIANTS)): held-slews-%:
@@ -205,5 +208,5 @@ $(addprefix held-slews-,$(TOP_VARIANTS)): held-slews-%:
 	  $(PNR_SCRIPT) $(ROOT)/flow/abstract/held_slews.tcl > $(call HELD_DIR,$*)/router_case$(case).log 2>&1 \
 	  || { tail -n 5 $(call HELD_DIR,$*)/router_case$(case).log; exit 1; };)
 	@for file in opensta_case1 opensta_case0 router_case1 router_case0; do \
-	  awk -F'\t' -v name=$$file 'NR > 1 && !seen[$$1]++ { printf "%-15s %-12s %s ps\n", name, $$1, $$2 }' $(call HELD_DIR,$*)/$$file.tsv; \
+	  awk -F'\t' -v name=$$file 'NR > 1 && !seen[$$1]++ { printf "%-15s %-14s %8s ps, capture clock %s ps\n", name, $$1, $$2, $$3 }' $(call HELD_DIR,$*)/$$file.tsv; \
 	done | tee $(call HELD_DIR,$*)/summary.txt

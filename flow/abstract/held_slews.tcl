@@ -46,21 +46,19 @@ proc ps { seconds } {
 }
 
 set report [open $::env(HELD_REPORT) w]
-puts $report "port\tarrival_ps\tcell_input\tinput_slew_ps\tworst_side_input\tside_slew_ps"
-set clock [lindex [all_clocks] 0]
-foreach name $::env(HELD_PORTS) {
-  set port [get_ports $name]
-  set_output_delay 0 -clock $clock $port
-  set_load 0 $port
-  set ends [find_timing_paths -to $port -path_delay max -group_path_count 1 -endpoint_path_count 1]
+puts $report "port\tarrival_ps\tcapture_clock_ps\tcell_input\tinput_slew_ps\tworst_side_input\tside_slew_ps"
+
+# One path, written at once: a later constraint makes its path ends stale.
+proc write_path { report name ends } {
   if { [llength $ends] != 1 } {
-    error "No late path to $name."
+    error "No path for $name."
   }
   set path_end [lindex $ends 0]
   set arrival [ps [$path_end data_arrival_time]]
+  set capture [ps [$path_end target_clk_delay]]
   set pins [[$path_end path] pins]
   if { [llength $pins] < 2 } {
-    error "The path to $name has no pins."
+    error "The path for $name has no pins."
   }
   foreach pin $pins {
     if { [string first / [get_full_name $pin]] < 0 || [get_property $pin direction] ne "input" } {
@@ -80,7 +78,25 @@ foreach name $::env(HELD_PORTS) {
       }
     }
     set slew [expr { max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) }]
-    puts $report "$name\t$arrival\t[get_full_name $pin]\t[format %.2f $slew]\t$side\t[expr { $side eq "" ? "" : [format %.2f $side_slew] }]"
+    puts $report "$name\t$arrival\t$capture\t[get_full_name $pin]\t[format %.2f $slew]\t$side\t[expr { $side eq "" ? "" : [format %.2f $side_slew] }]"
+  }
+}
+
+# Outputs: the late path from the clock. Inputs (HELD_INPUTS, launched at
+# zero on HELD_INPUT_CLOCK): the early path to a register, as a hold arc
+# reads it.
+set clock [lindex [all_clocks] 0]
+foreach name $::env(HELD_PORTS) {
+  set port [get_ports $name]
+  set_output_delay 0 -clock $clock $port
+  set_load 0 $port
+  write_path $report $name [find_timing_paths -to $port -path_delay max -group_path_count 1 -endpoint_path_count 1]
+}
+if { [info exists ::env(HELD_INPUTS)] } {
+  foreach name $::env(HELD_INPUTS) {
+    set port [get_ports $name]
+    set_input_delay 0 -clock [get_clocks $::env(HELD_INPUT_CLOCK)] $port
+    write_path $report $name [find_timing_paths -from $port -path_delay min -group_path_count 1 -endpoint_path_count 1]
   }
 }
 close $report
