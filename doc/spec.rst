@@ -542,30 +542,32 @@ Placed and routed cells
 
 The requirements estimate about 130,000 cells as placed, which is close to
 the sum of the planned synthesized sizes above (131,000) and leaves nothing
-for layout. The figures here are counted from the final databases that the
-tables below name.
+for layout. The figures here are counted by ``make signoff`` at commit
+b9dee46, from the final databases that it built and signed off (the same
+layouts as ``slice_final_05``, ``resolve_final_06`` and
+``top_*_final_40``).
 
 The placed count is far above the estimate. The block as built holds
-250,474 cells placed and routed without taps and fill in the base revision
-(244,873 in the narrow one, both without the five partition instances),
-nearly twice the estimate. The synthesized netlists already hold 153,880
-cells (4 x 29,726 + 10,775 + 24,201, the top's own cells having grown to
-24,201 since the table above), of which repair rebuilt or removed 2,724.
-Layout adds 99,318:
+250,220 cells placed and routed without taps and fill in the base revision
+(246,566 in the narrow one, both without the five partition instances),
+nearly twice the estimate. The synthesized netlists already hold 153,885
+cells (4 x 29,726 + 10,775 + 24,206, the top's own cells having grown to
+24,206 since the table above), of which repair rebuilt or removed 2,882.
+Layout adds 99,217:
 
-- Hold repair, 59,366 buffers in the base block, 60% of what layout adds.
+- Hold repair, 59,438 buffers in the base block, 60% of what layout adds.
   The largest groups are the bank inputs of the slices (4 x 4,393), whose
   50 ps hold time the tree's early macro clocks make hard, and the quad
-  inputs (4 x 1,957 in the slices and 6,770 at the top). These take their
+  inputs (4 x 1,957 in the slices and 6,578 at the top). These take their
   data from ports whose minimum delay is 0 from the mean clock arrival, so
   registers clocked after the mean need hold buffers.
-- Setup repair, 24,805 cells, two thirds of them in the slices, and slew
-  and load repair, 5,506, nearly all at the top.
+- Setup repair, 24,954 cells, two thirds of them in the slices, and slew
+  and load repair, 5,216, nearly all at the top.
 - Scan. The scan flops replace the synthesized flops one for one and add no
   cells, but each chain link is a flop-to-flop path with no logic in it,
-  and 13,136 hold buffers stand on these links in the block.
-- Port and reset buffers, 7,185, one on nearly every partition and top port.
-- The clock tree, 2,417 buffers, only a small part of the increase.
+  and 13,265 hold buffers stand on these links in the block.
+- Port and reset buffers, 7,186, one on nearly every partition and top port.
+- The clock tree, 2,418 buffers, only a small part of the increase.
 
 The tables below are written by ``scripts/cell_classes.py`` (``make
 cell-classes``) from each level's final DEF, and name the database that they
@@ -598,8 +600,8 @@ in the first of these groups that one of its endpoints falls in:
 #. scan chain links, the ``SI`` pins,
 #. other endpoints.
 
-The count also reports, for the same databases, that 12,645 hold buffers
-of the base block reach their endpoints through logic, that 618 reach
+The count also reports, for the same databases, that 12,739 hold buffers
+of the base block reach their endpoints through logic, that 627 reach
 endpoints of more than one group, and where the other endpoints lie. They
 are mostly the resolve's read-back data registers (``u_avg.input_data``,
 2,959 endpoints), which take the slices' ``rb*_data`` ports, and at the top
@@ -609,10 +611,10 @@ states (``u_regfile.state_*``).
 
 SLVT cells (the kit's masters ending in ``_SL``) must stay at or below 35% of
 the cells without taps and fill at every level, and the count fails above
-it. They are 7.3% of the slice, 5.3% of the resolve, and 8.7% and 13.7% of
+it. They are 7.3% of the slice, 5.3% of the resolve, and 7.8% and 12.6% of
 the top in the base and narrow revisions.
 
-.. list-table:: Cells of efb_slice, final database of slice_final_05 (counted at commit 56e6076)
+.. list-table:: Cells of the final database of efb_slice counted at commit b9dee46
    :header-rows: 1
    :widths: 60 20
 
@@ -653,7 +655,7 @@ the top in the base and narrow revisions.
    * - Synthesized netlist, for comparison
      - 29,726
 
-.. list-table:: Cells of efb_resolve, final database of resolve_final_06 (counted at commit 56e6076)
+.. list-table:: Cells of the final database of efb_resolve counted at commit b9dee46
    :header-rows: 1
    :widths: 60 20
 
@@ -694,96 +696,96 @@ the top in the base and narrow revisions.
    * - Synthesized netlist, for comparison
      - 10,775
 
-.. list-table:: Cells of efb_top, base revision, final database of top_base_final_39 (counted at commit 56e6076)
+.. list-table:: Cells of the final database of efb_top base counted at commit b9dee46
    :header-rows: 1
    :widths: 60 20
 
    * - Class
      - Cells
    * - Synthesized logic
-     - 15,734
+     - 15,542
    * - Scan flops
      - 8,226
    * - Partitions
      - 5
    * - Clock tree
-     - 728
+     - 729
    * - Setup repair
-     - 8,217
+     - 8,366
    * - Slew and load repair
-     - 5,450
+     - 5,160
    * - Hold repair
-     - 17,440
+     - 17,512
    * - Hold repair on bank inputs (SRAM macro pins)
      - 0
    * - Hold repair on quad inputs (registers fed from quad ports)
-     - 6,770
+     - 6,578
    * - Hold repair on dispatch bus registers
-     - 266
+     - 179
    * - Hold repair on partition inputs
-     - 1,820
+     - 1,745
    * - Hold repair on scan chain links (SI pins)
-     - 1,033
+     - 1,162
    * - Hold repair on other endpoints
-     - 7,551
+     - 7,848
    * - Port and reset buffers
-     - 1,628
+     - 1,629
    * - Tie cells, one per load
      - 39
    * - **Placed and routed, without taps and fill**
-     - **57,467**
+     - **57,208**
    * - SLVT cells among these
-     - 5,013 (8.7%)
+     - 4,458 (7.8%)
    * - Taps and end caps
      - 6,121
    * - Fillers and decaps
-     - 179,545
+     - 179,564
    * - Synthesized netlist, for comparison
      - 24,206
 
-.. list-table:: Cells of efb_top, narrow revision, final database of top_narrow_final_39 (counted at commit 56e6076)
+.. list-table:: Cells of the final database of efb_top narrow counted at commit b9dee46
    :header-rows: 1
    :widths: 60 20
 
    * - Class
      - Cells
    * - Synthesized logic
-     - 15,444
+     - 15,477
    * - Scan flops
      - 8,226
    * - Partitions
      - 5
    * - Clock tree
-     - 706
+     - 707
    * - Setup repair
-     - 7,954
+     - 7,882
    * - Slew and load repair
-     - 4,502
+     - 6,310
    * - Hold repair
-     - 13,368
+     - 13,288
    * - Hold repair on bank inputs (SRAM macro pins)
      - 0
    * - Hold repair on quad inputs (registers fed from quad ports)
-     - 6,990
+     - 6,639
    * - Hold repair on dispatch bus registers
-     - 98
+     - 101
    * - Hold repair on partition inputs
-     - 371
+     - 361
    * - Hold repair on scan chain links (SI pins)
-     - 847
+     - 837
    * - Hold repair on other endpoints
-     - 5,062
+     - 5,350
    * - Port and reset buffers
-     - 1,625
+     - 1,623
    * - Tie cells, one per load
      - 36
    * - **Placed and routed, without taps and fill**
-     - **51,866**
+     - **53,554**
    * - SLVT cells among these
-     - 7,131 (13.7%)
+     - 6,763 (12.6%)
    * - Taps and end caps
      - 4,582
    * - Fillers and decaps
-     - 154,125
+     - 154,176
    * - Synthesized netlist, for comparison
      - 24,206
