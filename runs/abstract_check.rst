@@ -1,21 +1,18 @@
 Hand-off views and the abstract check
 =====================================
 
-We wrote the hand-off views of all four levels with ``make -f
-flow/efb_top/top.mk handoff`` and ran the abstract check on each
-(``abstract-check-efb_slice``, ``-efb_resolve``, ``-base`` and
-``-narrow``) with ``HANDOFF_DIR`` in a scratch folder and ``THREADS=2``. The
-inputs were the layouts in ``build/`` as they stood at 16:30 UTC:
-``slice_final_05`` and ``resolve_final_06`` (results of 15:42, views of
-15:43) and ``top_base_final_39`` and ``top_narrow_final_39`` (results of
-16:05). The hand-off was written at commit 70500d9 with the check's own
-files not yet committed (the manifests say so). The checks ran on the
-scripts of commit d7dcd73, and those of the partitions and the test below
-again on ff755ec, which lists the Liberty differences differently and gave
-the same figures. The LEFs' SHA-256 begin ``bd72021e`` (slice),
-``e2837317`` (resolve), ``98b5137e`` (base) and ``8c4ea837`` (narrow). One
-check took 6 minutes for the resolve, 12 for the slice and 13 to 14 for
-each revision of the top, most of it in the timing sessions.
+The hand-off views and the abstract checks below were built from the
+layouts of the signed-off ``make signoff`` at commit b9dee46
+(``runs/make_signoff.rst``), in the same clean checkout and build folder,
+while the tops' sign-off ran: ``make -f flow/efb_top/top.mk THREADS=4
+handoff``, then ``abstract-check-narrow``, ``-base``, ``-efb_slice`` and
+``-efb_resolve`` one after another at ``THREADS=1`` (819, 836, 615 and
+296 s), then ``test-abstract-check`` (78 s). Every manifest names commit
+b9dee46 with a clean tree. The layouts are those of ``slice_final_05``,
+``resolve_final_06`` and ``top_*_final_40`` (the same final DEFs), and
+the LEFs' SHA-256 begin ``bd72021e`` (slice), ``e2837317`` (resolve),
+``98b5137e`` (base) and ``8c4ea837`` (narrow), as in the earlier check of
+run 39.
 
 Every level passes the LEF, trial and revision parts. The Liberty part
 passes on the slice and fails on the resolve and both tops.
@@ -25,28 +22,28 @@ passes on the slice and fails on the resolve and both tops.
 
    * - Level
      - LEF
-     - Liberty, largest difference (slow)
-     - Trial, setup and hold WNS (slow, typical, fast)
+     - Liberty, slow corner
+     - Trial, setup / hold WNS at slow, typical, fast (ps)
      - Revisions
    * - ``efb_slice``
      - 25 of 25 rules
-     - PASS, 0.33 ps
-     - +25.2 / +35.0, +88.7 / +19.9, +117.5 / +11.4 ps
+     - PASS, largest difference 0.33 ps
+     - +25.2 / +35.0, +88.7 / +19.9, +117.5 / +11.4
      - no revisions
    * - ``efb_resolve``
      - 25 of 25 rules
-     - FAIL, +5.56 ps on 2 ports, pessimistic
-     - +40.6 / +41.4, +94.4 / +26.8, +123.2 / +16.5 ps
+     - FAIL, 3 arcs, all pessimistic (``axi_wready`` up to 5.56 ps)
+     - +40.6 / +41.4, +94.4 / +26.8, +123.2 / +16.5
      - no revisions
    * - ``efb_top`` base
      - 29 of 29 rules
-     - FAIL, 102 port arcs, 5 optimistic (up to 5.06 ps)
-     - +54.1 / +55.4, +145.4 / +34.4, +182.2 / +23.3 ps
+     - FAIL, 97 arcs: 93 pessimistic (up to 20.7 ps), 4 optimistic (up to 5.04 ps)
+     - +58.8 / +56.7, +146.4 / +32.9, +186.2 / +20.3
      - 9 of 9 rules
    * - ``efb_top`` narrow
      - 29 of 29 rules
-     - FAIL, 93 port arcs, 2 optimistic (up to 3.65 ps)
-     - +57.5 / +48.6, +155.1 / +25.4, +199.4 / +15.4 ps
+     - FAIL, 99 arcs: 95 pessimistic (up to 21.5 ps), 4 optimistic (up to 4.06 ps)
+     - +57.5 / +47.7, +150.0 / +24.7, +195.8 / +14.7
      - 9 of 9 rules
 
 LEF
@@ -55,13 +52,14 @@ LEF
 The outline, every pin's name, direction, layer and shape, and the supply
 straps agree between each abstract, its routed DEF and its GDS. The
 obstruction covers the whole outline on M1 to M6 (partitions) and M1 to M9
-(top) outside the pins. It covers most pins as well:
+(top) outside the pins, and most pins as well:
 
 .. code-block:: text
 
    efb_slice  PASS obstruction M5: 0.0000 um2 of the outline open outside the pins, 2.0483 um2 over the pins
    efb_slice  PASS obstruction M6: 0.0000 um2 of the outline open outside the pins, 3352.6068 um2 over the pins
    base       PASS obstruction M9: 0.0000 um2 of the outline open outside the pins, 30794.1120 um2 over the pins
+   narrow     PASS obstruction M9: 0.0000 um2 of the outline open outside the pins, 26944.8480 um2 over the pins
 
 The GDS names a pin shape by its net, so ``scan_out[0]`` of the slice is
 found as ``scan_out_net_0``, with its label under the pin's own name. The
@@ -73,8 +71,8 @@ Liberty
 -------
 
 The slice's views match its layout at every corner within 0.33 ps, over
-696 inputs and 317 outputs at three points each. The resolve's differ only
-on the AXI4 ready inputs:
+4,176 input and 1,902 output arcs a corner. The resolve's differ only on
+the AXI4 ready inputs, and on the safe side:
 
 .. code-block:: text
 
@@ -82,64 +80,130 @@ on the AXI4 ready inputs:
    FAIL slow: axi_wready setup +4.14 ps (pessimistic), 6 of its points beyond the tolerance, largest fall at zero: view -4.57 ps, layout -8.71 ps
    FAIL slow: axi_awready hold +1.06 ps (pessimistic), 3 of its points beyond the tolerance, largest fall at zero: view 92.72 ps, layout 91.66 ps
 
-Every other arc of the resolve is within 0.51 ps. At the top the view is
-pessimistic on the AHB-Lite inputs and ``fabric_rst_n`` (up to 20.4 ps of
-hold and 14.8 ps of setup in the base at slow), on ``quad0_data[551]`` to
-``[558]`` (14.3 ps of hold), on ``axi_wready``, ``axi_awready``,
-``rast_ready`` and ``quad0_valid`` (5.3 to 10.1 ps of hold in one revision
-or the other) and on the scan outputs (1.4 ps). It is optimistic on the late
-clock-to-output arcs of the outputs that the reset synchronizers gate:
+At the top, the views are pessimistic on the AHB-Lite inputs (up to
+20.7 ps of hold in the base and 21.5 ps in the narrow revision, 16.7 ps of
+setup), on ``fabric_rst_n`` (10.2 ps of setup), on ``quad0_data[551:558]``
+(up to 7.8 ps), on ``axi_awready``, ``axi_wready``, ``rast_ready`` and
+``quad0_valid`` (4.5 to 7.9 ps) and on the scan outputs (1.0 to 1.4 ps).
+They are optimistic on four late clock-to-output arcs, each an output that
+a reset synchronizer gates:
 
-.. list-table::
-   :header-rows: 1
+.. code-block:: text
 
-   * - Output
-     - Base, slow
-     - Base, fast
-     - Narrow, slow
-     - Narrow, fast
-   * - ``quad1_ready``
-     - -5.06 ps
-     - -1.43 ps
-     - within 1 ps
-     - within 1 ps
-   * - ``quad0_ready``
-     - -4.77 ps
-     - -1.49 ps
-     - within 1 ps
-     - within 1 ps
-   * - ``rast_valid``
-     - -3.77 ps
-     - within 1 ps
-     - within 1 ps
-     - within 1 ps
-   * - ``axi_wvalid``
-     - within 1 ps
-     - within 1 ps
-     - -3.65 ps
-     - -1.08 ps
-   * - ``axi_awvalid``
-     - -2.54 ps
-     - -1.03 ps
-     - -1.96 ps
-     - -1.61 ps
-   * - ``axi_bready``
-     - -1.16 ps
-     - within 1 ps
-     - within 1 ps
-     - within 1 ps
+   base    FAIL slow: quad0_ready late -5.04 ps (optimistic), largest rise at slew: view 796.42 ps, layout 801.46 ps
+   base    FAIL slow: axi_wvalid late -4.40 ps (optimistic), largest rise at load: view 749.43 ps, layout 753.83 ps
+   base    FAIL slow: axi_awvalid late -3.61 ps (optimistic), largest rise at load: view 741.85 ps, layout 745.46 ps
+   base    FAIL slow: quad1_ready late -2.26 ps (optimistic), largest rise at zero: view 801.86 ps, layout 804.12 ps
+   narrow  FAIL slow: axi_awvalid late -4.06 ps (optimistic), largest rise at load: view 750.64 ps, layout 754.70 ps
+   narrow  FAIL slow: axi_wvalid late -2.33 ps (optimistic), largest rise at load: view 752.93 ps, layout 755.26 ps
+   narrow  FAIL slow: quad1_ready late -1.25 ps (optimistic), largest fall at slew: view 804.95 ps, layout 806.20 ps
+   narrow  FAIL slow: quad0_ready late -1.03 ps (optimistic), largest fall at load: view 812.84 ps, layout 813.87 ps
 
-All early clock-to-output arcs are within 0.42 ps. ``core_rst_n`` is not
-compared at the top, because its paths end on the ``set_max_delay`` bound
-of the constraints, which a view cannot carry; the view gives it a setup
-and a hold arc. We have not found why the router's timing differs from
-OpenSTA's on these ports. The resolve's ``axi_wready`` fans out to 257
-registers, and the router's notes in ``tools/`` record a difference of the
-same kind on the top's AXI4 W inputs.
+At the typical and fast corners the optimistic arcs are the same ports, up
+to 2.35 and 1.58 ps. All early clock-to-output arcs are within 0.37 ps.
+``core_rst_n`` is not compared at the top, because its paths end on the
+``set_max_delay`` bound of the constraints, which a view cannot carry.
 
 The ports of the Liberty, the LEF and the netlist agree in name,
 direction and bus width at every level (1,016 in the slice, 1,523 in the
 resolve, 1,712 at the top).
+
+Cause of the differences
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The views are written by the router's timer (``flow/efb_top/views.tcl``),
+and the check times the layout in OpenSTA, the timer that sign-off uses.
+Both read the same netlist, extraction, libraries and constraints, and the
+differences are the two timers' own. Two mechanisms were found, with
+``make -f flow/efb_top/top.mk held-slews-VARIANT`` (``flow/abstract/held_slews.tcl``),
+which reads the worst late path to six reset-gated outputs and the early
+path from three AHB-Lite data inputs in both timers, with the
+constraints' case analysis and without it. It ran at commit df78a95 on the
+same layouts (``BUILD`` set to the signed-off build), at the slow corner:
+
+.. list-table:: Late arrival at the output, or early arrival at the register, in ps (slow corner)
+   :header-rows: 1
+
+   * - Port
+     - Revision
+     - OpenSTA
+     - Router, with case analysis
+     - Router, without it
+   * - ``quad0_ready``
+     - base
+     - 831.90
+     - 825.88
+     - 832.03
+   * - ``quad1_ready``
+     - base
+     - 844.32
+     - 841.17
+     - 844.46
+   * - ``axi_awvalid``
+     - base
+     - 767.18
+     - 763.68
+     - 767.21
+   * - ``axi_wvalid``
+     - base
+     - 776.98
+     - 773.62
+     - 777.00
+   * - ``axi_awvalid``
+     - narrow
+     - 776.99
+     - 773.88
+     - 776.99
+   * - ``ahb_hwdata[2]`` (early)
+     - base
+     - 181.14
+     - 164.09
+     - 164.09
+   * - ``ahb_hwdata[2]`` (early)
+     - narrow
+     - 154.38
+     - 133.22
+     - 133.22
+
+OpenSTA gave the same figures with and without case analysis.
+
+- Nets held by case analysis. The router's timer gives the driver of a net
+  that case analysis holds no transition, while OpenSTA propagates its
+  slew as on any other net. Each reset-gated output passes a NAND2 whose
+  other input is the ``test_mode`` tree (the reset bypass; traced back to
+  the ``test_mode`` port in run 39's base). At ``_25500_/A``, on the way to
+  ``quad0_ready`` in the base, OpenSTA read 112.1 ps of slew, the router
+  4.1 ps with the case analysis and 112.2 ps without it. OpenSTA then
+  takes the larger output slew of the NAND2's two arcs, and the next
+  stages are slower. Without the case analysis the two timers agree within
+  0.2 ps on every output above; with it the router is 3 to 6 ps faster,
+  which is the view's optimistic difference. The physical gate sees no
+  edge on its held input, so OpenSTA's reading is the pessimistic one, and
+  it is sign-off's.
+- Cells with conditional arcs. The AHB-Lite write data reach their
+  registers through an AO32x1 gate, whose Liberty has three conditional
+  ``A2`` to ``Y`` arcs and a default one. At the same input slew
+  (154.4 ps) and load (0.54 fF), OpenSTA read 61.48 ps for the early fall
+  through it and the router's timer 40.33 ps, in the narrow revision. The
+  two timers take different arcs of the cell; which arc each chose was not
+  traced. The view's hold arcs are then larger than OpenSTA's (pessimistic
+  by up to 21.5 ps), and its setup arcs larger too (up to 16.7 ps). Case
+  analysis plays no part here.
+
+On the resolve, a probe ran the check's own arc script in the router's
+timer (an uncommitted copy of ``flow/abstract/arcs.tcl``, with a zero
+input delay in place of OpenSTA's default arrival clock, which the router's
+timer lacks), on ``resolve_final_06`` at the slow corner. It brought
+``axi_wready`` within 0.01 ps of the view, but put seven setup arcs of
+``tile_index[*]`` up to 2.42 ps on the optimistic side at 40 ps of input
+slew, where OpenSTA agreed with the view. So the resolve's difference is a
+timer difference as well, and the writer of the view adds a small one of
+its own at large input slews; which of the two mechanisms acts on
+``axi_wready`` was not traced.
+
+The tolerance is not widened for either mechanism. The Liberty part stays
+failed, and the optimistic arcs are listed for the owner with their
+figures (integration notes, known weaknesses and checklist).
 
 Trial integration
 -----------------
@@ -149,30 +213,21 @@ Each parent links the abstract with no unlinked pin, ``check_setup`` and
 view gives an arc reaches a check (1,013 in the slice, 1,504 in the
 resolve, 1,645 at the top). The slacks above are at the specification's
 budgets, counted from the middle of the view's clock tree paths, which the
-parent takes as the mean clock arrival: 263.5 ps for the slice, 175.0 ps
-for the resolve and 483.8 ps (``core_clk``) and 170.9 ps (``fabric_clk``)
-for the base at slow.
-
-Two results of the first runs changed the parent. With an ideal clock,
-OpenSTA took the view's clock tree path off every arc, and the slice's
-setup slack read -201.7 ps against +25.2 ps with the clock propagated. The
-top's 53 tied AXI4 outputs showed in ``check_setup`` as unconstrained
-endpoints or as outputs without a delay, until the parent held them by case
-analysis at the block's pins.
+parent takes as the mean clock arrival.
 
 Check of the check
 ------------------
 
-``make -f flow/efb_top/top.mk test-abstract-check`` passed: every part
-passed the views as they are, and each of the 16 cases in
+``make -f flow/efb_top/top.mk test-abstract-check`` passed on these views:
+every part passed the views as they are, and each of the 16 cases in
 ``tests/cases/abstract_check/`` failed its part, for example:
 
 .. code-block:: text
 
-   lef_obstruction_gap.sed: FAIL obstruction M3: 31392.6080 um2 of the outline open outside the pins, 0.0000 um2 over the pins
-   lib_arc_shifted.py: FAIL slow: quad_credit late +5.24 ps (pessimistic), 3 of its points beyond the tolerance, largest rise at load: view 390.66 ps, layout 385.42 ps
+   revisions_north_moved.py: FAIL north: 1124 pins, 1 moved or on another layer: quad0_data[0] north M5 (2.304 485.376 2.328 485.46) in the base, north M5 (2.4 485.376 2.424 485.46) in the narrow revision
+   revisions_west_layer.py: FAIL west: 179 pins, 1 moved or on another layer: ahb_haddr[0] west M4 (0 218.88 0.084 218.904) in the base, west M6 (0 218.88 0.084 218.904) in the narrow revision
+   trial_arcs_removed.py: FAIL slow: timed ports 1012 of 1013
    trial_pin_missing.py: FAIL slow: unlinked pins 2
-   revisions_east_swapped.py: FAIL east: 66 pins in the base, 66 in the narrow revision, in another order
 
 Not run or not checked
 ----------------------
@@ -185,6 +240,6 @@ Not run or not checked
   middle of the view's clock tree paths, which is not the mean of sign-off.
 - No router other than ours was tried on the abstracts, so whether the
   obstruction over the pins blocks another router's access is not known.
-- The layouts in ``build/`` were rebuilt more than once while this ran.
-  Every figure here is from the results named above, after the last
-  rebuild.
+- Which conditional arc each timer takes was not traced, and the
+  held-slews probe covers the six outputs and three inputs named above,
+  not every differing arc.
