@@ -283,18 +283,19 @@ corner.
    * - ``efb_slice``, each of four
      - 59.5
      - 85
-     - ``slice_final_05``
+     - ``make signoff`` at b9dee46
    * - ``efb_resolve``
      - 14.0
      - 20
-     - ``resolve_final_06``
+     - as above
+   * - ``efb_top`` base, whole block
+     - 274.4
+     - 392
+     - as above
    * - ``efb_top`` narrow, whole block
-     - 273.4
+     - 273.8
      - 391
-     - ``top_narrow_final_39``
-
-The base revision's whole run of run 39 was stopped before its report was
-written, so its power is that of run 34, 274.0 mW (391 mA).
+     - as above
 
 The block's static drop budget is 3% of the supply, counted from the bumps,
 so the package must deliver the nominal supply at every bump. The top's
@@ -310,19 +311,19 @@ grid takes at most 2.0% of it and each partition's own grid 1.0%.
    * - top, base
      - 2.0%
      - 1.73% (VDD), 1.32% (VSS)
-     - ``top_base_final_39``
+     - ``make signoff`` at b9dee46
    * - top, narrow
      - 2.0%
      - 1.73% (VDD), 1.32% (VSS)
-     - ``top_narrow_final_39``
+     - as above
    * - ``efb_slice``
      - 1.0%
      - 0.51%
-     - ``slice_final_05``
+     - as above
    * - ``efb_resolve``
      - 1.0%
      - 0.39%
-     - ``resolve_final_06``
+     - as above
 
 Added in series, the worst path from a bump to a cell takes at most 2.24%
 (the top's VDD and the slice) of the 3%. Current density and dynamic drop
@@ -340,8 +341,8 @@ layer blocked over the whole outline
 The block's own cells start 2.16 um inside its edge, while its pins lie on
 the edge. The GPU must keep its rows 1.08 um (four rows) clear of the
 block on every side. This is the halo that the top keeps round its own
-partitions, with which the top's placement and DRC checks passed in
-``top_*_final_34`` and ``top_narrow_final_39``.
+partitions, with which the top's placement and DRC checks passed in both
+revisions of the signed-off ``make signoff``.
 
 Scan chains
 -----------
@@ -379,14 +380,13 @@ bit, and the patterns must allow for it.
      - ``fabric_clk``
      - 98
 
-The block has 43,224 scan flops, and the shift test passed on the final
-netlists of every level and on the flat top of both revisions of run 39
-(``make -f tests/scan/scan.mk scan-shift``). The partitions' lengths are
-those of their final netlists. The top's lengths were not traced on a
-stitched netlist. They follow from the 8,226 scan flops of its floorplan
-at commit 1ea9344 (8,128 on ``core_clk`` and 98 on ``fabric_clk``), which
-the stitching cuts by place into five groups equal to one flop, and one
-group for ``fabric_clk``. The longest chain takes 16.3 us to load at
+The block has 43,224 scan flops. The shift test (``make -f
+tests/scan/scan.mk scan-shift``) traced every chain through the final
+netlists of every level and of the flat top of both revisions in the
+signed-off ``make signoff``, found the lengths above and shifted 2,282 bits
+through each chain with none wrong. The stitching cuts the top's 8,226
+scan flops by place into five groups that differ by at most one flop, and
+one group for ``fabric_clk``. The longest chain takes 16.3 us to load at
 100 MHz.
 
 Hand-off views
@@ -405,12 +405,11 @@ Hand-off views
      - these notes
      - available
    * - netlist, LEF, Liberty (slow, typical, fast), SPEF, GDS
-     - one folder for each revision, written by ``make handoff`` from the
-       routed top
-     - not yet written for any recorded run
-
-Until the Liberty views exist, the port budgets above are the interface
-timing.
+     - one folder for each level and revision with its ``MANIFEST.txt``,
+       written by ``make -f flow/efb_top/top.mk handoff`` from the routed
+       layouts
+     - release 1.0: built from the signed-off ``make signoff`` at commit
+       b9dee46, and not committed
 
 Known weaknesses
 ----------------
@@ -418,29 +417,21 @@ Known weaknesses
 Both revisions share the synthesized netlist and the partitions, so most of
 these apply to both.
 
-- The base revision is not signed off. Its whole run of
-  ``top_base_final_39`` failed sign-off's port skew at the fast corner (the
-  AXI4 valid and ready pin registers up to 54 ps ahead of the mean arrival,
-  against 45 ps). The flow was mended and ``top_base_final_40`` passes the
-  clock and timing checks, but has had no whole run. The narrow revision's
-  whole run of ``top_narrow_final_39`` ended ``SIGNOFF PASS efb_top-narrow``. Neither comes
-  from one ``make signoff`` on a clean checkout.
-- Slack at sign-off is small: setup +20.8 ps and hold +9.5 ps in the narrow
-  revision (run 39), +19.4 ps and +9.8 ps in the base (run 40), over every
-  mode and corner.
-- The clock targets hold over every sink with little margin: 94.9 ps of
-  skew at the fast corner of the base (run 39), and 99.0 ps at the slow
-  corner of the narrow revision of run 40, against 100 ps.
-- The quad inputs and the banks' inputs carry most of the 59,366 hold
+- Slack at sign-off is small: setup +19.4 ps and hold +9.8 ps in the base,
+  +27.7 ps and +7.8 ps in the narrow revision, over every mode and corner
+  (``make signoff`` at b9dee46).
+- The clock targets hold over every sink with little margin: 99.0 ps of
+  skew at the slow corner of the narrow revision and 96.3 ps in the base,
+  against 100 ps.
+- The quad inputs and the banks' inputs carry most of the 59,438 hold
   buffers of the block. A quad input that changes before the block's mean
   clock arrival breaks hold.
-- Global routing ends 88 and 89 tracks over before detailed routing
-  (run 39), and 126 and 1,223 in run 40, at the west end of the upper
-  channel and in the north strip. Detailed routing clears it with no
-  violation.
-- The top's Liberty views differ from the layout's own timing on about 100
-  port arcs, five of them optimistic by up to 5.06 ps (Abstract check,
-  below).
+- Global routing ends 126 (base) and 1,223 (narrow) tracks over before
+  detailed routing, at the west end of the upper channel and in the north
+  strip. Detailed routing clears it with no violation.
+- The top's Liberty views differ from sign-off's timing on 97 (base) and
+  99 (narrow) port arcs at the slow corner, four of them optimistic by up to
+  5.04 ps (Abstract check, below).
 - Power and drop rest on one workload at the typical corner. Current
   density and dynamic drop were not checked.
 - Scan capture (``test_mode`` at 1, ``scan_en`` at 0) has no constraints

@@ -263,3 +263,9 @@ commit a7894b6):
 
 Static drop 1.73% (VDD) and 1.32% (VSS); 99.2% of lines and branches
 covered; every mutant killed. The figures went to ``runs/signoff.csv``.
+
+Run 40 had its whole run in the signed-off ``make signoff`` at commit
+b9dee46, which rebuilt it with the same checksums: ``SIGNOFF PASS
+efb_top-base`` and ``SIGNOFF PASS efb_top-narrow``, 29 checks each, with
+setup +19.4 and +27.7 ps and hold +9.8 and +7.8 ps
+(``make_signoff.rst``).

@@ -9,64 +9,62 @@ ASAP7 at 1.1 GHz (909 ps) at SS, 0.63 V, 100 C, built as a top level with two
 hardened partitions: `efb_slice`, placed four times, and `efb_resolve`,
 placed once. It is delivered in two outline revisions, base and narrow.
 
-![Top level, base revision, routed (top_base_final_39): cells and clock wires, without fill](doc/images/efb_top_routed.png)
+![Top level, base revision, routed (make signoff at commit b9dee46, the layout of top_base_final_40): cells and clock wires, without fill](doc/images/efb_top_routed.png)
 
-**Status: the partitions and the narrow revision of the top pass their whole sign-off; the base revision does not yet.** The partitions
-pass their whole sign-off (`SIGNOFF PASS efb_slice` on `slice_final_05`,
-`SIGNOFF PASS efb_resolve` on `resolve_final_06`, at commit a7894b6).
-The top's whole sign-off of run 39 (at commit a7894b6, on the layouts of
-the flow of commit dc7a6cb) ends `SIGNOFF PASS efb_top-narrow` in the narrow revision
-(29 checks passed, DRC and LVS among them). In the base revision it failed `clocks`: 22 of the 1,499
-port registers, the AXI4 valid and ready pin registers and their reset
-synchronizers, came up to 54 ps early at the fast corner, against the 45 ps
-allowed a port register; that run was stopped in its DRC deck, with every
-other check passed. The flow now aims the south strip's tap 20 ps late
-(commit 1ba506f), and run 40 of the base passes `clocks`, `slack`,
-`electrical` and `crossings` and the flat check, but has had no whole run,
-so the base is not signed off. The flat clock
-targets now hold over every sink of `core_clk`, the SRAM clock pins
-included, at every corner of both revisions. Every own check passes on
-run 39 but the IR budget over the levels, which reads each level's sign-off
-report and found none for the base's stopped run (the narrow revision's
-sums are 2.24% and 2.12% of 3%). Global routing still ends 88 and 89 tracks over before detailed
-routing (open items). These figures come from runs made stage by stage in a
-working build; the one `make signoff` from a clean checkout that signs the
-block off has not been run yet. The RTL was frozen at commit 9715281 and
-changed twice since, both listed under RTL freeze in the specification:
-the reset synchronizer (commit bc672c2) and the assertions' reset flag
-(commit daa4c6e, no netlist change). The partitions' layouts come from the
-flow of commit 9393e49 and the top's from that of commit dc7a6cb, both
-built with the RTL of commit daa4c6e.
+**Release 1.0 is commit b9dee46.** One `make signoff` from a clean clone
+of that commit, with an empty build folder, rebuilt every level from the
+committed files and ended `SIGNOFF PASS efb_slice`, `SIGNOFF PASS
+efb_resolve`, `SIGNOFF PASS efb_top-base` and `SIGNOFF PASS
+efb_top-narrow`, and every own check passed, in 3 h 8 min
+([runs/make_signoff.rst](runs/make_signoff.rst)). The hand-off views, their
+manifests and the abstract checks were built from the same run, at the
+same commit. The narrow abstract was handed over with its check's results;
+its acceptance is the GPU owner's. The commits after b9dee46 change
+records, documents and one diagnostic target (`held-slews-VARIANT`), and
+no input of the build. Every figure below is from that run unless a row
+names another.
+
+One item stays open: global routing ends 126 (base) and 1,223 (narrow)
+tracks over before detailed routing, which clears them, against a target of
+none. Three different attempts missed it, and it stays in
+`signoff/pending`. Since that list is not empty, `signoff run --release`
+was not run. The abstract check's Liberty part fails on the resolve and
+both tops, with its cause found (open items). The RTL was frozen at commit
+9715281 and changed twice since, both listed under RTL freeze in the
+specification: the reset synchronizer (commit bc672c2) and the assertions'
+reset flag (commit daa4c6e, no netlist change).
 
 ## Targets and results
 
-Slack is at SS, 0.63 V, 100 C, with OCV derates and uncertainty. Sign-off
-figures are the sign-off command's own, from its extraction; the SRAM paths
-rest on typical-only views with a 10% derate, and the top's sign-off times
-the partitions by their Liberty views.
+Slack is at SS, 0.63 V, 100 C, with OCV derates and uncertainty, the worst
+over both modes and every corner. Sign-off figures are the sign-off
+command's own, from its extraction; the SRAM paths rest on typical-only
+views with a 10% derate, and the top's sign-off times the partitions by
+their Liberty views, which the abstract check matches to within 0.33 ps
+(slice) and on the safe side (resolve).
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Unblended fill | 8 pixels per cycle | 8.000 | bench `workload` |
+| Unblended fill | 8 pixels per cycle | 8.000 | bench `workload`, in every level's sign-off |
 | Blended fill | 4 pixels per cycle | 4.055 | bench `workload` |
 | Tile resolve | 512 cycles | 512 | bench `workload` |
-| Core clock, slice | 909 ps | +15.8 ps setup, +7.1 ps hold at sign-off | `slice_final_05` |
-| Core clock, resolve | 909 ps | +19.9 ps setup, +6.0 ps hold at sign-off | `resolve_final_06` |
-| Core clock, top | 909 ps | narrow, run 39, whole run: +20.8 ps setup, +9.5 ps hold; base: +6.1 ps setup, +10.4 ps hold in run 39 (whole run, `clocks` failed), +19.4 ps and +9.8 ps in run 40 (`--only clocks,slack,electrical,crossings`, all passed); every mode and corner | `top_base_final_39`, `top_narrow_final_39` |
-| Placed timing, top | within about 5% of the period (-45 ps) | +66.3 ps (base), +54.1 ps (narrow), TNS 0, with ideal clocks after the placement repair | `top_*_final_39` |
-| Fabric clock, scan shift | 2.0 ns asynchronous, 100 MHz | met at sign-off at every level (shift mode, 10 ns) | as above |
-| Utilization | slice 53%, resolve 52% at the floorplan | 53.0%, 52.0% at the floorplan; 57.1% and 58.8% routed | `slice_final_05`, `resolve_final_06` |
-| Plain top channels | at most 12 um | 11.88 um and 11.96 um | every top run, `check-top-floorplan-VARIANT` |
-| SLVT | at most 35% of cells | slice 7.3%, resolve 5.3%, top 8.7% (base) and 13.7% (narrow), in the final databases | `make cell-classes` on the runs above |
-| Insertion delay, skew | at most 595 ps and 100 ps over every sink of `core_clk` | flat, flops and the 34 SRAM clock pins together, at the slow, typical and fast corners: 574.8, 447.8 and 399.2 ps with 94.7, 74.5 and 94.9 ps of skew (base); 572.1, 437.7 and 382.5 ps with 94.2, 69.9 and 83.3 ps (narrow); the SRAM pins alone reach 566.7 and 564.0 ps | `make -f flow/efb_top/top.mk top-flat-VARIANT` on `top_*_final_39` |
-| Static IR drop | top 2.0%, partitions 1.0%, 3% in all | slice 0.51%, resolve 0.39%; top 1.73% (VDD) and 1.32% (VSS) in both revisions, each bump fed over its pad; partition plus top at most 2.24% | `slice_final_05`, `resolve_final_06`, `top_*_final_39` |
-| Global routing | no overflow before detailed routing | 88 tracks (base) and 89 (narrow) over, cleared by detailed routing; slice 46, resolve 15, cleared | `top_*_final_39`; pending in `signoff/pending` |
-| Pins between revisions | no north, west or south pin moved | 0 moved | `top-pins-check` in CI and on the floorplans of run 39 |
-| Cells | about 130,000 placed | 250,474 placed and routed without taps and fill (slice 43,838 x4, resolve 17,660, top 57,462 in the base; 244,873 with the narrow top at 51,861), nearly twice the estimate: hold repair 59,366 (bank inputs 17,940, quad inputs 14,598, scan links 13,136), setup repair 24,805, slew and load repair 5,506, port buffers 7,185, clock tree 2,417, on 153,880 synthesized | `make cell-classes` on the final databases of the runs above; the Sizes section of the specification has the tables |
-| Scan | 8 chains a slice, 6 in the resolve, 6 at the top (one on `fabric_clk`) | 44 chains, 43,224 scan flops; the shift test passes on the slice (8 x 981), the resolve (6 x 601) and the flat top of both revisions | `make -f tests/scan/scan.mk scan-shift` on the final netlists of run 39 |
-| Four-state reset check | no control output unknown after reset | passes on the RTL (in CI) and on both flat tops' final netlists | `make -f tests/xcheck/xcheck.mk xcheck xcheck-top-base xcheck-top-narrow` on run 39 |
-| Coverage, mutants | 90% of lines and branches, in CI | 99.2% of lines, 99.2% of branches; mutants 30 of 30 over all modules and 20 of 20 in control logic | CI, `function-efb_top`; whole runs of run 39 |
-| Sign-off | SIGNOFF PASS at every level, both revisions | `efb_slice` PASS, `efb_resolve` PASS (whole runs at commit a7894b6); `efb_top-narrow` (run 39): SIGNOFF PASS, 29 checks passed; `efb_top-base`: run 39 failed `clocks` (port skew at the fast corner), run 40 passed the checks it ran, no whole run; not from one `make signoff` on a clean checkout | `runs/signoff.csv`, `runs/efb_top_signoff.rst` |
+| Core clock, slice | 909 ps | +15.8 ps setup, +7.1 ps hold | `make signoff` at b9dee46 |
+| Core clock, resolve | 909 ps | +19.9 ps setup, +6.0 ps hold | as above |
+| Core clock, top | 909 ps | base +19.4 ps setup, +9.8 ps hold; narrow +27.7 ps and +7.8 ps | as above |
+| Placed timing, top | within about 5% of the period (-45 ps) | +66.3 ps (base), +54.1 ps (narrow), TNS 0, with ideal clocks after the placement repair | `top_*_final_39` (the placement of run 40 was not read apart) |
+| Fabric clock, scan shift | 2.0 ns asynchronous, 100 MHz | met at sign-off at every level (shift mode, 10 ns) | `make signoff` at b9dee46 |
+| Utilization | slice 53%, resolve 52% at the floorplan | 53.0%, 52.0% at the floorplan; 57.1% and 58.8% routed | `check-floorplan-*` in `make signoff` |
+| Plain top channels | at most 12 um | 11.88 um and 11.96 um | `check-top-floorplan-VARIANT` in `make signoff` |
+| SLVT | at most 35% of cells | slice 7.3%, resolve 5.3%, top 7.8% (base) and 12.6% (narrow), in the final databases | `make cell-classes` in `make signoff` |
+| Insertion delay, skew | at most 595 ps and 100 ps over every sink of `core_clk` | flat, flops and the 34 SRAM clock pins together: 567.8, 435.9 and 381.8 ps with 96.3, 68.9 and 83.5 ps of skew at the slow, typical and fast corners (base); 572.3, 437.6 and 378.1 ps with 99.0, 69.5 and 78.8 ps (narrow); the SRAM pins alone reach 559.6 and 564.1 ps | `top-flat-VARIANT` in `make signoff` |
+| Static IR drop | top 2.0%, partitions 1.0%, 3% in all | slice 0.51%, resolve 0.39%; top 1.73% (VDD) and 1.32% (VSS) in both revisions, each bump fed over its pad; partition plus top at most 2.24% | sign-off and `signoff-ir-share` in `make signoff` |
+| Global routing | no overflow before detailed routing | **not met**: 126 tracks (base) and 1,223 (narrow) over, cleared by detailed routing; slice 46, resolve 15, cleared | `make signoff` at b9dee46; pending in `signoff/pending` |
+| Pins between revisions | no north, west or south pin moved | 0 moved | `top-pins-check` in CI and in `make signoff` |
+| Cells | about 130,000 placed | **above the estimate**: 250,220 placed and routed without taps and fill in the base block (slice 43,838 x4, resolve 17,660, top 57,208), 246,566 with the narrow top (53,554), on 153,885 synthesized. Layout adds 99,217, of which hold repair 59,438 (bank inputs 17,940, quad inputs 14,406, scan links 13,265), setup repair 24,954, slew and load repair 5,216, port buffers 7,186, clock tree 2,418 | `make cell-classes` in `make signoff`; the Sizes section of the specification has the tables and causes |
+| Scan | 8 chains a slice, 6 in the resolve, 6 at the top (one on `fabric_clk`) | 44 chains, 43,224 scan flops; the shift test passes on the slice (8 x 981), the resolve (6 x 601) and the flat top of both revisions | `scan-shift` in `make signoff` |
+| Four-state reset check | no control output unknown after reset | passes on the RTL (in CI) and on both flat tops' final netlists | `xcheck-top-VARIANT` in `make signoff` |
+| Coverage, mutants | 90% of lines and branches, in CI | 99.2% of lines, 99.2% of branches; mutants 30 of 30 over all modules and 20 of 20 in control logic | CI, `function-efb_top`; the tops' sign-off in `make signoff` |
+| Sign-off | SIGNOFF PASS at every level, both revisions | `SIGNOFF PASS` at `efb_slice`, `efb_resolve` (28 checks each), `efb_top-base` and `efb_top-narrow` (29 checks each, DRC deck and LVS among them) | `make signoff` at b9dee46, `runs/signoff.csv` |
 
 ### Per level
 
@@ -74,60 +72,72 @@ the partitions by their Liberty views.
 |---|---|---|---|---|---|---|---|---|---|---|---|
 | `efb_slice` | GDS | +15.8 | 0 | +7.1 | 46 tracks, cleared | 0 | 17,582 | 57.1% | 272 ps, 66 ps | 0.51% | PASS |
 | `efb_resolve` | GDS | +19.9 | 0 | +6.0 | 15 tracks, cleared | 0 | 5,764 | 58.8% | 209 ps, 23 ps | 0.39% | PASS |
-| `efb_top` base | GDS | +6.1 (run 39), +19.4 (run 40) | 0 | +10.4, +9.8 | 88 tracks (run 39), 126 (run 40), cleared | not finished (run 39) | die 204,597; cells not measured (run stopped) | not measured | 574.8 ps, 94.7 ps flat, every sink | 1.73% | FAIL: `clocks` (run 39); run 40 not run whole |
-| `efb_top` narrow | GDS | +20.8 | 0 | +9.5 | 89 tracks, cleared | 0 (deck) | 7,222 in cells, die 192,321 | 76.9% | 572.1 ps, 94.2 ps flat, every sink | 1.73% | PASS (run 39) |
+| `efb_top` base | GDS | +19.4 | 0 | +9.8 | 126 tracks, cleared | 0 (deck) | 7,807 in cells, die 204,597 | 72.5% | 567.8 ps, 96.3 ps flat, every sink | 1.73% | PASS |
+| `efb_top` narrow | GDS | +27.7 | 0 | +7.8 | 1,223 tracks, cleared | 0 (deck) | 7,407 in cells, die 192,321 | 77.0% | 572.3 ps, 99.0 ps flat, every sink | 1.73% | PASS |
 
-Area counts cells and SRAMs without taps. Latency and skew of a partition
-are its own tree at sign-off (its registers only); the top's are flat
-across the hierarchy over every sink, at the slow corner. The top's slack,
-IR and DRC figures are the sign-off command's, from the whole runs of
-`top_*_final_39`; the overflow is the global router's before detailed
-routing.
+All rows are from `make signoff` at commit b9dee46. Area counts cells and
+SRAMs without taps. Latency and skew of a partition are its own tree at
+sign-off (its registers only); the top's are flat across the hierarchy
+over every sink, at the slow corner. The overflow is the global router's
+before detailed routing. The DRC deck ran on a sample of windows (422 of
+2,107 in the base, 392 of 1,960 in the narrow revision), and the stock
+markers that the kit's own blocks also raise are not judged.
 
 ## Open items
 
-- The base revision is not signed off. Its whole run of run 39 failed
-  `clocks` on the port registers' skew at the fast corner (54 ps against
-  45 ps). The mended flow (run 40) passes that check and the timing checks,
-  but its whole run, three hours, has not been made. The signed-off narrow
-  revision is run 39, built before that change; rebuilt with it (run 40),
-  it passes slack and electrical and routes clean, but went from 89 to
-  1,223 tracks over at global routing (`runs/efb_top_signoff.rst`).
-- One `make signoff` from a clean checkout, which is what signs the block
-  off, has not been run. It takes about four hours (Use, below).
-- Global routing ends 88 and 89 tracks over (run 39), 126 in run 40 of the
-  base, against none; detailed routing clears every one. It sits at the
-  west end of the upper channel and in the north strip beside the vertical
-  channel, and it moves a great deal with small changes in the repairs.
-  Three different attempts and a trial missed it
-  (`runs/efb_top_overflow.rst`), and it stays in `signoff/pending` as
-  `own:route_overflow`.
-- The placed count is nearly twice the estimate of 130,000 cells: 250,474
-  in the base, with 59,366 hold buffers. Hanging the SRAMs one tree level
+- Global routing ends 126 (base) and 1,223 (narrow) tracks over before
+  detailed routing, against none; detailed routing clears every one. It
+  sits at the west end of the upper channel and in the north strip beside
+  the vertical channel, and it moves a great deal with small changes in
+  the repairs (88 and 89 in run 39). Three different attempts and a trial
+  missed it (`runs/efb_top_overflow.rst`), and it stays in
+  `signoff/pending` as `own:route_overflow`. For that reason
+  `signoff run --release` was not run at any level.
+- The abstract check fails in its Liberty part on the resolve and both top
+  revisions. At the top, the views are optimistic by up to 5.04 ps on four
+  reset-gated outputs (`quad0_ready`, `quad1_ready`, `axi_awvalid`,
+  `axi_wvalid`) and pessimistic by up to 21.5 ps on the AHB-Lite inputs.
+  The cause is the two timers: the router's timer, which writes the views,
+  gives no transition to nets held by case analysis (the `test_mode`
+  tree), and it reads another arc of an AO32 gate than OpenSTA does
+  (`runs/abstract_check.rst`). The integration notes ask the owner for a
+  margin on those four outputs.
+- The placed count is nearly twice the estimate of 130,000 cells: 250,220
+  in the base, with 59,438 hold buffers. Hanging the SRAMs one tree level
   higher did not reduce the bank inputs' hold buffers, because at the fast
   corner, where hold is judged, the SRAM clock hardly moved
   (`runs/efb_clock_sinks.rst`).
-- The clock targets hold over every sink with little to spare: 94.9 ps of
-  skew at the fast corner of the base against 100 ps (run 39), and 99.0 ps
-  at the slow corner of the narrow revision of run 40.
-- The abstract check fails in its Liberty part on the resolve and on both
-  top revisions: the top's views differ from the layout's timing on about
-  100 port arcs, five of them optimistic by up to 5.06 ps
-  (`runs/abstract_check.rst`, integration notes). Release 1.0 has not been
-  made.
+- The clock targets hold over every sink with little to spare: 99.0 ps of
+  skew at the slow corner of the narrow revision against 100 ps.
 - The router's own timing is optimistic against sign-off in two places,
   which the routed ECO works round (`tools/README.rst`): it puts no edge on
   nets held by case analysis (the scan enable and test-mode trees), and it
   read the AXI4 W inputs' fanout 19 to 28 ps faster than sign-off.
 - Scan capture (`test_mode` at 1, `scan_en` at 0) has no constraints and is
   not timed.
+- No locked limit was found to misstate the requirements.
+
+## Hand-off
+
+The GPU's top level receives, for `efb_slice`, `efb_resolve`,
+`efb_top-base` and `efb_top-narrow`: GDS, an abstract LEF, Liberty at the
+slow, typical and fast corners, the final netlist, one SPEF a corner and
+the constraints of both modes, in one folder each with a `MANIFEST.txt`
+that lists every file with its run, commit and SHA-256. None of these
+files is committed. They are built by `make -f flow/efb_top/top.mk
+handoff` after `make signoff`, into `build/handoff/`. Release 1.0's set was
+built that way from the signed-off run at commit b9dee46, and its abstract
+checks passed the LEF, trial-integration and revision parts at every level;
+the Liberty part passed on the slice and failed on the resolve and both
+tops (open items, `runs/abstract_check.rst`). What the owner needs is in
+[doc/integration.rst](doc/integration.rst).
 
 ## Use
 
 | Command | What it does |
 |---|---|
 | `make ci` | What CI runs (through `.ci/run`), in three lanes side by side on 14 cores, each step's log in `build/ci/`: the lock check and the sign-off command's design and bench checks at every level, with coverage and mutants at the top, the reference model's tests, the slice through global placement with its floorplan, constraint and equivalence checks, the early sign-off of the resolve and the top, the top's floorplans of both revisions with their floorplan, pin-move and bump checks, and the bad cases of the bank-schedule check, the cell count, the pin tables and the IR budget. 555 s on an idle machine, about 13 minutes under load |
-| `make signoff` | Every level from the committed files to GDS, the whole sign-off of each level and revision (`--record`), and our own checks: floorplan targets, flat timing and clock over every sink, scan shift, four-state reset, cell classes and SLVT share, pins and bumps, and the IR budget over the levels. It runs with four jobs at pinned thread counts on 15 cores: both partitions' layouts (8 and 6 threads, a few minutes), their sign-off (4 and 3 cores, about 45 minutes) beside both tops' layouts (4 threads each, about 20 minutes) and the own checks, then both tops' sign-off (7 cores each, about three hours, most of it in the DRC deck). About four hours in all |
+| `make signoff` | Every level from the committed files to GDS, the whole sign-off of each level and revision (`--record`), and our own checks: floorplan targets, flat timing and clock over every sink, scan shift, four-state reset, cell classes and SLVT share, pins and bumps, and the IR budget over the levels. It runs with four jobs at pinned thread counts on 15 cores: both partitions' layouts (8 and 6 threads, a few minutes), their sign-off (4 and 3 cores, 30 to 40 minutes) beside both tops' layouts (4 threads each, about 15 minutes) and the own checks, then both tops' sign-off (7 cores each, about 2 h 25 min, most of it in the DRC deck). 3 h 8 min at b9dee46 |
 | `make bench` | Every testbench run in Verilator, as the sign-off command runs it |
 | `make sim` | Every testbench run in the simulator |
 | `make model` | The protocol models (needs the Debian package `rumur`; outside CI) |
@@ -136,7 +146,8 @@ routing.
 | `make -f flow/efb_top/top.mk THREADS=6 top-views top-final-base top-final-narrow` | The top level with the routed partitions as blocks, to GDS, through the routed timing ECO (`top-eco-VARIANT`) |
 | `make -f flow/efb_top/top.mk top-flat-base` | Flat timing, insertion delay and skew over every sink at every corner and mode |
 | `make cell-classes`, `make pin-tables` | Each level's final cells by class, and the integration notes' pin tables from the final DEFs |
-| `make -f flow/efb_top/top.mk handoff` | The hand-off views of every level and revision |
+| `make -f flow/efb_top/top.mk handoff` | The hand-off views of every level and revision, with their manifests, from the layouts in `build/` |
+| `make -f flow/efb_top/top.mk abstract-check-narrow` | The checks an integrator makes on an abstract (also `-base`, `-efb_slice`, `-efb_resolve`; `test-abstract-check` shows each part failing on a spoiled copy; `held-slews-VARIANT` reads the differing arcs in both timers) |
 
 `build/` may be a link to a folder outside the checkout; a clean checkout
 builds into a plain `build/` folder.
