@@ -140,11 +140,14 @@ early-efb_top-synth: $(BUILD)/efb_top/synth.v
 
 # SIGN-OFF
 # Every level from the committed files to GDS, the whole sign-off of each
-# level and revision, and our own checks, in three phases on 15 cores:
-#   1. both partitions' layouts (8 and 6 threads)
-#   2. their sign-off (4 and 3 cores) beside both tops' layouts (4 threads
-#      each), then our own checks on the tops
+# level and revision, and our own checks, in four phases on 15 cores:
+#   1. both partitions' layouts (8 and 6 threads), then sign-off's
+#      extraction of each (2 cores) and its timing views (3 sessions)
+#   2. the partitions' sign-off (4 and 3 cores) beside both tops' layouts
+#      (4 threads each), then our own checks on the tops
 #   3. both tops' sign-off (7 cores each)
+#   4. the flat timing of each revision, on the extraction of its sign-off
+#      run (3 sessions each)
 # Make runs it with four jobs, so no phase takes more than 15 cores. A stage
 # that fails stops its level, and the run goes on with the others (-k).
 SIGNOFF_JOBS = 4
@@ -160,7 +163,8 @@ CHECK_THREADS = 2
 
 signoff:
 	$(MAKE) -k -j $(SIGNOFF_JOBS) signoff-efb_slice signoff-efb_resolve \
-	  signoff-efb_top-base signoff-efb_top-narrow signoff-checks signoff-ir-share
+	  signoff-efb_top-base signoff-efb_top-narrow signoff-checks signoff-ir-share \
+	  signoff-flat-base signoff-flat-narrow signoff-extraction
 
 layout-efb_slice layout-efb_resolve: layout-%:
 	$(MAKE) -f $(ROOT)/flow/flow.mk THREADS=$(THREADS_$*) final-$*
@@ -179,6 +183,18 @@ layout-efb_top-base layout-efb_top-narrow: layout-efb_top-%: layout-top-views
 signoff-efb_top-base signoff-efb_top-narrow: signoff-efb_top-%: layout-efb_top-% signoff-efb_slice signoff-efb_resolve
 	cd $(ROOT) && signoff run signoff/efb_top.toml -D variant=$* -j $(TOP_SIGNOFF_CORES) --record
 
+# FLAT TIMING AND CLOCK
+# On the final netlists of every level and the extraction of each level's
+# sign-off run, in OpenSTA, once the top's run has extracted its layout.
+.PHONY: signoff-flat-base signoff-flat-narrow signoff-extraction
+signoff-flat-base signoff-flat-narrow: signoff-flat-%: signoff-efb_top-%
+	$(MAKE) -f $(ROOT)/flow/efb_top/top.mk top-flat-$*
+
+# The partitions' views were timed on an extraction made ahead of their
+# sign-off runs: it must equal the runs' own.
+signoff-extraction: signoff-efb_slice signoff-efb_resolve
+	$(MAKE) -f $(ROOT)/flow/efb_top/top.mk check-extraction-efb_slice check-extraction-efb_resolve
+
 # IR DROP OVER THE LEVELS
 # A partition's drop and the top's add up at the partition's cells, so each
 # sum is held to the block's budget, from the sign-off reports.
@@ -196,13 +212,14 @@ test-ir-share:
 	done
 
 # OWN CHECKS
-# Floorplan targets of each level, flat timing, insertion delay and skew over
-# every sink, scan shift through every chain, the four-state reset check,
-# cell classes and SLVT share, and the pins and bumps of both revisions.
+# Floorplan targets of each level, scan shift through every chain, the
+# four-state reset check, cell classes and SLVT share, and the pins and bumps
+# of both revisions. Flat timing, insertion delay and skew over every sink
+# follow the tops' sign-off runs (signoff-flat-VARIANT).
 signoff-checks: layout-efb_top-base layout-efb_top-narrow
 	$(MAKE) -f $(ROOT)/flow/flow.mk check-floorplan-efb_slice check-floorplan-efb_resolve
 	$(MAKE) THREADS=$(CHECK_THREADS) check-top-floorplan-base check-top-floorplan-narrow \
-	  top-pins-check top-bumps-check test-check-flat top-flat-base top-flat-narrow
+	  top-pins-check top-bumps-check test-check-flat
 	$(MAKE) -f $(ROOT)/tests/scan/scan.mk scan-shift scan-shift-fault
 	$(MAKE) -f $(ROOT)/tests/xcheck/xcheck.mk xcheck-top-base xcheck-top-narrow xcheck-netlist-fault
 	$(MAKE) cell-classes

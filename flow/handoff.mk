@@ -11,22 +11,18 @@ kit_corner = $(word 2,$(subst :, ,$(1)))
 
 # $(1) variant, $(2) corner, $(3) kit corner
 define top_view
-VIEW_LEVEL=efb_top VIEW_CORNER=$(2) VIEW_DIR=$(HANDOFF_DIR)/efb_top-$(1) PLATFORM_DIR=$(PLATFORM_DIR) \
-VIEW_LEFS="$(CELL_LEFS) $(VIEWS_DIR)/efb_slice.lef $(VIEWS_DIR)/efb_resolve.lef" \
-VIEW_LIBS="$(call CORNER_LIBS,$(3)) $(call PARTITION_VIEW_LIBS,$(2))" \
-VIEW_DEF=$(call top_results,$(1))/6_final.def VIEW_SPEF=$(call top_results,$(1))/6_final.spef \
-VIEW_SDC=$(ROOT)/constraints/efb_top_func.sdc \
-$(PNR_SCRIPT) $(ROOT)/flow/efb_top/views.tcl > $(HANDOFF_LOGS)/efb_top-$(1)_view_$(2).log 2>&1 \
-  || (tail $(HANDOFF_LOGS)/efb_top-$(1)_view_$(2).log; exit 1)
+$(call timing_view,efb_top,$(2),$(3),$(HANDOFF_DIR)/efb_top-$(1),$(call top_results,$(1))/6_final.v,$(call PARTITION_VIEW_LIBS,$(2)),$(1))
 endef
 
-# The flow extracts once, with the kit's one set of RC rules, so each
-# corner's file is a copy of that extraction.
-# $(1) folder, $(2) cell, $(3) results folder
+# The extraction files are sign-off's, one a corner (the kit has one set of
+# RC rules, so they are alike but for their date lines).
+# $(1) folder, $(2) cell, $(3) results folder, $(4) extraction folder
 define handoff_copy
 cp $(3)/6_final.gds $(1)/$(2).gds
 cp $(3)/6_final.v $(1)/$(2).v
-for corner in slow typical fast; do cp $(3)/6_final.spef $(1)/$(2)_$$corner.spef || exit 1; done
+cp $(4)/SS.spef $(1)/$(2)_slow.spef
+cp $(4)/TT.spef $(1)/$(2)_typical.spef
+cp $(4)/FF.spef $(1)/$(2)_fast.spef
 cp $(ROOT)/constraints/$(2)_func.sdc $(ROOT)/constraints/$(2)_shift.sdc $(1)/
 endef
 
@@ -38,16 +34,18 @@ $(addprefix handoff-,efb_slice efb_resolve): handoff-%: $(VIEWS_DIR)/%.lef
 	rm -rf $(HANDOFF_DIR)/$* && mkdir -p $(HANDOFF_DIR)/$*
 	cp $(VIEWS_DIR)/$*.lef $(VIEWS_DIR)/$*_slow.lib $(VIEWS_DIR)/$*_typical.lib $(VIEWS_DIR)/$*_fast.lib \
 	  $(HANDOFF_DIR)/$*/
-	$(call handoff_copy,$(HANDOFF_DIR)/$*,$*,$(BUILD)/$*/results)
+	$(call handoff_copy,$(HANDOFF_DIR)/$*,$*,$(BUILD)/$*/results,$(EXTRACTION_$*))
 	python3 $(ROOT)/scripts/handoff_manifest.py --folder $(HANDOFF_DIR)/$* --cell $* --name $* \
-	  --results $(BUILD)/$*/results --stage $(PARTITION_STAGE) --views $(VIEWS_DIR) --root $(ROOT)
+	  --results $(BUILD)/$*/results --stage $(PARTITION_STAGE) --views $(VIEWS_DIR) --root $(ROOT) \
+	  --extraction $(EXTRACTION_$*)
 
 $(addprefix handoff-,$(TOP_VARIANTS)): handoff-%:
 	rm -rf $(HANDOFF_DIR)/efb_top-$* && mkdir -p $(HANDOFF_DIR)/efb_top-$* $(HANDOFF_LOGS)
 	$(foreach corner,$(HANDOFF_CORNERS),$(call top_view,$*,$(call corner_name,$(corner)),$(call kit_corner,$(corner))) &&) true
-	$(call handoff_copy,$(HANDOFF_DIR)/efb_top-$*,efb_top,$(call top_results,$*))
+	$(call abstract_lef,efb_top,$(HANDOFF_DIR)/efb_top-$*,$(call top_results,$*)/6_final.def,$(CELL_LEFS) $(VIEWS_DIR)/efb_slice.lef $(VIEWS_DIR)/efb_resolve.lef)
+	$(call handoff_copy,$(HANDOFF_DIR)/efb_top-$*,efb_top,$(call top_results,$*),$(EXTRACTION_$*))
 	python3 $(ROOT)/scripts/handoff_manifest.py --folder $(HANDOFF_DIR)/efb_top-$* --cell efb_top \
-	  --name efb_top-$* --results $(call top_results,$*) --stage 6_final --root $(ROOT)
+	  --name efb_top-$* --results $(call top_results,$*) --stage 6_final --root $(ROOT) --extraction $(EXTRACTION_$*)
 
 # ABSTRACT CHECK
 # What an integrator runs before accepting an abstract: its LEF against the
@@ -67,6 +65,7 @@ abstract_cell = $(if $(filter $(TOP_VARIANTS),$(1)),efb_top,$(1))
 abstract_views = $(if $(filter $(TOP_VARIANTS),$(1)),$(HANDOFF_DIR)/efb_top-$(1),$(VIEWS_DIR))
 abstract_results = $(if $(filter $(TOP_VARIANTS),$(1)),$(call top_results,$(1)),$(BUILD)/$(1)/results)
 abstract_stage = $(if $(filter $(TOP_VARIANTS),$(1)),6_final,$(PARTITION_STAGE))
+abstract_extraction = $(EXTRACTION_$(1))
 abstract_layers = $(if $(filter $(TOP_VARIANTS),$(1)),M1 M2 M3 M4 M5 M6 M7 M8 M9,M1 M2 M3 M4 M5 M6)
 # $(1) level, $(2) corner, $(3) kit corner
 abstract_libs = $(call CORNER_LIBS,$(3)) \
@@ -78,7 +77,7 @@ python3 $(ROOT)/scripts/abstract_check_liberty.py points $(call abstract_views,$
   $(call abstract_cell,$(1)) $(ABSTRACT_DIR)/$(1)/points_$(2).tcl > $(ABSTRACT_DIR)/$(1)/points_$(2).log \
   && ARCS_THREADS=$(THREADS) ARCS_LEVEL=$(call abstract_cell,$(1)) ARCS_LIBS="$(call abstract_libs,$(1),$(2),$(3))" \
   ARCS_NETLIST=$(call abstract_results,$(1))/$(call abstract_stage,$(1)).v \
-  ARCS_SPEF=$(call abstract_results,$(1))/$(call abstract_stage,$(1)).spef \
+  ARCS_SPEF=$(call abstract_extraction,$(1))/$(3).spef \
   ARCS_SDC=$(ROOT)/constraints/$(call abstract_cell,$(1))_func.sdc ARCS_SDC_COPY=$(ABSTRACT_DIR)/$(1)/arcs_$(2).sdc \
   ARCS_POINTS=$(ABSTRACT_DIR)/$(1)/points_$(2).tcl ARCS_REPORT=$(ABSTRACT_DIR)/$(1)/arcs_$(2).tsv \
   sta -no_splash -exit $(ROOT)/flow/abstract/arcs.tcl > $(ABSTRACT_DIR)/$(1)/arcs_$(2).log 2>&1

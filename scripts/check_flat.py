@@ -24,6 +24,10 @@ def read_report(path):
         if not found:
             raise ValueError(f"{path.name}: no {key} line")
         figures[key] = float(found.group(1).replace("INF", "inf"))
+    found = re.search(r"^unarrived core_clk sinks (\d+)$", text, re.MULTILINE)
+    if not found:
+        raise ValueError(f"{path.name}: no count of core_clk sinks without an arrival")
+    figures["unarrived"] = int(found.group(1))
     for group in ("clock", "flops", "macros"):
         found = re.search(
             rf"^{group} core_clk sinks (\d+) insertion_max_ps ([0-9.]+) "
@@ -68,6 +72,8 @@ def main():
                 failures.append(f"{corner} {mode}: setup slack {figures['setup_wns_ps']:.1f} ps")
             if figures["hold_wns_ps"] < 0:
                 failures.append(f"{corner} {mode}: hold slack {figures['hold_wns_ps']:.1f} ps")
+            if mode == "func" and figures["unarrived"]:
+                failures.append(f"{corner}: {figures['unarrived']} core_clk sinks without an arrival")
             if mode == "func" and every["insertion_ps"] > INSERTION_MAX_PS:
                 failures.append(f"{corner}: insertion delay {every['insertion_ps']:.1f} ps "
                                 f"over {INSERTION_MAX_PS:.0f} ps at some sink")

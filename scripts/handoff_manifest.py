@@ -25,7 +25,17 @@ def git(root, *args):
     return result.stdout
 
 
-def expected_files(cell, stage, views_from):
+def spef_body(path):
+    """Digest of a SPEF file without its date line."""
+    digest = hashlib.sha256()
+    with open(path, "rb") as handle:
+        for line in handle:
+            if not line.startswith(b"*DATE"):
+                digest.update(line)
+    return digest.hexdigest()
+
+
+def expected_files(cell, stage, views_from, extraction):
     """{file name: source} of a complete hand-off."""
     database = f"{stage}.odb"
     files = {
@@ -36,9 +46,9 @@ def expected_files(cell, stage, views_from):
         f"{cell}_shift.sdc": "constraints/ at the commit above",
     }
     for corner in CORNERS:
-        files[f"{cell}_{corner}.lib"] = (f"timing view at the {corner} corner, written from {stage}.def "
-                                         f"and {stage}.spef ({database}){views_from}")
-        files[f"{cell}_{corner}.spef"] = f"{stage}.spef, extracted from {database}"
+        files[f"{cell}_{corner}.lib"] = (f"timing view at the {corner} corner, written by OpenSTA from {stage}.v "
+                                         f"and sign-off's extraction of the final DEF{views_from}")
+        files[f"{cell}_{corner}.spef"] = f"sign-off's extraction of the final DEF, from {extraction}"
     return files
 
 
@@ -51,10 +61,12 @@ def main():
     parser.add_argument("--stage", required=True, help="the stage whose database the views come from")
     parser.add_argument("--root", type=pathlib.Path, required=True)
     parser.add_argument("--views", type=pathlib.Path, help="the folder that the LEF and Liberty were copied from")
+    parser.add_argument("--extraction", type=pathlib.Path, required=True,
+                        help="the sign-off run's parasitics folder that the SPEF files were copied from")
     args = parser.parse_args()
 
     views_from = f", copied from {args.views}" if args.views else ""
-    expected = expected_files(args.cell, args.stage, views_from)
+    expected = expected_files(args.cell, args.stage, views_from, args.extraction)
     present = sorted(path.name for path in args.folder.iterdir() if path.is_file() and path.name != "MANIFEST.txt")
     failures = [f"missing {name}" for name in sorted(set(expected) - set(present))]
     failures += [f"unexpected {name}" for name in sorted(set(present) - set(expected))]
@@ -69,7 +81,7 @@ def main():
     changed = [line for line in git(args.root, "status", "--porcelain").splitlines() if line.strip()]
     constraints = [line for line in changed if "constraints/" in line]
     hashes = {name: sha256(args.folder / name) for name in present}
-    spefs = {hashes[f"{args.cell}_{corner}.spef"] for corner in CORNERS}
+    spefs = {spef_body(args.folder / f"{args.cell}_{corner}.spef") for corner in CORNERS}
 
     lines = [f"Hand-off of {args.name}",
              "Written by scripts/handoff_manifest.py (make -f flow/efb_top/top.mk handoff).",
@@ -79,7 +91,7 @@ def main():
                                      + ")."),
              f"Layout run: {args.results}, stage database {args.stage}.odb.",
              ("The three SPEF files are one extraction: the kit has a single set of RC rules, "
-              "so every corner reads the same parasitics." if len(spefs) == 1 else
+              "so every corner reads the same parasitics (the files differ in their date lines only)." if len(spefs) == 1 else
               "The SPEF files differ between corners."),
              "", "sha256" + " " * 59 + "file and source"]
     for name in present:

@@ -4,6 +4,17 @@
 # registers. Linked flat, the same helper would take the mean over every
 # level's flops, some 30 ps away (top_*_final_29). This proc replaces it
 # after the SDC has sourced the helper.
+# An arrival that OpenSTA gives as infinite (a register whose clock is held
+# off by case analysis) or the router's timer as empty has no value.
+proc arrival_value { pin property } {
+  set value [get_property $pin $property]
+  if { ![string is double -strict $value] || [string match -nocase *inf* $value]
+       || [string match -nocase *nan* $value] } {
+    return ""
+  }
+  return $value
+}
+
 proc at_mean_arrival { clock } {
   foreach other [all_clocks] {
     set_propagated_clock $other
@@ -15,8 +26,8 @@ proc at_mean_arrival { clock } {
          || [string match ICG* [get_property $cell ref_name]] } {
       continue
     }
-    set late [get_property $pin arrival_max_rise]
-    set early [get_property $pin arrival_min_rise]
+    set late [arrival_value $pin arrival_max_rise]
+    set early [arrival_value $pin arrival_min_rise]
     if { $late eq "" || $early eq "" } {
       continue
     }

@@ -21,8 +21,12 @@ $(TOP_BUILD)/synth.v: $(RTL_FILES) $(ROOT)/constraints/efb_top_func.sdc $(ROOT)/
 	SYNTH_BLACKBOX="efb_slice efb_resolve" $(call synth_level,efb_top,$(TOP_BUILD))
 
 # PARTITION VIEWS
-# Abstract LEF and one timing view a corner, from the partition's DEF of the
-# stage named, with its extracted parasitics once it is routed.
+# The abstract LEF comes from the partition's final DEF, and one timing view
+# a corner from OpenSTA on the extraction that sign-off makes of the same
+# layout (timing_views.tcl, scripts/liberty_views.py). The router's own view
+# writer left the nets that case analysis holds without a transition and
+# read other arcs of some cells than OpenSTA does, which made views that the
+# abstract check refused.
 PARTITION_STAGE ?= 6_final
 CORNER_LIBS = $(foreach vt,$(VT_LIST), \
   $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
@@ -35,23 +39,63 @@ CELL_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 MACRO_LEF_efb_slice = $(PLATFORM_DIR)/lef/fakeram_256x128.lef
 MACRO_LEF_efb_resolve = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
 
-# $(1) partition, $(2) corner, $(3) kit corner
-define partition_view
-VIEW_LEVEL=$(1) VIEW_CORNER=$(2) VIEW_DIR=$(VIEWS_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
-VIEW_LEFS="$(CELL_LEFS) $(MACRO_LEF_$(1))" VIEW_LIBS="$(call CORNER_LIBS,$(3)) $(MACRO_LIBS_$(1))" \
-VIEW_DEF=$(BUILD)/$(1)/results/$(PARTITION_STAGE).def \
-VIEW_SPEF=$(BUILD)/$(1)/results/$(PARTITION_STAGE).spef VIEW_SDC=$(ROOT)/constraints/$(1)_func.sdc \
-$(PNR_SCRIPT) $(ROOT)/flow/efb_top/views.tcl > $(VIEWS_DIR)/$(1)_$(2).log 2>&1 \
-  || (tail $(VIEWS_DIR)/$(1)_$(2).log; exit 1)
+# SIGN-OFF'S EXTRACTION
+# A run of sign-off's parasitics check alone extracts a level's final layout
+# as its whole run does, one file a corner, and checks that every loaded net
+# is annotated. The partitions' views are timed on it before their whole
+# sign-off runs; the tops' hand-off views and the flat check read the tops'
+# whole runs. check-extraction-LEVEL compares the two extractions of a
+# partition once both exist.
+EXTRACTION_efb_slice ?= $(BUILD)/signoff/extraction_efb_slice/parasitics
+EXTRACTION_efb_resolve ?= $(BUILD)/signoff/extraction_efb_resolve/parasitics
+EXTRACTION_base ?= $(BUILD)/signoff/efb_top-base/parasitics
+EXTRACTION_narrow ?= $(BUILD)/signoff/efb_top-narrow/parasitics
+EXTRACTION_CORES = 4
+
+.PHONY: $(addprefix check-extraction-,efb_slice efb_resolve)
+$(BUILD)/signoff/extraction_%/parasitics/SS.spef: $(BUILD)/%/results/final.def
+	cd $(ROOT) && signoff run signoff/$*.toml --only parasitics -j $(EXTRACTION_CORES) \
+	  --out $(BUILD)/signoff/extraction_$*
+
+# The SPEF's date line aside, the views' extraction must be the whole run's.
+$(addprefix check-extraction-,efb_slice efb_resolve): check-extraction-%:
+	for corner in SS TT FF; do \
+	  grep -v '^\*DATE' $(EXTRACTION_$*)/$$corner.spef > $(BUILD)/signoff/extraction_$*/views_$$corner.spef \
+	  && grep -v '^\*DATE' $(BUILD)/signoff/$*/parasitics/$$corner.spef > $(BUILD)/signoff/extraction_$*/run_$$corner.spef \
+	  && cmp $(BUILD)/signoff/extraction_$*/views_$$corner.spef $(BUILD)/signoff/extraction_$*/run_$$corner.spef \
+	  || { echo "$* $$corner: the views' extraction differs from the sign-off run's"; exit 1; }; \
+	  rm $(BUILD)/signoff/extraction_$*/views_$$corner.spef $(BUILD)/signoff/extraction_$*/run_$$corner.spef; \
+	done; echo "$*: the views' extraction equals the sign-off run's at SS, TT and FF"
+
+# $(1) level, $(2) corner, $(3) kit corner, $(4) folder, $(5) netlist, $(6) libraries beyond the cells'
+define timing_view
+VIEW_LEVEL=$(1) VIEW_CORNER=$(2) VIEW_DIR=$(4) VIEW_SCRIPTS=$(ROOT)/scripts \
+VIEW_LIBS="$(call CORNER_LIBS,$(3)) $(6)" VIEW_NETLIST=$(5) \
+VIEW_SPEF=$(EXTRACTION_$(7))/$(3).spef VIEW_SDC=$(ROOT)/constraints/$(1)_func.sdc \
+  sta -no_splash -exit $(ROOT)/flow/efb_top/timing_views.tcl > $(4)/$(1)_$(2).log 2>&1 \
+  || { tail $(4)/$(1)_$(2).log; exit 1; }
+endef
+
+# $(1) level, $(2) folder, $(3) DEF, $(4) LEFs
+define abstract_lef
+VIEW_LEVEL=$(1) VIEW_DIR=$(2) VIEW_LEFS="$(4)" VIEW_DEF=$(3) \
+$(PNR_SCRIPT) $(ROOT)/flow/efb_top/views.tcl > $(2)/$(1)_lef.log 2>&1 \
+  || (tail $(2)/$(1)_lef.log; exit 1)
 endef
 
 top-views: $(VIEWS_DIR)/efb_slice.lef $(VIEWS_DIR)/efb_resolve.lef
 
-$(VIEWS_DIR)/%.lef: $(BUILD)/%/results/$(PARTITION_STAGE).def $(ROOT)/constraints/%_func.sdc $(ROOT)/flow/efb_top/views.tcl
+# The three corners' sessions run side by side, one thread each.
+$(VIEWS_DIR)/%.lef: $(BUILD)/%/results/$(PARTITION_STAGE).def $(BUILD)/signoff/extraction_%/parasitics/SS.spef \
+    $(ROOT)/constraints/%_func.sdc $(ROOT)/flow/efb_top/views.tcl $(ROOT)/flow/efb_top/timing_views.tcl \
+    $(ROOT)/scripts/liberty_views.py
+	@test "$(PARTITION_STAGE)" = 6_final || { echo "views are timed on sign-off's extraction of 6_final"; exit 1; }
 	mkdir -p $(VIEWS_DIR)
-	$(call partition_view,$*,slow,SS)
-	$(call partition_view,$*,typical,TT)
-	$(call partition_view,$*,fast,FF)
+	( $(call timing_view,$*,slow,SS,$(VIEWS_DIR),$(BUILD)/$*/results/6_final.v,$(MACRO_LIBS_$*),$*) ) & slow=$$!; \
+	( $(call timing_view,$*,typical,TT,$(VIEWS_DIR),$(BUILD)/$*/results/6_final.v,$(MACRO_LIBS_$*),$*) ) & typical=$$!; \
+	( $(call timing_view,$*,fast,FF,$(VIEWS_DIR),$(BUILD)/$*/results/6_final.v,$(MACRO_LIBS_$*),$*) ) & fast=$$!; \
+	status=0; for job in $$slow $$typical $$fast; do wait $$job || status=1; done; exit $$status
+	$(call abstract_lef,$*,$(VIEWS_DIR),$<,$(CELL_LEFS) $(MACRO_LEF_$*))
 
 # LAYOUT
 # $(1) variant
@@ -122,30 +166,49 @@ $(addprefix top-gds-,$(TOP_VARIANTS)): top-gds-%:
 include $(ROOT)/flow/handoff.mk
 
 # FLAT TIMING, INSERTION DELAY AND SKEW
-# Each level's final netlist and extraction, linked flat, one session for
-# each corner and mode.
+# Each level's final netlist and sign-off's extraction of its layout, linked
+# flat, one OpenSTA session for each corner and mode, FLAT_JOBS at a time.
+# The tops' extraction comes from their whole sign-off runs. FLAT_TIMER =
+# router runs the same sessions in the router's timer, for comparison only,
+# into flat_router/.
 FLAT_CORNERS = slow:SS typical:TT fast:FF
 FLAT_MODES = func shift
+FLAT_JOBS ?= 3
+FLAT_TIMER ?= sta
 SLICES = u_slice0 u_slice1 u_slice2 u_slice3
+flat_dir = $(TOP_BUILD)/$(1)/$(if $(filter router,$(FLAT_TIMER)),flat_router,flat)
 
 # $(1) variant, $(2) corner, $(3) kit corner, $(4) mode
 define flat_run
-FLAT_CORNER=$(2) FLAT_MODE=$(4) FLAT_REPORT=$(TOP_BUILD)/$(1)/flat/$(2)_$(4).rpt \
-FLAT_LEFS="$(CELL_LEFS) $(MACRO_LEF_efb_slice) $(MACRO_LEF_efb_resolve)" \
+FLAT_CORNER=$(2) FLAT_MODE=$(4) FLAT_REPORT=$(call flat_dir,$(1))/$(2)_$(4).rpt \
+$(if $(filter router,$(FLAT_TIMER)),FLAT_LEFS="$(CELL_LEFS) $(MACRO_LEF_efb_slice) $(MACRO_LEF_efb_resolve)") \
 FLAT_LIBS="$(call CORNER_LIBS,$(3)) $(MACRO_LIBS_efb_slice) $(MACRO_LIBS_efb_resolve)" \
 FLAT_NETLISTS="$(BUILD)/efb_slice/results/6_final.v $(BUILD)/efb_resolve/results/6_final.v $(call top_results,$(1))/6_final.v" \
-FLAT_TOP_SPEF=$(call top_results,$(1))/6_final.spef \
-FLAT_PARTITION_SPEFS="$(foreach slice,$(SLICES),$(slice) $(BUILD)/efb_slice/results/6_final.spef) u_resolve $(BUILD)/efb_resolve/results/6_final.spef" \
+FLAT_TOP_SPEF=$(EXTRACTION_$(1))/$(3).spef \
+FLAT_PARTITION_SPEFS="$(foreach slice,$(SLICES),$(slice) $(EXTRACTION_efb_slice)/$(3).spef) u_resolve $(EXTRACTION_efb_resolve)/$(3).spef" \
 FLAT_SDC=$(ROOT)/constraints/efb_top_$(4).sdc \
-$(PNR_SCRIPT) $(ROOT)/flow/efb_top/flat_timing.tcl > $(TOP_BUILD)/$(1)/flat/$(2)_$(4).log 2>&1 \
-  || (tail $(TOP_BUILD)/$(1)/flat/$(2)_$(4).log; exit 1)
+$(if $(filter router,$(FLAT_TIMER)),$(PNR_SCRIPT),sta -no_splash -exit) $(ROOT)/flow/efb_top/flat_timing.tcl \
+  > $(call flat_dir,$(1))/$(2)_$(4).log 2>&1 || { tail $(call flat_dir,$(1))/$(2)_$(4).log; exit 1; }
 endef
 
+flat_corner = $(word 1,$(subst :, ,$(1)))
+flat_kit = $(word 2,$(subst :, ,$(1)))
+FLAT_SESSIONS = $(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(FLAT_MODES),$(call flat_corner,$(corner))-$(mode)))
+
+# $(1) variant, $(2) corner:kit, $(3) mode
+define flat_session_rule
+.PHONY: flat-session-$(1)-$(call flat_corner,$(2))-$(3)
+flat-session-$(1)-$(call flat_corner,$(2))-$(3):
+	@echo "flat timing of $(1), $(call flat_corner,$(2)) corner, $(3) mode, in $(FLAT_TIMER)"
+	@$$(call flat_run,$(1),$(call flat_corner,$(2)),$(call flat_kit,$(2)),$(3))
+endef
+$(foreach variant,$(TOP_VARIANTS),$(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(FLAT_MODES), \
+  $(eval $(call flat_session_rule,$(variant),$(corner),$(mode))))))
+
 $(addprefix top-flat-,$(TOP_VARIANTS)): top-flat-%:
-	mkdir -p $(TOP_BUILD)/$*/flat
-	$(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(FLAT_MODES), \
-	  $(call flat_run,$*,$(word 1,$(subst :, ,$(corner))),$(word 2,$(subst :, ,$(corner))),$(mode)) &&)) true
-	python3 $(ROOT)/scripts/check_flat.py $(TOP_BUILD)/$*/flat
+	rm -rf $(call flat_dir,$*) && mkdir -p $(call flat_dir,$*)
+	$(MAKE) -f $(ROOT)/flow/efb_top/top.mk -j $(FLAT_JOBS) $(addprefix flat-session-$*-,$(FLAT_SESSIONS))
+	python3 $(ROOT)/scripts/check_flat.py $(call flat_dir,$*)
 
 # BUMP POINTS
 # The floorplan writes each revision's bump points, and sign-off reads the
@@ -168,7 +231,7 @@ top-bumps-check:
 # skew and one with a line missing.
 test-check-flat:
 	python3 $(ROOT)/scripts/check_flat.py $(ROOT)/tests/cases/check_flat/good > /dev/null
-	for case in skew missing macro_late macro_count; do \
+	for case in skew missing macro_late macro_count unarrived; do \
 	  if python3 $(ROOT)/scripts/check_flat.py $(ROOT)/tests/cases/check_flat/$$case > /dev/null; then \
 	    echo "$$case: passed, but must fail"; exit 1; \
 	  fi; \

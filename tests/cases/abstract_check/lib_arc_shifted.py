@@ -7,7 +7,7 @@ from spoil_liberty import timing_groups
 text = open(sys.argv[1]).read()
 for start, end, group in timing_groups(text, "quad_credit"):
     if "rising_edge" in group and "sdf_cond" not in group:
-        table = re.search(r"cell_rise\(\w+\) \{\s*values\((.*?)\);", group, re.S)
+        table = re.search(r"cell_rise\(\w+\) \{[^}]*?values\((.*?)\);", group, re.S)
         shifted = re.sub(r"-?\d+(\.\d+)?", lambda number: f"{float(number.group(0)) + 5:g}", table.group(1))
         group = group[:table.start(1)] + shifted + group[table.end(1):]
         text = text[:start] + group + text[end:]
