@@ -92,4 +92,5 @@ export PRE_FINAL_REPORT_TCL = $(LEVEL_DIR)/final_pre.tcl
 export ECO_SETUP_MARGIN = 30
 export ECO_HOLD_MARGIN = 5
 export PRE_ECO_TCL = $(LEVEL_DIR)/eco_pre.tcl
+export CLOCK_BALANCE_TCL = $(LEVEL_DIR)/clock_balance.tcl
 export POST_ECO_TCL = $(LEVEL_DIR)/eco_post.tcl

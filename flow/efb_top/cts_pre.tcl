@@ -54,6 +54,21 @@ proc clock_buffer { name x y input { master BUFx16f_ASAP7_75t_SL } } {
   return $net
 }
 
+# CLOCK LAYERS
+# The trunk and tap nets, which reach no register or macro clock pin, route
+# on M6 and M7, whose resistance per um is 0.6 times M5's and a third of
+# M2's (the platform's setRC.tcl). Left to the router, the narrow revision's
+# north-east trunk ran 95 ps at the fast corner, and the dispatch's slice 3
+# registers under it were the latest sinks there, 124 ps after the earliest
+# slice registers (sign-off's extraction of top_narrow_final_44). The
+# setting is kept in the database, so the tree's estimates and every later
+# global and incremental route take it.
+set signal_layers [lmap level [list [$block getMinRoutingLayer] [$block getMaxRoutingLayer]] {
+  [[ord::get_db_tech] findRoutingLayer $level] getName
+}]
+set_routing_layers -signal [join $signal_layers -] -clock M6-M7
+utl::info FLW 788 "Signal layers [join $signal_layers -], clock trunk layers M6-M7."
+
 # CLOCK GATE CLONES
 # The quad ports' and the dispatch's gates clock 551 to 598 registers each
 # over a column of the north strip, and one subtree across that column is
@@ -126,6 +141,24 @@ foreach inst [$block getInsts] {
 
 set clock_net [[$block findBTerm core_clk] getNet]
 set sinks [$clock_net getITerms]
+
+
+# CLOCK GATE DRIVE
+# The top's clock gates are ICGx1, whose output slope is 43 ps at the slow
+# corner into the first buffer of their subtree, and 58 ps of delay: the
+# dispatch's and the quad ports' gated groups in the north strip came out
+# 20 to 33 ps after their aim on the routed layout, with no delay buffer
+# left to take out, and they were the latest sinks at the fast corner
+# (top_*_final_46). Each gate takes the x3 drive of its own Vt.
+set upsized 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if { [regexp {^ICGx1_ASAP7_75t_(R|L|SL)$} $master -> flavor] } {
+    $inst swapMaster [[ord::get_db] findMaster ICGx3_ASAP7_75t_$flavor]
+    incr upsized
+  }
+}
+utl::info FLW 789 "$upsized clock gates take the x3 drive."
 
 # The hops over partitions have no room for a repeater, so the spine's
 # buffers are the kit's strongest, in its fastest threshold. Each slice pin
@@ -264,7 +297,20 @@ foreach iterm $sinks {
       if { ![info exists raw_root] } {
         set raw_root [clock_buffer trunk_north_raw $middle_x $y $north_west $spine]
       }
-      dict set taps $tap [clock_buffer tap_$tap [expr { $x - 2.0 }] $y $raw_root]
+      # Each tap sits at the middle of its port's gate and clones. At the
+      # first gate found (port 0's westmost), its wire ran 172 um west of
+      # the midline and back east over the clones, and port 0's raw
+      # registers were the latest sinks at the fast corner: 407 ps, 102 ps
+      # after the earliest slice registers in sign-off's extraction (flat
+      # check on the layouts of make signoff at b9dee46).
+      set gate_xs {}
+      foreach gate [$block getInsts] {
+        if { [regexp "^u_port${port}\\.u_raw_gate" [$gate getName]] && [string match ICG* [[$gate getMaster] getName]] } {
+          lappend gate_xs [expr { [lindex [$gate getLocation] 0] / double($dbu) }]
+        }
+      }
+      set tap_x [expr { [tcl::mathop::+ {*}$gate_xs] / double([llength $gate_xs]) }]
+      dict set taps $tap [clock_buffer tap_$tap $tap_x $y $raw_root]
     }
   }
   # A band's plain registers get a tap of their own beside its clock gates',

@@ -1,5 +1,6 @@
 # BEFORE THE ROUTED TIMING ECO
 source [file join [file dirname [info script]] .. common dont_use.tcl]
+source [file join [file dirname [info script]] cut_resistance.tcl]
 
 # PORT BUFFERS KEPT
 # The repairs after placement may rebuild the logic behind a port buffer and

@@ -4,3 +4,7 @@
 # platform's extraction rules.
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
+
+# The flow's final extraction gives each via the platform's resistance, as
+# the routed ECO's does.
+source [file join [file dirname [info script]] cut_resistance.tcl]
