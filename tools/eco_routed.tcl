@@ -8,16 +8,50 @@
 # difference between the flow's extraction and sign-off's, and
 # ECO_SLEW_MARGIN (percent, else SLEW_MARGIN) slew. PRE_ECO_TCL and
 # POST_ECO_TCL are sourced before the repair and before the result is
-# written.
+# written; CLOCK_BALANCE_TCL, if set, balances the clock tree on the
+# extracted layout first.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
 set_propagated_clock [all_clocks]
+# With a clock balance to come, laypnr's follow_edits session opens before
+# PRE_ECO_TCL, whose port buffers must be routed before the layout is
+# extracted for the balance.
+if { [info exists ::env(CLOCK_BALANCE_TCL)] } {
+  follow_edits
+}
 if { [info exists ::env(PRE_ECO_TCL)] } {
   source $::env(PRE_ECO_TCL)
 }
 set setup_margin [expr { [info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0 }]
 set hold_margin [expr { [info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 0 }]
 remove_fillers
+# CLOCK BALANCE ON THE ROUTED LAYOUT
+# CLOCK_BALANCE_TCL defines clock_balance_round, which edits the tree on the
+# extracted layout and returns how many delay buffers it added or took out.
+# laypnr's follow_edits places, routes and extracts each round's edits.
+if { [info exists ::env(CLOCK_BALANCE_TCL)] } {
+  set ::clock_tree_built 1
+  set followed [follow_edits -detailed -extract_args [list -ext_model_file $::env(RCX_RULES)]]
+  global_route -end_incremental
+  puts "Edits before the clock balance: $followed"
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  source $::env(CLOCK_BALANCE_TCL)
+  for { set round 0 } { $round < 3 } { incr round } {
+    follow_edits
+    set edits [clock_balance_round $round]
+    set followed [follow_edits -detailed -extract_args [list -ext_model_file $::env(RCX_RULES)]]
+    global_route -end_incremental
+    puts "Clock balance round $round: $edits delay buffers; $followed"
+    if { $edits == 0 } {
+      break
+    }
+  }
+  # The port budgets count from the registers' mean clock arrival, which the
+  # constraints find again on the balanced tree.
+  read_sdc $::env(RESULTS_DIR)/1_2_yosys.sdc
+  set_propagated_clock [all_clocks]
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+}
 # -case_ports: scan_en is held by case analysis in func mode, and without
 # it the repair left the scan enable tree of the south strip up to 0.85 ns
 # of slew against 0.32 ns (sign-off on top_base_final_22).
