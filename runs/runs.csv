@@ -94,3 +94,15 @@ top_narrow_final_38,efb_top,6_final,20.8,0,9.5,89,,,,efb_top_overflow.rst
 top_base_trial_40,efb_top,5_1_grt,,,,98,,,,efb_top_overflow.rst
 top_base_final_40,efb_top,6_final,19.4,0,9.8,126,,,,efb_top_signoff.rst
 top_narrow_final_40,efb_top,6_final,27.7,0,7.8,1223,0,,,efb_top_signoff.rst
+top_base_final_41,efb_top,6_final,,,,,,,,efb_top_clock_corners.rst
+top_narrow_final_41,efb_top,6_final,,,,,,,,efb_top_clock_corners.rst
+top_base_final_42,efb_top,6_final,,,,,,,,efb_top_clock_corners.rst
+top_narrow_final_42,efb_top,6_final,,,,,,,,efb_top_clock_corners.rst
+top_base_final_44,efb_top,6_final,,,,,,,,efb_top_clock_corners.rst
+top_narrow_final_44,efb_top,6_final,,,,,,,,efb_top_clock_corners.rst
+top_base_final_45,efb_top,6_final,,,,,,,,efb_top_clock_corners.rst
+top_narrow_final_45,efb_top,6_final,,,,,,,,efb_top_clock_corners.rst
+top_base_final_46,efb_top,6_final,,,,,,,,efb_top_clock_corners.rst
+top_narrow_final_46,efb_top,6_final,,,,,,,,efb_top_clock_corners.rst
+top_base_final_47,efb_top,6_final,,,,,,,,efb_top_clock_corners.rst
+top_narrow_final_47,efb_top,6_final,,,,,,,,efb_top_clock_corners.rst
