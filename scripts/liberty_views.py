@@ -5,6 +5,8 @@
         the clock that the frame relates each data port to, as Tcl dicts
     liberty_views.py merge FRAME CELL GRID.tsv OUT.lib
         the frame with each data port's arcs replaced by the grid's tables
+    liberty_views.py frame FRAME CELL OUT.lib
+        the frame alone, mended, for a stage that has no extraction
 
 flow/efb_top/timing_views.tcl writes the frame with write_timing_model and
 times the grid. Every data port of the frame must be in the grid, and every
@@ -296,6 +298,16 @@ def merge(frame, cell, grid_path, out):
     anchor = text.rfind("\n", 0, anchor) + 1
     edits.append((anchor, anchor, templates))
 
+    result = apply_edits(text, edits, frame)
+    parse(result)
+    with open(out, "w") as handle:
+        handle.write(result)
+    for key, count in sorted(counts.items()):
+        print(f"{count:6} {key}")
+    print(f"view written to {out}")
+
+
+def apply_edits(text, edits, frame):
     result = text
     for start, end, replacement in sorted(edits, key=lambda edit: edit[0], reverse=True):
         result = result[:start] + replacement + result[end:]
@@ -304,12 +316,17 @@ def merge(frame, cell, grid_path, out):
     result, mended = re.subn(r"(?m)^(\s*area : [0-9.]+)[ \t]*$", r"\1;", result)
     if mended != 1:
         raise ViewError(f"{frame}: {mended} area attributes without a semicolon, not one")
+    return result
+
+
+def frame_only(frame, cell, out):
+    text = open(frame).read()
+    cell_pins(text, parse(text), cell)
+    result = apply_edits(text, [], frame)
     parse(result)
     with open(out, "w") as handle:
         handle.write(result)
-    for key, count in sorted(counts.items()):
-        print(f"{count:6} {key}")
-    print(f"view written to {out}")
+    print(f"frame written to {out}")
 
 
 def main():
@@ -324,10 +341,16 @@ def main():
     merged.add_argument("cell")
     merged.add_argument("grid")
     merged.add_argument("out")
+    framed = sub.add_parser("frame")
+    framed.add_argument("frame")
+    framed.add_argument("cell")
+    framed.add_argument("out")
     args = parser.parse_args()
     try:
         if args.command == "clocks":
             write_clocks(args.frame, args.cell, args.out)
+        elif args.command == "frame":
+            frame_only(args.frame, args.cell, args.out)
         else:
             merge(args.frame, args.cell, args.grid, args.out)
     except (OSError, ViewError) as error:

@@ -26,6 +26,20 @@ foreach lib $::env(VIEW_LIBS) {
 }
 read_verilog $::env(VIEW_NETLIST)
 link_design $level
+
+# Before the final stage there is no extraction: the view is the frame of
+# write_timing_model without parasitics, which serves only to link the
+# block in a floorplan.
+set frame_only [expr { [info exists ::env(VIEW_FRAME_ONLY)] && $::env(VIEW_FRAME_ONLY) }]
+if { $frame_only } {
+  set ::abstract_views 1
+  read_sdc $::env(VIEW_SDC)
+  set frame $::env(VIEW_DIR)/${level}_${corner}.frame.lib
+  write_timing_model -library_name ${level}_${corner} -cell_name $level $frame
+  exec python3 $scripts/liberty_views.py frame $frame $level $::env(VIEW_DIR)/${level}_${corner}.lib
+  puts "frame written as the view: $::env(VIEW_DIR)/${level}_${corner}.lib"
+  exit
+}
 read_spef $::env(VIEW_SPEF)
 
 # Every driver of a loaded net must have its extracted net: a view timed in

@@ -85,17 +85,29 @@ endef
 
 top-views: $(VIEWS_DIR)/efb_slice.lef $(VIEWS_DIR)/efb_resolve.lef
 
-# The three corners' sessions run side by side, one thread each.
-$(VIEWS_DIR)/%.lef: $(BUILD)/%/results/$(PARTITION_STAGE).def $(BUILD)/signoff/extraction_%/parasitics/SS.spef \
+# The three corners' sessions run side by side, one thread each. A stage
+# before 6_final (the CI's floorplan check, PARTITION_STAGE=2_floorplan)
+# has no extraction: its views are the LEF and OpenSTA's frame of the
+# stage's netlist without parasitics, which only link the black boxes of
+# a floorplan and are never timed against.
+ifeq ($(PARTITION_STAGE),6_final)
+VIEW_EXTRACTION = $(BUILD)/signoff/extraction_%/parasitics/SS.spef
+VIEW_NETLIST_OF = $(BUILD)/$(1)/results/6_final.v
+else
+VIEW_EXTRACTION =
+VIEW_NETLIST_OF = $(VIEWS_DIR)/$(1)_$(PARTITION_STAGE).v
+endif
+
+$(VIEWS_DIR)/%.lef: $(BUILD)/%/results/$(PARTITION_STAGE).def $(VIEW_EXTRACTION) \
     $(ROOT)/constraints/%_func.sdc $(ROOT)/flow/efb_top/views.tcl $(ROOT)/flow/efb_top/timing_views.tcl \
     $(ROOT)/scripts/liberty_views.py
-	@test "$(PARTITION_STAGE)" = 6_final || { echo "views are timed on sign-off's extraction of 6_final"; exit 1; }
 	mkdir -p $(VIEWS_DIR)
-	( $(call timing_view,$*,slow,SS,$(VIEWS_DIR),$(BUILD)/$*/results/6_final.v,$(MACRO_LIBS_$*),$*) ) & slow=$$!; \
-	( $(call timing_view,$*,typical,TT,$(VIEWS_DIR),$(BUILD)/$*/results/6_final.v,$(MACRO_LIBS_$*),$*) ) & typical=$$!; \
-	( $(call timing_view,$*,fast,FF,$(VIEWS_DIR),$(BUILD)/$*/results/6_final.v,$(MACRO_LIBS_$*),$*) ) & fast=$$!; \
+	$(if $(VIEW_EXTRACTION),,VIEW_VERILOG=$(call VIEW_NETLIST_OF,$*)) \
+	  $(call abstract_lef,$*,$(VIEWS_DIR),$<,$(CELL_LEFS) $(MACRO_LEF_$*))
+	( $(if $(VIEW_EXTRACTION),,VIEW_FRAME_ONLY=1) $(call timing_view,$*,slow,SS,$(VIEWS_DIR),$(call VIEW_NETLIST_OF,$*),$(MACRO_LIBS_$*),$*) ) & slow=$$!; \
+	( $(if $(VIEW_EXTRACTION),,VIEW_FRAME_ONLY=1) $(call timing_view,$*,typical,TT,$(VIEWS_DIR),$(call VIEW_NETLIST_OF,$*),$(MACRO_LIBS_$*),$*) ) & typical=$$!; \
+	( $(if $(VIEW_EXTRACTION),,VIEW_FRAME_ONLY=1) $(call timing_view,$*,fast,FF,$(VIEWS_DIR),$(call VIEW_NETLIST_OF,$*),$(MACRO_LIBS_$*),$*) ) & fast=$$!; \
 	status=0; for job in $$slow $$typical $$fast; do wait $$job || status=1; done; exit $$status
-	$(call abstract_lef,$*,$(VIEWS_DIR),$<,$(CELL_LEFS) $(MACRO_LEF_$*))
 
 # LAYOUT
 # $(1) variant

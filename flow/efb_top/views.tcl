@@ -8,3 +8,8 @@ foreach lef $::env(VIEW_LEFS) {
 }
 read_def $::env(VIEW_DEF)
 write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/${level}.lef
+# Before the final stage, the stage's netlist too, for the frame of its
+# timing views.
+if { [info exists ::env(VIEW_VERILOG)] } {
+  write_verilog $::env(VIEW_VERILOG)
+}
