@@ -46,11 +46,9 @@ if { [info exists ::env(CLOCK_BALANCE_TCL)] } {
       break
     }
   }
-  # The port budgets count from the registers' mean clock arrival, which the
-  # constraints find again on the balanced tree.
-  read_sdc $::env(RESULTS_DIR)/1_2_yosys.sdc
-  set_propagated_clock [all_clocks]
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  # The constraints are not read again: read after the balance, they left
+  # the scan enable tree's slews out of the repair below (37 pins up to
+  # 426 ps against 320 ps at sign-off, top_base_final_47).
 }
 # -case_ports: scan_en is held by case analysis in func mode, and without
 # it the repair left the scan enable tree of the south strip up to 0.85 ns
@@ -58,6 +56,17 @@ if { [info exists ::env(CLOCK_BALANCE_TCL)] } {
 repair_routed_timing -rounds 5 -more_rounds -setup_margin $setup_margin -hold_margin $hold_margin \
   -extract_args [list -ext_model_file $::env(RCX_RULES)] \
   -design_args [list -slew_margin [expr { [info exists ::env(ECO_SLEW_MARGIN)] ? $::env(ECO_SLEW_MARGIN) : $::env(SLEW_MARGIN) }] -case_ports]
+# A last design repair for the slews that the rounds left: they end when
+# setup repair falls short, and on top_base_final_48 one bus wire of the
+# dispatch kept 372 ps of slew against 320 ps at sign-off. laypnr's
+# follow_edits routes and extracts what it changes.
+if { [info exists ::env(ECO_FINAL_DESIGN_REPAIR)] && $::env(ECO_FINAL_DESIGN_REPAIR) } {
+  follow_edits
+  repair_design -slew_margin [expr { [info exists ::env(ECO_SLEW_MARGIN)] ? $::env(ECO_SLEW_MARGIN) : $::env(SLEW_MARGIN) }] -case_ports
+  set followed [follow_edits -detailed -extract_args [list -ext_model_file $::env(RCX_RULES)]]
+  global_route -end_incremental
+  puts "Last design repair: $followed"
+}
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
