@@ -9,6 +9,7 @@ PARTITION_VIEW_LIBS = $(VIEWS_DIR)/efb_slice_$(1).lib $(VIEWS_DIR)/efb_resolve_$
 corner_name = $(word 1,$(subst :, ,$(1)))
 kit_corner = $(word 2,$(subst :, ,$(1)))
 
+# One session a corner, the three side by side.
 # $(1) variant, $(2) corner, $(3) kit corner
 define top_view
 $(call timing_view,efb_top,$(2),$(3),$(HANDOFF_DIR)/efb_top-$(1),$(call top_results,$(1))/6_final.v,$(call PARTITION_VIEW_LIBS,$(2)),$(1))
@@ -41,8 +42,14 @@ $(addprefix handoff-,efb_slice efb_resolve): handoff-%: $(VIEWS_DIR)/%.lef
 
 $(addprefix handoff-,$(TOP_VARIANTS)): handoff-%:
 	rm -rf $(HANDOFF_DIR)/efb_top-$* && mkdir -p $(HANDOFF_DIR)/efb_top-$* $(HANDOFF_LOGS)
-	$(foreach corner,$(HANDOFF_CORNERS),$(call top_view,$*,$(call corner_name,$(corner)),$(call kit_corner,$(corner))) &&) true
+	( $(call top_view,$*,slow,SS) ) & slow=$$!; ( $(call top_view,$*,typical,TT) ) & typical=$$!; \
+	( $(call top_view,$*,fast,FF) ) & fast=$$!; \
+	status=0; for job in $$slow $$typical $$fast; do wait $$job || status=1; done; exit $$status
 	$(call abstract_lef,efb_top,$(HANDOFF_DIR)/efb_top-$*,$(call top_results,$*)/6_final.def,$(CELL_LEFS) $(VIEWS_DIR)/efb_slice.lef $(VIEWS_DIR)/efb_resolve.lef)
+	mkdir -p $(HANDOFF_LOGS)/efb_top-$*
+	cd $(HANDOFF_DIR)/efb_top-$* && mv efb_top_lef.log $(foreach corner,slow typical fast,efb_top_$(corner).log \
+	  efb_top_$(corner).frame.lib efb_top_$(corner).grid.tsv efb_top_$(corner).clocks.tcl efb_top_$(corner).sdc) \
+	  $(HANDOFF_LOGS)/efb_top-$*/
 	$(call handoff_copy,$(HANDOFF_DIR)/efb_top-$*,efb_top,$(call top_results,$*),$(EXTRACTION_$*))
 	python3 $(ROOT)/scripts/handoff_manifest.py --folder $(HANDOFF_DIR)/efb_top-$* --cell efb_top \
 	  --name efb_top-$* --results $(call top_results,$*) --stage 6_final --root $(ROOT) --extraction $(EXTRACTION_$*)

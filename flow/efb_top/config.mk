@@ -94,4 +94,5 @@ export ECO_HOLD_MARGIN = 5
 export PRE_ECO_TCL = $(LEVEL_DIR)/eco_pre.tcl
 export CLOCK_BALANCE_TCL = $(LEVEL_DIR)/clock_balance.tcl
 export ECO_FINAL_DESIGN_REPAIR = 1
+export ECO_FINAL_SLEW_MARGIN = 20
 export POST_ECO_TCL = $(LEVEL_DIR)/eco_post.tcl
