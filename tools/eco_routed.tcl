@@ -56,13 +56,18 @@ if { [info exists ::env(CLOCK_BALANCE_TCL)] } {
 repair_routed_timing -rounds 5 -more_rounds -setup_margin $setup_margin -hold_margin $hold_margin \
   -extract_args [list -ext_model_file $::env(RCX_RULES)] \
   -design_args [list -slew_margin [expr { [info exists ::env(ECO_SLEW_MARGIN)] ? $::env(ECO_SLEW_MARGIN) : $::env(SLEW_MARGIN) }] -case_ports]
-# A last design repair for the slews that the rounds left: they end when
-# setup repair falls short, and on top_base_final_48 one bus wire of the
-# dispatch kept 372 ps of slew against 320 ps at sign-off. laypnr's
-# follow_edits routes and extracts what it changes.
+# A last design repair for the slews that the rounds left, at the margin
+# ECO_FINAL_SLEW_MARGIN (percent): the rounds end when setup repair falls
+# short. laypnr's follow_edits routes and extracts what it changes. On
+# top_base_final_49 it mended three slews; one bus wire of the dispatch
+# still had 372 ps against 320 ps at sign-off, which laypnr's extraction
+# reads at 216 ps (the same resistance, spread over 78 segments where
+# sign-off's has 13). Margins of 45% and 35%, which would have reached it,
+# broke setup by 69 to 153 ps and overflowed 1,300 to 5,000 edges
+# (top_*_final_50 and _51).
 if { [info exists ::env(ECO_FINAL_DESIGN_REPAIR)] && $::env(ECO_FINAL_DESIGN_REPAIR) } {
   follow_edits
-  repair_design -slew_margin [expr { [info exists ::env(ECO_SLEW_MARGIN)] ? $::env(ECO_SLEW_MARGIN) : $::env(SLEW_MARGIN) }] -case_ports
+  repair_design -slew_margin $::env(ECO_FINAL_SLEW_MARGIN) -case_ports
   set followed [follow_edits -detailed -extract_args [list -ext_model_file $::env(RCX_RULES)]]
   global_route -end_incremental
   puts "Last design repair: $followed"
