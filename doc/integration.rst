@@ -62,12 +62,17 @@ from outside.
 
 The port budgets below count from the mean clock arrival at the block's
 registers, so the GPU must balance its interface registers to the block's
-insertion delay. Flat across the hierarchy, every sink of ``core_clk``
-(flops and SRAM clock pins) sees the clock at most 567.8 ps (base) and
-572.3 ps (narrow) after the pin at the slow corner, with 96.3 ps and
-99.0 ps of skew (the flat check of ``make signoff`` at commit b9dee46). At
-the fast corner the figures are 381.8 ps and 83.5 ps (base), 378.1 ps and
-78.8 ps (narrow). The insertion delay of ``fabric_clk`` was not reported.
+insertion delay. Flat across the hierarchy, timed in OpenSTA on each
+level's sign-off extraction of the layouts of ``make signoff`` at commit
+b9dee46 (release 1.0), every sink of ``core_clk`` (flops and SRAM clock
+pins) sees the clock at most 578.1 ps (base) and 584.6 ps (narrow) after
+the pin at the slow corner, with 96.1 ps and 94.2 ps of skew. At the fast
+corner the figures are 407.4 ps and 102.5 ps (base), over the bound of
+100 ps, and 403.7 ps and 95.7 ps (narrow). ``fabric_clk`` reaches its 98
+registers between 172.1 and 203.4 ps (base, slow corner). The figures that
+these notes gave at release 1.0 (96.3 ps and 83.5 ps of skew for the base)
+were the layout tool's timer on the flow's own extraction, which left the
+vias without resistance (``runs/flat_timing_opensta.rst``).
 
 Resets and start-up
 -------------------
@@ -420,9 +425,9 @@ these apply to both.
 - Slack at sign-off is small: setup +19.4 ps and hold +9.8 ps in the base,
   +27.7 ps and +7.8 ps in the narrow revision, over every mode and corner
   (``make signoff`` at b9dee46).
-- The clock targets hold over every sink with little margin: 99.0 ps of
-  skew at the slow corner of the narrow revision and 96.3 ps in the base,
-  against 100 ps.
+- Release 1.0's base revision has 102.5 ps of skew at the fast corner in
+  the sign-off timer, against 100 ps. The next release's flow keeps 2 ps
+  of it there (``runs/efb_top_clock_corners.rst``).
 - The quad inputs and the banks' inputs carry most of the 59,438 hold
   buffers of the block. A quad input that changes before the block's mean
   clock arrival breaks hold.
@@ -551,6 +556,10 @@ the two timers (``make -f flow/efb_top/top.mk held-slews-VARIANT``):
   for the same early fall). The view is pessimistic there.
 
 The views are handed over with these figures; the tolerance stays at 1 ps.
+From commit e40ed66 the flow writes every level's Liberty views in OpenSTA
+on sign-off's extraction, and on release 1.0's partitions those views pass
+every part of the check; the next release's hand-off will carry them, and
+the margin asked below then no longer applies.
 They cover functional mode only, so the shift mode is not checked here,
 and the clock pins' own arcs are not compared.
 

@@ -205,6 +205,58 @@ The tolerance is not widened for either mechanism. The Liberty part stays
 failed, and the optimistic arcs are listed for the owner with their
 figures (integration notes, known weaknesses and checklist).
 
+Views from OpenSTA, on release 1.0's partitions
+-----------------------------------------------
+
+From commit e40ed66 every Liberty view is OpenSTA's. One session a corner
+(``flow/efb_top/timing_views.tcl``) reads the level's final netlist and the
+extraction that sign-off makes of its layout (``signoff run ... --only
+parasitics``), the corner's libraries, and the functional constraints
+without port delays, drivers, loads, input slews and uncertainty.
+``write_timing_model`` gives the frame: pins, buses, capacitances, output
+transitions, the clock pins' tree paths and the arcs of ports bounded by
+``set_max_delay``. It writes one late arc an output, indexed by load only,
+and scalar checks, and its cell area lacks its semicolon, so the session
+times each port on a grid (clock slew 0, 20, 40 and 80 ps; data slew the
+same; 0 to 80 fF outside each output): setup and hold with the level's
+derates, late and early clock to output without them, and
+``scripts/liberty_views.py`` writes them into the frame's tables, the early
+arc marked by ``sdf_cond``. On the partitions of release 1.0 (the layouts
+of ``slice_final_05`` and ``resolve_final_06``, with sign-off's extraction
+of that run), each corner took 3 minutes (resolve) and 7 (slice).
+
+``abstract-check-efb_slice`` and ``abstract-check-efb_resolve`` passed every
+part on these views:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - LEF
+     - Liberty, three corners
+     - Trial, setup / hold at slow, typical, fast (ps)
+   * - ``efb_slice``
+     - 25 of 25
+     - pass, largest difference 0.001 ps
+     - +25.5 / +32.4, +83.6 / +17.7, +113.1 / +9.4
+   * - ``efb_resolve``
+     - 25 of 25
+     - pass, largest difference 0.001 ps (the router's view failed on
+       ``axi_wready`` and ``axi_awready``)
+     - +42.0 / +41.9, +97.8 / +27.2, +125.8 / +16.3
+
+The check times the layout at three of the grid's breakpoints in OpenSTA,
+as the view was timed, so its Liberty part now shows that the view holds
+the layout's timing where it was written (every arc present, related to its
+clock, in the right table and corner) rather than comparing two timers; it
+still fails a stale view or one written with a clock driver, and
+``test-abstract-check`` failed every spoiled case of the slice's view
+(``lib_arc_shifted.py`` was made to find a table whose indexes come before
+its values). Between breakpoints the view interpolates. The tops' views
+from OpenSTA take their extraction from the tops' sign-off runs, and were
+not checked on a release; on the layouts of run 52 they were checked as
+below.
+
 Trial integration
 -----------------
 

@@ -139,12 +139,41 @@ What each run showed
   read-back registers (303.9 ps) set it; the narrow with 8.0 ps. The
   insertion delay stays under 579 ps.
 
+Runs 48 and 49: slews
+---------------------
+
+Sign-off's slack, clocks and electrical checks (``--only``) on run 47 found
+37 pins of the scan enable tree over the slew limit at the slow corner (up
+to 426 ps against 320 ps). The routed ECO had read the constraints again
+after the clock balance, and the repair that follows then left that tree
+out (it found 4 slew violations where it had found 40 before). Run 48
+keeps the constraints as loaded: its repair found the 40, and sign-off's
+slack and electrical checks passed on the narrow revision, while the base
+kept one pin over, ``wire34296/A`` on a bus wire of the dispatch, at 372 ps
+at every corner; the ECO's rounds had ended because setup repair fell short
+of its target, with 59 pins over the limit less its margin. Run 49 adds a
+last design repair after the rounds (``ECO_FINAL_DESIGN_REPAIR``), at the
+same 20% margin: it mended three slews, and ``wire34296/A`` kept its
+372 ps. The flow's extraction reads that wire at 216 ps: the same
+resistance (3,622 against 3,630 ohm), spread over 78 segments where
+sign-off's extraction has 13. Runs 50 and 51 gave the last repair a margin
+of 45% and 35%, enough to reach the wire in the flow's reading; it then
+buffered so much that setup broke by 153 and 69 ps (base) and global
+routing overflowed 5,056 and 1,352 edges, and both were dropped. Run 52 is
+run 49's configuration built again: the flat check in OpenSTA on its
+sign-off extraction gives 81.7, 83.0 and 98.2 ps of skew at the slow,
+typical and fast corners (base) and 89.1, 89.4 and 92.2 ps (narrow), and
+577.4 and 578.6 ps of insertion delay; every flat check passes
+(``runs/flat_timing_opensta.rst``). Sign-off's slack check passes on both
+revisions and its electrical check on the narrow one; the base keeps
+``wire34296/A``.
+
 What is left
 ------------
 
 The slices' own trees spread their registers over 66 ps at the slow
 corner, so the top has about 20 ps of the 100 ps for itself and for the
-two corners' different scaling. The base's fast corner keeps 2.0 ps. Three
+two corners' different scaling. The base's fast corner keeps 1.8 ps. Three
 clock-gate clones of the dispatch and the quad ports' raw gates remain
 later than their aim with no delay buffer to take out; a faster feed to
 them, or a slice tree with less spread, would widen the margin.

@@ -79,3 +79,173 @@ Sign-off times them; the flat check judges clock figures in func mode only
 and reports the shift mode's count of sinks without an arrival.
 
 The cause and the fixes are in ``runs/efb_top_clock_corners.rst``.
+
+Run 52, the flow after release 1.0
+----------------------------------
+
+The layouts of run 52 (not a release; ``runs/efb_top_clock_corners.rst``),
+each level's sign-off extraction from ``signoff run ... --only parasitics``,
+timed by both timers with ``make -f flow/efb_top/top.mk top-flat-VARIANT`` and
+``FLAT_TIMER=router``, and tabled by ``scripts/flat_compare.py``. The router's timer
+times the registers behind clock gates in shift mode, which OpenSTA leaves
+without an arrival, so the two differ there.
+
+Slow corner
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (ps)
+     - base, router
+     - base, OpenSTA
+     - narrow, router
+     - narrow, OpenSTA
+   * - setup, func
+     - 15.5
+     - 16.0
+     - 20.0
+     - 20.4
+   * - setup, shift
+     - 253.5
+     - 285.4
+     - 220.4
+     - 364.2
+   * - hold, func
+     - 23.3
+     - 23.4
+     - 23.3
+     - 23.4
+   * - hold, shift
+     - 23.3
+     - 27.8
+     - 23.3
+     - 27.8
+   * - insertion delay, func
+     - 577.4
+     - 577.4
+     - 578.6
+     - 578.6
+   * - skew, func
+     - 81.7
+     - 81.7
+     - 89.0
+     - 89.1
+
+Worst paths in OpenSTA:
+
+- base, func, setup: ``axi_wready`` to ``u_axi_slice.w_main[62]$_DFFE_PP_/D``, 16.0 ps
+- base, func, hold: ``u_slice0/g_blend[3].u_blend.destination_operand[10]$_DFF_P_/QN`` to ``u_slice0/u_lane3.color_hold[124]$_DFF_P_/SI``, 23.4 ps
+- base, shift, setup: ``u_ahb_slave.request_address[4]$_DFFE_PP_/QN`` to ``u_regfile.clear_color[29]$_SDFFE_PP0P_/D``, 285.4 ps
+- base, shift, hold: ``u_slice0/u_bound_reduce.zb_max[11]$_DFFE_PP_/QN`` to ``u_slice0/u_bound_reduce.zb_max[22]$_DFFE_PP_/SI``, 27.8 ps
+- narrow, func, setup: ``axi_wready`` to ``u_axi_slice.w_main[26]$_DFFE_PP_/D``, 20.4 ps
+- narrow, func, hold: ``u_slice3/g_blend[3].u_blend.destination_operand[10]$_DFF_P_/QN`` to ``u_slice3/u_lane3.color_hold[124]$_DFF_P_/SI``, 23.4 ps
+- narrow, shift, setup: ``u_ahb_slave.request_address[8]$_DFFE_PP_/QN`` to ``u_regfile.clear_color[31]$_SDFFE_PP0P_/D``, 364.2 ps
+- narrow, shift, hold: ``u_slice0/u_bound_reduce.zb_max[11]$_DFFE_PP_/QN`` to ``u_slice0/u_bound_reduce.zb_max[22]$_DFFE_PP_/SI``, 27.8 ps
+
+Typical corner
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (ps)
+     - base, router
+     - base, OpenSTA
+     - narrow, router
+     - narrow, OpenSTA
+   * - setup, func
+     - 83.9
+     - 84.5
+     - 100.6
+     - 100.8
+   * - setup, shift
+     - 547.4
+     - 573.9
+     - 565.6
+     - 603.9
+   * - hold, func
+     - 14.2
+     - 14.2
+     - 14.2
+     - 14.2
+   * - hold, shift
+     - 14.2
+     - 15.3
+     - 14.2
+     - 15.3
+   * - insertion delay, func
+     - 455.0
+     - 455.0
+     - 456.4
+     - 456.4
+   * - skew, func
+     - 82.9
+     - 83.0
+     - 89.4
+     - 89.4
+
+Worst paths in OpenSTA:
+
+- base, func, setup: ``axi_wready`` to ``u_axi_slice.w_main[62]$_DFFE_PP_/D``, 84.5 ps
+- base, func, hold: ``u_slice0/rb_data[214]$_DFF_P_/QN`` to ``u_slice0/rb_data[226]$_DFF_P_/SI``, 14.2 ps
+- base, shift, setup: ``u_ahb_slave.request_address[4]$_DFFE_PP_/QN`` to ``u_regfile.clear_color[29]$_SDFFE_PP0P_/D``, 573.9 ps
+- base, shift, hold: ``u_slice0/u_bound_reduce.zb_max[11]$_DFFE_PP_/QN`` to ``u_slice0/u_bound_reduce.zb_max[22]$_DFFE_PP_/SI``, 15.3 ps
+- narrow, func, setup: ``axi_wready`` to ``u_axi_slice.w_main[123]$_DFFE_PP_/D``, 100.8 ps
+- narrow, func, hold: ``u_slice1/rb_data[214]$_DFF_P_/QN`` to ``u_slice1/rb_data[226]$_DFF_P_/SI``, 14.2 ps
+- narrow, shift, setup: ``u_regfile.answer_error$_DFFE_PP_/QN`` to ``u_ahb_slave.hresp$_SDFFE_PP0P_/D``, 603.9 ps
+- narrow, shift, hold: ``u_slice0/u_bound_reduce.zb_max[11]$_DFFE_PP_/QN`` to ``u_slice0/u_bound_reduce.zb_max[22]$_DFFE_PP_/SI``, 15.3 ps
+
+Fast corner
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (ps)
+     - base, router
+     - base, OpenSTA
+     - narrow, router
+     - narrow, OpenSTA
+   * - setup, func
+     - 120.2
+     - 120.5
+     - 136.2
+     - 136.4
+   * - setup, shift
+     - 700.2
+     - 726.3
+     - 683.9
+     - 684.2
+   * - hold, func
+     - 7.5
+     - 7.5
+     - 7.5
+     - 7.5
+   * - hold, shift
+     - 7.5
+     - 8.5
+     - 7.5
+     - 7.9
+   * - insertion delay, func
+     - 402.1
+     - 402.1
+     - 391.3
+     - 391.3
+   * - skew, func
+     - 98.1
+     - 98.2
+     - 92.1
+     - 92.2
+
+Worst paths in OpenSTA:
+
+- base, func, setup: ``axi_wready`` to ``u_axi_slice.w_main[62]$_DFFE_PP_/D``, 120.5 ps
+- base, func, hold: ``u_resolve/u_stage.axi_wdata[58]$_DFF_P_/QN`` to ``u_resolve/u_stage.axi_wdata[62]$_DFF_P_/SI``, 7.5 ps
+- base, shift, setup: ``u_regfile.answer_error$_DFFE_PP_/QN`` to ``u_ahb_slave.hreadyout$_SDFFE_PP1P_/D``, 726.3 ps
+- base, shift, hold: ``u_slice0/g_blend[1].u_blend.destination_operand[26]$_DFF_P_/QN`` to ``u_slice0/g_blend[1].u_blend.source_product[3][15]$_DFF_P_/SI``, 8.5 ps
+- narrow, func, setup: ``axi_wready`` to ``u_axi_slice.w_main[123]$_DFFE_PP_/D``, 136.4 ps
+- narrow, func, hold: ``u_resolve/u_stage.axi_wdata[58]$_DFF_P_/QN`` to ``u_resolve/u_stage.axi_wdata[62]$_DFF_P_/SI``, 7.5 ps
+- narrow, shift, setup: ``u_regfile.answer_error$_DFFE_PP_/QN`` to ``u_ahb_slave.hresp$_SDFFE_PP0P_/D``, 684.2 ps
+- narrow, shift, hold: ``ahb_hwdata[25]`` to ``u_ahb_slave.request_wdata[25]$_DFFE_PP_/D``, 7.9 ps
+

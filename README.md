@@ -28,11 +28,36 @@ One item stays open: global routing ends 126 (base) and 1,223 (narrow)
 tracks over before detailed routing, which clears them, against a target of
 none. Three different attempts missed it, and it stays in
 `signoff/pending`. Since that list is not empty, `signoff run --release`
-was not run. The abstract check's Liberty part fails on the resolve and
-both tops, with its cause found (open items). The RTL was frozen at commit
-9715281 and changed twice since, both listed under RTL freeze in the
-specification: the reset synchronizer (commit bc672c2) and the assertions'
-reset flag (commit daa4c6e, no netlist change).
+was not run. The RTL was frozen at commit 9715281 and changed twice since,
+both listed under RTL freeze in the specification: the reset synchronizer
+(commit bc672c2) and the assertions' reset flag (commit daa4c6e, no netlist
+change).
+
+**Release 1.0 misses the skew bound in the sign-off timer.** Its flat clock
+figures in this README came from the router's timer on the flow's own
+extraction, which gave the vias no resistance. Timed in OpenSTA on each
+level's sign-off extraction, the same layouts reach 102.5 ps of skew at the
+fast corner of the base revision, against 100 ps; every other flat figure
+holds ([runs/flat_timing_opensta.rst](runs/flat_timing_opensta.rst)). The
+rows below give the sign-off timer's figures for release 1.0.
+
+**Since release 1.0 (commits e40ed66 to the head of main, not yet a
+release).** Every level's Liberty views are OpenSTA's, timed on sign-off's
+extraction; on release 1.0's partitions they pass every part of the
+abstract check. The flat check runs in OpenSTA on sign-off's extractions
+after the tops' sign-off. The top's clock is balanced again on the routed
+layout, with the vias at the platform's resistance in the flow's
+extraction, the trunk on M6 and M7 and the top's clock gates at the x3
+drive. On run 52, built by this flow, the flat check in OpenSTA passes
+both revisions: 81.7, 83.0 and 98.2 ps of skew at the slow, typical and
+fast corners (base) and 89.1, 89.4 and 92.2 ps (narrow), at most 578.6 ps
+of insertion delay ([runs/efb_top_clock_corners.rst](runs/efb_top_clock_corners.rst),
+[runs/flat_timing_opensta.rst](runs/flat_timing_opensta.rst)). Sign-off's
+slack and electrical checks (`--only`) pass on its narrow revision; on the
+base one pin, a bus wire of the dispatch, has 372 ps of slew against
+320 ps, which the flow's extraction reads at 216 ps. Release 1.0.1 is the
+`make signoff` of a commit on main from a clean clone, which has not run
+yet; until it has, release 1.0 at b9dee46 is the signed-off set.
 
 ## Targets and results
 
@@ -56,7 +81,7 @@ their Liberty views, which the abstract check matches to within 0.33 ps
 | Utilization | slice 53%, resolve 52% at the floorplan | 53.0%, 52.0% at the floorplan; 57.1% and 58.8% routed | `check-floorplan-*` in `make signoff` |
 | Plain top channels | at most 12 um | 11.88 um and 11.96 um | `check-top-floorplan-VARIANT` in `make signoff` |
 | SLVT | at most 35% of cells | slice 7.3%, resolve 5.3%, top 7.8% (base) and 12.6% (narrow), in the final databases | `make cell-classes` in `make signoff` |
-| Insertion delay, skew | at most 595 ps and 100 ps over every sink of `core_clk` | flat, flops and the 34 SRAM clock pins together: 567.8, 435.9 and 381.8 ps with 96.3, 68.9 and 83.5 ps of skew at the slow, typical and fast corners (base); 572.3, 437.6 and 378.1 ps with 99.0, 69.5 and 78.8 ps (narrow); the SRAM pins alone reach 559.6 and 564.1 ps | `top-flat-VARIANT` in `make signoff` |
+| Insertion delay, skew | at most 595 ps and 100 ps over every sink of `core_clk` | **not met at the base's fast corner**: flat in OpenSTA on sign-off's extraction, flops and the 34 SRAM clock pins together, 578.1, 455.6 and 407.4 ps with 96.1, 82.5 and **102.5** ps of skew at the slow, typical and fast corners (base); 584.6, 452.9 and 403.7 ps with 94.2, 76.4 and 95.7 ps (narrow); the SRAM pins alone reach 572.7 ps (base) | OpenSTA on the layouts and extractions of `make signoff` at b9dee46 (`runs/flat_timing_opensta.rst`); the router's timer on the flow's extraction had read 83.5 ps |
 | Static IR drop | top 2.0%, partitions 1.0%, 3% in all | slice 0.51%, resolve 0.39%; top 1.73% (VDD) and 1.32% (VSS) in both revisions, each bump fed over its pad; partition plus top at most 2.24% | sign-off and `signoff-ir-share` in `make signoff` |
 | Global routing | no overflow before detailed routing | **not met**: 126 tracks (base) and 1,223 (narrow) over, cleared by detailed routing; slice 46, resolve 15, cleared | `make signoff` at b9dee46; pending in `signoff/pending` |
 | Pins between revisions | no north, west or south pin moved | 0 moved | `top-pins-check` in CI and in `make signoff` |
@@ -72,13 +97,14 @@ their Liberty views, which the abstract check matches to within 0.33 ps
 |---|---|---|---|---|---|---|---|---|---|---|---|
 | `efb_slice` | GDS | +15.8 | 0 | +7.1 | 46 tracks, cleared | 0 | 17,582 | 57.1% | 272 ps, 66 ps | 0.51% | PASS |
 | `efb_resolve` | GDS | +19.9 | 0 | +6.0 | 15 tracks, cleared | 0 | 5,764 | 58.8% | 209 ps, 23 ps | 0.39% | PASS |
-| `efb_top` base | GDS | +19.4 | 0 | +9.8 | 126 tracks, cleared | 0 (deck) | 7,807 in cells, die 204,597 | 72.5% | 567.8 ps, 96.3 ps flat, every sink | 1.73% | PASS |
-| `efb_top` narrow | GDS | +27.7 | 0 | +7.8 | 1,223 tracks, cleared | 0 (deck) | 7,407 in cells, die 192,321 | 77.0% | 572.3 ps, 99.0 ps flat, every sink | 1.73% | PASS |
+| `efb_top` base | GDS | +19.4 | 0 | +9.8 | 126 tracks, cleared | 0 (deck) | 7,807 in cells, die 204,597 | 72.5% | 578.1 ps, 96.1 ps flat, every sink (102.5 ps at the fast corner) | 1.73% | PASS |
+| `efb_top` narrow | GDS | +27.7 | 0 | +7.8 | 1,223 tracks, cleared | 0 (deck) | 7,407 in cells, die 192,321 | 77.0% | 584.6 ps, 94.2 ps flat, every sink | 1.73% | PASS |
 
 All rows are from `make signoff` at commit b9dee46. Area counts cells and
 SRAMs without taps. Latency and skew of a partition are its own tree at
 sign-off (its registers only); the top's are flat across the hierarchy
-over every sink, at the slow corner. The overflow is the global router's
+over every sink, at the slow corner, in OpenSTA on sign-off's extraction
+of those layouts (run after the release). The overflow is the global router's
 before detailed routing. The DRC deck ran on a sample of windows (422 of
 2,107 in the base, 392 of 1,960 in the narrow revision), and the stock
 markers that the kit's own blocks also raise are not judged.
@@ -93,26 +119,46 @@ markers that the kit's own blocks also raise are not judged.
   missed it (`runs/efb_top_overflow.rst`), and it stays in
   `signoff/pending` as `own:route_overflow`. For that reason
   `signoff run --release` was not run at any level.
-- The abstract check fails in its Liberty part on the resolve and both top
-  revisions. At the top, the views are optimistic by up to 5.04 ps on four
-  reset-gated outputs (`quad0_ready`, `quad1_ready`, `axi_awvalid`,
-  `axi_wvalid`) and pessimistic by up to 21.5 ps on the AHB-Lite inputs.
-  The cause is the two timers: the router's timer, which writes the views,
-  gives no transition to nets held by case analysis (the `test_mode`
-  tree), and it reads another arc of an AO32 gate than OpenSTA does
-  (`runs/abstract_check.rst`). The integration notes ask the owner for a
-  margin on those four outputs.
+- Release 1.0's skew at the base revision's fast corner is 102.5 ps in the
+  sign-off timer, over the bound of 100 ps (above). The flow since then
+  balances the top's clock on the routed layout; its run 52 keeps 1.8 ps of
+  that bound at the base's fast corner, where the slices' own trees
+  already spread their registers over 66 ps at the slow corner
+  (`runs/efb_top_clock_corners.rst`). It becomes a figure of record only
+  with release 1.0.1.
+- On run 52's base, `wire34296/A` (a bus wire of the dispatch) has 372 ps
+  of slew at sign-off against 320 ps. The flow's extraction reads it at
+  216 ps, with the same resistance in 78 segments against sign-off's 13, so
+  the routed repair does not see it, and a wider slew margin for the last
+  repair broke setup by 69 to 153 ps (runs 50 and 51). It must be mended
+  before release 1.0.1.
+- Release 1.0's abstract check fails in its Liberty part on the resolve and
+  both top revisions. At the top, its views are optimistic by up to 5.04 ps
+  on four reset-gated outputs (`quad0_ready`, `quad1_ready`, `axi_awvalid`,
+  `axi_wvalid`) and pessimistic by up to 21.5 ps on the AHB-Lite inputs,
+  because the router's timer wrote them (`runs/abstract_check.rst`); the
+  integration notes ask the owner for a margin on those four outputs. The
+  views are now OpenSTA's: on release 1.0's partitions they pass every part
+  of the check (the router's failed on the resolve). The tops' views from
+  OpenSTA were checked on run 52 only, not on a release
+  (`runs/abstract_check.rst`).
+- In shift mode the flat check in OpenSTA times only the registers that no
+  clock gate drives (9,574 of 43,174 sinks): a gate whose test enable is
+  held at 1 passes no rising edge in OpenSTA. Sign-off's shift timing
+  covers every register; the flat check judges clock figures in func mode.
+- The build redoes a stage when an input's date changes, not its content;
+  a clean build from an empty folder, as `make signoff` is run for a
+  release, is not affected.
 - The placed count is nearly twice the estimate of 130,000 cells: 250,220
   in the base, with 59,438 hold buffers. Hanging the SRAMs one tree level
   higher did not reduce the bank inputs' hold buffers, because at the fast
   corner, where hold is judged, the SRAM clock hardly moved
   (`runs/efb_clock_sinks.rst`).
-- The clock targets hold over every sink with little to spare: 99.0 ps of
-  skew at the slow corner of the narrow revision against 100 ps.
 - The router's own timing is optimistic against sign-off in two places,
   which the routed ECO works round (`tools/README.rst`): it puts no edge on
   nets held by case analysis (the scan enable and test-mode trees), and it
-  read the AXI4 W inputs' fanout 19 to 28 ps faster than sign-off.
+  read the AXI4 W inputs' fanout 19 to 28 ps faster than sign-off. The
+  views and the flat check no longer rest on it.
 - Scan capture (`test_mode` at 1, `scan_en` at 0) has no constraints and is
   not timed.
 - No locked limit was found to misstate the requirements.
@@ -137,14 +183,14 @@ tops (open items, `runs/abstract_check.rst`). What the owner needs is in
 | Command | What it does |
 |---|---|
 | `make ci` | What CI runs (through `.ci/run`), in three lanes side by side on 14 cores, each step's log in `build/ci/`: the lock check and the sign-off command's design and bench checks at every level, with coverage and mutants at the top, the reference model's tests, the slice through global placement with its floorplan, constraint and equivalence checks, the early sign-off of the resolve and the top, the top's floorplans of both revisions with their floorplan, pin-move and bump checks, and the bad cases of the bank-schedule check, the cell count, the pin tables and the IR budget. 555 s on an idle machine, about 13 minutes under load |
-| `make signoff` | Every level from the committed files to GDS, the whole sign-off of each level and revision (`--record`), and our own checks: floorplan targets, flat timing and clock over every sink, scan shift, four-state reset, cell classes and SLVT share, pins and bumps, and the IR budget over the levels. It runs with four jobs at pinned thread counts on 15 cores: both partitions' layouts (8 and 6 threads, a few minutes), their sign-off (4 and 3 cores, 30 to 40 minutes) beside both tops' layouts (4 threads each, about 15 minutes) and the own checks, then both tops' sign-off (7 cores each, about 2 h 25 min, most of it in the DRC deck). 3 h 8 min at b9dee46 |
+| `make signoff` | Every level from the committed files to GDS, the whole sign-off of each level and revision (`--record`), and our own checks: floorplan targets, flat timing and clock over every sink, scan shift, four-state reset, cell classes and SLVT share, pins and bumps, and the IR budget over the levels. It runs with four jobs at pinned thread counts on 15 cores: both partitions' layouts (8 and 6 threads, a few minutes), sign-off's extraction of each (`--only parasitics`, 4 cores, 3 to 8 minutes) and their OpenSTA views (three sessions each, up to 7 minutes), their whole sign-off (4 and 3 cores, 30 to 40 minutes) beside both tops' layouts (4 threads each, about 15 minutes) and the own checks, then both tops' sign-off (7 cores each, about 2 h 25 min, most of it in the DRC deck), then the flat check in OpenSTA on the tops' sign-off extraction (three sessions each, about 16 minutes). 3 h 8 min at b9dee46, before the extraction, views and flat steps moved |
 | `make bench` | Every testbench run in Verilator, as the sign-off command runs it |
 | `make sim` | Every testbench run in the simulator |
 | `make model` | The protocol models (needs the Debian package `rumur`; outside CI) |
 | `make -f flow/flow.mk THREADS=8 final-efb_slice` | A partition from synthesis to routed GDS and `final.def` (also `efb_resolve`, and the stages `place-`, `cts-`, `global-route-`, `route-`) |
 | `signoff run signoff/efb_slice.toml` | The whole sign-off of a partition (also `efb_resolve`; `efb_top` with `-D variant=narrow` for the narrow revision) |
 | `make -f flow/efb_top/top.mk THREADS=6 top-views top-final-base top-final-narrow` | The top level with the routed partitions as blocks, to GDS, through the routed timing ECO (`top-eco-VARIANT`) |
-| `make -f flow/efb_top/top.mk top-flat-base` | Flat timing, insertion delay and skew over every sink at every corner and mode |
+| `make -f flow/efb_top/top.mk top-flat-base` | Flat timing, insertion delay and skew over every sink at every corner and mode, in OpenSTA on each level's sign-off extraction (`FLAT_TIMER=router` for the router's timer, into `flat_router/`; `EXTRACTION_base=DIR` for another extraction) |
 | `make cell-classes`, `make pin-tables` | Each level's final cells by class, and the integration notes' pin tables from the final DEFs |
 | `make -f flow/efb_top/top.mk handoff` | The hand-off views of every level and revision, with their manifests, from the layouts in `build/` |
 | `make -f flow/efb_top/top.mk abstract-check-narrow` | The checks an integrator makes on an abstract (also `-base`, `-efb_slice`, `-efb_resolve`; `test-abstract-check` shows each part failing on a spoiled copy; `held-slews-VARIANT` reads the differing arcs in both timers) |
