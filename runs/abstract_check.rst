@@ -257,6 +257,34 @@ from OpenSTA take their extraction from the tops' sign-off runs, and were
 not checked on a release; on the layouts of run 52 they were checked as
 below.
 
+Tops' views from OpenSTA, on run 52
+-----------------------------------
+
+``make -f flow/efb_top/top.mk handoff-base handoff-narrow`` wrote the tops'
+views on the layouts of run 52 (``runs/efb_top_clock_corners.rst``), each
+on the extraction of a ``signoff run signoff/efb_top.toml --only
+slack,clocks,electrical,parasitics`` of that layout, 8 to 9 minutes a
+corner with the three corners side by side. ``abstract-check-base`` and
+``abstract-check-narrow`` then gave, in both revisions:
+
+- LEF: pass, 29 of 29 rules. Revisions: pass, 9 of 9 rules.
+- Liberty: pass at every corner, largest difference 0.001 ps over 7,290
+  setup and hold and 2,574 late and early arcs a corner (the router's views
+  of release 1.0 had failed on 97 and 99 arcs).
+- Trial integration: **fail** at every corner, by up to 180 ps of setup
+  and 167 ps of hold at the slow corner of the base. The trial takes the
+  block's mean clock arrival from the middle of the view's clock tree paths
+  and times the ports' budgets from there. OpenSTA's frame gives
+  ``core_clk`` a tree path of 215.7 to 231.2 ps at the slow corner (base),
+  which ends at the partitions' clock pins, where the block's registers
+  see the clock 430 to 580 ps after its pin; the trial took 223.4 ps as the
+  mean where the router's view of release 1.0 gave 478.0 ps.
+
+The views' clock tree paths must be taken from the sinks' arrivals, with
+each partition's own tree path from its view added, before release 1.0.1's
+hand-off; this was not done. The partitions' frames, whose sinks are their
+registers and SRAMs, give tree paths that the partitions' trials accept.
+
 Trial integration
 -----------------
 

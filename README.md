@@ -19,9 +19,10 @@ efb_top-narrow`, and every own check passed, in 3 h 8 min
 ([runs/make_signoff.rst](runs/make_signoff.rst)). The hand-off views, their
 manifests and the abstract checks were built from the same run, at the
 same commit. The narrow abstract was handed over with its check's results;
-its acceptance is the GPU owner's. The commits after b9dee46 change
-records, documents and one diagnostic target (`held-slews-VARIANT`), and
-no input of the build. Every figure below is from that run unless a row
+its acceptance is the GPU owner's. The commits from b9dee46 to 4eccbca
+changed records, documents and one diagnostic target
+(`held-slews-VARIANT`), and no input of the build; the commits from e40ed66
+change the flow (below). Every figure below is from that run unless a row
 names another.
 
 One item stays open: global routing ends 126 (base) and 1,223 (narrow)
@@ -55,7 +56,10 @@ of insertion delay ([runs/efb_top_clock_corners.rst](runs/efb_top_clock_corners.
 [runs/flat_timing_opensta.rst](runs/flat_timing_opensta.rst)). Sign-off's
 slack and electrical checks (`--only`) pass on its narrow revision; on the
 base one pin, a bus wire of the dispatch, has 372 ps of slew against
-320 ps, which the flow's extraction reads at 216 ps. Release 1.0.1 is the
+320 ps, which the flow's extraction reads at 216 ps. The tops' new views
+pass the abstract check's LEF, Liberty and revision parts on run 52 and
+fail its trial integration, whose clock reference they misplace (open
+items). Release 1.0.1 is the
 `make signoff` of a commit on main from a clean clone, which has not run
 yet; until it has, release 1.0 at b9dee46 is the signed-off set.
 
@@ -140,8 +144,13 @@ markers that the kit's own blocks also raise are not judged.
   integration notes ask the owner for a margin on those four outputs. The
   views are now OpenSTA's: on release 1.0's partitions they pass every part
   of the check (the router's failed on the resolve). The tops' views from
-  OpenSTA were checked on run 52 only, not on a release
-  (`runs/abstract_check.rst`).
+  OpenSTA were checked on run 52 only, not on a release: LEF, Liberty and
+  revisions pass, and the trial integration fails in both revisions,
+  because OpenSTA's frame gives the top's `core_clk` a clock tree path
+  that ends at the partitions' clock pins (215.7 to 231.2 ps at the slow
+  corner, where the registers see 430 to 580 ps), and the trial counts the
+  budgets from its middle (`runs/abstract_check.rst`). The tree paths must
+  come from the sinks' arrivals before release 1.0.1.
 - In shift mode the flat check in OpenSTA times only the registers that no
   clock gate drives (9,574 of 43,174 sinks): a gate whose test enable is
   held at 1 passes no rising edge in OpenSTA. Sign-off's shift timing
