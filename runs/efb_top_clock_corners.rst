@@ -160,7 +160,8 @@ sign-off's extraction has 13. Runs 50 and 51 gave the last repair a margin
 of 45% and 35%, enough to reach the wire in the flow's reading; it then
 buffered so much that setup broke by 153 and 69 ps (base) and global
 routing overflowed 5,056 and 1,352 edges, and both were dropped. Run 52 is
-run 49's configuration built again: the flat check in OpenSTA on its
+run 49's configuration built again, with the flow of commit f16f4b1 (the
+next commit changes comments only): the flat check in OpenSTA on its
 sign-off extraction gives 81.7, 83.0 and 98.2 ps of skew at the slow,
 typical and fast corners (base) and 89.1, 89.4 and 92.2 ps (narrow), and
 577.4 and 578.6 ps of insertion delay; every flat check passes

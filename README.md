@@ -49,7 +49,7 @@ abstract check. The flat check runs in OpenSTA on sign-off's extractions
 after the tops' sign-off. The top's clock is balanced again on the routed
 layout, with the vias at the platform's resistance in the flow's
 extraction, the trunk on M6 and M7 and the top's clock gates at the x3
-drive. On run 52, built by this flow, the flat check in OpenSTA passes
+drive. On run 52, built by the flow of commit f16f4b1, the flat check in OpenSTA passes
 both revisions: 81.7, 83.0 and 98.2 ps of skew at the slow, typical and
 fast corners (base) and 89.1, 89.4 and 92.2 ps (narrow), at most 578.6 ps
 of insertion delay ([runs/efb_top_clock_corners.rst](runs/efb_top_clock_corners.rst),
