@@ -68,6 +68,10 @@ repair_routed_timing -rounds 5 -more_rounds -setup_margin $setup_margin -hold_ma
 if { [info exists ::env(ECO_FINAL_DESIGN_REPAIR)] && $::env(ECO_FINAL_DESIGN_REPAIR) } {
   follow_edits
   repair_design -slew_margin $::env(ECO_FINAL_SLEW_MARGIN) -case_ports
+  # Edits of the level's own before the last route (ECO_FINAL_EDITS_TCL).
+  if { [info exists ::env(ECO_FINAL_EDITS_TCL)] } {
+    source $::env(ECO_FINAL_EDITS_TCL)
+  }
   set followed [follow_edits -detailed -extract_args [list -ext_model_file $::env(RCX_RULES)]]
   global_route -end_incremental
   puts "Last design repair: $followed"
