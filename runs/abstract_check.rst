@@ -282,8 +282,31 @@ corner with the three corners side by side. ``abstract-check-base`` and
 
 The views' clock tree paths must be taken from the sinks' arrivals, with
 each partition's own tree path from its view added, before release 1.0.1's
-hand-off; this was not done. The partitions' frames, whose sinks are their
-registers and SRAMs, give tree paths that the partitions' trials accept.
+hand-off. The partitions' frames, whose sinks are their registers and
+SRAMs, give tree paths that the partitions' trials accept.
+
+Since then ``timing_views.tcl`` writes each clock's early and late arrival
+at every sink (the top's registers and the partitions' clock pins) into
+``LEVEL_CORNER.tree.tsv``, and ``scripts/liberty_views.py merge --tree``
+adds each partition's own tree paths from its view and puts the least
+early and the greatest late arrival, rise and fall, into the frame's
+clock pins. At a level with no block that has tree paths of its own (the
+partitions, whose SRAM views have none) the frame's paths stand. Written
+again this way on run 52's narrow layout (the same extraction and netlist
+as above), the top's ``core_clk`` tree paths are 418.9 to 548.5 ps at the
+slow corner, 320.9 to 435.3 at the typical and 262.6 to 386.5 at the fast
+(rise), and the trial integration passes at every corner:
+
+========  ==============  ==================  ==========  =========
+Corner    Mean insertion  Ports timed         Setup WNS   Hold WNS
+========  ==============  ==================  ==========  =========
+slow      483.7 ps        1,645 of 1,645      +35.45 ps   +54.56 ps
+typical   378.1 ps        1,645 of 1,645      +133.04 ps  +30.17 ps
+fast      324.5 ps        1,645 of 1,645      +174.71 ps  +19.67 ps
+========  ==============  ==================  ==========  =========
+
+This was a trial of the new views on run 52 only (narrow, the trial part
+alone); the full check runs on release 1.0.1's hand-off.
 
 Trial integration
 -----------------

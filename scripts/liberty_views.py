@@ -3,8 +3,10 @@
 
     liberty_views.py clocks FRAME CELL OUT.tcl
         the clock that the frame relates each data port to, as Tcl dicts
-    liberty_views.py merge FRAME CELL GRID.tsv OUT.lib
-        the frame with each data port's arcs replaced by the grid's tables
+    liberty_views.py merge FRAME CELL GRID.tsv OUT.lib [--tree TREE.tsv --blocks LIB ...]
+        the frame with each data port's arcs replaced by the grid's tables,
+        and, where a sink of TREE.tsv is a block of LIB with clock tree paths
+        of its own, each clock pin's tree paths over all its sinks
     liberty_views.py frame FRAME CELL OUT.lib
         the frame alone, mended, for a stage that has no extraction
 
@@ -180,11 +182,116 @@ def table(name, template, firsts, seconds, points, indent, second_index=None):
     return "\n".join(lines)
 
 
-def merge(frame, cell, grid_path, out):
+def library_text(path):
+    """A library's text without its comments."""
+    return re.sub(r"/\*.*?\*/", "", open(path).read(), flags=re.S)
+
+
+def block_tree_paths(paths):
+    """{(cell, pin): {(kind, transition): ps}} of the blocks' clock tree path arcs."""
+    found = {}
+    for path in paths:
+        text = library_text(path)
+        library = parse(text)
+        for group in library.children:
+            if group.name != "cell":
+                continue
+            _, pins = cell_pins(text, library, group.arg())
+            for name, pin in pins:
+                for arc in pin.children:
+                    kind = attribute(text, arc, "timing_type") if arc.name == "timing" else None
+                    if kind not in ("min_clock_tree_path", "max_clock_tree_path"):
+                        continue
+                    for child in arc.children:
+                        if child.name not in ("cell_rise", "cell_fall"):
+                            continue
+                        values = re.search(r'values\(\s*"([^"]+)"\s*\)', text[child.body:child.end])
+                        if not values or "," in values.group(1):
+                            raise ViewError(f"{path}: {group.arg()}/{name} {kind} is not one value")
+                        transition = "rise" if child.name == "cell_rise" else "fall"
+                        found.setdefault((group.arg(), name), {})[(kind, transition)] = float(values.group(1))
+    for key, values in found.items():
+        if len(values) != 4:
+            raise ViewError(f"block pin {'/'.join(key)} has {len(values)} of the 4 clock tree path values")
+    return found
+
+
+def sink_tree_paths(tree_path, blocks):
+    """{clock: {(kind, transition): ps}} over every sink, or {} where no sink is a block with tree paths."""
+    lines = open(tree_path).read().splitlines()
+    header = ["clock", "pin", "cell", "lib_pin", "early_rise", "late_rise", "early_fall", "late_fall"]
+    if not lines or lines[0].split("\t") != header:
+        raise ViewError(f"{tree_path}: no header line")
+    extremes = {}
+    block_sinks = collections.Counter()
+    sinks = collections.Counter()
+    for number, line in enumerate(lines[1:], 2):
+        fields = line.split("\t")
+        if len(fields) != len(header):
+            raise ViewError(f"{tree_path}:{number}: unreadable line")
+        clock, pin, cell, lib_pin = fields[:4]
+        try:
+            early_rise, late_rise, early_fall, late_fall = (float(value) for value in fields[4:])
+        except ValueError:
+            raise ViewError(f"{tree_path}:{number}: unreadable line") from None
+        own = blocks.get((cell, lib_pin))
+        if own:
+            early_rise += own[("min_clock_tree_path", "rise")]
+            late_rise += own[("max_clock_tree_path", "rise")]
+            early_fall += own[("min_clock_tree_path", "fall")]
+            late_fall += own[("max_clock_tree_path", "fall")]
+            block_sinks[clock] += 1
+        sinks[clock] += 1
+        values = extremes.setdefault(clock, {})
+        for key, value, pick in ((("min_clock_tree_path", "rise"), early_rise, min),
+                                 (("max_clock_tree_path", "rise"), late_rise, max),
+                                 (("min_clock_tree_path", "fall"), early_fall, min),
+                                 (("max_clock_tree_path", "fall"), late_fall, max)):
+            values[key] = pick(values.get(key, value), value)
+    if not block_sinks:
+        return {}
+    for clock in sorted(extremes):
+        print(f"clock {clock}: {sinks[clock]} sinks, {block_sinks[clock]} of them blocks; tree paths "
+              + ", ".join(f"{kind.split('_')[0]} {transition} {value:.1f}"
+                          for (kind, transition), value in sorted(extremes[clock].items())))
+    return extremes
+
+
+def tree_edits(text, pins, extremes):
+    """Edits that put the sinks' tree paths into each clock pin's arcs."""
+    edits = []
+    for name, pin in pins:
+        if attribute(text, pin, "clock") != "true":
+            continue
+        if name not in extremes:
+            raise ViewError(f"clock pin {name} has no sink in the tree paths")
+        written = set()
+        for arc in pin.children:
+            kind = attribute(text, arc, "timing_type") if arc.name == "timing" else None
+            if kind not in ("min_clock_tree_path", "max_clock_tree_path"):
+                continue
+            for child in arc.children:
+                if child.name not in ("cell_rise", "cell_fall"):
+                    continue
+                transition = "rise" if child.name == "cell_rise" else "fall"
+                body = text[child.body:child.end]
+                values = re.search(r'values\(\s*"([^"]+)"\s*\)', body)
+                if not values or "," in values.group(1):
+                    raise ViewError(f"clock pin {name} {kind} is not one value")
+                start = child.body + values.start(1)
+                edits.append((start, start + len(values.group(1)), f"{extremes[name][(kind, transition)]:.5f}"))
+                written.add((kind, transition))
+        if len(written) != 4:
+            raise ViewError(f"clock pin {name} has {len(written)} of the 4 clock tree path values in the frame")
+    return edits
+
+
+def merge(frame, cell, grid_path, out, tree_path=None, block_libs=()):
     text = open(frame).read()
     library = parse(text)
     cell_group, pins = cell_pins(text, library, cell)
     arcs, plain = read_grid(grid_path)
+    extremes = sink_tree_paths(tree_path, block_tree_paths(block_libs)) if tree_path else {}
     by_port = collections.defaultdict(dict)
     for (port, kind, transition), entry in arcs.items():
         by_port[port][(kind, transition)] = entry
@@ -298,6 +405,9 @@ def merge(frame, cell, grid_path, out):
     anchor = text.rfind("\n", 0, anchor) + 1
     edits.append((anchor, anchor, templates))
 
+    if extremes:
+        edits += tree_edits(text, pins, extremes)
+        counts["clock pins with the sinks' tree paths"] = len(extremes)
     result = apply_edits(text, edits, frame)
     parse(result)
     with open(out, "w") as handle:
@@ -341,6 +451,8 @@ def main():
     merged.add_argument("cell")
     merged.add_argument("grid")
     merged.add_argument("out")
+    merged.add_argument("--tree")
+    merged.add_argument("--blocks", nargs="*", default=[])
     framed = sub.add_parser("frame")
     framed.add_argument("frame")
     framed.add_argument("cell")
@@ -352,7 +464,7 @@ def main():
         elif args.command == "frame":
             frame_only(args.frame, args.cell, args.out)
         else:
-            merge(args.frame, args.cell, args.grid, args.out)
+            merge(args.frame, args.cell, args.grid, args.out, args.tree, args.blocks)
     except (OSError, ViewError) as error:
         print(f"FAIL {error}", file=sys.stderr)
         return 1

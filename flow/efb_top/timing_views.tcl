@@ -121,6 +121,73 @@ set_input_transition 0 [all_inputs]
 # FRAME
 set frame $view_dir/${level}_${corner}.frame.lib
 write_timing_model -library_name ${level}_${corner} -cell_name $level $frame
+
+# CLOCK TREE PATHS
+# write_timing_model ends each clock's tree path at the first clock pin of a
+# cell, which at the top is a partition's pin, where the partition's own
+# tree begins (its view's clock tree paths). The tops' frames of
+# top_*_final_52 gave 215.7 to 231.2 ps at the slow corner, against 430 to
+# 580 ps at the registers. So each clock's early and late arrival at every
+# sink is written here, registers and the clock pins of the blocks
+# (VIEW_BLOCK_LIBS), each edge counted from its edge at the clock's port;
+# scripts/liberty_views.py adds a block's own tree paths and puts the least
+# and the greatest into the frame. At a level without such blocks the
+# frame's paths stand.
+set tree [open $view_dir/${level}_${corner}.tree.tsv w]
+puts $tree [join {clock pin cell lib_pin early_rise late_rise early_fall late_fall} \t]
+set block_pins {}
+foreach lib [expr { [info exists ::env(VIEW_BLOCK_LIBS)] ? $::env(VIEW_BLOCK_LIBS) : {} }] {
+  set channel [open $lib]
+  set text [read $channel]
+  close $channel
+  foreach { match cell } [regexp -all -inline {\mcell\s*\(\s*"?([A-Za-z0-9_]+)"?\s*\)} $text] {
+    foreach instance [get_cells -quiet -hierarchical -filter "ref_name == $cell"] {
+      lappend block_pins {*}[get_pins -quiet -of_objects $instance -filter "is_clock==1"]
+    }
+  }
+}
+foreach clock [all_clocks] {
+  set clock_name [get_name $clock]
+  set sources [get_property $clock sources]
+  if { [llength $sources] != 1 } {
+    error "Clock $clock_name has [llength $sources] sources, not one port."
+  }
+  set edge {}
+  foreach property {arrival_min_rise arrival_max_rise arrival_min_fall arrival_max_fall} {
+    set value [get_property $sources $property]
+    if { $value eq "" } {
+      error "No $property at the source of clock $clock_name."
+    }
+    lappend edge $value
+  }
+  set sinks 0
+  foreach pin [concat [all_registers -clock_pins -clock $clock] $block_pins] {
+    set names {}
+    foreach pin_clock [get_property $pin clocks] {
+      lappend names [get_name $pin_clock]
+    }
+    if { [lsearch -exact $names $clock_name] < 0 } {
+      continue
+    }
+    set row [list $clock_name [get_full_name $pin] [get_property [get_cells -of_objects $pin] ref_name] \
+               [get_property $pin lib_pin_name]]
+    foreach property {arrival_min_rise arrival_max_rise arrival_min_fall arrival_max_fall} offset $edge {
+      set value [get_property $pin $property]
+      if { $value eq "" } {
+        error "No $property at sink [get_full_name $pin] of clock $clock_name."
+      }
+      lappend row [format %.3f [expr { $value - $offset }]]
+    }
+    puts $tree [join $row \t]
+    incr sinks
+  }
+  if { $sinks == 0 } {
+    error "Clock $clock_name reaches no sink."
+  }
+  puts "Clock $clock_name: $sinks sinks written to the tree paths."
+}
+close $tree
+
 # The clock that the frame relates each port to, else the first clock.
 exec python3 $scripts/liberty_views.py clocks $frame $level $view_dir/${level}_${corner}.clocks.tcl
 source $view_dir/${level}_${corner}.clocks.tcl
@@ -273,5 +340,6 @@ close $out
 
 # VIEW
 exec python3 $scripts/liberty_views.py merge $frame $level $view_dir/${level}_${corner}.grid.tsv \
-  $view_dir/${level}_${corner}.lib
+  $view_dir/${level}_${corner}.lib --tree $view_dir/${level}_${corner}.tree.tsv \
+  --blocks {*}[expr { [info exists ::env(VIEW_BLOCK_LIBS)] ? $::env(VIEW_BLOCK_LIBS) : {} }]
 puts "view written: $view_dir/${level}_${corner}.lib"

@@ -70,7 +70,7 @@ $(addprefix check-extraction-,efb_slice efb_resolve): check-extraction-%:
 # $(1) level, $(2) corner, $(3) kit corner, $(4) folder, $(5) netlist, $(6) libraries beyond the cells'
 define timing_view
 VIEW_LEVEL=$(1) VIEW_CORNER=$(2) VIEW_DIR=$(4) VIEW_SCRIPTS=$(ROOT)/scripts \
-VIEW_LIBS="$(call CORNER_LIBS,$(3)) $(6)" VIEW_NETLIST=$(5) \
+VIEW_LIBS="$(call CORNER_LIBS,$(3)) $(6)" VIEW_BLOCK_LIBS="$(6)" VIEW_NETLIST=$(5) \
 VIEW_SPEF=$(EXTRACTION_$(7))/$(3).spef VIEW_SDC=$(ROOT)/constraints/$(1)_func.sdc \
   sta -no_splash -exit $(ROOT)/flow/efb_top/timing_views.tcl > $(4)/$(1)_$(2).log 2>&1 \
   || { tail $(4)/$(1)_$(2).log; exit 1; }
