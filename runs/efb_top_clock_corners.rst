@@ -169,6 +169,34 @@ typical and fast corners (base) and 89.1, 89.4 and 92.2 ps (narrow), and
 revisions and its electrical check on the narrow one; the base keeps
 ``wire34296/A``.
 
+Runs 53 and 54: long wires
+--------------------------
+
+Both rerun only the routed ECO and the finish stage of run 52, from the
+same routed database. The cause of ``wire34296/A`` is in the two
+extractions, not the repair: sign-off's extraction keeps each straight
+wire shape as one resistor and hangs the couplings along it on one end,
+where the flow's cuts it into pieces of about 50 ohm. Its net, net33673,
+runs 171 um on M5 along the die's west edge beside ``u_slice0`` (3.1 kohm in
+one shape, 40 of its 46 fF coupled to two neighbours). Over the 5,131 nets
+of run 52's base with a shape of 1 kohm or more, sign-off's slew was at
+most 1.72 times the flow's where the flow read over 150 ps.
+``flow/efb_top/long_wires.tcl``, sourced between the ECO's last design
+repair and its last route, takes each such net whose loads the flow reads
+above 180 ps (310 ps at that ratio):
+
+- ``_53`` put a buffer at the middle of the longest shape. The last route's
+  placement drew the buffer of net33673 back to its driver, 80 um away,
+  and sign-off read 380 ps on ``wire34296/A`` (base; 7 of 13 electrical
+  items passed). The narrow revision passed.
+- ``_54`` legalises each buffer where it is put and holds it there, and a
+  shape with no row under its middle (along the die's edge, or over a
+  partition) gets twice the width and spacing instead and is routed again.
+  The base split 7 nets and widened 8, the narrow split 4 and widened 3.
+  Sign-off's slack, electrical and parasitics checks (``--only``) pass on
+  both revisions, 13 of 13 electrical items each; the ECO's own last
+  figures were +29.0 ps setup and +10.6 ps hold (base).
+
 What is left
 ------------
 

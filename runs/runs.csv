@@ -106,3 +106,14 @@ top_base_final_46,efb_top,6_final,,,,,,,,efb_top_clock_corners.rst
 top_narrow_final_46,efb_top,6_final,,,,,,,,efb_top_clock_corners.rst
 top_base_final_47,efb_top,6_final,,,,,,,,efb_top_clock_corners.rst
 top_narrow_final_47,efb_top,6_final,,,,,,,,efb_top_clock_corners.rst
+top_base_final_48,efb_top,6_final,,,,,,,,efb_top_clock_corners.rst
+top_narrow_final_48,efb_top,6_final,,,,,,,,efb_top_clock_corners.rst
+top_base_final_49,efb_top,6_final,,,,,,,,efb_top_clock_corners.rst
+top_base_final_50,efb_top,6_final,-153,,,,,,,efb_top_clock_corners.rst
+top_base_final_51,efb_top,6_final,-69,,,,,,,efb_top_clock_corners.rst
+top_base_final_52,efb_top,6_final,,,,,,,,efb_top_clock_corners.rst
+top_narrow_final_52,efb_top,6_final,,,,,,,,efb_top_clock_corners.rst
+top_base_final_53,efb_top,6_final,,,,,,,,efb_top_clock_corners.rst
+top_narrow_final_53,efb_top,6_final,,,,,,,,efb_top_clock_corners.rst
+top_base_final_54,efb_top,6_final,29.0,0,10.6,,,,,efb_top_clock_corners.rst
+top_narrow_final_54,efb_top,6_final,,,,,,,,efb_top_clock_corners.rst

@@ -95,4 +95,7 @@ export PRE_ECO_TCL = $(LEVEL_DIR)/eco_pre.tcl
 export CLOCK_BALANCE_TCL = $(LEVEL_DIR)/clock_balance.tcl
 export ECO_FINAL_DESIGN_REPAIR = 1
 export ECO_FINAL_SLEW_MARGIN = 20
+# Long straight wires that sign-off's extraction reads slower than the flow's
+# get a buffer mid-shape before the last route (long_wires.tcl).
+export ECO_FINAL_EDITS_TCL = $(LEVEL_DIR)/long_wires.tcl
 export POST_ECO_TCL = $(LEVEL_DIR)/eco_post.tcl
