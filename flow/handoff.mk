@@ -48,7 +48,8 @@ $(addprefix handoff-,$(TOP_VARIANTS)): handoff-%:
 	$(call abstract_lef,efb_top,$(HANDOFF_DIR)/efb_top-$*,$(call top_results,$*)/6_final.def,$(CELL_LEFS) $(VIEWS_DIR)/efb_slice.lef $(VIEWS_DIR)/efb_resolve.lef)
 	mkdir -p $(HANDOFF_LOGS)/efb_top-$*
 	cd $(HANDOFF_DIR)/efb_top-$* && mv efb_top_lef.log $(foreach corner,slow typical fast,efb_top_$(corner).log \
-	  efb_top_$(corner).frame.lib efb_top_$(corner).grid.tsv efb_top_$(corner).clocks.tcl efb_top_$(corner).sdc) \
+	  efb_top_$(corner).frame.lib efb_top_$(corner).grid.tsv efb_top_$(corner).tree.tsv \
+	  efb_top_$(corner).clocks.tcl efb_top_$(corner).sdc) \
 	  $(HANDOFF_LOGS)/efb_top-$*/
 	$(call handoff_copy,$(HANDOFF_DIR)/efb_top-$*,efb_top,$(call top_results,$*),$(EXTRACTION_$*))
 	python3 $(ROOT)/scripts/handoff_manifest.py --folder $(HANDOFF_DIR)/efb_top-$* --cell efb_top \
