@@ -26,10 +26,10 @@ CLASSES = (
 )
 # A known name on a master outside its rule fails too.
 NAME_RULES = (
-    ("clock", r"^clkbuf_((leaf_)?\d+_.+|macro_\d+|trunk_\w+|tap_\w+|branch_\w+|delay_\d+)$", r"^(BUF|INV)"),
+    ("clock", r"^clkbuf_((leaf_)?\d+_.+|macro_\d+|trunk_\w+|tap_\w+|branch_\w+|delay_b?\d+)$", r"^(BUF|INV)"),
     ("clock", r"^.+_clone\d+$", r"^ICG"),
     ("setup", r"^(rebuffer|remap)\d+$", r"^(?!DFF|SDF|ICG|TAPCELL|FILLER|DECAP)"),
-    ("electrical", r"^(load_slew|max_cap|wire|max_length)\d+$", r"^(BUF|INV)"),
+    ("electrical", r"^(load_slew|max_cap|wire|max_length|long_wire)\d+$", r"^(BUF|INV)"),
     ("hold", r"^hold\d+$", r"^BUF"),
     ("port", r"^(input|output)\d+$", r"^BUF"),
     ("port", r"^port_buffer_(eco_)?\w+$", r"^BUF"),
