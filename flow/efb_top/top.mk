@@ -57,6 +57,10 @@ $(BUILD)/signoff/extraction_%/parasitics/SS.spef: $(BUILD)/%/results/final.def
 	cd $(ROOT) && signoff run signoff/$*.toml --only parasitics -j $(EXTRACTION_CORES) \
 	  --out $(BUILD)/signoff/extraction_$*
 
+# Make would delete these as intermediate files once the views are written,
+# and check-extraction compares them with the sign-off runs' afterwards.
+.SECONDARY: $(foreach level,efb_slice efb_resolve,$(BUILD)/signoff/extraction_$(level)/parasitics/SS.spef)
+
 # The SPEF's date line aside, the views' extraction must be the whole run's.
 $(addprefix check-extraction-,efb_slice efb_resolve): check-extraction-%:
 	for corner in SS TT FF; do \
