@@ -23,9 +23,12 @@ flow's final report for run 36, and the sign-off command's for runs 38 and
 39 and for the partitions' whole runs. ``top_base_trial_40`` was a trial in
 a build folder of its own and is not a layout of the project.
 
-``make_signoff.rst`` records the one ``make signoff`` from a clean clone
-that signed the block off (release 1.0, commit b9dee46). It rebuilt the
+``make_signoff.rst`` records the two ``make signoff`` runs from a clean
+clone that signed the block off. Release 1.0 (commit b9dee46) rebuilt the
 layouts of ``slice_final_05``, ``resolve_final_06`` and
 ``top_*_final_40`` with the same checksums, so ``runs.csv`` has no rows of
-its own for it. ``abstract_check.rst`` records the hand-off views and the
-abstract checks built from that run.
+its own for it. Release 1.0.1 (commit 91908f7) built new tops, whose rows
+are ``top_*_release_101`` (sign-off's slack at every corner, and the
+global router's overflow); its partitions' figures equal release 1.0's.
+``abstract_check.rst`` records the hand-off views and the abstract checks
+built from both runs.

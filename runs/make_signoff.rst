@@ -1,5 +1,188 @@
-The signed-off run
-==================
+The signed-off runs
+===================
+
+Release 1.0.1
+-------------
+
+``make signoff`` ran from a clean clone of commit 91908f7, with
+``build/`` an empty link under ``/var/cache``, from 15:38 to 17:13 UTC on
+2026-12-22 (1 h 35 min, 15 cores). It gave ``SIGNOFF PASS`` at every level
+and in both revisions, and every own check passed (make ended with status
+0 under ``-k``). This is release 1.0.1.
+
+Two earlier starts at commit 7e3d9fb did not finish. The first was cut off
+when its machine was shut down. The second reached the tops' sign-off and
+had already failed two own checks, so it was stopped at 15:36: the cell
+count found 16 (base) and 31 (narrow) cells of no known class, the clock
+rebalance's delay buffers (``clkbuf_delay_bN``) and the long-wire ECO's
+buffers (``long_wireN``), and the check that the partitions' views were
+timed on the sign-off runs' extraction found no extraction to compare,
+because make had deleted it as an intermediate file once the views were
+written. Commits 70356ae and 91908f7 mend the two checks and change no
+layout input.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Phase
+     - Threads
+     - Ended (UTC)
+   * - Both partitions to GDS
+     - 8 and 6
+     - 15:40
+   * - Sign-off's extraction of each partition (``--only parasitics``)
+     - 4 cores each
+     - 15:41 (resolve) and 15:43 (slice)
+   * - The partitions' OpenSTA views, three sessions each, and the top's
+       synthesis
+     - 1 a session
+     - 15:47
+   * - Both tops to GDS, through the routed ECO
+     - 4 each
+     - 15:52 (base and narrow)
+   * - Own checks: floorplans, pins, bumps, scan shift, four-state reset,
+       cell classes
+     - 1 to 3
+     - 15:53
+   * - Sign-off of ``efb_resolve`` and ``efb_slice``
+     - 3 and 4 cores
+     - 15:54 and 16:00
+   * - Sign-off of both tops
+     - 7 cores each
+     - 17:02 (narrow) and 17:05 (base)
+   * - Flat timing and clock in OpenSTA, IR budget over the levels
+     - 3 sessions
+     - 17:10 (narrow) and 17:13 (base)
+
+The hand-off views, the abstract checks, the router's flat sessions for
+comparison and the layout picture were built from the same build folder
+while and after the tops' sign-off ran (``runs/abstract_check.rst``,
+``runs/flat_timing_opensta.rst``).
+
+Sign-off
+~~~~~~~~
+
+.. code-block:: text
+
+   SIGNOFF PASS efb_resolve: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS efb_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   PASS  slack        33 of 33 items passed, 451 s
+           note: timed by the project's Liberty views as given, not flat: efb_slice, efb_resolve
+   PASS  lvs          7 of 7 items passed, 1295 s
+           note: asap7 has no LVS deck: the GDS's metal and vias were traced to the cells' pins, and no device was extracted
+   PASS  drc          3 of 3 items passed, 3746 s
+           note: the deck ran on 392 of the die's 1960 windows; --seed draws others
+           note: 270079 markers lie in 16 rules that stock blocks break too, and are not judged
+   SIGNOFF PASS efb_top-narrow: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   PASS  drc          3 of 3 items passed, 3915 s
+           note: the deck ran on 422 of the die's 2107 windows; --seed draws others
+           note: 289199 markers lie in 15 rules that stock blocks break too, and are not judged
+   SIGNOFF PASS efb_top-base: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The figures went to ``runs/signoff.csv`` (``--record``). The partitions'
+figures equal release 1.0's; the flow since then changed only the top's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Setup, hold (ps)
+     - Static drop
+     - Power (mW)
+     - Cells placed
+   * - ``efb_slice``
+     - +15.8, +7.1
+     - 0.51%
+     - 59.5
+     - 43,838
+   * - ``efb_resolve``
+     - +19.9, +6.0
+     - 0.39%
+     - 14.0
+     - 17,660
+   * - ``efb_top`` base
+     - +16.2, +10.0
+     - 1.73% (VDD), 1.32% (VSS)
+     - 273.3
+     - 54,581
+   * - ``efb_top`` narrow
+     - +20.4, +7.9
+     - 1.73% (VDD), 1.32% (VSS)
+     - 273.4
+     - 53,755
+
+Slack is the worst over both modes and every corner. Cells are counted
+without taps and fill by ``make cell-classes``. Coverage at the top is
+99.2% of lines and branches, and every mutant was killed.
+
+Own checks
+~~~~~~~~~~
+
+.. code-block:: text
+
+   check_floorplan: efb_resolve: PASS
+   check_floorplan: efb_slice: PASS
+   check_top_floorplan: narrow: PASS
+   check_top_floorplan: base: PASS
+   PASS: no pin moved on the north, west and south edges, east pins in order (1124 north, 179 west, 343 south, 66 east)
+   PASS scan-shift-efb_resolve
+   PASS scan-shift-efb_slice
+   PASS scan-shift-top-base
+   PASS scan-shift-top-narrow
+   PASS scan-shift-fault: the trace and the shift failed on chain 0
+   PASS xcheck-top-narrow
+   PASS xcheck-top-base
+   PASS xcheck-netlist-fault: the check failed on axi_awvalid
+   cell_classes: PASS: 17,660 cells placed and routed, SLVT 5.3%
+   cell_classes: PASS: 43,838 cells placed and routed, SLVT 7.3%
+   cell_classes: PASS: 54,581 cells placed and routed, SLVT 8.6%
+   cell_classes: PASS: 53,755 cells placed and routed, SLVT 6.7%
+   efb_resolve: the views' extraction equals the sign-off run's at SS, TT and FF
+   efb_slice: the views' extraction equals the sign-off run's at SS, TT and FF
+   efb_top-base with efb_slice: 2.24% of 3.0%
+   efb_top-narrow with efb_slice: 2.24% of 3.0%
+   IR SHARE PASSED
+   FLAT TIMING PASSED
+   FLAT TIMING PASSED
+
+Flat, in OpenSTA on each level's sign-off extraction, over every sink of
+``core_clk`` (43,174: the flops and the 34 SRAM clock pins), functional
+mode, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Base: setup, hold
+     - Base: insertion, skew
+     - Narrow: setup, hold
+     - Narrow: insertion, skew
+   * - slow
+     - +16.2, +23.4
+     - 576.7, 81.2
+     - +20.4, +23.4
+     - 578.6, 89.1
+   * - typical
+     - +84.5, +14.2
+     - 454.4, 82.4
+     - +100.8, +14.2
+     - 456.4, 89.4
+   * - fast
+     - +120.5, +7.5
+     - 402.1, 98.3
+     - +136.4, +7.5
+     - 391.3, 92.2
+
+Shift mode passed at every corner too, with at least +7.9 ps of hold and
++285.4 ps of setup; it times the 9,574 sinks that no clock gate drives.
+
+Global routing ended 151 (base) and 112 (narrow) tracks over before
+detailed routing (``5_1_grt.log``), which cleared both; the slice had 46
+and the resolve 15, as at release 1.0. The item stays pending
+(``own:route_overflow``), so ``signoff run --release`` was not run.
+
+Release 1.0
+-----------
 
 ``make signoff`` ran once from a clean clone of commit b9dee46, with
 ``build/`` an empty link under ``/var/cache``, from 19:41 to 22:49 UTC on
@@ -47,7 +230,7 @@ exactly at pinned thread counts.
      - 22:49
 
 Sign-off
---------
+~~~~~~~~
 
 .. code-block:: text
 
@@ -111,7 +294,7 @@ registers only. Coverage at the top is 99.2% of lines and branches, and
 every mutant was killed (30 of 30, and 20 of 20 in control logic).
 
 Own checks
-----------
+~~~~~~~~~~
 
 .. code-block:: text
 
@@ -165,7 +348,7 @@ The figures are functional mode. Shift mode passed at every corner too,
 with the same hold slack and at least +149.0 ps of setup.
 
 Open after this run
--------------------
+~~~~~~~~~~~~~~~~~~~
 
 - Global routing ended 126 (base) and 1,223 (narrow) tracks over before
   detailed routing, as in run 40, and detailed routing cleared both. The

@@ -117,3 +117,5 @@ top_base_final_53,efb_top,6_final,,,,,,,,efb_top_clock_corners.rst
 top_narrow_final_53,efb_top,6_final,,,,,,,,efb_top_clock_corners.rst
 top_base_final_54,efb_top,6_final,29.0,0,10.6,,,,,efb_top_clock_corners.rst
 top_narrow_final_54,efb_top,6_final,,,,,,,,efb_top_clock_corners.rst
+top_base_release_101,efb_top,6_final,16.2,0,10.0,151,,7430.1,54576,make_signoff.rst
+top_narrow_release_101,efb_top,6_final,20.4,0,7.9,112,,7343.6,53750,make_signoff.rst
