@@ -10,6 +10,212 @@ flow/efb_top/top.mk top-flat-VARIANT``, called by ``make signoff`` after the
 tops' sign-off runs). ``FLAT_TIMER=router`` runs the same sessions in the
 router's timer into ``flat_router/``, for comparison only.
 
+Release 1.0.1
+-------------
+
+The layouts, netlists and sign-off extractions of ``make signoff`` at
+commit 91908f7 (release 1.0.1, ``runs/make_signoff.rst``). OpenSTA's
+figures are those of the run itself (``top-flat-VARIANT``, called by
+``make signoff``); the router's come from ``make -f flow/efb_top/top.mk
+FLAT_TIMER=router top-flat-base top-flat-narrow`` on the same build folder
+after it, and ``scripts/flat_compare.py`` wrote the tables. Both timers
+passed every bound in both revisions (``FLAT TIMING PASSED``). The router's
+timer times the registers behind clock gates in shift mode, which OpenSTA
+leaves without an arrival (9,574 of 43,174 sinks timed), so the two differ
+there; in func mode they agree within 0.6 ps, the router's setup slack the smaller.
+
+Skew over every sink of ``core_clk`` in OpenSTA, release 1.0 against
+release 1.0.1, in ps (bound 100 ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision, corner
+     - Release 1.0 (b9dee46)
+     - Release 1.0.1 (91908f7)
+   * - base, slow
+     - 96.1
+     - 81.2
+   * - base, typical
+     - 82.5
+     - 82.4
+   * - base, fast
+     - **102.5**
+     - 98.3
+   * - narrow, slow
+     - 94.2
+     - 89.1
+   * - narrow, typical
+     - 76.4
+     - 89.4
+   * - narrow, fast
+     - 95.7
+     - 92.2
+
+The cause and the fix, the top's clock rebalanced on the routed layout with
+the vias' resistance in the flow's extraction, are in
+``runs/efb_top_clock_corners.rst``. The base keeps 1.7 ps of the bound at
+the fast corner.
+
+Slow corner, release 1.0.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (ps)
+     - base, router
+     - base, OpenSTA
+     - narrow, router
+     - narrow, OpenSTA
+   * - setup, func
+     - 16.0
+     - 16.2
+     - 20.0
+     - 20.4
+   * - setup, shift
+     - 253.5
+     - 285.4
+     - 220.4
+     - 364.2
+   * - hold, func
+     - 23.3
+     - 23.4
+     - 23.3
+     - 23.4
+   * - hold, shift
+     - 23.3
+     - 27.8
+     - 23.3
+     - 27.8
+   * - insertion delay, func
+     - 576.7
+     - 576.7
+     - 578.6
+     - 578.6
+   * - skew, func
+     - 81.2
+     - 81.2
+     - 89.0
+     - 89.1
+
+Worst paths in OpenSTA:
+
+- base, func, setup: ``axi_wready`` to ``u_axi_slice.w_main[62]$_DFFE_PP_/D``, 16.2 ps
+- base, func, hold: ``u_slice1/g_blend[3].u_blend.destination_operand[10]$_DFF_P_/QN`` to ``u_slice1/u_lane3.color_hold[124]$_DFF_P_/SI``, 23.4 ps
+- base, shift, setup: ``u_ahb_slave.request_address[4]$_DFFE_PP_/QN`` to ``u_regfile.clear_color[29]$_SDFFE_PP0P_/D``, 285.4 ps
+- base, shift, hold: ``u_slice0/u_bound_reduce.zb_max[11]$_DFFE_PP_/QN`` to ``u_slice0/u_bound_reduce.zb_max[22]$_DFFE_PP_/SI``, 27.8 ps
+- narrow, func, setup: ``axi_wready`` to ``u_axi_slice.w_main[26]$_DFFE_PP_/D``, 20.4 ps
+- narrow, func, hold: ``u_slice3/g_blend[3].u_blend.destination_operand[10]$_DFF_P_/QN`` to ``u_slice3/u_lane3.color_hold[124]$_DFF_P_/SI``, 23.4 ps
+- narrow, shift, setup: ``u_ahb_slave.request_address[8]$_DFFE_PP_/QN`` to ``u_regfile.clear_color[31]$_SDFFE_PP0P_/D``, 364.2 ps
+- narrow, shift, hold: ``u_slice0/u_bound_reduce.zb_max[11]$_DFFE_PP_/QN`` to ``u_slice0/u_bound_reduce.zb_max[22]$_DFFE_PP_/SI``, 27.8 ps
+
+Typical corner, release 1.0.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (ps)
+     - base, router
+     - base, OpenSTA
+     - narrow, router
+     - narrow, OpenSTA
+   * - setup, func
+     - 83.9
+     - 84.5
+     - 100.6
+     - 100.8
+   * - setup, shift
+     - 549.2
+     - 573.9
+     - 565.7
+     - 603.9
+   * - hold, func
+     - 14.2
+     - 14.2
+     - 14.2
+     - 14.2
+   * - hold, shift
+     - 14.2
+     - 15.3
+     - 14.2
+     - 15.3
+   * - insertion delay, func
+     - 454.4
+     - 454.4
+     - 456.4
+     - 456.4
+   * - skew, func
+     - 82.3
+     - 82.4
+     - 89.4
+     - 89.4
+
+Worst paths in OpenSTA:
+
+- base, func, setup: ``axi_wready`` to ``u_axi_slice.w_main[62]$_DFFE_PP_/D``, 84.5 ps
+- base, func, hold: ``u_slice2/rb_data[214]$_DFF_P_/QN`` to ``u_slice2/rb_data[226]$_DFF_P_/SI``, 14.2 ps
+- base, shift, setup: ``u_ahb_slave.request_address[4]$_DFFE_PP_/QN`` to ``u_regfile.clear_color[29]$_SDFFE_PP0P_/D``, 573.9 ps
+- base, shift, hold: ``u_slice0/u_bound_reduce.zb_max[11]$_DFFE_PP_/QN`` to ``u_slice0/u_bound_reduce.zb_max[22]$_DFFE_PP_/SI``, 15.3 ps
+- narrow, func, setup: ``axi_wready`` to ``u_axi_slice.w_main[123]$_DFFE_PP_/D``, 100.8 ps
+- narrow, func, hold: ``u_slice1/rb_data[214]$_DFF_P_/QN`` to ``u_slice1/rb_data[226]$_DFF_P_/SI``, 14.2 ps
+- narrow, shift, setup: ``u_regfile.answer_error$_DFFE_PP_/QN`` to ``u_ahb_slave.hresp$_SDFFE_PP0P_/D``, 603.9 ps
+- narrow, shift, hold: ``u_slice0/u_bound_reduce.zb_max[11]$_DFFE_PP_/QN`` to ``u_slice0/u_bound_reduce.zb_max[22]$_DFFE_PP_/SI``, 15.3 ps
+
+Fast corner, release 1.0.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (ps)
+     - base, router
+     - base, OpenSTA
+     - narrow, router
+     - narrow, OpenSTA
+   * - setup, func
+     - 120.2
+     - 120.5
+     - 136.2
+     - 136.4
+   * - setup, shift
+     - 700.2
+     - 726.3
+     - 683.9
+     - 684.2
+   * - hold, func
+     - 7.5
+     - 7.5
+     - 7.5
+     - 7.5
+   * - hold, shift
+     - 7.5
+     - 8.5
+     - 7.5
+     - 7.9
+   * - insertion delay, func
+     - 402.1
+     - 402.1
+     - 391.3
+     - 391.3
+   * - skew, func
+     - 98.2
+     - 98.3
+     - 92.1
+     - 92.2
+
+Worst paths in OpenSTA:
+
+- base, func, setup: ``axi_wready`` to ``u_axi_slice.w_main[62]$_DFFE_PP_/D``, 120.5 ps
+- base, func, hold: ``u_resolve/u_stage.axi_wdata[58]$_DFF_P_/QN`` to ``u_resolve/u_stage.axi_wdata[62]$_DFF_P_/SI``, 7.5 ps
+- base, shift, setup: ``u_regfile.answer_error$_DFFE_PP_/QN`` to ``u_ahb_slave.hreadyout$_SDFFE_PP1P_/D``, 726.3 ps
+- base, shift, hold: ``u_slice0/g_blend[1].u_blend.destination_operand[26]$_DFF_P_/QN`` to ``u_slice0/g_blend[1].u_blend.source_product[3][15]$_DFF_P_/SI``, 8.5 ps
+- narrow, func, setup: ``axi_wready`` to ``u_axi_slice.w_main[123]$_DFFE_PP_/D``, 136.4 ps
+- narrow, func, hold: ``u_resolve/u_stage.axi_wdata[58]$_DFF_P_/QN`` to ``u_resolve/u_stage.axi_wdata[62]$_DFF_P_/SI``, 7.5 ps
+- narrow, shift, setup: ``u_regfile.answer_error$_DFFE_PP_/QN`` to ``u_ahb_slave.hresp$_SDFFE_PP0P_/D``, 684.2 ps
+- narrow, shift, hold: ``ahb_hwdata[25]`` to ``u_ahb_slave.request_wdata[25]$_DFFE_PP_/D``, 7.9 ps
+
 Release 1.0 in the sign-off timer
 ---------------------------------
 
