@@ -17,12 +17,13 @@ The layouts, netlists and sign-off extractions of ``make signoff`` at
 commit 91908f7 (release 1.0.1, ``runs/make_signoff.rst``). OpenSTA's
 figures are those of the run itself (``top-flat-VARIANT``, called by
 ``make signoff``); the router's come from ``make -f flow/efb_top/top.mk
-FLAT_TIMER=router top-flat-base top-flat-narrow`` on the same build folder
-after it, and ``scripts/flat_compare.py`` wrote the tables. Both timers
+FLAT_TIMER=router top-flat-base top-flat-narrow`` on the same build folder,
+run once the tops' sign-off runs had written their extraction, and ``scripts/flat_compare.py`` wrote the tables. Both timers
 passed every bound in both revisions (``FLAT TIMING PASSED``). The router's
 timer times the registers behind clock gates in shift mode, which OpenSTA
 leaves without an arrival (9,574 of 43,174 sinks timed), so the two differ
-there; in func mode they agree within 0.6 ps, the router's setup slack the smaller.
+there; in func mode they agree within 0.6 ps, the router's setup slack
+the smaller.
 
 Skew over every sink of ``core_clk`` in OpenSTA, release 1.0 against
 release 1.0.1, in ps (bound 100 ps):
