@@ -1,6 +1,96 @@
 Hand-off views and the abstract check
 =====================================
 
+Release 1.0.1
+-------------
+
+The hand-off views and the abstract checks of release 1.0.1 were built
+from the layouts of ``make signoff`` at commit 91908f7
+(``runs/make_signoff.rst``), in the same clean checkout and build folder:
+``make -f flow/efb_top/top.mk THREADS=2 handoff-efb_slice
+handoff-efb_resolve``, ``abstract-check-efb_resolve`` and
+``-efb_slice`` from 16:10 to 16:19 UTC, once the partitions had signed off;
+``handoff-base`` and ``handoff-narrow`` from 16:27 to 16:36, once the tops'
+sign-off runs had written their extraction; ``abstract-check-base`` and
+``-narrow`` from 16:43 to 16:56, while the tops' DRC ran. Every manifest
+names commit 91908f7 with a clean tree. Every Liberty view is OpenSTA's,
+one session a corner, on the level's final netlist and sign-off's
+extraction of its layout; the LEFs are the router's, and their SHA-256
+begin ``bd72021e`` (slice), ``e2837317`` (resolve), ``98b5137e`` (base)
+and ``8c4ea837`` (narrow), as at release 1.0.
+
+Every part passed at every level, with the tolerance at 1 ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - LEF
+     - Liberty, three corners
+     - Trial, setup / hold at slow, typical, fast (ps)
+     - Revisions
+   * - ``efb_slice``
+     - 25 of 25
+     - pass, largest difference 0.001 ps (4,176 setup and hold, 1,902 late
+       and early arcs a corner)
+     - +25.45 / +32.41, +83.60 / +17.67, +113.07 / +9.43
+     - not applicable
+   * - ``efb_resolve``
+     - 25 of 25
+     - pass, largest difference 0.001 ps (6,606 and 2,418)
+     - +42.02 / +41.91, +97.81 / +27.22, +125.80 / +16.30
+     - not applicable
+   * - ``efb_top`` base
+     - 29 of 29
+     - pass, largest difference 0.001 ps (7,290 and 2,574)
+     - +40.25 / +68.16, +122.35 / +47.70, +163.30 / +24.51
+     - 9 of 9
+   * - ``efb_top`` narrow
+     - 29 of 29
+     - pass, largest difference 0.001 ps (7,290 and 2,574)
+     - +35.45 / +54.56, +133.04 / +30.17, +174.71 / +19.67
+     - 9 of 9
+
+No optimistic arc remains: the four reset-gated outputs that release 1.0's
+views gave up to 5.04 ps early (``quad0_ready``, ``quad1_ready``,
+``axi_awvalid``, ``axi_wvalid``) are now timed in the sign-off timer, as
+the check times them. ``core_rst_n`` is not compared: its paths end on a
+``set_max_delay`` bound, and the view carries that one arc.
+
+The trial takes each clock's mean arrival from the middle of the view's
+clock tree paths, which the tops' views now take from the arrivals at
+every sink, the partitions' own tree paths added:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - ``core_clk`` tree paths, slow corner (ps)
+     - Mean taken at slow, typical, fast (ps)
+   * - ``efb_slice``
+     - the frame's own
+     - 265.1, 192.4, 149.9
+   * - ``efb_resolve``
+     - the frame's own
+     - 173.9, 123.4, 94.8
+   * - ``efb_top`` base
+     - 427.0 to 546.9 (rise)
+     - 486.9, 385.2, 332.0 (``fabric_clk`` 196.5, 163.8, 146.8)
+   * - ``efb_top`` narrow
+     - 418.9 to 548.5 (rise)
+     - 483.7, 378.1, 324.5 (``fabric_clk`` 188.0, 153.7, 136.8)
+
+The narrow revision's trial gives the same figures as the trial of run 52's
+narrow layout below.
+
+``make -f flow/efb_top/top.mk test-abstract-check`` then ran on these views
+(17:28 UTC, 40 s) and passed: every part passed the slice's views as they
+are, and each of the 16 cases in ``tests/cases/abstract_check/`` failed its
+part (Check of the check, below).
+
+Release 1.0
+-----------
+
 The hand-off views and the abstract checks below were built from the
 layouts of the signed-off ``make signoff`` at commit b9dee46
 (``runs/make_signoff.rst``), in the same clean checkout and build folder,
