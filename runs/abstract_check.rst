@@ -84,7 +84,7 @@ The narrow revision's trial gives the same figures as the trial of run 52's
 narrow layout below.
 
 ``make -f flow/efb_top/top.mk test-abstract-check`` then ran on these views
-(17:28 UTC, 40 s) and passed: every part passed the slice's views as they
+(17:28 UTC, 40 s) and passed: every part passed the views as they
 are, and each of the 16 cases in ``tests/cases/abstract_check/`` failed its
 part (Check of the check, below).
 
