@@ -543,31 +543,34 @@ Placed and routed cells
 The requirements estimate about 130,000 cells as placed, which is close to
 the sum of the planned synthesized sizes above (131,000) and leaves nothing
 for layout. The figures here are counted by ``make signoff`` at commit
-b9dee46, from the final databases that it built and signed off (the same
-layouts as ``slice_final_05``, ``resolve_final_06`` and
-``top_*_final_40``).
+91908f7 (release 1.0.1), from the final databases that it built and signed
+off. The partitions' counts equal those of release 1.0; the tops are new
+layouts, with the clock rebalanced on the routed layout and the long-wire
+ECO.
 
 The placed count is far above the estimate. The block as built holds
-250,220 cells placed and routed without taps and fill in the base revision
-(246,566 in the narrow one, both without the five partition instances),
-nearly twice the estimate. The synthesized netlists already hold 153,885
+247,593 cells placed and routed without taps and fill in the base revision
+(246,767 in the narrow one; both counts take the 34 SRAMs and the five
+partition instances as one cell each), nearly twice the estimate; release
+1.0 held 250,220 and 246,566. The synthesized netlists already hold 153,885
 cells (4 x 29,726 + 10,775 + 24,206, the top's own cells having grown to
-24,206 since the table above), of which repair rebuilt or removed 2,882.
-Layout adds 99,217:
+24,206 since the table above), of which repair rebuilt or removed 2,765.
+Layout adds 96,473 in the base block:
 
-- Hold repair, 59,438 buffers in the base block, 60% of what layout adds.
+- Hold repair, 58,515 buffers in the base block, 61% of what layout adds.
   The largest groups are the bank inputs of the slices (4 x 4,393), whose
   50 ps hold time the tree's early macro clocks make hard, and the quad
-  inputs (4 x 1,957 in the slices and 6,578 at the top). These take their
+  inputs (4 x 1,957 in the slices and 7,022 at the top). These take their
   data from ports whose minimum delay is 0 from the mean clock arrival, so
   registers clocked after the mean need hold buffers.
-- Setup repair, 24,954 cells, two thirds of them in the slices, and slew
-  and load repair, 5,216, nearly all at the top.
+- Setup repair, 23,006 cells, two thirds of them in the slices, and slew
+  and load repair, 5,422, nearly all at the top (the long-wire ECO's
+  buffers among them).
 - Scan. The scan flops replace the synthesized flops one for one and add no
   cells, but each chain link is a flop-to-flop path with no logic in it,
-  and 13,265 hold buffers stand on these links in the block.
-- Port and reset buffers, 7,186, one on nearly every partition and top port.
-- The clock tree, 2,418 buffers, only a small part of the increase.
+  and 12,973 hold buffers stand on these links in the block.
+- Port and reset buffers, 7,188, one on nearly every partition and top port.
+- The clock tree, 2,342 buffers, only a small part of the increase.
 
 The tables below are written by ``scripts/cell_classes.py`` (``make
 cell-classes``) from each level's final DEF, and name the database that they
@@ -582,8 +585,8 @@ covers fails the count:
   clones.
 - Setup repair holds the router's rebuffering and rebuilt logic
   (``rebuffer*``, ``remap*``), slew and load repair its ``load_slew*``,
-  ``max_cap*``, ``max_length*`` and ``wire*`` buffers, and hold repair its
-  ``hold*`` buffers.
+  ``max_cap*``, ``max_length*`` and ``wire*`` buffers and the long-wire
+  ECO's ``long_wire*`` buffers, and hold repair its ``hold*`` buffers.
 - Port and reset buffers are the flow's ``input*`` and ``output*`` buffers,
   our port buffers, the scan output buffers and the top's reset tree.
 - Tie cells are copied by the flow, one per load, and named after the load.
@@ -600,21 +603,21 @@ in the first of these groups that one of its endpoints falls in:
 #. scan chain links, the ``SI`` pins,
 #. other endpoints.
 
-The count also reports, for the same databases, that 12,739 hold buffers
-of the base block reach their endpoints through logic, that 627 reach
+The count also reports, for the same databases, that 11,896 hold buffers
+of the base block reach their endpoints through logic, that 620 reach
 endpoints of more than one group, and where the other endpoints lie. They
 are mostly the resolve's read-back data registers (``u_avg.input_data``,
 2,959 endpoints), which take the slices' ``rb*_data`` ports, and at the top
 the quad ports' entry registers (``u_port*.head`` and ``u_port*.second``),
-which load from the raw quad registers, and the register file's render
-states (``u_regfile.state_*``).
+which load from the raw quad registers, and the AXI4 write entry
+registers (``u_axi_slice.w_main``).
 
 SLVT cells (the kit's masters ending in ``_SL``) must stay at or below 35% of
 the cells without taps and fill at every level, and the count fails above
-it. They are 7.3% of the slice, 5.3% of the resolve, and 7.8% and 12.6% of
+it. They are 7.3% of the slice, 5.3% of the resolve, and 8.6% and 6.7% of
 the top in the base and narrow revisions.
 
-.. list-table:: Cells of the final database of efb_slice counted at commit b9dee46
+.. list-table:: Cells of the final database of efb_slice counted at commit 91908f7
    :header-rows: 1
    :widths: 60 20
 
@@ -655,7 +658,7 @@ the top in the base and narrow revisions.
    * - Synthesized netlist, for comparison
      - 29,726
 
-.. list-table:: Cells of the final database of efb_resolve counted at commit b9dee46
+.. list-table:: Cells of the final database of efb_resolve counted at commit 91908f7
    :header-rows: 1
    :widths: 60 20
 
@@ -696,96 +699,96 @@ the top in the base and narrow revisions.
    * - Synthesized netlist, for comparison
      - 10,775
 
-.. list-table:: Cells of the final database of efb_top base counted at commit b9dee46
+.. list-table:: Cells of the final database of efb_top base counted at commit 91908f7
    :header-rows: 1
    :widths: 60 20
 
    * - Class
      - Cells
    * - Synthesized logic
-     - 15,542
+     - 15,655
    * - Scan flops
      - 8,226
    * - Partitions
      - 5
    * - Clock tree
-     - 729
+     - 653
    * - Setup repair
-     - 8,366
+     - 6,418
    * - Slew and load repair
-     - 5,160
+     - 5,366
    * - Hold repair
-     - 17,512
+     - 16,589
    * - Hold repair on bank inputs (SRAM macro pins)
      - 0
    * - Hold repair on quad inputs (registers fed from quad ports)
-     - 6,578
+     - 7,022
    * - Hold repair on dispatch bus registers
-     - 179
+     - 124
    * - Hold repair on partition inputs
-     - 1,745
+     - 2,091
    * - Hold repair on scan chain links (SI pins)
-     - 1,162
+     - 870
    * - Hold repair on other endpoints
-     - 7,848
+     - 6,482
    * - Port and reset buffers
-     - 1,629
+     - 1,631
    * - Tie cells, one per load
-     - 39
+     - 38
    * - **Placed and routed, without taps and fill**
-     - **57,208**
+     - **54,581**
    * - SLVT cells among these
-     - 4,458 (7.8%)
+     - 4,691 (8.6%)
    * - Taps and end caps
      - 6,121
    * - Fillers and decaps
-     - 179,564
+     - 179,860
    * - Synthesized netlist, for comparison
      - 24,206
 
-.. list-table:: Cells of the final database of efb_top narrow counted at commit b9dee46
+.. list-table:: Cells of the final database of efb_top narrow counted at commit 91908f7
    :header-rows: 1
    :widths: 60 20
 
    * - Class
      - Cells
    * - Synthesized logic
-     - 15,477
+     - 15,468
    * - Scan flops
      - 8,226
    * - Partitions
      - 5
    * - Clock tree
-     - 707
+     - 718
    * - Setup repair
-     - 7,882
+     - 6,127
    * - Slew and load repair
-     - 6,310
+     - 5,116
    * - Hold repair
-     - 13,288
+     - 16,439
    * - Hold repair on bank inputs (SRAM macro pins)
      - 0
    * - Hold repair on quad inputs (registers fed from quad ports)
-     - 6,639
+     - 9,526
    * - Hold repair on dispatch bus registers
-     - 101
+     - 102
    * - Hold repair on partition inputs
-     - 361
+     - 1,603
    * - Hold repair on scan chain links (SI pins)
-     - 837
+     - 700
    * - Hold repair on other endpoints
-     - 5,350
+     - 4,508
    * - Port and reset buffers
-     - 1,623
+     - 1,617
    * - Tie cells, one per load
-     - 36
+     - 39
    * - **Placed and routed, without taps and fill**
-     - **53,554**
+     - **53,755**
    * - SLVT cells among these
-     - 6,763 (12.6%)
+     - 3,591 (6.7%)
    * - Taps and end caps
      - 4,582
    * - Fillers and decaps
-     - 154,176
+     - 154,519
    * - Synthesized netlist, for comparison
      - 24,206
