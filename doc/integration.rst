@@ -64,15 +64,22 @@ The port budgets below count from the mean clock arrival at the block's
 registers, so the GPU must balance its interface registers to the block's
 insertion delay. Flat across the hierarchy, timed in OpenSTA on each
 level's sign-off extraction of the layouts of ``make signoff`` at commit
-b9dee46 (release 1.0), every sink of ``core_clk`` (flops and SRAM clock
-pins) sees the clock at most 578.1 ps (base) and 584.6 ps (narrow) after
-the pin at the slow corner, with 96.1 ps and 94.2 ps of skew. At the fast
-corner the figures are 407.4 ps and 102.5 ps (base), over the bound of
-100 ps, and 403.7 ps and 95.7 ps (narrow). ``fabric_clk`` reaches its 98
-registers between 172.1 and 203.4 ps (base, slow corner). The figures that
-these notes gave at release 1.0 (96.3 ps and 83.5 ps of skew for the base)
-were the layout tool's timer on the flow's own extraction, which left the
-vias without resistance (``runs/flat_timing_opensta.rst``).
+91908f7 (release 1.0.1), every sink of ``core_clk`` (flops and SRAM clock
+pins) sees the clock 431.0 to 576.7 ps (base) and 426.1 to 578.6 ps
+(narrow) after the pin at the slow corner, with 81.2 ps and 89.1 ps of
+skew, and 266.3 to 402.1 ps and 262.1 to 391.3 ps at the fast corner,
+with 98.3 ps and 92.2 ps of skew, against the bounds of 595 ps and 100 ps.
+``fabric_clk`` reaches its 98 registers between 180.7 and 234.6 ps (base)
+and 182.5 and 214.7 ps (narrow) at the slow corner. These flat figures
+count sign-off's ``BUFx4_ASAP7_75t_R`` on the clock pins. The Liberty
+views' clock tree paths, taken from the arrival at every sink, are timed
+without it and with no transition at the pin: ``core_clk`` 427.0 to
+546.9 ps (base) and 418.9 to 548.5 ps (narrow) at the slow corner, rise
+(``runs/flat_timing_opensta.rst``, ``runs/abstract_check.rst``). Release
+1.0's figures missed the skew bound at the base's fast corner (102.5 ps in
+OpenSTA); the figures that these notes gave then (83.5 ps) were the layout
+tool's timer on the flow's own extraction, which left the vias without
+resistance.
 
 Resets and start-up
 -------------------
@@ -288,17 +295,17 @@ corner.
    * - ``efb_slice``, each of four
      - 59.5
      - 85
-     - ``make signoff`` at b9dee46
+     - ``make signoff`` at 91908f7 (release 1.0.1)
    * - ``efb_resolve``
      - 14.0
      - 20
      - as above
    * - ``efb_top`` base, whole block
-     - 274.4
-     - 392
+     - 273.3
+     - 390
      - as above
    * - ``efb_top`` narrow, whole block
-     - 273.8
+     - 273.4
      - 391
      - as above
 
@@ -316,7 +323,7 @@ grid takes at most 2.0% of it and each partition's own grid 1.0%.
    * - top, base
      - 2.0%
      - 1.73% (VDD), 1.32% (VSS)
-     - ``make signoff`` at b9dee46
+     - ``make signoff`` at 91908f7 (release 1.0.1)
    * - top, narrow
      - 2.0%
      - 1.73% (VDD), 1.32% (VSS)
@@ -413,8 +420,8 @@ Hand-off views
      - one folder for each level and revision with its ``MANIFEST.txt``,
        written by ``make -f flow/efb_top/top.mk handoff`` from the routed
        layouts
-     - release 1.0: built from the signed-off ``make signoff`` at commit
-       b9dee46, and not committed
+     - release 1.0.1: built from the signed-off ``make signoff`` at commit
+       91908f7, and not committed
 
 Known weaknesses
 ----------------
@@ -422,21 +429,20 @@ Known weaknesses
 Both revisions share the synthesized netlist and the partitions, so most of
 these apply to both.
 
-- Slack at sign-off is small: setup +19.4 ps and hold +9.8 ps in the base,
-  +27.7 ps and +7.8 ps in the narrow revision, over every mode and corner
-  (``make signoff`` at b9dee46).
-- Release 1.0's base revision has 102.5 ps of skew at the fast corner in
-  the sign-off timer, against 100 ps. The next release's flow keeps 2 ps
-  of it there (``runs/efb_top_clock_corners.rst``).
-- The quad inputs and the banks' inputs carry most of the 59,438 hold
+- Slack at sign-off is small: setup +16.2 ps and hold +10.0 ps in the
+  base, +20.4 ps and +7.9 ps in the narrow revision, over every mode and
+  corner (``make signoff`` at 91908f7, release 1.0.1).
+- Skew over every sink of ``core_clk`` is 98.3 ps at the fast corner of
+  the base revision in OpenSTA, 1.7 ps inside the bound of 100 ps; the
+  slices' own trees spread their registers over 66 ps of it
+  (``runs/efb_top_clock_corners.rst``).
+- The quad inputs and the banks' inputs carry most of the 58,515 hold
   buffers of the block. A quad input that changes before the block's mean
   clock arrival breaks hold.
-- Global routing ends 126 (base) and 1,223 (narrow) tracks over before
-  detailed routing, at the west end of the upper channel and in the north
-  strip. Detailed routing clears it with no violation.
-- The top's Liberty views differ from sign-off's timing on 97 (base) and
-  99 (narrow) port arcs at the slow corner, four of them optimistic by up to
-  5.04 ps (Abstract check, below).
+- Global routing ends 151 (base) and 112 (narrow) tracks over before
+  detailed routing, most of it in the north strip above the vertical
+  channel (base) and in the upper channel 100 to 150 um from the west edge
+  (narrow). Detailed routing clears it with no violation.
 - Power and drop rest on one workload at the typical corner. Current
   density and dynamic drop were not checked.
 - Scan capture (``test_mode`` at 1, ``scan_en`` at 0) has no constraints
@@ -471,95 +477,59 @@ copy (16 cases in ``tests/cases/abstract_check/``).
 - Revisions: the narrow abstract keeps the base's north, west and south pins
   in position and layer, and its east pins in order.
 
-Both timers read the same tables, netlist, extraction and constraints at
-breakpoints, so a sound view differs from the layout only by rounding and
-by how the two reduce wire delay: 0.33 ps at most on the slice over some
-6,000 arc points a corner. The tolerance is 1 ps for every arc and either
-sign. That is three times what a sound view shows, a fifth of the 5 ps of
-hold margin that the top's routed repair keeps, and a tenth of the faults
-the check is there to find (a view one repair buffer stale, about 20 ps, or
-written with the clock driver, about 25 ps). The difference did not grow
-with the size of the arc, so there is no relative term.
+The views and the check are timed in the same timer, OpenSTA (sign-off's),
+on the same netlist, extraction, libraries and constraints, so a sound view
+differs from the layout only by rounding: at most 0.001 ps at release
+1.0.1. The tolerance is 1 ps for every arc and either sign. It was set when
+the views came from the layout tool's timer and a sound slice view
+differed by up to 0.33 ps; it is a fifth of the 5 ps of hold margin that
+the top's routed repair keeps, and a tenth of the faults the check is there
+to find (a view one repair buffer stale, about 20 ps, or written with the
+clock driver, about 25 ps). The difference did not grow with the size of
+the arc, so there is no relative term.
 
 Results on the views built from the signed-off ``make signoff`` at commit
-b9dee46, whose layouts are those of ``slice_final_05``,
-``resolve_final_06`` and ``top_*_final_40`` (``runs/abstract_check.rst``):
+91908f7 (release 1.0.1, ``runs/abstract_check.rst``):
 
 .. list-table::
    :header-rows: 1
 
    * - Level
      - LEF
-     - Liberty, slow corner
+     - Liberty, three corners
      - Trial, setup / hold at slow, typical, fast (ps)
      - Revisions
    * - ``efb_slice``
      - 25 of 25
-     - pass, largest difference 0.33 ps
-     - +25.2 / +35.0, +88.7 / +19.9, +117.5 / +11.4
+     - pass, largest difference 0.001 ps
+     - +25.5 / +32.4, +83.6 / +17.7, +113.1 / +9.4
      - not applicable
    * - ``efb_resolve``
      - 25 of 25
-     - fail: ``axi_wready`` and ``axi_awready``, the view up to 5.56 ps pessimistic
-     - +40.6 / +41.4, +94.4 / +26.8, +123.2 / +16.5
+     - pass, largest difference 0.001 ps
+     - +42.0 / +41.9, +97.8 / +27.2, +125.8 / +16.3
      - not applicable
    * - ``efb_top`` base
      - 29 of 29
-     - fail: 97 port arcs, 4 of them optimistic by up to 5.04 ps
-     - +58.8 / +56.7, +146.4 / +32.9, +186.2 / +20.3
+     - pass, largest difference 0.001 ps
+     - +40.3 / +68.2, +122.4 / +47.7, +163.3 / +24.5
      - 9 of 9
    * - ``efb_top`` narrow
      - 29 of 29
-     - fail: 99 port arcs, 4 of them optimistic by up to 4.06 ps
-     - +57.5 / +47.7, +150.0 / +24.7, +195.8 / +14.7
+     - pass, largest difference 0.001 ps
+     - +35.5 / +54.6, +133.0 / +30.2, +174.7 / +19.7
      - 9 of 9
 
-The top's pessimistic arcs are the AHB-Lite inputs (up to 21.5 ps of hold
-and 16.7 ps of setup), ``fabric_rst_n`` (10.2 ps), ``quad0_data[551:558]``
-and some valid and ready pins (4.5 to 7.9 ps), and the scan outputs
-(1.0 to 1.4 ps). The optimistic ones are the late clock-to-output arcs of
-four outputs that a reset synchronizer gates, at the slow corner:
+Every part passes at every level, and no arc of the views is optimistic
+beyond the tolerance. Release 1.0's views were written by the layout
+tool's timer, which gave no transition to nets held by case analysis and
+read other arcs of a conditional AO32 gate than sign-off does; its top
+views were optimistic by up to 5.04 ps on the late clock-to-output arcs of
+``quad0_ready``, ``quad1_ready``, ``axi_awvalid`` and ``axi_wvalid``, and
+these notes then asked the GPU for a margin on them. Release 1.0.1's views
+replace them, and no such margin is asked: the figures and the cause of
+release 1.0's differences stay in ``runs/abstract_check.rst``.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Output
-     - Base
-     - Narrow
-   * - ``quad0_ready``
-     - -5.04 ps
-     - -1.03 ps
-   * - ``quad1_ready``
-     - -2.26 ps
-     - -1.25 ps
-   * - ``axi_awvalid``
-     - -3.61 ps
-     - -4.06 ps
-   * - ``axi_wvalid``
-     - -4.40 ps
-     - -2.33 ps
-
-At the typical and fast corners they are at most 2.35 and 1.58 ps.
-
-The views are written by the layout tool's timer and the check reads the
-layout in OpenSTA, the timer of sign-off, and the differences are between
-the two timers (``make -f flow/efb_top/top.mk held-slews-VARIANT``):
-
-- The layout tool's timer gives no transition to a net held by case
-  analysis, where OpenSTA propagates its slew. The reset-gated outputs pass
-  a NAND2 whose other input is the ``test_mode`` tree, so OpenSTA reads
-  these outputs 3 to 6 ps later. Without the case analysis the two timers
-  agree within 0.2 ps. OpenSTA's reading is the pessimistic one, and it is
-  sign-off's, so the view is optimistic on these four outputs.
-- The AHB-Lite write data pass an AO32x1 gate that has conditional arcs,
-  and the two timers read different arcs of it (61.5 ps against 40.3 ps
-  for the same early fall). The view is pessimistic there.
-
-The views are handed over with these figures; the tolerance stays at 1 ps.
-From commit e40ed66 the flow writes every level's Liberty views in OpenSTA
-on sign-off's extraction, and on release 1.0's partitions those views pass
-every part of the check; the next release's hand-off will carry them, and
-the margin asked below then no longer applies.
 They cover functional mode only, so the shift mode is not checked here,
 and the clock pins' own arcs are not compared.
 
@@ -570,19 +540,19 @@ go through:
 #. Each hand-off folder holds its 11 files and ``MANIFEST.txt``;
    ``sha256sum`` matches the manifest, which names the layout run and the
    commit.
-#. ``abstract-check-VARIANT`` ends PASS, or every FAIL line is read and
-   accepted by port, with its figure. No optimistic difference beyond 1 ps
-   is accepted without a timing margin of the GPU's own on that port: at
-   least 5.1 ps of setup on ``quad0_ready``, ``quad1_ready``,
-   ``axi_awvalid`` and ``axi_wvalid``, or a budget on them read from the
-   block's sign-off rather than from its view.
+#. ``abstract-check-VARIANT`` ends PASS; every FAIL line is read and
+   accepted by port, with its figure, or the view is sent back. At release
+   1.0.1 every part passes at every level, so the views' arcs can be used as
+   they are, within 1 ps of sign-off's timing of the layout at every
+   corner, in functional mode.
 #. The block is timed with propagated clocks and with the 5% early and late
    derates on the block instance. With an ideal clock the view's clock
    path drops out of every arc.
 #. The port budgets count from the block's mean clock arrival, not from the
-   pin. The trial took the middle of the view's clock paths: 478.0 ps
-   (``core_clk``) and 169.8 ps (``fabric_clk``) for the base at the slow
-   corner, 479.1 ps and 98.1 ps for the narrow revision.
+   pin. The trial took the middle of the view's clock tree paths, which
+   span the arrivals at every sink: 486.9 ps (``core_clk``) and 196.5 ps
+   (``fabric_clk``) for the base at the slow corner, 483.7 ps and 188.0 ps
+   for the narrow revision.
 #. ``core_rst_n`` is bounded by one core period with hold cut, as the
    block's constraints do, and not timed by the view's arcs.
 #. The tied AXI4 outputs are constants. Scan shift is timed flat.
