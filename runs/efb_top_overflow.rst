@@ -106,3 +106,13 @@ after these attempts: the upper channel's density limit with a last full
 global route (runs 30 to 34), the bus drivers at their registers (runs 36,
 38 and 39), the bus nets kept from the repairs (run 37), and the resolve's
 clock aimed early (trial 40).
+
+Release 1.0.1 (``make signoff`` at commit 91908f7, ``runs/make_signoff.rst``)
+ended global routing 151 tracks over in the base and 112 in the narrow
+revision (``5_1_grt.log``), after the clock rebalance and the long-wire ECO
+changed the tops' repairs. In the final congestion report of the base, 119
+of the 151 lie in the north strip between x = 150 and 250 um, above the
+vertical channel, and 30 in the upper channel between x = 100 and 150 um;
+in the narrow revision 66 of 112 lie in the upper channel between x = 100
+and 150 um and 34 in the north strip. Detailed routing cleared both. The
+item stays pending with these figures.

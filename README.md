@@ -22,7 +22,8 @@ same commit, and the abstract check passed all four parts (LEF, Liberty at
 every corner, trial integration, revisions) at `efb_slice`, `efb_resolve`,
 `efb_top-base` and `efb_top-narrow`
 ([runs/abstract_check.rst](runs/abstract_check.rst)). The commits after
-91908f7 change records and documents only, and no input of the build.
+91908f7 change records, documents and the figures in the pending list's
+reason, and no design, constraint, flow or check script.
 Every figure below is from that run unless a row names another.
 
 Release 1.0 (commit b9dee46) was signed off too, but its hand-off did not
