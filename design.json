@@ -17,6 +17,7 @@
   "rtl/efb_resolve_axi.sv",
   "rtl/efb_resolve.sv",
   "rtl/efb_sync.sv",
+  "rtl/efb_sync_clear.sv",
   "rtl/efb_reset_sync.sv",
   "rtl/efb_quad_port.sv",
   "rtl/efb_dispatch.sv",

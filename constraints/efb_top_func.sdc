@@ -86,15 +86,16 @@ set_false_path -hold -from [get_ports core_rst_n] -to $reset_flops
 # loads the read data on the third fabric edge after the acknowledge is
 # sampled, so held data has two periods of the receiving clock. Held data
 # into the core keeps a bound of 1.5 core periods, and half a period for the
-# difference in tree latency that the bound ignores. The other paths keep
-# one core period.
+# difference in tree latency that the bound ignores. The read data keeps one
+# core period, and the request and the acknowledge keep the shorter bounds
+# that the core reset needs (below).
 set fabric_held [get_cells -hierarchical {u_ahb_slave*request_*}]
 set core_held [get_cells -hierarchical {u_regfile*read_data* u_regfile*answer_error*}]
 set to_core_sync [get_cells -hierarchical {u_regfile*u_req_sync*stage1*}]
-set to_fabric_sync [get_cells -hierarchical {u_ahb_slave*u_ack_sync*stage1* u_ahb_slave*u_core_sync*stage1*}]
+set to_fabric_sync [get_cells -hierarchical {u_ahb_slave*u_ack_sync*stage1*}]
 
 # Request into the core synchronizer.
-set_max_delay 909 -ignore_clock_latency -from [get_clocks fabric_clk] -to $to_core_sync
+set_max_delay 700 -ignore_clock_latency -from [get_clocks fabric_clk] -to $to_core_sync
 # A synchronizer's first stage has no hold relation to the sending clock.
 set_false_path -hold -from [get_clocks fabric_clk] -to $to_core_sync
 
@@ -108,7 +109,32 @@ set_max_delay 909 -ignore_clock_latency -from $core_held -to [get_clocks fabric_
 # Hold is cut, because hrdata loads only behind the acknowledge synchronizer.
 set_false_path -hold -from $core_held -to [get_clocks fabric_clk]
 
-# Acknowledge and core ready into the fabric synchronizers.
-set_max_delay 909 -ignore_clock_latency -from [get_clocks core_clk] -to $to_fabric_sync
+# Acknowledge into the fabric synchronizer.
+set_max_delay 500 -ignore_clock_latency -from [get_clocks core_clk] -to $to_fabric_sync
 # A synchronizer's first stage has no hold relation to the sending clock.
 set_false_path -hold -from [get_clocks core_clk] -to $to_fabric_sync
+
+# CORE RESET ACROSS THE CROSSING
+# The core reset clears the slave's u_core_sync, whose output clears the
+# request, and the register file's request synchronizer and acknowledge, each
+# at once. A request from before the reset must be low at the request
+# synchronizer before its first sample after the release, which comes two
+# core periods after the assertion at the earliest. A cleared acknowledge
+# must be low at the slave's synchronizer before the slave can raise the next
+# request, which comes one core period and two fabric edges after the
+# assertion at the earliest. These bounds and the two above add up to
+# 1,500 ps against 1,718 ps (two periods less 100 ps of skew) and to 900 ps
+# against 909 ps.
+set core_reset_source [get_cells -hierarchical {u_reset_sync?stage2*}]
+set fabric_reset_pins [get_pins -hierarchical {u_ahb_slave*u_core_sync*/RESETN}]
+set request_reset_pin [get_pins -hierarchical {u_ahb_slave*request$*/RESETN}]
+set acknowledge_reset_pin [get_pins -hierarchical {u_regfile*acknowledge$*/RESETN}]
+
+# Core reset into the slave's reset synchronizer.
+set_max_delay 400 -ignore_clock_latency -from $core_reset_source -to $fabric_reset_pins
+# The removal check is cut, because the synchronizer resamples the release.
+set_false_path -hold -from $core_reset_source -to $fabric_reset_pins
+
+# Synchronized reset into the request, and core reset into the acknowledge.
+set_max_delay 400 -ignore_clock_latency -from [get_clocks fabric_clk] -to $request_reset_pin
+set_max_delay 400 -ignore_clock_latency -from $core_reset_source -to $acknowledge_reset_pin

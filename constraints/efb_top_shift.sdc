@@ -87,10 +87,10 @@ set_case_analysis 1 [get_ports core_rst_n]
 set fabric_held [get_cells -hierarchical {u_ahb_slave*request_*}]
 set core_held [get_cells -hierarchical {u_regfile*read_data* u_regfile*answer_error*}]
 set to_core_sync [get_cells -hierarchical {u_regfile*u_req_sync*stage1*}]
-set to_fabric_sync [get_cells -hierarchical {u_ahb_slave*u_ack_sync*stage1* u_ahb_slave*u_core_sync*stage1*}]
+set to_fabric_sync [get_cells -hierarchical {u_ahb_slave*u_ack_sync*stage1*}]
 
 # Request into the core synchronizer.
-set_max_delay 909 -ignore_clock_latency -from [get_clocks fabric_clk] -to $to_core_sync
+set_max_delay 700 -ignore_clock_latency -from [get_clocks fabric_clk] -to $to_core_sync
 # Hold is cut, because scan_en deselects the synchronizer's data pin while shifting.
 set_false_path -hold -from [get_clocks fabric_clk] -to $to_core_sync
 
@@ -104,7 +104,7 @@ set_max_delay 909 -ignore_clock_latency -from $core_held -to [get_clocks fabric_
 # Hold is cut, because scan_en deselects the receiving data pins while shifting.
 set_false_path -hold -from $core_held -to [get_clocks fabric_clk]
 
-# Acknowledge and core ready into the fabric synchronizers.
-set_max_delay 909 -ignore_clock_latency -from [get_clocks core_clk] -to $to_fabric_sync
+# Acknowledge into the fabric synchronizer.
+set_max_delay 500 -ignore_clock_latency -from [get_clocks core_clk] -to $to_fabric_sync
 # Hold is cut, because scan_en deselects the synchronizers' data pins while shifting.
 set_false_path -hold -from [get_clocks core_clk] -to $to_fabric_sync

@@ -23,7 +23,7 @@ module efb_ahb_slave (
   input  logic        acknowledge,       // core domain
   input  logic [31:0] read_data,         // core domain, held while acknowledge is high
   input  logic        answer_error,      // core domain, held while acknowledge is high
-  input  logic        core_rst_n         // core domain, the synchronized core reset
+  input  logic        core_rst_n         // core domain, asserted at once, released on core_clk
 );
 
   typedef enum logic [2:0] {
@@ -41,7 +41,7 @@ module efb_ahb_slave (
   logic       illegal;
   logic [9:0] phase_address;
   logic       phase_write;
-  logic [1:0] settle;
+  logic       raise;
 
   // SYNCHRONIZERS
   efb_sync u_ack_sync (
@@ -50,10 +50,13 @@ module efb_ahb_slave (
     .q   (acknowledge_sync)
   );
 
-  efb_sync u_core_sync (
-    .clk (fabric_clk),
-    .d   (core_rst_n),
-    .q   (core_active)
+  // The core's reset in the fabric domain, asserted at once and released two edges after the
+  // core's release.
+  efb_sync_clear u_core_sync (
+    .clk   (fabric_clk),
+    .rst_n (core_rst_n),
+    .d     (1'b1),
+    .q     (core_active)
   );
 
   // ADDRESS PHASE
@@ -67,13 +70,20 @@ module efb_ahb_slave (
     end
   end
 
-  // An acknowledge to a request that a reset cut short can still be on its way through the
-  // synchronizer, so no request is raised in the first two cycles after the reset.
-  always_ff @(posedge fabric_clk) begin
-    if (!fabric_rst_n) begin
-      settle <= 2'b00;
-    end else begin
-      settle <= {settle[0], 1'b1};
+  // REQUEST
+  // A request stays up until its acknowledge is seen, through a fabric reset too, and the next
+  // one rises only after that acknowledge has fallen, so an acknowledge always answers the request
+  // that is up. The core's reset clears the request at once, as it clears the core's side of the
+  // handshake, so that neither side keeps a part of a handshake that the other has lost.
+  assign raise = fabric_rst_n && state == DATA && core_active && !request && !acknowledge_sync;
+
+  always_ff @(posedge fabric_clk or negedge core_active) begin
+    if (!core_active) begin
+      request <= 1'b0;
+    end else if (acknowledge_sync) begin
+      request <= 1'b0;
+    end else if (raise) begin
+      request <= 1'b1;
     end
   end
 
@@ -83,7 +93,6 @@ module efb_ahb_slave (
       state     <= IDLE;
       hreadyout <= 1'b1;
       hresp     <= 1'b0;
-      request   <= 1'b0;
     end else begin
       case (state)
         IDLE, ERROR2: begin
@@ -105,26 +114,19 @@ module efb_ahb_slave (
           if (!core_active) begin
             state <= ERROR1;
             hresp <= 1'b1;
-          end else if (!acknowledge_sync && settle[1]) begin
-            state   <= WAIT;
-            request <= 1'b1;
+          end else if (raise) begin
+            state <= WAIT;
           end
         end
         // A core in reset does not answer, so its reset is checked here. While STATUS.READY is 0
         // the core answers with an error itself.
         WAIT: begin
-          if (!core_active) begin
-            state   <= ERROR1;
-            hresp   <= 1'b1;
-            request <= 1'b0;
-          end else if (acknowledge_sync && answer_error) begin
-            state   <= ERROR1;
-            hresp   <= 1'b1;
-            request <= 1'b0;
+          if (!core_active || (acknowledge_sync && answer_error)) begin
+            state <= ERROR1;
+            hresp <= 1'b1;
           end else if (acknowledge_sync) begin
             state     <= IDLE;
             hreadyout <= 1'b1;
-            request   <= 1'b0;
           end
         end
         ERROR1: begin
@@ -142,7 +144,7 @@ module efb_ahb_slave (
 
   // HELD REQUEST AND READ DATA
   always_ff @(posedge fabric_clk) begin
-    if (state == DATA && core_active && !acknowledge_sync && settle[1]) begin
+    if (raise) begin
       request_address <= phase_address;
       request_write   <= phase_write;
       request_wdata   <= hwdata;

@@ -44,10 +44,13 @@ module efb_regfile (
   logic        stage_ready;
 
   // CROSSING
-  efb_sync u_req_sync (
-    .clk (core_clk),
-    .d   (request),
-    .q   (request_sync)
+  // The synchronizer and the acknowledge are cleared at once by the reset, which clears the
+  // slave's request at the same time, so a request from before the reset is never taken after it.
+  efb_sync_clear u_req_sync (
+    .clk   (core_clk),
+    .rst_n (rst_n),
+    .d     (request),
+    .q     (request_sync)
   );
 
   // The address and data are held in the fabric domain while the synchronized request is high.
@@ -56,10 +59,16 @@ module efb_regfile (
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       request_seen <= 1'b0;
-      acknowledge  <= 1'b0;
     end else begin
       request_seen <= request_sync;
-      acknowledge  <= request_seen;
+    end
+  end
+
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      acknowledge <= 1'b0;
+    end else begin
+      acknowledge <= request_seen;
     end
   end
 

@@ -87,7 +87,7 @@ reason = "the request and the acknowledge of the AHB-Lite crossing, each through
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "u_reset_sync*.stage2"]
-reason = "core_rst_n is asserted asynchronously and released through the two-flop synchronizers u_reset_sync*, and the core's reset state reaches the fabric domain through u_ahb_slave.u_core_sync"
+reason = "core_rst_n is asserted asynchronously and released through the two-flop synchronizers u_reset_sync*; the core reset clears the fabric domain's own synchronizer u_ahb_slave.u_core_sync, which releases it on fabric_clk"
 
 [[crossing]]
 scheme = "qualified"
