@@ -12,15 +12,31 @@ module efb_tb;
   logic test_mode    = 1'b0;
   real  period_ns    = 0.909;
 
+  // periods a test may change
+  real  core_half_ns;
+  real  fabric_half_ns  = 1.0;
+  real  fabric_phase_ns = -1.0;  // next fabric rise this long after a core rise
+
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
-    forever #(period_ns / 2.0) core_clk = ~core_clk;
+    core_half_ns = period_ns / 2.0;
+    forever #(core_half_ns) core_clk = ~core_clk;
   end
 
-  // An odd start offset lets the fabric edges drift against the core edges.
+  // An odd start offset lets the fabric edges drift against the core edges. A phase request
+  // stretches the next low phase, so the rising edge after it comes fabric_phase_ns after a
+  // core rising edge.
   initial begin
     #0.3137;
-    forever #1.0 fabric_clk = ~fabric_clk;
+    forever begin
+      #(fabric_half_ns) fabric_clk = ~fabric_clk;
+      if (!fabric_clk && fabric_phase_ns >= 0.0) begin
+        #(fabric_half_ns);
+        @(posedge core_clk);
+        #(fabric_phase_ns) fabric_clk = 1'b1;
+        fabric_phase_ns = -1.0;
+      end
+    end
   end
 
   // PORTS

@@ -628,6 +628,130 @@ task automatic test_fabric_reset();
 
   wait_pass_end();
   wait_outputs();
+  fork fabric_reset_read_sweep(); join
+endtask
+
+// Cut a CLEAR_COLOR write with fabric_rst_n low at one edge of its data phase, then read ID in
+// the first cycle after the release. The master is reset with the slave, so its first address
+// phase is driven at the first edge that sees fabric_rst_n high again. The cut request's
+// acknowledge can then still be in the synchronizer when the read is raised.
+task automatic fabric_reset_cut_then_read(real phase_ns, int edge_number, output bit cut, output string problem);
+  bit [31:0] old_value;
+  bit [31:0] new_value;
+  bit [31:0] seen;
+  bit [31:0] after;
+  bit        error;
+
+  problem = "";
+  watchdog_cycles = cycle + 400;
+  old_value = model.read_register(REG_CLEAR_COLOR);
+  new_value = old_value == 32'hBC0E_F2D7 ? 32'h43F1_0D28 : 32'hBC0E_F2D7;
+
+  // fabric edges at the chosen phase
+  fabric_phase_ns = phase_ns;
+  @(negedge fabric_clk);
+  @(posedge fabric_clk);
+  if (fabric_phase_ns >= 0.0) problem = "the fabric clock did not take the phase";
+
+  // write, cut at the chosen data-phase edge
+  @(negedge fabric_clk);
+  ahb_start(1'b1, REG_CLEAR_COLOR, new_value, 3'd2);
+  repeat (edge_number) @(negedge fabric_clk);
+  fabric_reset_hold = 1'b1;
+  @(negedge fabric_clk);
+  fabric_reset_hold = 1'b0;
+  wait (!u_ahb.request_pending);
+  cut = u_ahb.response_aborted;
+  if (!cut && u_ahb.response_error) problem = "write before the fabric reset answered ERROR";
+
+  // read of another register
+  @(negedge fabric_clk);
+  ahb_access(1'b0, REG_ID, 32'h0, 3'd2, seen, error);
+  if (error) problem = "read of ID after the fabric reset answered ERROR";
+  else if (seen != model.read_register(REG_ID))
+    problem = $sformatf("read of ID after the fabric reset returned %08h, not %08h (CLEAR_COLOR old %08h, new %08h)",
+                        seen, model.read_register(REG_ID), old_value, new_value);
+
+  // written register
+  ahb_access(1'b0, REG_CLEAR_COLOR, 32'h0, 3'd2, after, error);
+  if (problem == "") begin
+    if (error) problem = "read of CLEAR_COLOR after the fabric reset answered ERROR";
+    else if (after != new_value && (after != old_value || !cut))
+      problem = $sformatf("CLEAR_COLOR reads %08h after a %s write of %08h over %08h", after,
+                          cut ? "cut" : "completed", new_value, old_value);
+  end
+
+  // After a wrong answer the crossing can be a handshake behind, so let it settle and read again.
+  if (problem != "") begin
+    repeat (16) @(negedge fabric_clk);
+    ahb_access(1'b0, REG_CLEAR_COLOR, 32'h0, 3'd2, after, error);
+  end
+  model.write_register(REG_CLEAR_COLOR, after);
+endtask
+
+// The cut and read at each data-phase edge, over a sweep of the phase between the clocks at
+// the rated ratio, with a fast fabric clock and with slow core clocks.
+task automatic fabric_reset_read_sweep();
+  real   core_period [4];
+  real   fabric_period [4];
+  int    phases;
+  int    edge_number;
+  int    phase_cuts;
+  int    cuts;
+  int    wrong;
+  int    wrong_phases;
+  bit    phase_wrong;
+  bit    cut;
+  string problem;
+
+  core_period = '{period_ns, period_ns, 1.1, 1.5};
+  fabric_period = '{2.0, 1.2, 2.0, 2.0};
+  phases = 30;
+
+  for (int ratio = 0; ratio < 4; ratio++) begin
+    core_half_ns = core_period[ratio] / 2.0;
+    fabric_half_ns = fabric_period[ratio] / 2.0;
+    cuts = 0;
+    wrong = 0;
+    wrong_phases = 0;
+
+    for (int phase = 0; phase < phases; phase++) begin
+      phase_wrong = 1'b0;
+      phase_cuts = 0;
+      edge_number = 1;
+
+      // from the first data-phase edge until the write completes before the cut
+      do begin
+        fork
+          fabric_reset_cut_then_read(core_period[ratio] * (real'(phase) + 0.5) / real'(phases), edge_number, cut, problem);
+        join
+        if (problem != "") begin
+          fail($sformatf("core %0.3f ns, fabric %0.3f ns, phase %0d of %0d, fabric reset at data-phase edge %0d: %s",
+                         core_period[ratio], fabric_period[ratio], phase, phases, edge_number, problem));
+          wrong++;
+          phase_wrong = 1'b1;
+        end
+        if (cut) phase_cuts++;
+        edge_number++;
+      end while (cut && edge_number <= 16);
+
+      // A write waits at least 4 cycles, so its data phase has at least 5 edges to cut.
+      if (cut) fail($sformatf("core %0.3f ns, fabric %0.3f ns, phase %0d: write still waiting after 16 edges",
+                              core_period[ratio], fabric_period[ratio], phase));
+      if (phase_cuts < 5) fail($sformatf("core %0.3f ns, fabric %0.3f ns, phase %0d: write cut at only %0d edges",
+                                         core_period[ratio], fabric_period[ratio], phase, phase_cuts));
+      cuts += phase_cuts;
+      if (phase_wrong) wrong_phases++;
+    end
+
+    $display("fabric reset read: core %0.3f ns, fabric %0.3f ns, %0d phases, %0d writes cut and %0d completed, %0d cases wrong in %0d phases",
+             core_period[ratio], fabric_period[ratio], phases, cuts, phases, wrong, wrong_phases);
+  end
+
+  // rated clocks
+  core_half_ns = period_ns / 2.0;
+  fabric_half_ns = 1.0;
+  watchdog_cycles = cycle + 2000;
 endtask
 
 // CLEAR
