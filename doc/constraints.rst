@@ -150,8 +150,8 @@ core, and each gated output has its own copy: ``u_reset_sync_quad0`` and
 (``u_reset_sync*stage*``), and their removal check is cut, because the
 release is resampled by the synchronizer. In shift ``test_mode`` routes the
 pin around the synchronizers to every core flop, and the tester holds it
-steady, so it is a plain input. Each partition registers the reset it
-receives, and that register is timed as an ordinary boundary input.
+steady, so it is held at 1 by case analysis. Each partition registers the
+reset it receives, and that register is timed as an ordinary boundary input.
 
 Register crossing
 -----------------
@@ -159,8 +159,11 @@ Register crossing
 The AHB-Lite slave (``u_ahb_slave``, on ``fabric_clk``) raises a request and
 holds the address, write flag and write data until the acknowledge returns.
 The register file (``u_regfile``, on ``core_clk``) holds the read data while
-it acknowledges. The request, the acknowledge and the core's ready flag each
-cross through a two-flop ``efb_sync``.
+it acknowledges. The request crosses through ``u_regfile.u_req_sync`` and the
+acknowledge through ``u_ahb_slave.u_ack_sync``, each two flops. The core
+reset reaches the fabric domain through ``u_ahb_slave.u_core_sync``, a
+two-flop reset synchronizer on ``fabric_clk`` whose output clears the
+request.
 
 .. list-table::
    :header-rows: 1
@@ -170,7 +173,7 @@ cross through a two-flop ``efb_sync``.
      - Bound
    * - any ``fabric_clk`` register
      - first stage of ``u_regfile.u_req_sync``
-     - 909 ps
+     - 700 ps
    * - ``u_ahb_slave`` held address, write flag and write data
      - any ``core_clk`` register
      - 1,363 ps
@@ -178,11 +181,22 @@ cross through a two-flop ``efb_sync``.
      - any ``fabric_clk`` register
      - 909 ps
    * - any ``core_clk`` register
-     - first stage of ``u_ack_sync`` and ``u_core_sync``
-     - 909 ps
+     - first stage of ``u_ahb_slave.u_ack_sync``
+     - 500 ps
+   * - ``u_reset_sync.stage2``
+     - reset pins of ``u_ahb_slave.u_core_sync``
+     - 400 ps
+   * - any ``fabric_clk`` register
+     - reset pin of ``u_ahb_slave.request``
+     - 400 ps
+   * - ``u_reset_sync.stage2``
+     - reset pin of ``u_regfile.acknowledge``
+     - 400 ps
 
-Every bound is a ``set_max_delay -ignore_clock_latency`` with a matching
-``set_false_path -hold``. The held data bound follows from the handshake:
+Every bound is a ``set_max_delay -ignore_clock_latency``. Those between the
+clocks have a matching ``set_false_path -hold``; the last two stay within one
+clock and keep their removal checks. The held data bound follows from the
+handshake:
 
 - the request and the held data leave their flops on the same fabric edge;
 - the synchronizer first samples the request at core edge E1, its output
@@ -193,9 +207,29 @@ Every bound is a ``set_max_delay -ignore_clock_latency`` with a matching
 The bound takes 1.5 core periods (1,363 ps) and leaves half a period for the
 difference in tree latency between the two domains, which
 ``-ignore_clock_latency`` leaves out. The read data has two fabric periods
-by the same count on the other side, and keeps one core period. The
-synchronizer inputs keep one core period, to leave their second stage most
-of a cycle to settle.
+by the same count on the other side, and keeps one core period.
+
+The core reset clears the request synchronizer and the acknowledge in the
+register file and ``u_core_sync`` in the slave at once, and ``u_core_sync``
+clears the request. Two bounds follow from it, and they hold at any ratio of
+the two clocks:
+
+- A request from before the reset must be low at ``u_req_sync`` before that
+  synchronizer first samples after the release. The release comes at least
+  one core period after the assertion and the first sample one period later,
+  so the request has two core periods less 100 ps of skew, 1,718 ps. The
+  reset into ``u_core_sync``, the cleared synchronizer into the request and
+  the request into ``u_req_sync`` add up to 400 + 400 + 700 = 1,500 ps.
+- An acknowledge cleared by the reset must be low at ``u_ack_sync`` before
+  the slave can raise its next request, which needs ``u_core_sync`` to have
+  released, one core period after the assertion at the earliest, and two
+  more fabric edges. The reset into the acknowledge and the acknowledge into
+  ``u_ack_sync`` add up to 400 + 500 = 900 ps, below the one core period
+  alone.
+
+The removal check into ``u_core_sync`` is cut, because the synchronizer
+resamples the release. The release of the request's reset needs no such
+cut, since both are on ``fabric_clk``.
 
 The exceptions name the sending registers or the synchronizer stages by
 query, so a crossing that the RTL adds later, outside these, is timed as a
@@ -203,7 +237,8 @@ synchronous path and fails where it should. In shift both clock ports carry
 one tester clock, but the two trees are not balanced to each other. The
 crossing paths end on functional data pins, which ``scan_en`` deselects
 through the whole shift, so shift keeps the same bounds and cuts their hold
-as well.
+as well. The core reset is held inactive in shift, so the reset bounds are
+set in func only.
 
 What was checked
 ----------------

@@ -59,8 +59,9 @@ names the testbench run (``+test=NAME``), model or flow run that covers it.
        issued.
      - high
      - A sampled write completes once with its own data, any other is not
-       done; held address and data have no reset; after reset the interface
-       waits for the acknowledge to be low.
+       done; held address and data have no reset; the fabric reset leaves
+       the request up until its acknowledge, and the next request waits for
+       the handshake to end.
      - ``fabric_reset`` run
    * - DR-6
      - With a synchronizer on the fabric reset, a write in the first cycle

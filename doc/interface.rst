@@ -48,10 +48,12 @@ tile after it. From the assertion of ``core_rst_n``:
 
 - ``axi_awvalid``, ``axi_wvalid``, ``rast_valid``, ``quad0_ready`` and
   ``quad1_ready`` are low (each gated by an asynchronously cleared reset synchronizer of its own);
-- every AHB-Lite access completes with an ERROR response until
-  ``STATUS.READY`` is set again. While ``core_rst_n`` is low the response
-  does not wait for the core: a transfer completes with ERROR within 8
-  cycles of ``fabric_clk``.
+- every AHB-Lite access that the core has not answered before the assertion
+  completes with an ERROR response until ``STATUS.READY`` is set again. One
+  that it had answered can still complete with OKAY within two cycles of
+  ``fabric_clk`` after the assertion, and was done. While ``core_rst_n`` is
+  low the response does not wait for the core: a transfer completes with
+  ERROR within 8 cycles of ``fabric_clk``.
 
 After the release the block clears the tile memory with the reset values of
 ``CLEAR_COLOR`` and ``CLEAR_DEPTH_STENCIL`` (256 cycles). The quad ports take
@@ -66,7 +68,9 @@ Fabric reset
 tile memory and all core traffic carry on. A register write that was in
 flight when ``fabric_rst_n`` was asserted is either done once with its own
 data or not done, so the register ends with its old or its new value. After
-the release, a transfer in the first cycle is accepted.
+the release, a transfer in the first cycle is accepted. If the reset cut a
+write that had already passed to the core, the transfer waits until that
+write is done, and then completes with its own response.
 
 Quad ports
 ----------
@@ -119,6 +123,7 @@ Pixel p of a quad is at (2qx + p mod 2, 2qy + p div 2) in the tile.
 
 Rules at the quad ports:
 
+- A sender holds ``quadN_valid`` and ``quadN_data`` until the transfer.
 - Quads of one port are applied in the order that port took them. Quads of
   the two ports are applied in an order that is free. A sender that needs an
   order between overlapping quads must send them through one port.
@@ -327,10 +332,11 @@ without blending.
 Render state and quads in flight
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A quad takes its render state in the cycle after its port takes it. A write to a
-state that quads in flight still use is therefore applied to some of them and
-not to others, in an order that is free. Software changes
-a state that is in use only between tiles, after the tile-done of the last
+A quad takes its render state when it moves from its port's input register
+into the port's buffer: in the cycle after its port takes it, or later while
+that buffer is full. A write to a state that quads in flight still use is
+therefore applied to some of them and not to others, in an order that is
+free. Software changes a state that is in use only between tiles, after the tile-done of the last
 tile that used it, or writes a different index.
 
 Clear
@@ -389,7 +395,7 @@ and tile row ``ty = t[8:5]``, the burst of screen row y goes to
 
 modulo 2^32 (bits 7:0 of base and pitch are zero, so every burst is 256-byte
 aligned and never crosses a 4 KB boundary). AW may run ahead of W by at most
-the bursts the staging holds. With a slave that never stalls, the 512 W beats
+17 bursts at the pins. With a slave that never stalls, the 512 W beats
 of one tile come in 512 consecutive cycles.
 
 Resolve formats (each channel averaged over the pixel's four samples):
@@ -432,6 +438,8 @@ Rasterizer bus
    * - ``rast_ready``
      - in
      - The rasterizer takes the message when valid and ready are high.
+
+``rast_valid`` and ``rast_data`` hold until the rasterizer takes the message.
 
 .. list-table::
    :header-rows: 1

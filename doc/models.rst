@@ -204,7 +204,12 @@ Left out of the pipeline model:
   the coverage mask whatever the test gives), stencil, and the depth-bound
   reduction;
 - the path from the slice's idle output through the tile controller to the
-  pass request, which the model shortens to one edge, the worst case.
+  pass request, which the model shortens to one edge, the worst case;
+- the blend timing of a blended quad, or at ``BLEND_SAMPLES`` = 2 a pixel row,
+  without coverage: the model lets it read without holding the blend array,
+  where the slice keeps the timing of a covered one (decision 15);
+- the extra edge before a new quad can be read (decision 18): the model reads
+  a quad at the first even edge after its write.
 
 Decisions
 ---------
@@ -255,15 +260,16 @@ Slice pipeline:
     A read at R+8 is allowed and sees the color write of R+7.
 14. Read enables follow the coverage mask, as write enables do.
 15. A quad without coverage, and at ``BLEND_SAMPLES`` = 2 a pixel row without
-    coverage, takes its read edge with no bank access, no tracker match and no
-    blend cycles.
+    coverage, takes its read edge with no bank access and no tracker match; a
+    blended one keeps the blend timing of a covered one.
 16. A read that uses the blend array waits while the blending read of two
     edges earlier still holds it, so blending reads are at least 4 edges
     apart.
 17. A slice starts a pass only when its registered idle output (FIFO empty,
     no read in flight) is high and every credit is back. Its first bank access
     comes at least one edge later.
-18. A FIFO entry written at edge E can be read at the first even edge after E.
+18. A quad written at edge E can be read at the first even edge after E+1,
+    and a marker token popped at the first even edge after E.
 
 Findings
 --------

@@ -223,10 +223,10 @@ Slice bus
      - Port that sent the entry
 
 Credit loop. The dispatch sends at edge t from its bus register. The slice
-writes the entry into its FIFO at t+1, and the FIFO head can first issue at
-t+3, or t+4 in the other bank phase. The credit flop is set at the pop edge
-and the dispatch's credit flop one edge later, so the credit is used again
-for a send at t+5 or t+6. At one quad per slice every 2 cycles the loop needs
+writes the entry into its FIFO at t+1, and the FIFO head can first issue a
+quad at t+3, or t+4 in the other bank phase, and pop a marker token at t+2 or
+t+3. The credit flop is set at the pop edge and the dispatch's credit flop
+one edge later, so the credit is used again for a send at t+5 or t+6. At one quad per slice every 2 cycles the loop needs
 ``ceil(6 / 2) + 1 = 4`` credits, and four FIFO entries cover a stall of the
 FIFO head for a hazard (8 cycles) at the cost of a bubble, not a loss. The
 ``hazard`` run sends all quads to one slice and measures it.
@@ -335,7 +335,7 @@ its two pixel rows, each read and written on its own bank pair on the same
 schedule, 8 cycles per quad. The parameter takes only 2 or 4, because 16
 samples do not divide by 3.
 
-``idle`` is high from the edge after the last color write while the FIFO is
+``idle`` is high from the edge of the last color write while the FIFO is
 empty, and falls one edge after a quad is captured. The token flags and the
 bound registers are cleared from the registered ``rb_start``, so ``drained``
 falls two edges after it. The tile controller does not start a second pass in
@@ -407,13 +407,24 @@ Tile control follows the protocol above. The rules that it adds are:
   register that it loads with ``STATUS.READY`` and the read data one cycle
   after the synchronized request. It performs a write only with READY set, so
   OKAY always means done. The fabric side answers ERROR on its own only while
-  it sees the core in reset through its own synchronizer of the core reset.
-  A transfer started after READY is set therefore completes with OKAY.
+  it sees the core in reset through ``u_core_sync``, its own reset
+  synchronizer of the core reset. A transfer started after READY is set
+  therefore completes with OKAY.
 - The register file reads in two stages: the read multiplexer over the 16
   render states is registered before the held read data.
-- After a fabric reset the AHB side raises no request in its first two
-  cycles and until the acknowledge is low, because an acknowledge of a request
-  cut short by the reset can still be in the synchronizer.
+- The request and the acknowledge form a four-phase handshake. The AHB side
+  holds a request until it sees the acknowledge, through a fabric reset too,
+  and raises the next one only when the request and the synchronized
+  acknowledge are both low, so an acknowledge always answers the request
+  that is up. A write whose request rose before a fabric reset is done once,
+  and one whose request had not risen is not done. The first transfer after
+  the release waits for the cut request's handshake to end.
+- The core reset clears both ends of the handshake at once: the register
+  file's request synchronizer and acknowledge, and ``u_core_sync``, whose
+  output clears the request. ``u_core_sync`` releases two fabric edges after
+  the core, so no request from before a core reset is taken after it and no
+  acknowledge cleared by it reaches a later request (bounds in
+  :doc:`constraints`, Register crossing).
 - The AHB address phase is captured into flops without reset and copied with
   the write data into the held request flops only when the request rises, so
   the held values never change while the core may still act on a request.
@@ -424,8 +435,12 @@ sampled: a quad taken at E is on its slice bus after E+1 when the credit and
 the grant are there; a credit pulse is captured one edge later and used for a
 send in the next cycle; ``tile_start`` follows the last ``drained`` by two
 edges; the ports reopen and ``STATUS.READY`` is set two edges after
-``tile_pass_done``; ``rast_valid`` rises two edges after ``tile_done``; an
-AHB access takes 4 to 6 wait states, and an ERROR response 2 cycles.
+``tile_pass_done``; ``rast_valid`` rises two edges after ``tile_done``.
+An AHB access takes 5 wait states at the rated clocks, and 7 when its
+address phase falls in the last cycle of the access before it. The first
+access after a fabric reset that cut a request also waits for that
+request's handshake, which took at most 9 wait states over the bench's phase
+sweep at the rated clocks. An ERROR response takes 2 cycles.
 
 Throughput
 ----------
@@ -447,7 +462,11 @@ Full scan: 8 chains per slice, 6 in the resolve and 6 in the top, one of them
 on ``fabric_clk``, so 44 at the top. Chains never mix domains or end on a
 synchronizer's first stage. The scan ports are declared in the RTL of every
 level, with the outputs tied low until the flow stitches the chains. Clock
-gates use the kit's ICG with its test enable on ``scan_en``.
+gates use the kit's ICG with its test enable on ``scan_en``. Flops with an
+asynchronous clear have no scan twin in the kit and stay out of the chains:
+the reset synchronizers, which ``test_mode`` bypasses, and at the register
+crossing the request, the acknowledge, the request synchronizer and
+``u_core_sync``, which the core reset clears.
 
 Physical plan
 -------------
@@ -497,6 +516,19 @@ Changes after the freeze:
        and then took the top synchronizer's random high for one cycle, so
        the flag was set and the checks ran before the real reset had
        acted, on random state.
+   * - ``efb_ahb_slave``, ``efb_regfile``, new ``efb_sync_clear``
+     - The request is held until its acknowledge, through a fabric reset
+       too, and the next rises only with the request and the synchronized
+       acknowledge low; the settle count after a fabric reset is gone. The
+       core reset clears the request synchronizer, the acknowledge and the
+       slave's ``u_core_sync`` at once, and ``u_core_sync`` clears the
+       request.
+     - A read in the first cycle after a fabric reset that cut a write
+       could take the cut write's acknowledge, still crossing, as its own
+       and complete with OKAY and the written register's old value: 0, 30,
+       5 and 30 of 30 phases failed in the bench's ``fabric_reset`` run at
+       core and fabric periods of 0.909/2.0, 0.909/1.2, 1.1/2.0 and
+       1.5/2.0 ns. With the mend none fails.
 
 Sizes
 -----
