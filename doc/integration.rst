@@ -101,7 +101,8 @@ The GPU brings the block up in this order:
 3. ``core_rst_n`` is released after it has been low for at least four
    ``core_clk`` cycles with the clock running, as in the testbench. The
    core's flops take the reset synchronously from the synchronizer, and the
-   partitions one edge later.
+   partitions one edge later. The register crossing's flops take it at once,
+   on both clocks, so an AHB-Lite request is cleared without a clock edge.
 4. The block clears its tile memory (256 cycles). Until the clear is done,
    the quad ports stay closed and every AHB-Lite access completes with
    ERROR. ``STATUS.READY`` is then set and the quad ports open.
