@@ -183,6 +183,22 @@ set north_east [clock_buffer trunk_north_east $east_pin_x $north_y0 $upper_east 
 set south_mid [clock_buffer trunk_south_mid [expr { ($core_lx + $middle_x) / 2.0 }] $strip_y $root $spine]
 set south [clock_buffer trunk_south [expr { $middle_x - 10.0 }] $strip_y $south_mid $spine]
 
+# The trunk's nets keep twice the spacing on M6 and M7, so that no signal
+# wire runs beside them. At the normal spacing the hop to the south-eastern
+# slice had 17.9 fF of coupling in its 41.6 fF in one narrow layout, against
+# 9.3 of 37.1 in the base, and came out 12 ps slower in sign-off's
+# extraction than the flow's balance saw: flat skew at the slow corner was
+# 102.7 ps (top_narrow_trunk_01). The spaced trunk is faster to the north
+# strip as well, whose gated groups were the latest sinks at the fast corner
+# of the base (flat skew 100.2 ps in make signoff at a27dc77, 92.7 ps with
+# the spacing, top_base_trunk_03).
+create_ndr -name clock_trunk_2s -spacing {M6:M7 *2}
+foreach net [$block getNets] {
+  if { [string match clknet_trunk_* [$net getName]] } {
+    assign_ndr -ndr clock_trunk_2s -net [$net getName]
+  }
+}
+
 # TAPS
 set taps [dict create]
 dict set taps south [clock_buffer tap_south $middle_x $strip_y $south]
