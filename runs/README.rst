@@ -32,3 +32,9 @@ are ``top_*_release_101`` (sign-off's slack at every corner, and the
 global router's overflow); its partitions' figures equal release 1.0's.
 ``abstract_check.rst`` records the hand-off views and the abstract checks
 built from both runs.
+
+``ahb_fabric_reset.rst`` records the AHB-Lite crossing's mend, the bench
+case that fails without it, and the top's clock trunk trials that followed
+(``top_*_trunk_01`` to ``_03``). Their slack and hold are the flat check's
+in OpenSTA on sign-off's extraction, at the slow corner and the worst
+corner, and their overflow the global router's.
