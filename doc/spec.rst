@@ -575,34 +575,35 @@ Placed and routed cells
 The requirements estimate about 130,000 cells as placed, which is close to
 the sum of the planned synthesized sizes above (131,000) and leaves nothing
 for layout. The figures here are counted by ``make signoff`` at commit
-91908f7 (release 1.0.1), from the final databases that it built and signed
-off. The partitions' counts equal those of release 1.0; the tops are new
-layouts, with the clock rebalanced on the routed layout and the long-wire
-ECO.
+b9cf52d (release 1.0.2), from the final databases that it built and signed
+off. The partitions' counts equal those of releases 1.0 and 1.0.1; the tops
+are new layouts, with the register crossing's mend and the spaced clock
+trunk.
 
 The placed count is far above the estimate. The block as built holds
-247,593 cells placed and routed without taps and fill in the base revision
-(246,767 in the narrow one; both counts take the 34 SRAMs and the five
+243,599 cells placed and routed without taps and fill in the base revision
+(247,307 in the narrow one; both counts take the 34 SRAMs and the five
 partition instances as one cell each), nearly twice the estimate; release
-1.0 held 250,220 and 246,566. The synthesized netlists already hold 153,885
-cells (4 x 29,726 + 10,775 + 24,206, the top's own cells having grown to
-24,206 since the table above), of which repair rebuilt or removed 2,765.
-Layout adds 96,473 in the base block:
+1.0.1 held 247,593 and 246,767. The synthesized netlists already hold
+153,976 cells (4 x 29,726 + 10,775 + 24,297, the top's own cells having
+grown to 24,297 since the table above), of which repair rebuilt or removed
+2,740. Layout adds 92,363 in the base block:
 
-- Hold repair, 58,515 buffers in the base block, 61% of what layout adds.
+- Hold repair, 54,379 buffers in the base block, 59% of what layout adds.
   The largest groups are the bank inputs of the slices (4 x 4,393), whose
   50 ps hold time the tree's early macro clocks make hard, and the quad
-  inputs (4 x 1,957 in the slices and 7,022 at the top). These take their
-  data from ports whose minimum delay is 0 from the mean clock arrival, so
-  registers clocked after the mean need hold buffers.
-- Setup repair, 23,006 cells, two thirds of them in the slices, and slew
-  and load repair, 5,422, nearly all at the top (the long-wire ECO's
+  inputs (4 x 1,957 in the slices and 4,657 at the top; 8,323 in the
+  narrow top). These take their data from ports whose minimum delay is 0
+  from the mean clock arrival, so registers clocked after the mean need
+  hold buffers.
+- Setup repair, 23,045 cells, two thirds of them in the slices, and slew
+  and load repair, 5,335, nearly all at the top (the long-wire ECO's
   buffers among them).
 - Scan. The scan flops replace the synthesized flops one for one and add no
   cells, but each chain link is a flop-to-flop path with no logic in it,
-  and 12,973 hold buffers stand on these links in the block.
-- Port and reset buffers, 7,188, one on nearly every partition and top port.
-- The clock tree, 2,342 buffers, only a small part of the increase.
+  and 12,940 hold buffers stand on these links in the block.
+- Port and reset buffers, 7,178, one on nearly every partition and top port.
+- The clock tree, 2,386 buffers, only a small part of the increase.
 
 The tables below are written by ``scripts/cell_classes.py`` (``make
 cell-classes``) from each level's final DEF, and name the database that they
@@ -635,8 +636,8 @@ in the first of these groups that one of its endpoints falls in:
 #. scan chain links, the ``SI`` pins,
 #. other endpoints.
 
-The count also reports, for the same databases, that 11,896 hold buffers
-of the base block reach their endpoints through logic, that 620 reach
+The count also reports, for the same databases, that 11,232 hold buffers
+of the base block reach their endpoints through logic, that 603 reach
 endpoints of more than one group, and where the other endpoints lie. They
 are mostly the resolve's read-back data registers (``u_avg.input_data``,
 2,959 endpoints), which take the slices' ``rb*_data`` ports, and at the top
@@ -646,10 +647,10 @@ registers (``u_axi_slice.w_main``).
 
 SLVT cells (the kit's masters ending in ``_SL``) must stay at or below 35% of
 the cells without taps and fill at every level, and the count fails above
-it. They are 7.3% of the slice, 5.3% of the resolve, and 8.6% and 6.7% of
+it. They are 7.3% of the slice, 5.3% of the resolve, and 6.6% and 6.3% of
 the top in the base and narrow revisions.
 
-.. list-table:: Cells of the final database of efb_slice counted at commit 91908f7
+.. list-table:: Cells of the final database of efb_slice counted at commit b9cf52d
    :header-rows: 1
    :widths: 60 20
 
@@ -690,7 +691,7 @@ the top in the base and narrow revisions.
    * - Synthesized netlist, for comparison
      - 29,726
 
-.. list-table:: Cells of the final database of efb_resolve counted at commit 91908f7
+.. list-table:: Cells of the final database of efb_resolve counted at commit b9cf52d
    :header-rows: 1
    :widths: 60 20
 
@@ -731,96 +732,96 @@ the top in the base and narrow revisions.
    * - Synthesized netlist, for comparison
      - 10,775
 
-.. list-table:: Cells of the final database of efb_top base counted at commit 91908f7
+.. list-table:: Cells of the final database of efb_top base counted at commit b9cf52d
    :header-rows: 1
    :widths: 60 20
 
    * - Class
      - Cells
    * - Synthesized logic
-     - 15,655
+     - 15,817
    * - Scan flops
-     - 8,226
+     - 8,218
    * - Partitions
      - 5
    * - Clock tree
-     - 653
+     - 697
    * - Setup repair
-     - 6,418
+     - 6,457
    * - Slew and load repair
-     - 5,366
+     - 5,279
    * - Hold repair
-     - 16,589
+     - 12,453
    * - Hold repair on bank inputs (SRAM macro pins)
      - 0
    * - Hold repair on quad inputs (registers fed from quad ports)
-     - 7,022
+     - 4,657
    * - Hold repair on dispatch bus registers
-     - 124
+     - 118
    * - Hold repair on partition inputs
-     - 2,091
+     - 1,456
    * - Hold repair on scan chain links (SI pins)
-     - 870
+     - 837
    * - Hold repair on other endpoints
-     - 6,482
+     - 5,385
    * - Port and reset buffers
-     - 1,631
+     - 1,621
    * - Tie cells, one per load
-     - 38
+     - 40
    * - **Placed and routed, without taps and fill**
-     - **54,581**
+     - **50,587**
    * - SLVT cells among these
-     - 4,691 (8.6%)
+     - 3,329 (6.6%)
    * - Taps and end caps
      - 6,121
    * - Fillers and decaps
-     - 179,860
+     - 180,551
    * - Synthesized netlist, for comparison
-     - 24,206
+     - 24,297
 
-.. list-table:: Cells of the final database of efb_top narrow counted at commit 91908f7
+.. list-table:: Cells of the final database of efb_top narrow counted at commit b9cf52d
    :header-rows: 1
    :widths: 60 20
 
    * - Class
      - Cells
    * - Synthesized logic
-     - 15,468
+     - 15,466
    * - Scan flops
-     - 8,226
+     - 8,218
    * - Partitions
      - 5
    * - Clock tree
-     - 718
+     - 714
    * - Setup repair
-     - 6,127
+     - 6,209
    * - Slew and load repair
-     - 5,116
+     - 5,226
    * - Hold repair
-     - 16,439
+     - 16,836
    * - Hold repair on bank inputs (SRAM macro pins)
      - 0
    * - Hold repair on quad inputs (registers fed from quad ports)
-     - 9,526
+     - 8,323
    * - Hold repair on dispatch bus registers
-     - 102
+     - 108
    * - Hold repair on partition inputs
-     - 1,603
+     - 1,363
    * - Hold repair on scan chain links (SI pins)
-     - 700
+     - 808
    * - Hold repair on other endpoints
-     - 4,508
+     - 6,234
    * - Port and reset buffers
-     - 1,617
+     - 1,581
    * - Tie cells, one per load
-     - 39
+     - 40
    * - **Placed and routed, without taps and fill**
-     - **53,755**
+     - **54,295**
    * - SLVT cells among these
-     - 3,591 (6.7%)
+     - 3,445 (6.3%)
    * - Taps and end caps
      - 4,582
    * - Fillers and decaps
-     - 154,519
+     - 154,152
    * - Synthesized netlist, for comparison
-     - 24,206
+     - 24,297

@@ -116,3 +116,11 @@ vertical channel, and 30 in the upper channel between x = 100 and 150 um;
 in the narrow revision 66 of 112 lie in the upper channel between x = 100
 and 150 um and 34 in the north strip. Detailed routing cleared both. The
 item stays pending with these figures.
+
+Release 1.0.2 (``make signoff`` at commit b9cf52d, ``runs/make_signoff.rst``)
+ended global routing 320 tracks over in the base and 184 in the narrow
+revision. Its clock trunk keeps twice the spacing on M6 and M7, which takes
+tracks from the signals on those layers: at a27dc77, without the spacing,
+the base ended 154 over (``runs/ahb_fabric_reset.rst``). Detailed routing
+cleared both. Where the overflow lies was not analysed for this release.
+The item stays pending with these figures.

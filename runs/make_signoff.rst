@@ -1,6 +1,77 @@
 The signed-off runs
 ===================
 
+Release 1.0.2
+-------------
+
+``make signoff`` ran from a clean clone of commit b9cf52d, with
+``build/`` an empty link under ``/var/cache``, from 03:14 to 04:56 UTC on
+2026-12-23 (1 h 41 min, 15 cores). It gave ``SIGNOFF PASS`` at every level
+and in both revisions, and every own check passed (make ended with status
+0 under ``-k``). This is release 1.0.2. It carries the AHB-Lite crossing's
+mend and the spaced clock trunk (``runs/ahb_fabric_reset.rst``). The
+partitions' layouts and their sign-off figures equal release 1.0.1's.
+
+An earlier ``make signoff`` at a27dc77, in a working build, passed sign-off
+at every level and revision and failed the flat check on 100.2 ps of skew
+at the base's fast corner; b9cf52d spaces the clock trunk, and changes no
+other input.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Phase
+     - Threads
+     - Ended (UTC)
+   * - Both partitions to GDS
+     - 8 and 6
+     - 03:16
+   * - Sign-off's extraction of each partition (``--only parasitics``)
+     - 4 cores each
+     - 03:17 (resolve) and 03:19 (slice)
+   * - Both tops to GDS, through the routed ECO
+     - 4 each
+     - 03:29 (base and narrow)
+   * - Sign-off of ``efb_resolve`` and ``efb_slice``
+     - 3 and 4 cores
+     - 03:32 and 03:38
+   * - Sign-off of both tops
+     - 7 cores each
+     - 04:47 (narrow) and 04:49 (base)
+   * - Flat timing and clock in OpenSTA, IR budget over the levels
+     - 3 sessions
+     - 04:56
+
+The hand-off views, the abstract checks and the layout picture were built
+from the same build folder after the run (``runs/abstract_check.rst``).
+The router's flat sessions for comparison were not run again.
+
+.. code-block:: text
+
+   SIGNOFF PASS efb_resolve: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS efb_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   PASS  drc          3 of 3 items passed, 4143 s
+           note: the deck ran on 392 of the die's 1960 windows; --seed draws others
+           note: 275214 markers lie in 15 rules that stock blocks break too, and are not judged
+   figures: ... power_mw=273.69 period_ns=0.909 setup_slack_ns=0.018874 hold_slack_ns=0.009992 ... exceptions=27 excepted_endpoints=4034
+   SIGNOFF PASS efb_top-narrow: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   PASS  drc          3 of 3 items passed, 4239 s
+           note: the deck ran on 422 of the die's 2107 windows; --seed draws others
+           note: 286548 markers lie in 15 rules that stock blocks break too, and are not judged
+   figures: ... power_mw=273.11 period_ns=0.909 setup_slack_ns=0.019049 hold_slack_ns=0.009331 ... exceptions=27 excepted_endpoints=4034
+   SIGNOFF PASS efb_top-base: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   efb_top-base with efb_slice: 2.24% of 3.0%
+   IR SHARE PASSED
+   corner   mode    setup WNS   setup TNS  hold WNS  insertion    skew   sinks
+   slow     func         19.0         0.0      23.4      574.8    83.2   43174
+   typical  func         95.4         0.0      14.2      453.4    84.6   43174
+   fast     func        134.0         0.0       7.5      394.0    92.7   43174
+   FLAT TIMING PASSED                                              (base)
+   slow     func         18.9         0.0      23.4      578.0    91.0   43174
+   typical  func        105.2         0.0      14.2      456.0    87.6   43174
+   fast     func        145.0         0.0       7.5      390.5    89.8   43174
+   FLAT TIMING PASSED                                              (narrow)
+
 Release 1.0.1
 -------------
 

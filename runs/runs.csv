@@ -125,3 +125,5 @@ top_base_trunk_02,efb_top,6_final,14.0,0,7.2,264,,,,ahb_fabric_reset.rst
 top_narrow_trunk_02,efb_top,6_final,29.9,0,7.5,165,,,,ahb_fabric_reset.rst
 top_base_trunk_03,efb_top,6_final,19.0,0,7.5,320,,,,ahb_fabric_reset.rst
 top_narrow_trunk_03,efb_top,6_final,18.9,0,7.5,184,,,,ahb_fabric_reset.rst
+top_base_release_102,efb_top,6_final,19.0,0,9.3,320,,7155.1,50582,make_signoff.rst
+top_narrow_release_102,efb_top,6_final,18.9,0,10.0,184,,7405.5,54290,make_signoff.rst

@@ -32,32 +32,32 @@ efb_slice,wire_length_um,422776
 efb_top-base,bench_blended_pixels_per_cycle,4.055
 efb_top-base,bench_resolve_cycles,512
 efb_top-base,bench_unblended_pixels_per_cycle,8
-efb_top-base,cell_area_um2,7430.06
+efb_top-base,cell_area_um2,7155.12
 efb_top-base,core_area_um2,200682
 efb_top-base,die_area_um2,204597
-efb_top-base,excepted_endpoints,4030
-efb_top-base,exceptions,23
-efb_top-base,hold_slack_ns,0.00997
-efb_top-base,max_delays_ns,2.272
+efb_top-base,excepted_endpoints,4034
+efb_top-base,exceptions,27
+efb_top-base,hold_slack_ns,0.009331
+efb_top-base,max_delays_ns,3.872
 efb_top-base,period_ns,0.909
-efb_top-base,power_mw,273.304
-efb_top-base,setup_slack_ns,0.016217
-efb_top-base,synth_cells,24201
-efb_top-base,timed_endpoints,41644
-efb_top-base,wire_length_um,1.49378e+06
+efb_top-base,power_mw,273.112
+efb_top-base,setup_slack_ns,0.019049
+efb_top-base,synth_cells,24292
+efb_top-base,timed_endpoints,41630
+efb_top-base,wire_length_um,1.49141e+06
 efb_top-narrow,bench_blended_pixels_per_cycle,4.055
 efb_top-narrow,bench_resolve_cycles,512
 efb_top-narrow,bench_unblended_pixels_per_cycle,8
-efb_top-narrow,cell_area_um2,7343.57
+efb_top-narrow,cell_area_um2,7405.47
 efb_top-narrow,core_area_um2,188522
 efb_top-narrow,die_area_um2,192321
-efb_top-narrow,excepted_endpoints,4030
-efb_top-narrow,exceptions,23
-efb_top-narrow,hold_slack_ns,0.007922
-efb_top-narrow,max_delays_ns,2.272
+efb_top-narrow,excepted_endpoints,4034
+efb_top-narrow,exceptions,27
+efb_top-narrow,hold_slack_ns,0.009992
+efb_top-narrow,max_delays_ns,3.872
 efb_top-narrow,period_ns,0.909
-efb_top-narrow,power_mw,273.397
-efb_top-narrow,setup_slack_ns,0.020404
-efb_top-narrow,synth_cells,24201
-efb_top-narrow,timed_endpoints,41644
-efb_top-narrow,wire_length_um,1.4781e+06
+efb_top-narrow,power_mw,273.687
+efb_top-narrow,setup_slack_ns,0.018874
+efb_top-narrow,synth_cells,24292
+efb_top-narrow,timed_endpoints,41630
+efb_top-narrow,wire_length_um,1.48391e+06
