@@ -64,18 +64,18 @@ The port budgets below count from the mean clock arrival at the block's
 registers, so the GPU must balance its interface registers to the block's
 insertion delay. Flat across the hierarchy, timed in OpenSTA on each
 level's sign-off extraction of the layouts of ``make signoff`` at commit
-91908f7 (release 1.0.1), every sink of ``core_clk`` (flops and SRAM clock
-pins) sees the clock 431.0 to 576.7 ps (base) and 426.1 to 578.6 ps
-(narrow) after the pin at the slow corner, with 81.2 ps and 89.1 ps of
-skew, and 266.3 to 402.1 ps and 262.1 to 391.3 ps at the fast corner,
-with 98.3 ps and 92.2 ps of skew, against the bounds of 595 ps and 100 ps.
-``fabric_clk`` reaches its 98 registers between 180.7 and 234.6 ps (base)
-and 182.5 and 214.7 ps (narrow) at the slow corner. These flat figures
+b9cf52d (release 1.0.2), every sink of ``core_clk`` (flops and SRAM clock
+pins) sees the clock 427.3 to 574.8 ps (base) and 424.7 to 578.0 ps
+(narrow) after the pin at the slow corner, with 83.2 ps and 91.0 ps of
+skew, and 263.8 to 394.0 ps and 263.5 to 390.5 ps at the fast corner,
+with 92.7 ps and 89.8 ps of skew, against the bounds of 595 ps and 100 ps.
+``fabric_clk`` reaches its 96 registers between 91.6 and 109.9 ps (base)
+and 172.7 and 218.7 ps (narrow) at the slow corner. These flat figures
 count sign-off's ``BUFx4_ASAP7_75t_R`` on the clock pins. The Liberty
 views' clock tree paths, taken from the arrival at every sink, are timed
-without it and with no transition at the pin: ``core_clk`` 427.0 to
-546.9 ps (base) and 418.9 to 548.5 ps (narrow) at the slow corner, rise
-(``runs/flat_timing_opensta.rst``, ``runs/abstract_check.rst``). Release
+without it and with no transition at the pin: ``core_clk`` 423.1 to
+544.7 ps (base) and 416.3 to 547.8 ps (narrow) at the slow corner, rise
+(``runs/make_signoff.rst``, ``runs/abstract_check.rst``). Release
 1.0's figures missed the skew bound at the base's fast corner (102.5 ps in
 OpenSTA); the figures that these notes gave then (83.5 ps) were the layout
 tool's timer on the flow's own extraction, which left the vias without
@@ -296,17 +296,17 @@ corner.
    * - ``efb_slice``, each of four
      - 59.5
      - 85
-     - ``make signoff`` at 91908f7 (release 1.0.1)
+     - ``make signoff`` at b9cf52d (release 1.0.2)
    * - ``efb_resolve``
      - 14.0
      - 20
      - as above
    * - ``efb_top`` base, whole block
-     - 273.3
+     - 273.1
      - 390
      - as above
    * - ``efb_top`` narrow, whole block
-     - 273.4
+     - 273.7
      - 391
      - as above
 
@@ -324,7 +324,7 @@ grid takes at most 2.0% of it and each partition's own grid 1.0%.
    * - top, base
      - 2.0%
      - 1.73% (VDD), 1.32% (VSS)
-     - ``make signoff`` at 91908f7 (release 1.0.1)
+     - ``make signoff`` at b9cf52d (release 1.0.2)
    * - top, narrow
      - 2.0%
      - 1.73% (VDD), 1.32% (VSS)
@@ -421,8 +421,8 @@ Hand-off views
      - one folder for each level and revision with its ``MANIFEST.txt``,
        written by ``make -f flow/efb_top/top.mk handoff`` from the routed
        layouts
-     - release 1.0.1: built from the signed-off ``make signoff`` at commit
-       91908f7, and not committed
+     - release 1.0.2: built from the signed-off ``make signoff`` at commit
+       b9cf52d, and not committed
 
 Known weaknesses
 ----------------
@@ -430,20 +430,18 @@ Known weaknesses
 Both revisions share the synthesized netlist and the partitions, so most of
 these apply to both.
 
-- Slack at sign-off is small: setup +16.2 ps and hold +10.0 ps in the
-  base, +20.4 ps and +7.9 ps in the narrow revision, over every mode and
-  corner (``make signoff`` at 91908f7, release 1.0.1).
-- Skew over every sink of ``core_clk`` is 98.3 ps at the fast corner of
-  the base revision in OpenSTA, 1.7 ps inside the bound of 100 ps; the
+- Slack at sign-off is small: setup +19.0 ps and hold +9.3 ps in the
+  base, +18.9 ps and +10.0 ps in the narrow revision, over every mode and
+  corner (``make signoff`` at b9cf52d, release 1.0.2).
+- Skew over every sink of ``core_clk`` is 92.7 ps at the fast corner of
+  the base revision in OpenSTA, 7.3 ps inside the bound of 100 ps; the
   slices' own trees spread their registers over 66 ps of it
-  (``runs/efb_top_clock_corners.rst``).
-- The quad inputs and the banks' inputs carry most of the 58,515 hold
+  (``runs/ahb_fabric_reset.rst``).
+- The quad inputs and the banks' inputs carry most of the 54,379 hold
   buffers of the block. A quad input that changes before the block's mean
   clock arrival breaks hold.
-- Global routing ends 151 (base) and 112 (narrow) tracks over before
-  detailed routing, most of it in the north strip above the vertical
-  channel (base) and in the upper channel 100 to 150 um from the west edge
-  (narrow). Detailed routing clears it with no violation.
+- Global routing ends 320 (base) and 184 (narrow) tracks over before
+  detailed routing. Detailed routing clears it with no violation.
 - Power and drop rest on one workload at the typical corner. Current
   density and dynamic drop were not checked.
 - Scan capture (``test_mode`` at 1, ``scan_en`` at 0) has no constraints
@@ -480,17 +478,17 @@ copy (16 cases in ``tests/cases/abstract_check/``).
 
 The views and the check are timed in the same timer, OpenSTA (sign-off's),
 on the same netlist, extraction, libraries and constraints, so a sound view
-differs from the layout only by rounding: at most 0.001 ps at release
-1.0.1. The tolerance is 1 ps for every arc and either sign. It was set when
-the views came from the layout tool's timer and a sound slice view
-differed by up to 0.33 ps; it is a fifth of the 5 ps of hold margin that
+differs from the layout only by rounding: at most 0.001 ps at releases
+1.0.1 and 1.0.2. The tolerance is 1 ps for every arc and either sign. It
+was set when the views came from the layout tool's timer and a sound slice
+view differed by up to 0.33 ps; it is a fifth of the 5 ps of hold margin that
 the top's routed repair keeps, and a tenth of the faults the check is there
 to find (a view one repair buffer stale, about 20 ps, or written with the
 clock driver, about 25 ps). The difference did not grow with the size of
 the arc, so there is no relative term.
 
 Results on the views built from the signed-off ``make signoff`` at commit
-91908f7 (release 1.0.1, ``runs/abstract_check.rst``):
+b9cf52d (release 1.0.2, ``runs/abstract_check.rst``):
 
 .. list-table::
    :header-rows: 1
@@ -513,12 +511,12 @@ Results on the views built from the signed-off ``make signoff`` at commit
    * - ``efb_top`` base
      - 29 of 29
      - pass, largest difference 0.001 ps
-     - +40.3 / +68.2, +122.4 / +47.7, +163.3 / +24.5
+     - +36.1 / +68.7, +132.0 / +41.8, +173.7 / +25.7
      - 9 of 9
    * - ``efb_top`` narrow
      - 29 of 29
      - pass, largest difference 0.001 ps
-     - +35.5 / +54.6, +133.0 / +30.2, +174.7 / +19.7
+     - +34.6 / +68.9, +134.3 / +44.1, +180.3 / +30.3
      - 9 of 9
 
 Every part passes at every level, and no arc of the views is optimistic
@@ -543,7 +541,7 @@ go through:
    commit.
 #. ``abstract-check-VARIANT`` ends PASS; every FAIL line is read and
    accepted by port, with its figure, or the view is sent back. At release
-   1.0.1 every part passes at every level, so the views' arcs can be used as
+   1.0.2 every part passes at every level, so the views' arcs can be used as
    they are, within 1 ps of sign-off's timing of the layout at every
    corner, in functional mode.
 #. The block is timed with propagated clocks and with the 5% early and late

@@ -1,6 +1,56 @@
 Hand-off views and the abstract check
 =====================================
 
+Release 1.0.2
+-------------
+
+The hand-off views and the abstract checks of release 1.0.2 were built
+from the layouts of ``make signoff`` at commit b9cf52d
+(``runs/make_signoff.rst``), in the same clean clone and build folder,
+after that run ended: ``make -f flow/efb_top/top.mk THREADS=2 handoff``
+from 04:57 to 05:06 UTC, then ``abstract-check-efb_slice``, ``-efb_resolve``,
+``-base`` and ``-narrow`` side by side until 05:20. Every manifest names
+commit b9cf52d with one changed file, ``runs/signoff.csv``, which the
+sign-off runs' ``--record`` wrote. The LEFs' SHA-256 begin ``bd72021e``
+(slice), ``e2837317`` (resolve), ``98b5137e`` (base) and ``8c4ea837``
+(narrow), as at releases 1.0 and 1.0.1.
+
+Every part passed at every level, with the tolerance at 1 ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - LEF
+     - Liberty, three corners
+     - Trial, setup / hold at slow, typical, fast (ps)
+     - Revisions
+   * - ``efb_slice``
+     - 25 of 25
+     - pass, largest difference 0.001 ps (4,176 setup and hold, 1,902 late
+       and early arcs a corner)
+     - +25.45 / +32.41, +83.60 / +17.67, +113.07 / +9.43
+     - not applicable
+   * - ``efb_resolve``
+     - 25 of 25
+     - pass, largest difference 0.001 ps (6,606 and 2,418)
+     - +42.02 / +41.91, +97.81 / +27.22, +125.80 / +16.30
+     - not applicable
+   * - ``efb_top`` base
+     - 29 of 29
+     - pass, largest difference 0.001 ps (7,290 and 2,574)
+     - +36.13 / +68.67, +131.97 / +41.81, +173.74 / +25.74
+     - 9 of 9
+   * - ``efb_top`` narrow
+     - 29 of 29
+     - pass, largest difference 0.001 ps (7,290 and 2,574)
+     - +34.60 / +68.94, +134.30 / +44.10, +180.25 / +30.34
+     - 9 of 9
+
+The partitions' figures equal release 1.0.1's, as their layouts do. The
+check of the check (``test-abstract-check``) was not run again: no check
+script changed since release 1.0.1, where it failed all 16 bad cases.
+
 Release 1.0.1
 -------------
 

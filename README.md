@@ -9,67 +9,48 @@ ASAP7 at 1.1 GHz (909 ps) at SS, 0.63 V, 100 C, built as a top level with two
 hardened partitions: `efb_slice`, placed four times, and `efb_resolve`,
 placed once. It is delivered in two outline revisions, base and narrow.
 
-![Top level, base revision, routed (make signoff at commit 91908f7, release 1.0.1): cells and clock wires, without fill](doc/images/efb_top_routed.png)
+![Top level, base revision, routed (make signoff at commit b9cf52d, release 1.0.2): cells and clock wires, without fill](doc/images/efb_top_routed.png)
 
-**Release 1.0.1 is commit 91908f7.** One `make signoff` from a clean clone
+**Release 1.0.2 is commit b9cf52d.** One `make signoff` from a clean clone
 of that commit, with an empty build folder, rebuilt every level from the
 committed files and ended `SIGNOFF PASS efb_slice`, `SIGNOFF PASS
 efb_resolve`, `SIGNOFF PASS efb_top-base` and `SIGNOFF PASS
-efb_top-narrow`, and every own check passed, in 1 h 35 min on 2026-12-22
+efb_top-narrow`, and every own check passed, in 1 h 41 min on 2026-12-23
 ([runs/make_signoff.rst](runs/make_signoff.rst)). The hand-off views, their
-manifests and the abstract checks were built from the same run, at the
-same commit, and the abstract check passed all four parts (LEF, Liberty at
-every corner, trial integration, revisions) at `efb_slice`, `efb_resolve`,
-`efb_top-base` and `efb_top-narrow`
+manifests and the abstract checks were built from the same run
 ([runs/abstract_check.rst](runs/abstract_check.rst)). The commits after
-91908f7 change records, documents and the figures in the pending list's
-reason, and no design, constraint, flow or check script.
-Every figure below is from that run unless a row names another.
+b9cf52d change records, documents and the figures in the pending list's
+reason, and no design, constraint, flow or check script. Every figure below
+is from that run unless a row names another.
 
-Release 1.0 (commit b9dee46) was signed off too, but its hand-off did not
-hold: its Liberty views, written by the router's timer, were optimistic by
-up to 5.04 ps on four outputs, and its flat clock figures, from the same
-timer on the flow's own extraction, hid a skew of 102.5 ps at the base's
-fast corner against 100 ps. What changed for 1.0.1, and why:
+What changed since release 1.0.1 (commit 91908f7), and why
+([runs/ahb_fabric_reset.rst](runs/ahb_fabric_reset.rst)):
 
-- **Views from the sign-off timer.** Every level's Liberty views are
-  written by OpenSTA, one session a corner, from the netlist, extraction
-  (sign-off's own), libraries and constraints that sign-off reads, each
-  port timed on a grid of clock slew, data slew and load. The top's clock
-  tree paths come from the arrival at every sink, the partitions' own tree
-  paths added, so the trial integration counts the port budgets from the
-  block's real clock arrival. The largest difference between a view and
-  sign-off's timing of its layout is now 0.001 ps, against 5.04 ps
-  optimistic at 1.0, and the integration notes ask the GPU for no margin.
-- **Flat timing and clock in the sign-off timer.** `make signoff` runs the
-  flat check (setup and hold in both modes at three corners, insertion
-  delay and skew over every sink of `core_clk`) in OpenSTA on each level's
-  sign-off extraction, after the tops' sign-off. The rows below come from
-  it; the router's timer, on the same extraction, agrees within 0.6 ps in
-  func mode ([runs/flat_timing_opensta.rst](runs/flat_timing_opensta.rst)).
-- **The top's clock rebalanced at its cause.** Sign-off's extraction gives
-  the vias their resistance, which the flow's left at 0 ohm, and the top's
-  clock trunk is long wire with a via stack at every buffer. The flow now
-  extracts with the vias at the platform's resistance, runs the trunk on
-  M6 and M7, drives the top's clock gates at x3 and balances the clock
-  again on the routed layout: the base's skew at the fast corner went from
-  102.5 to 98.3 ps ([runs/efb_top_clock_corners.rst](runs/efb_top_clock_corners.rst)).
-- **Long-wire ECO.** Sign-off's extraction reads long straight wires up to
-  1.72 times slower than the flow's, which on run 52, after release 1.0,
-  left one dispatch bus wire at 372 ps of slew against 320 ps. The routed ECO splits such wires with a
-  buffer at their middle, or widens them where no row lies under them.
-- **Own checks.** The cell count classes the rebalance's delay buffers and
-  the ECO's buffers, and the partitions' view extraction is kept for the
-  check that compares it with the sign-off runs' own.
+- **The AHB-Lite crossing.** A read in the first cycle after a fabric reset
+  that cut a register write could take the cut write's acknowledge, still
+  crossing, as its own and return another register's old value with OKAY,
+  at clock ratios other than the rated one. The request is now held until
+  its own acknowledge, through a fabric reset too, and the core reset clears
+  both ends of the handshake at once. The testbench's `fabric_reset` run
+  sweeps the case over four clock ratios and 30 phases each; it failed 65
+  cases on the old RTL and passes on the new. The specification's rules,
+  RTL freeze table and AHB latencies and the constraints notes say what the
+  crossing does now.
+- **The top's clock trunk keeps twice the spacing on M6 and M7.** With the
+  mend laid out, the base's flat skew at the fast corner was 100.2 ps, and a
+  trial showed a trunk hop whose coupling to signal wires sign-off's
+  extraction read 12 ps slower than the flow's balance saw. The spaced trunk
+  holds the skew bound at every corner in both revisions with at least
+  7.3 ps to spare. It costs global-route tracks: the overflow before
+  detailed routing rose to 320 (base) and 184 (narrow).
+- **Documents.** Nine statements in the specification, the interface, the
+  models notes and the constraints notes now say what the block does.
 
-One target stays open: global routing ends 151 (base) and 112 (narrow)
-tracks over before detailed routing, which clears them, against a target
-of none. Three different attempts missed it at 1.0, and it stays in
-`signoff/pending`. Since that list is not empty, `signoff run --release`
-was not run. The RTL was frozen at commit 9715281 and changed twice since,
-both listed under RTL freeze in the specification: the reset synchronizer
-(commit bc672c2) and the assertions' reset flag (commit daa4c6e, no netlist
-change).
+Global routing still ends with tracks over before detailed routing, which
+clears them, against a target of none. It stays in `signoff/pending`, so
+`signoff run --release` was not run. The RTL was frozen at commit 9715281
+and has changed three times since, each listed under RTL freeze in the
+specification, the last being the AHB-Lite crossing (commit 6f42772).
 
 ## Targets and results
 
@@ -85,25 +66,25 @@ at every corner.
 | Unblended fill | 8 pixels per cycle | 8.000 | bench `workload`, in every level's sign-off |
 | Blended fill | 4 pixels per cycle | 4.055 | bench `workload` |
 | Tile resolve | 512 cycles | 512 | bench `workload` |
-| Core clock, slice | 909 ps | +15.8 ps setup, +7.1 ps hold | `make signoff` at 91908f7 |
+| Core clock, slice | 909 ps | +15.8 ps setup, +7.1 ps hold | `make signoff` at b9cf52d |
 | Core clock, resolve | 909 ps | +19.9 ps setup, +6.0 ps hold | as above |
-| Core clock, top | 909 ps | base +16.2 ps setup, +10.0 ps hold; narrow +20.4 ps and +7.9 ps | as above |
-| Flat timing, top | setup and hold met across the hierarchy | flat in OpenSTA on sign-off's extraction, func mode: base +16.2, +84.5 and +120.5 ps setup and +23.4, +14.2 and +7.5 ps hold at the slow, typical and fast corners; narrow +20.4, +100.8, +136.4 and +23.4, +14.2, +7.5 ps; shift mode at least +285.4 ps setup and +7.9 ps hold | `top-flat-VARIANT` in `make signoff` at 91908f7 (`runs/flat_timing_opensta.rst`) |
-| Placed timing, top | within about 5% of the period (-45 ps) | +53.1 ps (base), +54.6 ps (narrow), TNS 0, with ideal clocks after the placement repair | `make signoff` at 91908f7, the placement's own report |
-| Fabric clock, scan shift | 2.0 ns asynchronous, 100 MHz | met at sign-off at every level (shift mode, 10 ns) | `make signoff` at 91908f7 |
+| Core clock, top | 909 ps | base +19.0 ps setup, +9.3 ps hold; narrow +18.9 ps and +10.0 ps | as above |
+| Flat timing, top | setup and hold met across the hierarchy | flat in OpenSTA on sign-off's extraction, func mode: base +19.0, +95.4 and +134.0 ps setup and +23.4, +14.2 and +7.5 ps hold at the slow, typical and fast corners; narrow +18.9, +105.2, +145.0 and +23.4, +14.2, +7.5 ps; shift mode at least +204.6 ps setup and +8.5 ps hold | `top-flat-VARIANT` in `make signoff` at b9cf52d (`runs/make_signoff.rst`) |
+| Placed timing, top | within about 5% of the period (-45 ps) | +199.1 ps (base), +30.6 ps (narrow), TNS 0, with ideal clocks after the placement repair | `stage_figures.tcl` on the `3_place` databases of `make signoff` at b9cf52d |
+| Fabric clock, scan shift | 2.0 ns asynchronous, 100 MHz | met at sign-off at every level (shift mode, 10 ns) | `make signoff` at b9cf52d |
 | Utilization | slice 53%, resolve 52% at the floorplan | 53.0%, 52.0% at the floorplan; 57.1% and 58.8% routed | `check-floorplan-*` in `make signoff` |
 | Plain top channels | at most 12 um | 11.88 um and 11.96 um | `check-top-floorplan-VARIANT` in `make signoff` |
-| SLVT | at most 35% of cells | slice 7.3%, resolve 5.3%, top 8.6% (base) and 6.7% (narrow), in the final databases | `make cell-classes` in `make signoff` |
-| Insertion delay, skew | at most 595 ps and 100 ps over every sink of `core_clk` | met: flat in OpenSTA on sign-off's extraction, the flops and the 34 SRAM clock pins together (43,174 sinks), 576.7, 454.4 and 402.1 ps with 81.2, 82.4 and 98.3 ps of skew at the slow, typical and fast corners (base); 578.6, 456.4 and 391.3 ps with 89.1, 89.4 and 92.2 ps (narrow); the SRAM pins alone reach 571.2 ps (base) and 573.1 ps (narrow) | `top-flat-VARIANT` in `make signoff` at 91908f7; release 1.0 had 102.5 ps at the base's fast corner (`runs/flat_timing_opensta.rst`) |
+| SLVT | at most 35% of cells | slice 7.3%, resolve 5.3%, top 6.6% (base) and 6.3% (narrow), in the final databases | `make cell-classes` in `make signoff` |
+| Insertion delay, skew | at most 595 ps and 100 ps over every sink of `core_clk` | met: flat in OpenSTA on sign-off's extraction, the flops and the 34 SRAM clock pins together (43,174 sinks), 574.8, 453.4 and 394.0 ps with 83.2, 84.6 and 92.7 ps of skew at the slow, typical and fast corners (base); 578.0, 456.0 and 390.5 ps with 91.0, 87.6 and 89.8 ps (narrow); the SRAM pins alone reach 569.3 ps (base) and 572.5 ps (narrow) | `top-flat-VARIANT` in `make signoff` at b9cf52d; a27dc77, before the spaced trunk, had 100.2 ps at the base's fast corner (`runs/ahb_fabric_reset.rst`) |
 | Static IR drop | top 2.0%, partitions 1.0%, 3% in all | slice 0.51%, resolve 0.39%; top 1.73% (VDD) and 1.32% (VSS) in both revisions, each bump fed over its pad; partition plus top at most 2.24% | sign-off and `signoff-ir-share` in `make signoff` |
-| Global routing | no overflow before detailed routing | **not met**: 151 tracks (base) and 112 (narrow) over, cleared by detailed routing; slice 46, resolve 15, cleared | `make signoff` at 91908f7; pending in `signoff/pending` |
+| Global routing | no overflow before detailed routing | **not met**: 320 tracks (base) and 184 (narrow) over, cleared by detailed routing; slice 46, resolve 15, cleared | `make signoff` at b9cf52d; pending in `signoff/pending` |
 | Pins between revisions | no north, west or south pin moved | 0 moved | `top-pins-check` in CI and in `make signoff` |
-| Abstracts | LEF, Liberty, trial integration and revisions checked at every level, 1 ps tolerance | all four parts pass at `efb_slice`, `efb_resolve`, `efb_top-base` and `efb_top-narrow`; largest Liberty difference 0.001 ps | `abstract-check-*` on the hand-off of `make signoff` at 91908f7 (`runs/abstract_check.rst`) |
-| Cells | about 130,000 placed | **above the estimate**: 247,593 placed and routed without taps and fill in the base block (slice 43,838 x4, resolve 17,660, top 54,581), 246,767 with the narrow top (53,755), on 153,885 synthesized. Layout adds 96,473, of which hold repair 58,515 (bank inputs 17,940, quad inputs 14,850, scan links 12,973), setup repair 23,006, slew and load repair 5,422, port buffers 7,188, clock tree 2,342 | `make cell-classes` in `make signoff`; the Sizes section of the specification has the tables and causes |
-| Scan | 8 chains a slice, 6 in the resolve, 6 at the top (one on `fabric_clk`) | 44 chains, 43,224 scan flops; the shift test passes on the slice (8 x 981), the resolve (6 x 601) and the flat top of both revisions | `scan-shift` in `make signoff` |
+| Abstracts | LEF, Liberty, trial integration and revisions checked at every level, 1 ps tolerance | all four parts pass at `efb_slice`, `efb_resolve`, `efb_top-base` and `efb_top-narrow`; largest Liberty difference 0.001 ps | `abstract-check-*` on the hand-off of `make signoff` at b9cf52d (`runs/abstract_check.rst`) |
+| Cells | about 130,000 placed | **above the estimate**: 243,599 placed and routed without taps and fill in the base block (slice 43,838 x4, resolve 17,660, top 50,587), 247,307 with the narrow top (54,295), on 153,976 synthesized. Layout adds 92,363, of which hold repair 54,379 (bank inputs 17,940, quad inputs 12,485, scan links 12,940), setup repair 23,045, slew and load repair 5,335, port buffers 7,178, clock tree 2,386 | `make cell-classes` in `make signoff`; the Sizes section of the specification has the tables and causes |
+| Scan | 8 chains a slice, 6 in the resolve, 6 at the top (one on `fabric_clk`) | 44 chains, 43,216 scan flops (the top's 20 flops with an asynchronous clear stay out); the shift test passes on the slice (8 x 981), the resolve (6 x 601) and the flat top of both revisions | `scan-shift` in `make signoff` |
 | Four-state reset check | no control output unknown after reset | passes on the RTL (in CI) and on both flat tops' final netlists | `xcheck-top-VARIANT` in `make signoff` |
-| Coverage, mutants | 90% of lines and branches, in CI | 99.2% of lines, 99.2% of branches; mutants 30 of 30 over all modules and 20 of 20 in control logic | CI, `function-efb_top`; the tops' sign-off in `make signoff` |
-| Sign-off | SIGNOFF PASS at every level, both revisions | `SIGNOFF PASS` at `efb_slice`, `efb_resolve` (28 checks each), `efb_top-base` and `efb_top-narrow` (29 checks each, DRC deck and LVS among them) | `make signoff` at 91908f7, `runs/signoff.csv` |
+| Coverage, mutants | 90% of lines and branches, in CI | 99.5% of lines, 99.5% of branches; mutants 30 of 30 over all modules and 20 of 20 in control logic | CI, `function-efb_top`; the tops' sign-off in `make signoff` |
+| Sign-off | SIGNOFF PASS at every level, both revisions | `SIGNOFF PASS` at `efb_slice`, `efb_resolve` (28 checks each), `efb_top-base` and `efb_top-narrow` (29 checks each, DRC deck and LVS among them) | `make signoff` at b9cf52d, `runs/signoff.csv` |
 
 ### Per level
 
@@ -111,10 +92,11 @@ at every corner.
 |---|---|---|---|---|---|---|---|---|---|---|---|
 | `efb_slice` | GDS | +15.8 | 0 | +7.1 | 46 tracks, cleared | 0 | 17,582 | 57.1% | 272 ps, 66 ps | 0.51% | PASS |
 | `efb_resolve` | GDS | +19.9 | 0 | +6.0 | 15 tracks, cleared | 0 | 5,764 | 58.8% | 209 ps, 23 ps | 0.39% | PASS |
-| `efb_top` base | GDS | +16.2 | 0 | +10.0 | 151 tracks, cleared | 0 (deck) | 7,430 in cells, die 204,597 | 72.3% | 576.7 ps, 81.2 ps flat, every sink (98.3 ps at the fast corner) | 1.73% | PASS |
-| `efb_top` narrow | GDS | +20.4 | 0 | +7.9 | 112 tracks, cleared | 0 (deck) | 7,344 in cells, die 192,321 | 76.9% | 578.6 ps, 89.1 ps flat, every sink (92.2 ps at the fast corner) | 1.73% | PASS |
+| `efb_top` base | GDS | +19.0 | 0 | +9.3 | 320 tracks, cleared | 0 (deck) | 7,155 in cells, die 204,597 | 72.2% | 574.8 ps, 83.2 ps flat, every sink (92.7 ps at the fast corner) | 1.73% | PASS |
+| `efb_top` narrow | GDS | +18.9 | 0 | +10.0 | 184 tracks, cleared | 0 (deck) | 7,405 in cells, die 192,321 | 77.0% | 578.0 ps, 91.0 ps flat, every sink (89.8 ps at the fast corner) | 1.73% | PASS |
 
-All rows are from `make signoff` at commit 91908f7. Area counts cells and
+All rows are from `make signoff` at commit b9cf52d; the partitions'
+layouts equal release 1.0.1's. Area counts cells and
 SRAMs without taps. Latency and skew of a partition are its own tree at
 sign-off (its registers only); the top's are flat across the hierarchy
 over every sink, at the slow corner, in OpenSTA on sign-off's extraction.
@@ -125,26 +107,29 @@ raise are not judged.
 
 ## Open items
 
-- Global routing ends 151 (base) and 112 (narrow) tracks over before
-  detailed routing in release 1.0.1, against none; detailed routing clears
-  every one. Most of it lies in the north strip above the vertical channel
-  (base) and in the upper channel 100 to 150 um from the west edge
-  (narrow), and it moves a great deal with small changes in the repairs
-  (126 and 1,223 at release 1.0, 88 and 89 in run 39). Three different
+- Global routing ends 320 (base) and 184 (narrow) tracks over before
+  detailed routing in release 1.0.2, against none; detailed routing clears
+  every one. The spaced clock trunk took tracks on M6 and M7 (154 in the
+  base without it). At release 1.0.1 most of it lay in the north strip
+  above the vertical channel (base) and in the upper channel 100 to 150 um
+  from the west edge (narrow); where it lies at 1.0.2 was not analysed. It
+  moves a great deal with small changes in the repairs (151 and 112 at
+  release 1.0.1, 126 and 1,223 at 1.0, 88 and 89 in run 39). Three different
   attempts and a trial missed it (`runs/efb_top_overflow.rst`), and it
   stays in `signoff/pending` as `own:route_overflow`. For that reason
   `signoff run --release` was not run at any level.
-- The placed count is nearly twice the estimate of 130,000 cells: 247,593
-  in the base, with 58,515 hold buffers, whose causes are counted in the
+- The placed count is nearly twice the estimate of 130,000 cells: 243,599
+  in the base, with 54,379 hold buffers, whose causes are counted in the
   specification's Sizes section: the SRAMs' 50 ps hold time against the
   macro clocks, the quad inputs' minimum delay of 0, scan links cut after
   global placement, and the resolve's read-back registers clocked after
   the slices. Hanging the SRAMs one tree level higher did not reduce the
   bank inputs' hold buffers, because at the fast corner, where hold is
   judged, the SRAM clock hardly moved (`runs/efb_clock_sinks.rst`).
-- The skew bound holds with 1.7 ps to spare at the base's fast corner
-  (98.3 ps in OpenSTA), where the slices' own trees already spread their
-  registers over 66 ps at the slow corner.
+- The skew bound holds with 7.3 ps to spare at the base's fast corner
+  (92.7 ps in OpenSTA), where the slices' own trees already spread their
+  registers over 66 ps at the slow corner. It has moved by up to 20 ps
+  between layouts that differ in small ways (`runs/ahb_fabric_reset.rst`).
 - In shift mode the flat check in OpenSTA times only the registers that no
   clock gate drives (9,574 of 43,174 sinks): a gate whose test enable is
   held at 1 passes no rising edge in OpenSTA. Sign-off's shift timing
@@ -172,8 +157,8 @@ extraction), the final netlist, one SPEF a corner and the constraints of
 both modes, in one folder each with a `MANIFEST.txt` that lists every file
 with its run, commit and SHA-256. None of these files is committed. They
 are built by `make -f flow/efb_top/top.mk handoff` after `make signoff`,
-into `build/handoff/`. Release 1.0.1's set was built that way from the
-signed-off run at commit 91908f7, and its abstract checks passed every
+into `build/handoff/`. Release 1.0.2's set was built that way from the
+signed-off run at commit b9cf52d, and its abstract checks passed every
 part at every level (`runs/abstract_check.rst`). What the owner needs is
 in [doc/integration.rst](doc/integration.rst).
 
@@ -182,7 +167,7 @@ in [doc/integration.rst](doc/integration.rst).
 | Command | What it does |
 |---|---|
 | `make ci` | What CI runs (through `.ci/run`), in three lanes side by side on 14 cores, each step's log in `build/ci/`: the lock check and the sign-off command's design and bench checks at every level, with coverage and mutants at the top, the reference model's tests, the slice through global placement with its floorplan, constraint and equivalence checks, the early sign-off of the resolve and the top, the top's floorplans of both revisions with their floorplan, pin-move and bump checks, and the bad cases of the bank-schedule check, the cell count, the pin tables and the IR budget. 555 s on an idle machine, about 13 minutes under load |
-| `make signoff` | Every level from the committed files to GDS, the whole sign-off of each level and revision (`--record`), and our own checks: floorplan targets, flat timing and clock over every sink, scan shift, four-state reset, cell classes and SLVT share, pins and bumps, the partitions' view extraction against their sign-off runs', and the IR budget over the levels. It runs with four jobs at pinned thread counts on 15 cores. At 91908f7 (release 1.0.1): both partitions' layouts (8 and 6 threads, 2 minutes), sign-off's extraction of each (`--only parasitics`, 4 cores, 2 to 4 minutes) and their OpenSTA views (three sessions each, up to 4 minutes), their whole sign-off (4 and 3 cores, 13 and 11 minutes) beside both tops' layouts (4 threads each, 5 minutes) and the own checks, then both tops' sign-off (7 cores each, 62 and 65 minutes, most of it in the DRC deck), then the flat check in OpenSTA on the tops' sign-off extraction (three sessions at a time, 8 minutes a revision): 1 h 35 min in all (release 1.0: 3 h 8 min) |
+| `make signoff` | Every level from the committed files to GDS, the whole sign-off of each level and revision (`--record`), and our own checks: floorplan targets, flat timing and clock over every sink, scan shift, four-state reset, cell classes and SLVT share, pins and bumps, the partitions' view extraction against their sign-off runs', and the IR budget over the levels. It runs with four jobs at pinned thread counts on 15 cores. At b9cf52d (release 1.0.2): both partitions' layouts (8 and 6 threads, 2 minutes), sign-off's extraction of each (`--only parasitics`, 4 cores, 2 to 4 minutes) and their OpenSTA views (three sessions each), their whole sign-off (4 and 3 cores, 19 and 13 minutes) beside both tops' layouts (4 threads each, about 8 minutes after the views) and the own checks, then both tops' sign-off (7 cores each, 78 and 80 minutes, most of it in the DRC deck), then the flat check in OpenSTA on the tops' sign-off extraction (three sessions at a time, 7 to 9 minutes a revision): 1 h 41 min in all (release 1.0.1: 1 h 35 min; 1.0: 3 h 8 min) |
 | `make bench` | Every testbench run in Verilator, as the sign-off command runs it |
 | `make sim` | Every testbench run in the simulator |
 | `make model` | The protocol models (needs the Debian package `rumur`; outside CI) |
