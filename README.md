@@ -35,7 +35,8 @@ What changed since release 1.0.1 (commit 91908f7), and why
   sweeps the case over four clock ratios and 30 phases each; it failed 65
   cases on the old RTL and passes on the new. The specification's rules,
   RTL freeze table and AHB latencies and the constraints notes say what the
-  crossing does now.
+  crossing does now. Every level was laid out again from the RTL, so no ECO
+  or metal patch was made and none stays in the tree.
 - **The top's clock trunk keeps twice the spacing on M6 and M7.** With the
   mend laid out, the base's flat skew at the fast corner was 100.2 ps, and a
   trial showed a trunk hop whose coupling to signal wires sign-off's
