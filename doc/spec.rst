@@ -436,11 +436,12 @@ the grant are there; a credit pulse is captured one edge later and used for a
 send in the next cycle; ``tile_start`` follows the last ``drained`` by two
 edges; the ports reopen and ``STATUS.READY`` is set two edges after
 ``tile_pass_done``; ``rast_valid`` rises two edges after ``tile_done``.
-An AHB access takes 5 wait states at the rated clocks, and 7 when its
-address phase falls in the last cycle of the access before it. The first
-access after a fabric reset that cut a request also waits for that
-request's handshake, which took at most 9 wait states over the bench's phase
-sweep at the rated clocks. An ERROR response takes 2 cycles.
+An AHB access takes 5 wait states at the rated clocks, 6 when exactly one
+idle cycle separates it from the access before it, and 7 when its address
+phase falls in the last cycle of the access before it. The first access
+after a fabric reset that cut a request also waits for that request's
+handshake, up to 10 wait states at the rated clocks. An ERROR response
+takes 2 cycles.
 
 Throughput
 ----------
@@ -517,18 +518,11 @@ Changes after the freeze:
        the flag was set and the checks ran before the real reset had
        acted, on random state.
    * - ``efb_ahb_slave``, ``efb_regfile``, new ``efb_sync_clear``
-     - The request is held until its acknowledge, through a fabric reset
-       too, and the next rises only with the request and the synchronized
-       acknowledge low; the settle count after a fabric reset is gone. The
-       core reset clears the request synchronizer, the acknowledge and the
-       slave's ``u_core_sync`` at once, and ``u_core_sync`` clears the
-       request.
+     - The register crossing is a four-phase handshake that neither reset
+       breaks on one side only (Top, the register crossing's rules above).
      - A read in the first cycle after a fabric reset that cut a write
-       could take the cut write's acknowledge, still crossing, as its own
-       and complete with OKAY and the written register's old value: 0, 30,
-       5 and 30 of 30 phases failed in the bench's ``fabric_reset`` run at
-       core and fabric periods of 0.909/2.0, 0.909/1.2, 1.1/2.0 and
-       1.5/2.0 ns. With the mend none fails.
+       could take that write's acknowledge as its own and return another
+       register's value with OKAY.
 
 Sizes
 -----
@@ -576,9 +570,7 @@ The requirements estimate about 130,000 cells as placed, which is close to
 the sum of the planned synthesized sizes above (131,000) and leaves nothing
 for layout. The figures here are counted by ``make signoff`` at commit
 b9cf52d (release 1.0.2), from the final databases that it built and signed
-off. The partitions' counts equal those of releases 1.0 and 1.0.1; the tops
-are new layouts, with the register crossing's mend and the spaced clock
-trunk.
+off. The partitions' counts equal those of releases 1.0 and 1.0.1.
 
 The placed count is far above the estimate. The block as built holds
 243,599 cells placed and routed without taps and fill in the base revision

@@ -62,7 +62,10 @@ returned 43f10d28, not 45464231``), and every one of the 65 wrong cases
 read CLEAR_COLOR's old value. With the mend the twelve runs take 3.4 s in
 all, the ``fabric_reset`` run 1.0 s of it. The first read after a reset
 that cut a request took at most 9 wait states at the rated clocks over the
-sweep, against 5 for an isolated access.
+sweep, against 5 for an isolated access. The sweep's largest figure is not the
+bound: counted edge by edge, such a read takes up to 10 wait states at the
+rated clocks, and an access after exactly one idle cycle takes 6 (the
+specification, Top, latencies).
 
 The mend
 --------

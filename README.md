@@ -23,29 +23,19 @@ b9cf52d change records, documents and the figures in the pending list's
 reason, and no design, constraint, flow or check script. Every figure below
 is from that run unless a row names another.
 
-What changed since release 1.0.1 (commit 91908f7), and why
-([runs/ahb_fabric_reset.rst](runs/ahb_fabric_reset.rst)):
+What changed since release 1.0.1 (commit 91908f7), each with its reason
+(the runs are recorded in [runs/ahb_fabric_reset.rst](runs/ahb_fabric_reset.rst)):
 
-- **The AHB-Lite crossing.** A read in the first cycle after a fabric reset
-  that cut a register write could take the cut write's acknowledge, still
-  crossing, as its own and return another register's old value with OKAY,
-  at clock ratios other than the rated one. The request is now held until
-  its own acknowledge, through a fabric reset too, and the core reset clears
-  both ends of the handshake at once. The testbench's `fabric_reset` run
-  sweeps the case over four clock ratios and 30 phases each; it failed 65
-  cases on the old RTL and passes on the new. The specification's rules,
-  RTL freeze table and AHB latencies and the constraints notes say what the
-  crossing does now. Every level was laid out again from the RTL, so no ECO
-  or metal patch was made and none stays in the tree.
-- **The top's clock trunk keeps twice the spacing on M6 and M7.** With the
-  mend laid out, the base's flat skew at the fast corner was 100.2 ps, and a
-  trial showed a trunk hop whose coupling to signal wires sign-off's
-  extraction read 12 ps slower than the flow's balance saw. The spaced trunk
-  holds the skew bound at every corner in both revisions with at least
-  7.3 ps to spare. It costs global-route tracks: the overflow before
-  detailed routing rose to 320 (base) and 184 (narrow).
-- **Documents.** Nine statements in the specification, the interface, the
-  models notes and the constraints notes now say what the block does.
+- The AHB-Lite register crossing is a four-phase handshake that neither
+  reset breaks on one side only, because a read in the first cycle after a
+  fabric reset that cut a write could take that write's acknowledge as its
+  own and return another register's value with OKAY. Every level was laid
+  out again from the RTL; no ECO or metal patch carries the change.
+- The top's clock trunk keeps twice the spacing on M6 and M7, because
+  without it the base's flat skew at the fast corner was over its 100 ps
+  bound.
+- Statements in the specification, the interface, the models notes and the
+  constraints notes that did not say what the block does were corrected.
 
 Global routing still ends with tracks over before detailed routing, which
 clears them, against a target of none. It stays in `signoff/pending`, so
@@ -76,7 +66,7 @@ at every corner.
 | Utilization | slice 53%, resolve 52% at the floorplan | 53.0%, 52.0% at the floorplan; 57.1% and 58.8% routed | `check-floorplan-*` in `make signoff` |
 | Plain top channels | at most 12 um | 11.88 um and 11.96 um | `check-top-floorplan-VARIANT` in `make signoff` |
 | SLVT | at most 35% of cells | slice 7.3%, resolve 5.3%, top 6.6% (base) and 6.3% (narrow), in the final databases | `make cell-classes` in `make signoff` |
-| Insertion delay, skew | at most 595 ps and 100 ps over every sink of `core_clk` | met: flat in OpenSTA on sign-off's extraction, the flops and the 34 SRAM clock pins together (43,174 sinks), 574.8, 453.4 and 394.0 ps with 83.2, 84.6 and 92.7 ps of skew at the slow, typical and fast corners (base); 578.0, 456.0 and 390.5 ps with 91.0, 87.6 and 89.8 ps (narrow); the SRAM pins alone reach 569.3 ps (base) and 572.5 ps (narrow) | `top-flat-VARIANT` in `make signoff` at b9cf52d; a27dc77, before the spaced trunk, had 100.2 ps at the base's fast corner (`runs/ahb_fabric_reset.rst`) |
+| Insertion delay, skew | at most 595 ps and 100 ps over every sink of `core_clk` | met: flat in OpenSTA on sign-off's extraction, the flops and the 34 SRAM clock pins together (43,174 sinks), 574.8, 453.4 and 394.0 ps with 83.2, 84.6 and 92.7 ps of skew at the slow, typical and fast corners (base); 578.0, 456.0 and 390.5 ps with 91.0, 87.6 and 89.8 ps (narrow); the SRAM pins alone reach 569.3 ps (base) and 572.5 ps (narrow) | `top-flat-VARIANT` in `make signoff` at b9cf52d |
 | Static IR drop | top 2.0%, partitions 1.0%, 3% in all | slice 0.51%, resolve 0.39%; top 1.73% (VDD) and 1.32% (VSS) in both revisions, each bump fed over its pad; partition plus top at most 2.24% | sign-off and `signoff-ir-share` in `make signoff` |
 | Global routing | no overflow before detailed routing | **not met**: 320 tracks (base) and 184 (narrow) over, cleared by detailed routing; slice 46, resolve 15, cleared | `make signoff` at b9cf52d; pending in `signoff/pending` |
 | Pins between revisions | no north, west or south pin moved | 0 moved | `top-pins-check` in CI and in `make signoff` |
