@@ -13,7 +13,7 @@ include $(ROOT)/model/protocol/model.mk
 LEVEL_CONFIGS = efb_top efb_slice efb_resolve
 SIGNOFF_OUT = $(BUILD)/signoff
 
-.PHONY: pin-tables test-pin-table signoff-ir-share test-ir-share help ci lock function-efb_top function-efb_slice function-efb_resolve \
+.PHONY: congestion test-congestion-map pin-tables test-pin-table signoff-ir-share test-ir-share help ci lock function-efb_top function-efb_slice function-efb_resolve \
         model-test early-efb_resolve-synth early-efb_top-synth tools-check-all \
         signoff signoff-efb_slice signoff-efb_resolve signoff-efb_top-base signoff-efb_top-narrow \
         signoff-checks reset-check
@@ -31,7 +31,7 @@ help:
 # Every step runs; the target fails if any of them failed.
 CI_STEPS = lock function-efb_top function-efb_slice function-efb_resolve model-test \
            ci-place test-check-floorplan test-check-flat reset-check early-efb_resolve-synth early-efb_top-synth \
-           top-floorplan-check bench-fault test-cell-classes test-pin-table test-ir-share
+           top-floorplan-check bench-fault test-cell-classes test-pin-table test-ir-share test-congestion-map
 
 # Three lanes run side by side on 14 cores, each lane on cores of its own. A
 # lane runs its steps in order, each with as many threads as the lane has
@@ -123,6 +123,29 @@ test-pin-table:
 	    echo "$$(basename $$case): passed, but must fail"; exit 1; \
 	  fi; \
 	  echo "$$(basename $$case): $$(tail -n 1 $(BUILD)/pin_table_case.log)"; \
+	done
+
+# GLOBAL-ROUTE OVERFLOW
+# Each level's overflow from the congestion report of its last global route,
+# the one whose routes detailed routing starts from, and a map of each top
+# revision (doc/images). The committed good case must read as 8 tracks, and
+# every bad case must fail.
+congestion:
+	for level in efb_slice efb_resolve; do \
+	  python3 $(ROOT)/scripts/congestion_map.py $(BUILD)/$$level/reports/congestion_post_recover_power.rpt \
+	    > $(BUILD)/$$level/reports/congestion_summary.txt || exit 1; \
+	  cat $(BUILD)/$$level/reports/congestion_summary.txt; \
+	done
+	$(MAKE) -f $(ROOT)/flow/efb_top/top.mk top-congestion-base top-congestion-narrow
+
+CONGESTION_CASES = $(ROOT)/tests/cases/congestion_map
+test-congestion-map:
+	python3 $(ROOT)/scripts/congestion_map.py $(CONGESTION_CASES)/good.rpt | grep -q '^overflow: 8 tracks on 3 gcell edges'
+	for case in unread_line no_box no_track_over foreign_line box_first missing; do \
+	  if python3 $(ROOT)/scripts/congestion_map.py $(CONGESTION_CASES)/$$case.rpt > /dev/null 2> $(BUILD)/congestion_case.log; then \
+	    echo "$$case: passed, but must fail"; exit 1; \
+	  fi; \
+	  echo "$$case: $$(tail -n 1 $(BUILD)/congestion_case.log)"; \
 	done
 
 # REFERENCE MODEL
@@ -223,3 +246,4 @@ signoff-checks: layout-efb_top-base layout-efb_top-narrow
 	$(MAKE) -f $(ROOT)/tests/scan/scan.mk scan-shift scan-shift-fault
 	$(MAKE) -f $(ROOT)/tests/xcheck/xcheck.mk xcheck-top-base xcheck-top-narrow xcheck-netlist-fault
 	$(MAKE) cell-classes
+	$(MAKE) congestion

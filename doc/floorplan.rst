@@ -525,11 +525,12 @@ inverter at the far end of its wire, in the channel, where the repairs
 added buffers around it: 4,152 of the channel's 7,812 cells in
 ``top_base_final_35``. ``datapath_registers.tcl`` now fixes each of these
 2,388 inverters beside its register as an INVx8, and the channel holds
-5,196 cells. The overflow before detailed routing is 88 tracks in the base
-and 89 in the narrow revision (``top_*_final_39``), at the channel's west
-end and in the north strip beside the vertical channel between the
-northern slices (``runs/efb_top_overflow.rst`` has the runs). Detailed
-routing clears it.
+5,196 cells. The overflow before detailed routing is 149 tracks in the base
+and 114 in the narrow revision (release 1.0.2), most of it in the north
+strip's lowest rows beside the vertical channel between the northern
+slices, and the rest in the upper channel above the resolve engine's west
+part (``runs/efb_top_overflow.rst`` has the runs and the maps). Detailed routing
+clears it.
 
 Routing. The top routes with no detailed-route violation in both
 revisions since ``top_*_final_16``. A timing ECO on the routed database

@@ -440,7 +440,7 @@ these apply to both.
 - The quad inputs and the banks' inputs carry most of the 54,379 hold
   buffers of the block. A quad input that changes before the block's mean
   clock arrival breaks hold.
-- Global routing ends 320 (base) and 184 (narrow) tracks over before
+- Global routing ends 149 (base) and 114 (narrow) tracks over before
   detailed routing. Detailed routing clears it with no violation.
 - Power and drop rest on one workload at the typical corner. Current
   density and dynamic drop were not checked.

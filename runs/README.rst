@@ -5,7 +5,12 @@ Runs
 setup and over both corners for hold, in ps. At ``3_place`` the clocks are
 ideal and hold is only indicative; from ``4_cts`` on the tree is propagated.
 ``overflow`` is the placer's final overflow at ``3_place`` and the global
-router's overflowing tracks at ``5_1_grt``. ``area_um2`` counts cells and
+router's overflowing tracks at ``5_1_grt``: for ``top_*_trunk_03`` and
+``top_*_release_102`` the total of the congestion report of the last global
+route (``make congestion``), whose routes detailed routing starts from. The
+count of the router's last congestion iteration, which can be twice that,
+was first written for the trunk trials and was taken out where the report
+was not kept. ``area_um2`` counts cells and
 macros without taps, ``cells`` the placed cells without taps and macros.
 Empty fields were not measured in that run. Each run that decided something
 has a record named in the last column.

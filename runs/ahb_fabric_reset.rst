@@ -130,7 +130,7 @@ corners, in OpenSTA on sign-off's extraction of each top (``signoff run
      - 84.2, 79.2, **100.2**
      - 84.0, 85.2, 96.9
      - 583.6 / 582.1
-     - 154 / not kept
+     - not kept
    * - ``top_*_trunk_01``
      - every top clock gate at x3 in SLVT
      - 84.5, 75.8, 96.4
@@ -142,13 +142,13 @@ corners, in OpenSTA on sign-off's extraction of each top (``signoff run
      - 87.9, 84.7, 99.4
      - **103.5**, 82.7, 93.3
      - 578.0 / 572.4
-     - 264 / 165
+     - not kept
    * - ``top_*_trunk_03``
      - trunk at twice the spacing
      - 83.2, 84.6, 92.7
      - 91.0, 87.6, 89.8
      - 574.8 / 578.0
-     - 320 / 184
+     - 149 / 114
 
 - In ``_01`` the narrow's trunk hop to the south-eastern slice read 12 ps
   slower in sign-off's extraction than before: 17.9 fF of its 41.6 fF was
@@ -159,10 +159,17 @@ corners, in OpenSTA on sign-off's extraction of each top (``signoff run
   balance's dead band of 12 ps, and were the earliest sinks at the slow
   corner.
 - ``_03`` keeps the spacing alone (commit b9cf52d), and holds the bound at
-  every corner in both revisions with at least 7.3 ps to spare. The spaced
-  trunk takes M6 and M7 tracks from the signals: global routing overflows
-  more before detailed routing, which ends with no violation. The pending
-  row gives the figures.
+  every corner in both revisions with at least 7.3 ps to spare. Its
+  global routes end 149 and 114 tracks over, within 2 tracks of release
+  1.0.1's 151 and 112 without the spacing, and detailed routing ends with
+  no violation.
+
+The overflow column is the total of the congestion report of the last
+global route (``make congestion``). This record first gave 154, 264 / 165
+and 320 / 184 here, the router's count at its last congestion iteration,
+which is not the route that detailed routing starts from; the reports of
+a27dc77 and ``_02`` were not kept, so their overflow is not known, and no
+figure shows that the spaced trunk added overflow.
 
 No ECO or metal change was made on a routed database for this change, so
 no such script or patch stays in the tree. Release 1.0.2 rebuilt every level

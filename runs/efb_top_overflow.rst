@@ -118,9 +118,38 @@ and 150 um and 34 in the north strip. Detailed routing cleared both. The
 item stays pending with these figures.
 
 Release 1.0.2 (``make signoff`` at commit b9cf52d, ``runs/make_signoff.rst``)
-ended global routing 320 tracks over in the base and 184 in the narrow
-revision. Its clock trunk keeps twice the spacing on M6 and M7, which takes
-tracks from the signals on those layers: at a27dc77, without the spacing,
-the base ended 154 over (``runs/ahb_fabric_reset.rst``). Detailed routing
-cleared both. Where the overflow lies was not analysed for this release.
-The item stays pending with these figures.
+ended global routing 149 tracks over in the base and 114 in the narrow
+revision, read by ``make congestion`` from the congestion report of the
+last global route (``congestion_final.rpt``) in that run's build; the
+partitions ended 43 (slice) and 9 (resolve). Detailed routing cleared all
+of it. The figures first written for this release, 320 and 184, were the
+router's count at its last congestion iteration, not the final route's.
+
+.. image:: ../doc/images/efb_top_congestion_base.png
+   :width: 420
+
+The map of the base (``doc/images/efb_top_congestion_base.png``, the
+narrow's beside it): the partitions in grey and each gcell edge over its
+adjusted capacity in red, darker for more tracks over. The northern slices'
+top edges are at y = 420.7 um, and the vertical channel between them runs
+from x = 192.1 to 204.0 um.
+
+==================================================  ====  ======
+Where                                               Base  Narrow
+==================================================  ====  ======
+North strip, all                                    127   75
+of it: lowest 25 um, within 40 um of the channel    103   69
+Upper channel above the resolve, x = 126 to 158 um  22    39
+==================================================  ====  ======
+
+In the base's tightest window (x = 175 to 240 um, y = 418 to 447 um, in the
+final database) stand 5,020 cells, 2,637 of them buffers (1,031 named by
+the slew and load repair, 909 by setup repair and 612 by hold repair),
+829 inverters, 726 scan flops and 681 AO32 gates. Of the base's 149
+tracks, 138 are horizontal and 11 vertical.
+
+The base's incremental route after the repairs ended 83 tracks over
+(``congestion_post_recover_power.rpt``, read by the same script), and
+the full route that ``global_route_post.tcl`` runs after it ended 149; in
+the narrow revision the full route took 353 down to 114. The flow keeps the
+full route in both. The item stays pending with these figures.

@@ -121,9 +121,9 @@ top_base_release_101,efb_top,6_final,16.2,0,10.0,151,,7430.1,54576,make_signoff.
 top_narrow_release_101,efb_top,6_final,20.4,0,7.9,112,,7343.6,53750,make_signoff.rst
 top_base_trunk_01,efb_top,6_final,12.1,0,7.1,,,,,ahb_fabric_reset.rst
 top_narrow_trunk_01,efb_top,6_final,4.7,0,7.5,,,,,ahb_fabric_reset.rst
-top_base_trunk_02,efb_top,6_final,14.0,0,7.2,264,,,,ahb_fabric_reset.rst
-top_narrow_trunk_02,efb_top,6_final,29.9,0,7.5,165,,,,ahb_fabric_reset.rst
-top_base_trunk_03,efb_top,6_final,19.0,0,7.5,320,,,,ahb_fabric_reset.rst
-top_narrow_trunk_03,efb_top,6_final,18.9,0,7.5,184,,,,ahb_fabric_reset.rst
-top_base_release_102,efb_top,6_final,19.0,0,9.3,320,,7155.1,50582,make_signoff.rst
-top_narrow_release_102,efb_top,6_final,18.9,0,10.0,184,,7405.5,54290,make_signoff.rst
+top_base_trunk_02,efb_top,6_final,14.0,0,7.2,,,,,ahb_fabric_reset.rst
+top_narrow_trunk_02,efb_top,6_final,29.9,0,7.5,,,,,ahb_fabric_reset.rst
+top_base_trunk_03,efb_top,6_final,19.0,0,7.5,149,,,,ahb_fabric_reset.rst
+top_narrow_trunk_03,efb_top,6_final,18.9,0,7.5,114,,,,ahb_fabric_reset.rst
+top_base_release_102,efb_top,6_final,19.0,0,9.3,149,,7155.1,50582,make_signoff.rst
+top_narrow_release_102,efb_top,6_final,18.9,0,10.0,114,,7405.5,54290,make_signoff.rst

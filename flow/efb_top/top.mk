@@ -10,7 +10,7 @@ VT_TAGS = $(patsubst %VT,%,$(VT_LIST))
         $(addprefix top-place-,$(TOP_VARIANTS)) $(addprefix top-cts-,$(TOP_VARIANTS)) \
         $(addprefix top-route-,$(TOP_VARIANTS)) $(addprefix top-eco-,$(TOP_VARIANTS)) $(addprefix top-final-,$(TOP_VARIANTS)) \
         $(addprefix top-gds-,$(TOP_VARIANTS)) $(addprefix top-flat-,$(TOP_VARIANTS)) test-check-flat top-bumps top-bumps-check \
-        top-pins-check top-image
+        top-pins-check top-image top-congestion-base top-congestion-narrow
 
 # SYNTHESIS
 # The partitions stay black boxes, and their views come from their own layouts.
@@ -260,6 +260,14 @@ top-pins-check:
 	  $(call top_results,base)/2_floorplan.def $(call top_results,narrow)/2_floorplan.def
 
 top-image: $(ROOT)/doc/images/efb_top_routed.png
+
+# The global-route overflow of a revision and its map, from the congestion
+# report of the last global route (global_route_post.tcl).
+top-congestion-base top-congestion-narrow: top-congestion-%:
+	python3 $(ROOT)/scripts/congestion_map.py $(TOP_BUILD)/$*/reports/congestion_final.rpt \
+	  --def $(call top_results,$*)/final.def --lef $(VIEWS_DIR)/efb_slice.lef --lef $(VIEWS_DIR)/efb_resolve.lef \
+	  --png $(ROOT)/doc/images/efb_top_congestion_$*.png > $(TOP_BUILD)/$*/reports/congestion_summary.txt
+	cat $(TOP_BUILD)/$*/reports/congestion_summary.txt
 
 $(ROOT)/doc/images/efb_top_routed.png: $(call top_results,base)/final.def
 	mkdir -p $(dir $@)

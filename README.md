@@ -20,7 +20,9 @@ efb_top-narrow`, and every own check passed, in 1 h 41 min on 2026-12-23
 manifests and the abstract checks were built from the same run
 ([runs/abstract_check.rst](runs/abstract_check.rst)). The commits after
 b9cf52d change records, documents and the figures in the pending list's
-reason, and no design, constraint, flow or check script. Every figure below
+reason, and add a report of the global-route overflow and its map (`make
+congestion`), which reads the build; they change no design, constraint,
+flow or check script. Every figure below
 is from that run unless a row names another.
 
 What changed since release 1.0.1 (commit 91908f7), each with its reason
@@ -68,7 +70,7 @@ at every corner.
 | SLVT | at most 35% of cells | slice 7.3%, resolve 5.3%, top 6.6% (base) and 6.3% (narrow), in the final databases | `make cell-classes` in `make signoff` |
 | Insertion delay, skew | at most 595 ps and 100 ps over every sink of `core_clk` | met: flat in OpenSTA on sign-off's extraction, the flops and the 34 SRAM clock pins together (43,174 sinks), 574.8, 453.4 and 394.0 ps with 83.2, 84.6 and 92.7 ps of skew at the slow, typical and fast corners (base); 578.0, 456.0 and 390.5 ps with 91.0, 87.6 and 89.8 ps (narrow); the SRAM pins alone reach 569.3 ps (base) and 572.5 ps (narrow) | `top-flat-VARIANT` in `make signoff` at b9cf52d |
 | Static IR drop | top 2.0%, partitions 1.0%, 3% in all | slice 0.51%, resolve 0.39%; top 1.73% (VDD) and 1.32% (VSS) in both revisions, each bump fed over its pad; partition plus top at most 2.24% | sign-off and `signoff-ir-share` in `make signoff` |
-| Global routing | no overflow before detailed routing | **not met**: 320 tracks (base) and 184 (narrow) over, cleared by detailed routing; slice 46, resolve 15, cleared | `make signoff` at b9cf52d; pending in `signoff/pending` |
+| Global routing | no overflow before detailed routing | **not met**: 149 tracks (base) and 114 (narrow) over, most in the north strip's lowest rows beside the vertical channel, cleared by detailed routing; slice 43, resolve 9, cleared | `make congestion` on the build of `make signoff` at b9cf52d, maps in `doc/images/efb_top_congestion_*.png`; pending in `signoff/pending` |
 | Pins between revisions | no north, west or south pin moved | 0 moved | `top-pins-check` in CI and in `make signoff` |
 | Abstracts | LEF, Liberty, trial integration and revisions checked at every level, 1 ps tolerance | all four parts pass at `efb_slice`, `efb_resolve`, `efb_top-base` and `efb_top-narrow`; largest Liberty difference 0.001 ps | `abstract-check-*` on the hand-off of `make signoff` at b9cf52d (`runs/abstract_check.rst`) |
 | Cells | about 130,000 placed | **above the estimate**: 243,599 placed and routed without taps and fill in the base block (slice 43,838 x4, resolve 17,660, top 50,587), 247,307 with the narrow top (54,295), on 153,976 synthesized. Layout adds 92,363, of which hold repair 54,379 (bank inputs 17,940, quad inputs 12,485, scan links 12,940), setup repair 23,045, slew and load repair 5,335, port buffers 7,178, clock tree 2,386 | `make cell-classes` in `make signoff`; the Sizes section of the specification has the tables and causes |
@@ -81,31 +83,33 @@ at every corner.
 
 | Level | Stage | WNS (ps) | TNS (ns) | Hold (ps) | GRT overflow | DRC | Area (um2) | Utilization | Latency, skew | IR drop | Verdict |
 |---|---|---|---|---|---|---|---|---|---|---|---|
-| `efb_slice` | GDS | +15.8 | 0 | +7.1 | 46 tracks, cleared | 0 | 17,582 | 57.1% | 272 ps, 66 ps | 0.51% | PASS |
-| `efb_resolve` | GDS | +19.9 | 0 | +6.0 | 15 tracks, cleared | 0 | 5,764 | 58.8% | 209 ps, 23 ps | 0.39% | PASS |
-| `efb_top` base | GDS | +19.0 | 0 | +9.3 | 320 tracks, cleared | 0 (deck) | 7,155 in cells, die 204,597 | 72.2% | 574.8 ps, 83.2 ps flat, every sink (92.7 ps at the fast corner) | 1.73% | PASS |
-| `efb_top` narrow | GDS | +18.9 | 0 | +10.0 | 184 tracks, cleared | 0 (deck) | 7,405 in cells, die 192,321 | 77.0% | 578.0 ps, 91.0 ps flat, every sink (89.8 ps at the fast corner) | 1.73% | PASS |
+| `efb_slice` | GDS | +15.8 | 0 | +7.1 | 43 tracks, cleared | 0 | 17,582 | 57.1% | 272 ps, 66 ps | 0.51% | PASS |
+| `efb_resolve` | GDS | +19.9 | 0 | +6.0 | 9 tracks, cleared | 0 | 5,764 | 58.8% | 209 ps, 23 ps | 0.39% | PASS |
+| `efb_top` base | GDS | +19.0 | 0 | +9.3 | 149 tracks, cleared | 0 (deck) | 7,155 in cells, die 204,597 | 72.2% | 574.8 ps, 83.2 ps flat, every sink (92.7 ps at the fast corner) | 1.73% | PASS |
+| `efb_top` narrow | GDS | +18.9 | 0 | +10.0 | 114 tracks, cleared | 0 (deck) | 7,405 in cells, die 192,321 | 77.0% | 578.0 ps, 91.0 ps flat, every sink (89.8 ps at the fast corner) | 1.73% | PASS |
 
 All rows are from `make signoff` at commit b9cf52d; the partitions'
 layouts equal release 1.0.1's. Area counts cells and
 SRAMs without taps. Latency and skew of a partition are its own tree at
 sign-off (its registers only); the top's are flat across the hierarchy
 over every sink, at the slow corner, in OpenSTA on sign-off's extraction.
-The overflow is the global router's before detailed routing. The DRC deck
+The overflow is the total of the congestion report of each level's last
+global route, whose routes detailed routing starts from (`make
+congestion`). The DRC deck
 ran on a sample of windows (422 of 2,107 in the base, 392 of 1,960 in the
 narrow revision), and the stock markers that the kit's own blocks also
 raise are not judged.
 
 ## Open items
 
-- Global routing ends 320 (base) and 184 (narrow) tracks over before
+- Global routing ends 149 (base) and 114 (narrow) tracks over before
   detailed routing in release 1.0.2, against none; detailed routing clears
-  every one. The spaced clock trunk took tracks on M6 and M7 (154 in the
-  base without it). At release 1.0.1 most of it lay in the north strip
-  above the vertical channel (base) and in the upper channel 100 to 150 um
-  from the west edge (narrow); where it lies at 1.0.2 was not analysed. It
-  moves a great deal with small changes in the repairs (151 and 112 at
-  release 1.0.1, 126 and 1,223 at 1.0, 88 and 89 in run 39). Three different
+  every one. Most of it lies in the north strip (127 of 149 in the base,
+  75 of 114 in the narrow revision), 103 and 69 of it in the strip's lowest
+  25 um within 40 um of the vertical channel between the northern slices;
+  the rest lies in the upper channel above the resolve engine, 126 to
+  158 um from the west edge (22 and 39;
+  `doc/images/efb_top_congestion_base.png` and `_narrow.png`). Three different
   attempts and a trial missed it (`runs/efb_top_overflow.rst`), and it
   stays in `signoff/pending` as `own:route_overflow`. For that reason
   `signoff run --release` was not run at any level.
