@@ -47,9 +47,18 @@ Every part passed at every level, with the tolerance at 1 ps:
      - +34.60 / +68.94, +134.30 / +44.10, +180.25 / +30.34
      - 9 of 9
 
-The partitions' figures equal release 1.0.1's, as their layouts do. The
-check of the check (``test-abstract-check``) was not run again: no check
-script changed since release 1.0.1, where it failed all 16 bad cases.
+The partitions' figures equal release 1.0.1's, as their layouts do.
+``make -f flow/efb_top/top.mk test-abstract-check`` ran afterwards on this
+release's hand-off and build (commit 82321c6, whose check scripts equal
+b9cf52d's). The unspoiled views passed every part (the slice's LEF 25 of
+25 rules, Liberty within 1.0 ps, the trial at the slow corner with 1013 of
+1013 ports timed, the revisions 9 of 9 rules), and each of the 16 spoiled
+copies failed its part, for example::
+
+   lef_pin_missing.sed: FAIL pins: 1017 in the LEF, 1018 in the DEF, not in the LEF: rb_start
+   lib_arc_shifted.py: FAIL slow: quad_credit late +5.00 ps (pessimistic), 3 of its points beyond the tolerance
+   revisions_west_layer.py: FAIL west: 179 pins, 1 moved or on another layer: ahb_haddr[0] west M4 ... in the base, west M6 ... in the narrow revision
+   trial_pin_missing.py: FAIL slow: unlinked pins 2
 
 Release 1.0.1
 -------------

@@ -161,7 +161,7 @@ in [doc/integration.rst](doc/integration.rst).
 
 | Command | What it does |
 |---|---|
-| `make ci` | What CI runs (through `.ci/run`), in three lanes side by side on 14 cores, each step's log in `build/ci/`: the lock check and the sign-off command's design and bench checks at every level, with coverage and mutants at the top, the reference model's tests, the slice through global placement with its floorplan, constraint and equivalence checks, the early sign-off of the resolve and the top, the top's floorplans of both revisions with their floorplan, pin-move and bump checks, and the bad cases of the bank-schedule check, the cell count, the pin tables and the IR budget. 555 s on an idle machine, about 13 minutes under load |
+| `make ci` | What CI runs (through `.ci/run`), in three lanes side by side on 14 cores, each step's log in `build/ci/`: the lock check and the sign-off command's design and bench checks at every level, with coverage and mutants at the top, the reference model's tests, the slice through global placement with its floorplan, constraint and equivalence checks, the early sign-off of the resolve and the top, the top's floorplans of both revisions with their floorplan, pin-move and bump checks, and the bad cases of the bank-schedule check, the cell count, the pin tables, the IR budget and the overflow report. 555 s on an idle machine, about 13 minutes under load |
 | `make signoff` | Every level from the committed files to GDS, the whole sign-off of each level and revision (`--record`), and our own checks: floorplan targets, flat timing and clock over every sink, scan shift, four-state reset, cell classes and SLVT share, pins and bumps, the partitions' view extraction against their sign-off runs', and the IR budget over the levels. It runs with four jobs at pinned thread counts on 15 cores. At b9cf52d (release 1.0.2): both partitions' layouts (8 and 6 threads, 2 minutes), sign-off's extraction of each (`--only parasitics`, 4 cores, 2 to 4 minutes) and their OpenSTA views (three sessions each), their whole sign-off (4 and 3 cores, 19 and 13 minutes) beside both tops' layouts (4 threads each, about 8 minutes after the views) and the own checks, then both tops' sign-off (7 cores each, 78 and 80 minutes, most of it in the DRC deck), then the flat check in OpenSTA on the tops' sign-off extraction (three sessions at a time, 7 to 9 minutes a revision): 1 h 41 min in all (release 1.0.1: 1 h 35 min; 1.0: 3 h 8 min) |
 | `make bench` | Every testbench run in Verilator, as the sign-off command runs it |
 | `make sim` | Every testbench run in the simulator |
@@ -170,6 +170,7 @@ in [doc/integration.rst](doc/integration.rst).
 | `signoff run signoff/efb_slice.toml` | The whole sign-off of a partition (also `efb_resolve`; `efb_top` with `-D variant=narrow` for the narrow revision) |
 | `make -f flow/efb_top/top.mk THREADS=6 top-views top-final-base top-final-narrow` | The top level with the routed partitions as blocks, to GDS, through the routed timing ECO (`top-eco-VARIANT`) |
 | `make -f flow/efb_top/top.mk top-flat-base` | Flat timing, insertion delay and skew over every sink at every corner and mode, in OpenSTA on each level's sign-off extraction (`FLAT_TIMER=router` for the router's timer, into `flat_router/`; `EXTRACTION_base=DIR` for another extraction) |
+| `make congestion` | Each level's global-route overflow from the congestion report of its last global route, with the 50 um windows that hold most of it, and a map of each top revision in `doc/images` (also run by `make signoff`) |
 | `make cell-classes`, `make pin-tables` | Each level's final cells by class, and the integration notes' pin tables from the final DEFs |
 | `make -f flow/efb_top/top.mk handoff` | The hand-off views of every level and revision, with their manifests, from the layouts in `build/` |
 | `make -f flow/efb_top/top.mk abstract-check-narrow` | The checks an integrator makes on an abstract (also `-base`, `-efb_slice`, `-efb_resolve`; `test-abstract-check` shows each part failing on a spoiled copy; `held-slews-VARIANT` reads the differing arcs in both timers) |
