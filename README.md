@@ -22,8 +22,8 @@ manifests and the abstract checks were built from the same run
 b9cf52d change records, documents and the figures in the pending list's
 reason, and add a report of the global-route overflow and its map (`make
 congestion`), which reads the build; they change no design, constraint,
-flow or check script. Every figure below
-is from that run unless a row names another.
+flow or check script. Every figure below is from that run unless a row
+names another.
 
 What changed since release 1.0.1 (commit 91908f7), each with its reason
 (the runs are recorded in [runs/ahb_fabric_reset.rst](runs/ahb_fabric_reset.rst)):
