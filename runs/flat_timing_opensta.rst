@@ -10,6 +10,178 @@ flow/efb_top/top.mk top-flat-VARIANT``, called by ``make signoff`` after the
 tops' sign-off runs). ``FLAT_TIMER=router`` runs the same sessions in the
 router's timer into ``flat_router/``, for comparison only.
 
+Release 1.0.2
+-------------
+
+The layouts, netlists and sign-off extractions of ``make signoff`` at
+commit b9cf52d (release 1.0.2). OpenSTA's figures are those of the run
+itself; the router's come from ``make -f flow/efb_top/top.mk
+FLAT_TIMER=router top-flat-base top-flat-narrow``, run on the same build
+folder after the release, and ``scripts/flat_compare.py`` wrote the tables.
+Both timers passed every bound in both revisions (``FLAT TIMING PASSED``).
+In func mode they agree within 0.6 ps for slack and 0.1 ps for insertion
+delay and skew; in shift mode they differ as at release 1.0.1, because
+OpenSTA times only the registers that no clock gate drives.
+
+Slow corner, release 1.0.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (ps)
+     - base, router
+     - base, OpenSTA
+     - narrow, router
+     - narrow, OpenSTA
+   * - setup, func
+     - 18.8
+     - 19.0
+     - 18.8
+     - 18.9
+   * - setup, shift
+     - 76.9
+     - 279.3
+     - 117.6
+     - 204.6
+   * - hold, func
+     - 23.3
+     - 23.4
+     - 23.3
+     - 23.4
+   * - hold, shift
+     - 23.3
+     - 27.8
+     - 23.3
+     - 27.8
+   * - insertion delay, func
+     - 574.8
+     - 574.8
+     - 578.0
+     - 578.0
+   * - skew, func
+     - 83.2
+     - 83.2
+     - 91.0
+     - 91.0
+
+Worst paths in OpenSTA:
+
+- base, func, setup: ``axi_wready`` to ``u_axi_slice.w_main[44]$_DFFE_PP_/D``, 19.0 ps
+- base, func, hold: ``u_slice0/g_blend[3].u_blend.destination_operand[10]$_DFF_P_/QN`` to ``u_slice0/u_lane3.color_hold[124]$_DFF_P_/SI``, 23.4 ps
+- base, shift, setup: ``u_ahb_slave.request_address[1]$_DFFE_PP_/QN`` to ``u_regfile.rt_pitch[7]$_SDFFE_PP0P_/D``, 279.3 ps
+- base, shift, hold: ``u_slice0/u_bound_reduce.zb_max[11]$_DFFE_PP_/QN`` to ``u_slice0/u_bound_reduce.zb_max[22]$_DFFE_PP_/SI``, 27.8 ps
+- narrow, func, setup: ``axi_wready`` to ``u_axi_slice.w_main[66]$_DFFE_PP_/D``, 18.9 ps
+- narrow, func, hold: ``u_slice2/g_blend[3].u_blend.destination_operand[10]$_DFF_P_/QN`` to ``u_slice2/u_lane3.color_hold[124]$_DFF_P_/SI``, 23.4 ps
+- narrow, shift, setup: ``u_ahb_slave.request_address[1]$_DFFE_PP_/QN`` to ``u_regfile.rt_pitch[7]$_SDFFE_PP0P_/D``, 204.6 ps
+- narrow, shift, hold: ``u_slice0/u_bound_reduce.zb_max[11]$_DFFE_PP_/QN`` to ``u_slice0/u_bound_reduce.zb_max[22]$_DFFE_PP_/SI``, 27.8 ps
+
+Typical corner, release 1.0.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (ps)
+     - base, router
+     - base, OpenSTA
+     - narrow, router
+     - narrow, OpenSTA
+   * - setup, func
+     - 95.7
+     - 95.4
+     - 105.0
+     - 105.2
+   * - setup, shift
+     - 383.7
+     - 426.3
+     - 357.4
+     - 357.4
+   * - hold, func
+     - 14.2
+     - 14.2
+     - 14.2
+     - 14.2
+   * - hold, shift
+     - 14.2
+     - 15.3
+     - 14.2
+     - 15.3
+   * - insertion delay, func
+     - 453.4
+     - 453.4
+     - 456.0
+     - 456.0
+   * - skew, func
+     - 84.6
+     - 84.6
+     - 87.6
+     - 87.6
+
+Worst paths in OpenSTA:
+
+- base, func, setup: ``axi_wready`` to ``u_axi_slice.w_main[148]$_DFFE_PP_/D``, 95.4 ps
+- base, func, hold: ``u_slice0/rb_data[214]$_DFF_P_/QN`` to ``u_slice0/rb_data[226]$_DFF_P_/SI``, 14.2 ps
+- base, shift, setup: ``u_regfile.acknowledge$_DFF_PN0_/QN`` to ``u_ahb_slave.u_ack_sync.stage1$_DFF_P_/D``, 426.3 ps
+- base, shift, hold: ``u_slice0/u_bound_reduce.zb_max[11]$_DFFE_PP_/QN`` to ``u_slice0/u_bound_reduce.zb_max[22]$_DFFE_PP_/SI``, 15.3 ps
+- narrow, func, setup: ``axi_wready`` to ``u_axi_slice.w_main[175]$_DFFE_PP_/D``, 105.2 ps
+- narrow, func, hold: ``u_slice0/rb_data[214]$_DFF_P_/QN`` to ``u_slice0/rb_data[226]$_DFF_P_/SI``, 14.2 ps
+- narrow, shift, setup: ``u_regfile.acknowledge$_DFF_PN0_/QN`` to ``u_ahb_slave.u_ack_sync.stage1$_DFF_P_/D``, 357.4 ps
+- narrow, shift, hold: ``u_slice0/u_bound_reduce.zb_max[11]$_DFFE_PP_/QN`` to ``u_slice0/u_bound_reduce.zb_max[22]$_DFFE_PP_/SI``, 15.3 ps
+
+Fast corner, release 1.0.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (ps)
+     - base, router
+     - base, OpenSTA
+     - narrow, router
+     - narrow, OpenSTA
+   * - setup, func
+     - 133.9
+     - 134.0
+     - 144.4
+     - 145.0
+   * - setup, shift
+     - 444.0
+     - 444.0
+     - 394.8
+     - 394.8
+   * - hold, func
+     - 7.5
+     - 7.5
+     - 7.5
+     - 7.5
+   * - hold, shift
+     - 7.5
+     - 8.5
+     - 7.5
+     - 8.5
+   * - insertion delay, func
+     - 393.9
+     - 394.0
+     - 390.5
+     - 390.5
+   * - skew, func
+     - 92.6
+     - 92.7
+     - 89.7
+     - 89.8
+
+Worst paths in OpenSTA:
+
+- base, func, setup: ``axi_wready`` to ``u_axi_slice.w_main[148]$_DFFE_PP_/D``, 134.0 ps
+- base, func, hold: ``u_resolve/u_stage.axi_wdata[58]$_DFF_P_/QN`` to ``u_resolve/u_stage.axi_wdata[62]$_DFF_P_/SI``, 7.5 ps
+- base, shift, setup: ``u_regfile.acknowledge$_DFF_PN0_/QN`` to ``u_ahb_slave.u_ack_sync.stage1$_DFF_P_/D``, 444.0 ps
+- base, shift, hold: ``u_slice0/g_blend[1].u_blend.destination_operand[26]$_DFF_P_/QN`` to ``u_slice0/g_blend[1].u_blend.source_product[3][15]$_DFF_P_/SI``, 8.5 ps
+- narrow, func, setup: ``axi_wready`` to ``u_axi_slice.w_main[67]$_DFFE_PP_/D``, 145.0 ps
+- narrow, func, hold: ``u_resolve/u_stage.axi_wdata[58]$_DFF_P_/QN`` to ``u_resolve/u_stage.axi_wdata[62]$_DFF_P_/SI``, 7.5 ps
+- narrow, shift, setup: ``u_regfile.acknowledge$_DFF_PN0_/QN`` to ``u_ahb_slave.u_ack_sync.stage1$_DFF_P_/D``, 394.8 ps
+- narrow, shift, hold: ``u_slice0/g_blend[1].u_blend.destination_operand[26]$_DFF_P_/QN`` to ``u_slice0/g_blend[1].u_blend.source_product[3][15]$_DFF_P_/SI``, 8.5 ps
+
 Release 1.0.1
 -------------
 

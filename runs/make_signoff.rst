@@ -44,7 +44,9 @@ other input.
 
 The hand-off views, the abstract checks and the layout picture were built
 from the same build folder after the run (``runs/abstract_check.rst``).
-The router's flat sessions for comparison were not run again.
+The router's flat sessions for comparison ran afterwards on the same build
+folder and passed every bound, within 0.6 ps of OpenSTA in func mode
+(``runs/flat_timing_opensta.rst``).
 
 .. code-block:: text
 
