@@ -462,6 +462,7 @@ task automatic test_core_reset();
   fork core_reset_ahb_errors(); join
   fork core_reset_in_test_mode(); join
   $display("core reset: the ports open %0d cycles after each release, %0d in test mode", open_latency, open_latency - 2);
+  fork core_reset_write_sweep(); join
 endtask
 
 // Core reset, then the ERROR answers until READY, and the ports open.
@@ -560,6 +561,197 @@ task automatic core_reset_in_test_mode();
   program_states(0, 3);
   random_tile(60, 9'h04A, 16'h000F);
   wait_outputs();
+endtask
+
+// CORE RESET ACROSS THE CROSSING
+realtime core_rise_ns = 0.0;
+
+always @(posedge core_clk) core_rise_ns = $realtime;
+
+// Cut a CLEAR_DEPTH_STENCIL write with core_rst_n, asserted half a fabric cycle before the given
+// edge of its data phase (1 is the first edge after the address is taken) and held for
+// hold_cycles core cycles. Then check the answers through the reset and the clear, and the first
+// accesses once STATUS.READY is set.
+task automatic core_reset_cut_write(real phase_ns, int edge_number, int hold_cycles, bit [31:0] color,
+                                    output bit cut, output bit answered, output string problem);
+  real       fabric_period;
+  real       asserted_ns;
+  real       released_ns;
+  real       done_ns;
+  bit        opened;
+  bit        error;
+  bit [31:0] data;
+  int        polls;
+
+  problem = "";
+  answered = 1'b0;
+  watchdog_cycles = cycle + 3000;
+  fabric_period = 2.0 * fabric_half_ns;
+
+  // fabric edges at the chosen phase
+  fabric_phase_ns = phase_ns;
+  @(negedge fabric_clk);
+  @(posedge fabric_clk);
+  if (fabric_phase_ns >= 0.0) keep_first(problem, "the fabric clock did not take the phase");
+
+  // write, and the reset before the chosen data-phase edge
+  @(negedge fabric_clk);
+  ahb_start(1'b1, REG_CLEAR_DEPTH_STENCIL, 32'h5A00_0000 | 32'(edge_number), 3'd2);
+  repeat (edge_number + 1) @(negedge fabric_clk);
+
+  // Keep the reset off a core rising edge, where the bench checks the gated outputs.
+  if ($realtime - core_rise_ns < 0.01 || core_rise_ns + 2.0 * core_half_ns - $realtime < 0.01) #0.02;
+  cut = u_ahb.request_pending;
+  if (!cut && u_ahb.response_error) keep_first(problem, "write before the core reset answered ERROR");
+  core_rst_n = 1'b0;
+  forget_outputs();
+  asserted_ns = $realtime;
+  fork
+    begin
+      repeat (hold_cycles) @(posedge core_clk);
+      @(negedge core_clk);
+      core_rst_n = 1'b1;
+      release_cycle = cycle;
+      released_ns = $realtime;
+    end
+    begin
+      wait (!u_ahb.request_pending);
+      done_ns = $realtime;
+    end
+  join
+
+  // cut write
+  if (cut) check_wait_states("cut write", u_ahb.response_error, problem);
+  if (cut && !u_ahb.response_error) begin
+    answered = 1'b1;
+    if (done_ns - asserted_ns > 2.0 * fabric_period)
+      keep_first(problem, $sformatf("cut write answered OKAY %0.2f fabric cycles after core_rst_n fell",
+                                    (done_ns - asserted_ns) / fabric_period));
+  end
+  if (cut && done_ns - asserted_ns > 8.0 * fabric_period && released_ns - asserted_ns > 8.0 * fabric_period)
+    keep_first(problem, "cut write still waiting 8 fabric cycles into the core reset");
+
+  // ERROR through the reset and the clear
+  sweep_access(1'b0, REG_ID, 32'h0, 1'b1, "read of ID in the clear", problem);
+  sweep_access(1'b1, REG_CLEAR_COLOR, ~color, 1'b1, "write of CLEAR_COLOR in the clear", problem);
+
+  // A transfer begun once the quad ports are open finds READY set.
+  polls = 0;
+  do begin
+    opened = first_ready_seen[0];
+    ahb_access(1'b0, REG_STATUS, 32'h0, 3'd2, data, error);
+    check_wait_states("read of STATUS", error, problem);
+    polls++;
+    if (error && opened) keep_first(problem, "read of STATUS begun after the ports opened answered ERROR");
+  end while (error && polls < 200);
+  if (error) keep_first(problem, "AHB-Lite still answers ERROR 200 polls after the core reset");
+  else if (data != 32'h0000_0001) keep_first(problem, $sformatf("first OKAY after the core reset read STATUS %08h", data));
+
+  // first accesses after READY
+  sweep_access(1'b0, REG_ID, 32'h0, 1'b0, "read of ID after READY", problem);
+  sweep_access(1'b0, REG_CLEAR_DEPTH_STENCIL, 32'h0, 1'b0, "read of the cut register after READY", problem);
+  sweep_access(1'b0, REG_CLEAR_COLOR, 32'h0, 1'b0, "read of CLEAR_COLOR after READY", problem);
+  sweep_access(1'b1, REG_CLEAR_COLOR, color, 1'b0, "write of CLEAR_COLOR after READY", problem);
+  sweep_access(1'b0, REG_CLEAR_COLOR, 32'h0, 1'b0, "read of CLEAR_COLOR after its write", problem);
+  wait_ready();
+endtask
+
+// One access of a cut-write case, checked against the expected response and against the model.
+task automatic sweep_access(bit write, bit [11:0] address, bit [31:0] value, bit expect_error, string what,
+                            inout string problem);
+  bit [31:0] data;
+  bit        error;
+
+  ahb_access(write, address, value, 3'd2, data, error);
+  check_wait_states(what, error, problem);
+  if (error != expect_error)
+    keep_first(problem, $sformatf("%s answered %s", what, error ? "ERROR" : $sformatf("OKAY with %08h", data)));
+  else if (!error && write)
+    model.write_register(address, value);
+  else if (!error && data != model.read_register(address))
+    keep_first(problem, $sformatf("%s returned %08h, not %08h", what, data, model.read_register(address)));
+endtask
+
+// At the rated clocks a transfer waits at most 7 cycles before its response. The master counts
+// the first cycle of an ERROR response as one more.
+function automatic void check_wait_states(string what, bit error, inout string problem);
+  if (core_half_ns == period_ns / 2.0 && fabric_half_ns == 1.0 && u_ahb.wait_states - int'(error) > 7)
+    keep_first(problem, $sformatf("%s waited %0d cycles at the rated clocks", what, u_ahb.wait_states - int'(error)));
+endfunction
+
+function automatic void keep_first(inout string problem, input string text);
+  if (problem == "") problem = text;
+endfunction
+
+// The cut write at each data-phase edge, over the phases of the fabric-reset sweep's ratios, with
+// the reset held from one to sixteen core cycles.
+task automatic core_reset_write_sweep();
+  real   core_period [4];
+  real   fabric_period [4];
+  int    holds [5];
+  int    phases;
+  int    edge_number;
+  int    hold;
+  int    phase_cuts;
+  int    cases;
+  int    cuts;
+  int    answers;
+  int    wrong;
+  bit    cut;
+  bit    answered;
+  string problem;
+
+  core_period = '{period_ns, period_ns, 1.1, 1.5};
+  fabric_period = '{2.0, 1.2, 2.0, 2.0};
+  holds = '{1, 2, 3, 5, 16};
+  phases = 20;
+
+  for (int ratio = 0; ratio < 4; ratio++) begin
+    core_half_ns = core_period[ratio] / 2.0;
+    fabric_half_ns = fabric_period[ratio] / 2.0;
+    cases = 0;
+    cuts = 0;
+    answers = 0;
+    wrong = 0;
+
+    for (int phase = 0; phase < phases; phase++) begin
+      phase_cuts = 0;
+      edge_number = 1;
+
+      // from the first data-phase edge until the write completes before the reset
+      do begin
+        hold = holds[(phase + edge_number) % 5];
+        fork
+          core_reset_cut_write(core_period[ratio] * (real'(phase) + 0.5) / real'(phases), edge_number, hold,
+                               32'h3C00_0000 | 32'(ratio << 16) | 32'(phase << 8) | 32'(edge_number),
+                               cut, answered, problem);
+        join
+        cases++;
+        if (problem != "") begin
+          fail($sformatf("core %0.3f ns, fabric %0.3f ns, phase %0d of %0d, core reset at data-phase edge %0d held %0d cycles: %s",
+                         core_period[ratio], fabric_period[ratio], phase, phases, edge_number, hold, problem));
+          wrong++;
+        end
+        if (cut) phase_cuts++;
+        if (answered) answers++;
+        edge_number++;
+      end while (cut && edge_number <= 16);
+
+      if (cut) fail($sformatf("core %0.3f ns, fabric %0.3f ns, phase %0d: write still waiting after 16 edges",
+                              core_period[ratio], fabric_period[ratio], phase));
+      if (phase_cuts < 5) fail($sformatf("core %0.3f ns, fabric %0.3f ns, phase %0d: write cut at only %0d edges",
+                                         core_period[ratio], fabric_period[ratio], phase, phase_cuts));
+      cuts += phase_cuts;
+    end
+
+    $display("core reset write: core %0.3f ns, fabric %0.3f ns, %0d phases, %0d cases, %0d writes cut (%0d answered OKAY) and %0d completed, %0d cases wrong",
+             core_period[ratio], fabric_period[ratio], phases, cases, cuts, answers, phases, wrong);
+  end
+
+  // rated clocks
+  core_half_ns = period_ns / 2.0;
+  fabric_half_ns = 1.0;
+  watchdog_cycles = cycle + 2000;
 endtask
 
 // FABRIC RESET
