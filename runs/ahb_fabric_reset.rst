@@ -92,12 +92,71 @@ What this does not check:
 - The bench runs the RTL without wire delay, so the bounds rest on the
   derivation and on sign-off's timing of them, not on a simulation with
   the crossing wires at their bounds.
-- The bench sweeps clock ratios for the fabric reset only. The core reset
-  is tested at the rated clocks (``core_reset``), and the argument for a
-  short core reset across ratios is by reasoning.
+- The core reset across clock ratios is swept since commit c8943bc (below,
+  Core reset sweep); release 1.0.2's own bench had the rated clocks only.
 - The new flops with an asynchronous clear (the request, the acknowledge
   and both synchronizers that take the core reset) have no scan twin in
   the kit and left the chains.
+
+Core reset sweep
+----------------
+
+The ``core_reset`` run ends with a sweep (commit c8943bc) that asserts
+``core_rst_n`` half a fabric cycle before each data-phase edge of a
+CLEAR_DEPTH_STENCIL write, until the write completes before the reset, at
+the same four ratios with 20 phases each, and holds the reset 1, 2, 3, 5 or
+16 core cycles. Each case checks the cut write's answer (ERROR, or OKAY
+within two fabric cycles of the assertion), ERROR through the reset and the
+clear, STATUS at the first OKAY, ID, the cut register's reset value and a
+written CLEAR_COLOR after READY, and at the rated clocks no access waiting
+over 7 cycles. On the release's RTL none of the 608 cases fails:
+
+.. code-block:: text
+
+   core reset write: core 0.909 ns, fabric 2.000 ns, 20 phases, 140 cases, 120 writes cut (20 answered OKAY) and 20 completed, 0 cases wrong
+   core reset write: core 0.909 ns, fabric 1.200 ns, 20 phases, 161 cases, 141 writes cut (20 answered OKAY) and 20 completed, 0 cases wrong
+   core reset write: core 1.100 ns, fabric 2.000 ns, 20 phases, 147 cases, 127 writes cut (20 answered OKAY) and 20 completed, 0 cases wrong
+   core reset write: core 1.500 ns, fabric 2.000 ns, 20 phases, 160 cases, 140 writes cut (20 answered OKAY) and 20 completed, 0 cases wrong
+
+The run grew from 11,032 to 237,201 cycles, and the twelve runs take about
+6 s in Verilator. Broken copies of the RTL, each run through the whole
+bench:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Copy
+     - Sweep
+     - Bench before the sweep
+   * - ``efb_ahb_slave``: the request not cleared by ``u_core_sync``
+       (``tests/cases/core_reset_crossing.patch``)
+     - fails 32 of 140 cases at the rated clocks, none at the other ratios
+     - passes
+   * - ``efb_regfile``: ``u_req_sync`` without its clear
+     - passes
+     - passes
+   * - ``efb_regfile``: the acknowledge without its reset
+     - passes
+     - passes
+   * - both register-file changes
+     - passes
+     - passes
+
+The slave's copy fails only on latency: the request left from before the
+reset is taken during the clear and answered ERROR, and the first access
+after the reset waits 10 or 11 cycles for that handshake, against at most 7.
+Every answer is still right. ``make bench-fault`` now builds that copy and
+requires the ``core_reset`` run to fail with it, beside the held bank
+enable.
+
+The three register-file copies survive. By reading of the RTL, not by a
+run, the core clock keeps running through every case, the internal reset
+stays low for at least two core edges after the release, and the
+register file's request flag takes that reset synchronously, which flushes
+the synchronizer and the acknowledge anyway. The asynchronous clears then
+act only before the first core edge of the reset, and no port shows them.
+No test at the ports was found that tells them apart, and no proof was
+made that none can, so they stay listed as surviving mutants.
 
 The layout
 ----------

@@ -34,29 +34,32 @@ bench: $(TB_BINARY)
 	    echo "PASS $$run"; else echo "FAIL $$run (see $$log)"; failed=1; fi; \
 	done; exit $$failed
 
-# BENCH ON A BROKEN COPY
-# The copy holds one bank enable of every slice high, which adds only idle reads and leaves
-# every output as it was. The target passes only when the bench fails with the message on
-# the first line of the patch.
-TB_FAULT_PATCH := tests/cases/bank_enable_held.patch
-TB_FAULT_DIR    = $(TB_BUILD)/fault
+# BENCH ON BROKEN COPIES
+# Each case is a patch and the run that must catch it. bank_enable_held holds one bank enable
+# of every slice high, which adds only idle reads and leaves every output as it was.
+# core_reset_crossing leaves the slave's request standing through a core reset, which only
+# delays the first access after it. A case passes only when its run fails with the message on
+# the first line of its patch.
+TB_FAULT_CASES := bank_enable_held:workload core_reset_crossing:core_reset
+TB_FAULT_PATCHES = $(foreach case,$(TB_FAULT_CASES),tests/cases/$(firstword $(subst :, ,$(case))).patch)
 
-bench-fault: $(TB_SOURCES) $(TB_FAULT_PATCH)
-	rm -rf $(TB_FAULT_DIR)
-	mkdir -p $(TB_FAULT_DIR)/rtl
-	cp $(TB_RTL) $(TB_FAULT_DIR)/rtl/
-	patch -s -p1 -d $(TB_FAULT_DIR) < $(TB_FAULT_PATCH)
-	$(TB_VERILATE) -Mdir $(TB_FAULT_DIR)/obj_dir $(addprefix $(TB_FAULT_DIR)/rtl/,$(notdir $(TB_RTL))) \
-	  > $(TB_FAULT_DIR)/build.log 2>&1 || { echo "FAIL bench-fault: the broken copy does not build"; exit 1; }
-	@expected="$$(sed -n '1s/^Expect: //p' $(TB_FAULT_PATCH))"; \
-	log=$(TB_FAULT_DIR)/workload.log; \
-	$(TB_FAULT_DIR)/obj_dir/$(TB_TOP) $(call tb_plusargs,workload) > $$log 2>&1; \
-	if [ -z "$$expected" ]; then echo "FAIL bench-fault: no expected message in $(TB_FAULT_PATCH)"; exit 1; \
-	elif [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL\|%Error' $$log; then \
-	  echo "FAIL bench-fault: the bench passed a slice with a bank enable held high"; exit 1; \
-	elif ! grep -q "BENCH FAIL $$expected" $$log; then \
-	  echo "FAIL bench-fault: the bench failed without \"$$expected\" (see $$log)"; exit 1; \
-	else echo "PASS bench-fault: $$(grep -m 1 'BENCH FAIL' $$log | sed 's/^BENCH FAIL //')"; fi
+bench-fault: $(TB_SOURCES) $(TB_FAULT_PATCHES)
+	@failed=0; \
+	for case in $(TB_FAULT_CASES); do \
+	  name=$${case%%:*}; run=$${case##*:}; patch=tests/cases/$$name.patch; dir=$(TB_BUILD)/fault_$$name; \
+	  rm -rf $$dir; mkdir -p $$dir/rtl; cp $(TB_RTL) $$dir/rtl/; \
+	  patch -s -p1 -d $$dir < $$patch || { echo "FAIL bench-fault $$name: the patch does not apply"; failed=1; continue; }; \
+	  if ! $(TB_VERILATE) -Mdir $$dir/obj_dir $(addprefix $$dir/rtl/,$(notdir $(TB_RTL))) > $$dir/build.log 2>&1; then \
+	    echo "FAIL bench-fault $$name: the broken copy does not build"; failed=1; continue; fi; \
+	  expected="$$(sed -n '1s/^Expect: //p' $$patch)"; log=$$dir/$$run.log; \
+	  $$dir/obj_dir/$(TB_TOP) $(call tb_plusargs,$$run) > $$log 2>&1; \
+	  if [ -z "$$expected" ]; then echo "FAIL bench-fault $$name: no expected message in $$patch"; failed=1; \
+	  elif [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL\|%Error' $$log; then \
+	    echo "FAIL bench-fault $$name: the $$run run passed the broken copy"; failed=1; \
+	  elif ! grep -q "BENCH FAIL $$expected" $$log; then \
+	    echo "FAIL bench-fault $$name: the $$run run failed without \"$$expected\" (see $$log)"; failed=1; \
+	  else echo "PASS bench-fault $$name: $$(grep -m 1 'BENCH FAIL' $$log | sed 's/^BENCH FAIL //')"; fi; \
+	done; exit $$failed
 
 # SIMULATOR RUNS
 sim: $(addprefix sim-,$(TB_RUNS))

@@ -20,9 +20,10 @@ efb_top-narrow`, and every own check passed, in 1 h 41 min on 2026-12-23
 manifests and the abstract checks were built from the same run
 ([runs/abstract_check.rst](runs/abstract_check.rst)). The commits after
 b9cf52d change records, documents and the figures in the pending list's
-reason, and add a report of the global-route overflow and its map (`make
-congestion`), which reads the build; they change no design, constraint,
-flow or check script. Every figure below is from that run unless a row
+reason, add a report of the global-route overflow and its map (`make
+congestion`), which reads the build, and add a bench case (the core reset
+across clock ratios) with its broken copy in `make bench-fault`; they
+change no design, constraint or flow script. Every figure below is from that run unless a row
 names another.
 
 What changed since release 1.0.1 (commit 91908f7), each with its reason
@@ -141,6 +142,16 @@ raise are not judged.
   views and the flat check no longer rest on it.
 - Scan capture (`test_mode` at 1, `scan_en` at 0) has no constraints and is
   not timed.
+- The bench sweeps the core reset across clock ratios (`core_reset` run,
+  608 cases, since commit c8943bc, after the release). Three broken copies
+  of the register file, without the asynchronous clear of its request
+  synchronizer, of its acknowledge, or of both, pass the whole bench: no
+  port shows those clears while the core clock runs, and no proof was made
+  that none can (`runs/ahb_fabric_reset.rst`). The bench runs the RTL
+  without wire delay, so the crossing's bounds rest on their derivation and
+  on sign-off's timing.
+- The six crossing flops with an asynchronous clear have no scan twin in
+  the kit and stay out of the scan chains.
 - No locked limit was found to misstate the requirements.
 
 ## Hand-off
