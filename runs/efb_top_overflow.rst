@@ -153,3 +153,62 @@ The base's incremental route after the repairs ended 83 tracks over
 the full route that ``global_route_post.tcl`` runs after it ended 149; in
 the narrow revision the full route took 353 down to 114. The flow keeps the
 full route in both. The item stays pending with these figures.
+
+A fourth attempt, not kept
+--------------------------
+
+The map of release 1.0.2 put most of the overflow in the strip's lowest
+rows beside the vertical channel, where 2,637 buffers stand in 65 x 29 um,
+and the nets of the overflowing edges there are short and local (713 of
+1,178 within one side, 334 crossing the midline over 34 to 41 um). The
+strip's rows above the port entries and above the render-state table are
+under 15% used at the midline. A script in the global-route stage, ahead
+of the final global route, moved every buffer of the strip's lowest 96
+rows within 40 um of the channel, clock buffers and fixed cells aside, up
+into strip rows 96 to 127 and 160 to 191 at its own x, and legalized them
+(3,334 buffers in the base, largest move 1.3 um in legalization; HPWL
+1,330,252 to 1,441,952 um). A probe of the same move on release 1.0.2's
+global-routed database, in a session of its own, took a plain global route from
+129 to 41 tracks. The trial ``top_*_strip_01`` (build of b9cf52d's
+partitions, the top from its clock tree on) gave:
+
+============================================  ==================  ===========  ==================
+Figure                                        Release 1.0.2       Base, trial  Narrow, trial
+============================================  ==================  ===========  ==================
+Overflow before detailed routing (tracks)     149 / 114           46           43
+Of it in the north strip                      127 / 75            6            5
+Of it in the upper channel                    22 / 39             40           38
+Flow's setup after the routed ECO (ps)        +34.4 / +33.2       +37.3        +40.7
+Flat setup, slow corner (ps)                  +19.0 / +18.9       -0.7         +5.8
+Base flat skew, slow corner (ps)              83.2                95.7
+Base flat skew, typical corner (ps)           84.6                95.2
+Base flat skew, fast corner (ps)              92.7                **102.1**
+Narrow flat skew, slow / typical / fast (ps)  91.0 / 87.6 / 89.8               92.0 / 86.6 / 89.8
+============================================  ==================  ===========  ==================
+
+The flat figures are OpenSTA's on sign-off's extraction of the trial
+(``--only parasitics``), func mode only; shift mode was not timed. The
+strip's overflow all but went, but the base's skew broke its bound at the
+fast corner: the latest sinks, ``u_slice1``'s lane registers, came 7.5 ps
+later at the slow corner and port 1's raw registers in the strip 5 ps
+earlier, as the trunk and the strip's leaf wires took other routes. The
+base's worst setup path became the register crossing's bounded path from
+``u_ahb_slave.request_address[1]`` to ``u_regfile.read_stage[22]`` in the
+upper channel. The remaining overflow lay in the upper channel above the
+resolve engine, x = 120 to 160 um.
+
+That channel's share has a cause of its own. A slice's read port is spread
+over the east 96 um of its edge (pitch 0.34 um), and the resolve's copy of
+it over the 64.4 um between its staging macro and the middle (0.228 um),
+so the read wires of the western bits run up to 30 um sideways in the
+channel. A trial of the slice (``slice_pins_01``) put its read port into
+the east 64.4 um, over the resolve's pins. Its own global route then ended
+85 tracks over instead of 43, inside the slice at x = 100 to 150 um, y = 50
+to 100 um, and its final slack in the flow was +0.72 ps (``worst slack max`` of its
+final report; sign-off was not run on it), so it went no further than the
+slice.
+
+Neither change was kept. The strip move needs the trunk and the strip's
+clock wires held to their routes, and the read port needs room inside the
+slice. The item stays pending with release 1.0.2's figures.
+

@@ -110,9 +110,12 @@ raise are not judged.
   25 um within 40 um of the vertical channel between the northern slices;
   the rest lies in the upper channel above the resolve engine, 126 to
   158 um from the west edge (22 and 39;
-  `doc/images/efb_top_congestion_base.png` and `_narrow.png`). Three different
-  attempts and a trial missed it (`runs/efb_top_overflow.rst`), and it
-  stays in `signoff/pending` as `own:route_overflow`. For that reason
+  `doc/images/efb_top_congestion_base.png` and `_narrow.png`). Four
+  different attempts and two trials missed it (`runs/efb_top_overflow.rst`).
+  The last moved the strip's repeaters into its emptier rows, which took
+  the overflow to 46 and 43 tracks, but the base's flat skew then broke its
+  bound at the fast corner (102.1 ps), so it was not kept. The item stays
+  in `signoff/pending` as `own:route_overflow`. For that reason
   `signoff run --release` was not run at any level.
 - The placed count is nearly twice the estimate of 130,000 cells: 243,599
   in the base, with 54,379 hold buffers, whose causes are counted in the
