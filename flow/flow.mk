@@ -18,6 +18,7 @@ DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4* ICG*
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* ICG*
 
 include $(ROOT)/tools/tools.mk
+include $(ROOT)/flow/stamps.mk
 
 .PHONY: $(foreach step,synth floorplan global-place place check-floorplan image equivalence early timing-groups figures cts global-route route final, \
           $(addprefix $(step)-,$(LEVELS))) ci-place test-check-floorplan test-place-checks
@@ -29,7 +30,10 @@ include $(ROOT)/tools/tools.mk
 
 $(addprefix synth-,$(LEVELS)): synth-%: $(BUILD)/%/synth.v ;
 
-$(BUILD)/%/synth.v: $(RTL_FILES) $(ROOT)/constraints/%_func.sdc $(ROOT)/tools/synth.tcl
+SYNTH_SOURCES = $(RTL_FILES) $(ROOT)/constraints/$(1)_func.sdc $(ROOT)/tools/synth.tcl
+$(foreach level,$(LEVELS),$(eval $(call content_stamp,$(BUILD)/stamps/synth_$(level).sha256,$(call SYNTH_SOURCES,$(level)))))
+
+$(BUILD)/%/synth.v: $(BUILD)/stamps/synth_%.sha256
 	mkdir -p $(BUILD)/$*
 	$(call synth_level,$*,$(BUILD)/$*)
 
@@ -46,29 +50,22 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   ASAP7_USE_VT="$(VT_LIST)" DONT_USE_CELLS="$(FLOW_DONT_USE)" $(ORFS_TOOL_VARS) \
   -o $(call results,$(1))/1_2_yosys.v -o $(call results,$(1))/1_2_yosys.sdc
 
-# The flow tracks few of its hooks, so a stage whose scripts are newer than
-# its database is removed, and it and the stages after it run again.
+# The flow tracks none of its hooks, so each stage is removed when the
+# content of its hooks changes. The floorplan's list also takes the level's
+# settings, which every later stage reads.
 COMMON = $(ROOT)/flow/common
-HOOKS_2_1_floorplan = $(ROOT)/flow/$(1)/config.mk $(ROOT)/flow/$(1)/pins.tcl \
-  $(COMMON)/pins.tcl $(COMMON)/dont_use.tcl $(COMMON)/scan_swap.tcl
+HOOKS_2_1_floorplan = $(ROOT)/flow/$(1)/config.mk $(ROOT)/flow/$(1)/pins.tcl $(ROOT)/flow/$(1)/macros.tcl \
+  $(COMMON)/pins.tcl $(COMMON)/dont_use.tcl $(COMMON)/scan_swap.tcl $(COMMON)/tapcell.tcl $(COMMON)/pdn.tcl
 HOOKS_3_3_place_gp = $(COMMON)/global_place_post.tcl $(COMMON)/scan_stitch.tcl \
   $(COMMON)/place_checks.tcl $(ROOT)/constraints/$(1)_func.sdc
 HOOKS_3_5_place_dp = $(COMMON)/place_repair.tcl $(COMMON)/dont_use.tcl
 define drop_stale
-for stage in 2_1_floorplan 3_3_place_gp 3_5_place_dp; do \
-  case $$stage in \
-    2_1_floorplan) hooks="$(call HOOKS_2_1_floorplan,$(1))";; \
-    3_3_place_gp) hooks="$(call HOOKS_3_3_place_gp,$(1))";; \
-    3_5_place_dp) hooks="$(call HOOKS_3_5_place_dp,$(1))";; \
-  esac; \
-  odb=$(call results,$(1))/$$stage.odb; \
-  for hook in $$hooks; do \
-    if [ -f $$odb ] && [ $$hook -nt $$odb ]; then echo "$$hook changed: redo $$stage"; rm -f $$odb; fi; \
-  done; \
-done
+$(call drop_changed,$(call results,$(1))/2_1_floorplan.odb,$(call HOOKS_2_1_floorplan,$(1))); \
+$(call drop_changed,$(call results,$(1))/3_3_place_gp.odb,$(call HOOKS_3_3_place_gp,$(1))); \
+$(call drop_changed,$(call results,$(1))/3_5_place_dp.odb,$(call HOOKS_3_5_place_dp,$(1)))
 endef
 
-$(BUILD)/%/results/1_synth.odb: $(BUILD)/%/synth.v $(ROOT)/constraints/%_func.sdc
+$(BUILD)/%/results/1_synth.odb: $(BUILD)/%/synth.v
 	mkdir -p $(call results,$*)
 	cp -p $(BUILD)/$*/synth.v $(call results,$*)/1_2_yosys.v
 	cp -p $(ROOT)/constraints/$*_func.sdc $(call results,$*)/1_2_yosys.sdc
@@ -99,9 +96,7 @@ $(addprefix place-,$(LEVELS)): place-%: floorplan-%
 # CLOCK TREE AND GLOBAL ROUTE
 HOOKS_4_1_cts = $(COMMON)/cts_pre.tcl $(COMMON)/cts_post.tcl $(COMMON)/dont_use.tcl
 $(addprefix cts-,$(LEVELS)): cts-%: place-%
-	@for hook in $(call HOOKS_4_1_cts,$*); do \
-	  if [ -f $(call results,$*)/4_1_cts.odb ] && [ $$hook -nt $(call results,$*)/4_1_cts.odb ]; then rm -f $(call results,$*)/4_1_cts.odb; fi; \
-	done
+	@$(call drop_changed,$(call results,$*)/4_1_cts.odb,$(call HOOKS_4_1_cts,$*))
 	$(call orfs,$*) cts
 	$(MAKE) -f $(ROOT)/flow/flow.mk $(call results,$*)/4_cts.def
 

@@ -21,7 +21,15 @@ TB_BINARY := $(TB_BUILD)/obj_dir/$(TB_TOP)
 TB_VERILATE = verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j $(TB_JOBS) \
   --top-module $(TB_TOP) -o $(TB_TOP) -f $(TB_LIST)
 
-$(TB_BINARY): $(TB_SOURCES)
+# The binary is rebuilt when the content of a source changes, not its date.
+.PHONY: FORCE_TB_STAMP
+FORCE_TB_STAMP:
+$(TB_BUILD)/sources.sha256: FORCE_TB_STAMP
+	@mkdir -p $(TB_BUILD)
+	@sha256sum $(TB_SOURCES) > $@.new || { rm -f $@.new; exit 1; }
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(TB_BINARY): $(TB_BUILD)/sources.sha256
 	mkdir -p $(TB_BUILD)
 	$(TB_VERILATE) -Mdir $(TB_BUILD)/obj_dir $(TB_RTL)
 

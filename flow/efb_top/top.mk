@@ -16,7 +16,8 @@ VT_TAGS = $(patsubst %VT,%,$(VT_LIST))
 # The partitions stay black boxes, and their views come from their own layouts.
 top-synth: $(TOP_BUILD)/synth.v
 
-$(TOP_BUILD)/synth.v: $(RTL_FILES) $(ROOT)/constraints/efb_top_func.sdc $(ROOT)/tools/synth.tcl
+$(eval $(call content_stamp,$(BUILD)/stamps/synth_efb_top.sha256,$(call SYNTH_SOURCES,efb_top)))
+$(TOP_BUILD)/synth.v: $(BUILD)/stamps/synth_efb_top.sha256
 	mkdir -p $(TOP_BUILD)
 	SYNTH_BLACKBOX="efb_slice efb_resolve" $(call synth_level,efb_top,$(TOP_BUILD))
 
@@ -102,9 +103,11 @@ VIEW_EXTRACTION =
 VIEW_NETLIST_OF = $(VIEWS_DIR)/$(1)_$(PARTITION_STAGE).v
 endif
 
-$(VIEWS_DIR)/%.lef: $(BUILD)/%/results/$(PARTITION_STAGE).def $(VIEW_EXTRACTION) \
-    $(ROOT)/constraints/%_func.sdc $(ROOT)/flow/efb_top/views.tcl $(ROOT)/flow/efb_top/timing_views.tcl \
-    $(ROOT)/scripts/liberty_views.py
+VIEW_SOURCES = $(ROOT)/constraints/$(1)_func.sdc $(ROOT)/flow/efb_top/views.tcl $(ROOT)/flow/efb_top/timing_views.tcl \
+  $(ROOT)/scripts/liberty_views.py
+$(foreach level,efb_slice efb_resolve,$(eval $(call content_stamp,$(BUILD)/stamps/views_$(level).sha256,$(call VIEW_SOURCES,$(level)))))
+
+$(VIEWS_DIR)/%.lef: $(BUILD)/%/results/$(PARTITION_STAGE).def $(VIEW_EXTRACTION) $(BUILD)/stamps/views_%.sha256
 	mkdir -p $(VIEWS_DIR)
 	$(if $(VIEW_EXTRACTION),,VIEW_VERILOG=$(call VIEW_NETLIST_OF,$*)) \
 	  $(call abstract_lef,$*,$(VIEWS_DIR),$<,$(CELL_LEFS) $(MACRO_LEF_$*))
@@ -126,8 +129,7 @@ top_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   ASAP7_USE_VT="$(VT_LIST)" DONT_USE_CELLS="$(FLOW_DONT_USE)" $(ORFS_TOOL_VARS) \
   -o $(call top_results,$(1))/1_2_yosys.v -o $(call top_results,$(1))/1_2_yosys.sdc
 
-$(TOP_BUILD)/%/results/1_synth.odb: $(TOP_BUILD)/synth.v $(ROOT)/constraints/efb_top_func.sdc \
-    $(VIEWS_DIR)/efb_slice.lef $(VIEWS_DIR)/efb_resolve.lef
+$(TOP_BUILD)/%/results/1_synth.odb: $(TOP_BUILD)/synth.v $(VIEWS_DIR)/efb_slice.lef $(VIEWS_DIR)/efb_resolve.lef
 	mkdir -p $(call top_results,$*)
 	cp -p $(TOP_BUILD)/synth.v $(call top_results,$*)/1_2_yosys.v
 	cp -p $(ROOT)/constraints/efb_top_func.sdc $(call top_results,$*)/1_2_yosys.sdc
@@ -136,7 +138,18 @@ $(TOP_BUILD)/%/results/1_synth.odb: $(TOP_BUILD)/synth.v $(ROOT)/constraints/efb
 # The first floorplan and global-route steps are built on their own: the
 # stages' SDCs copy the SDCs those steps write, for which the stock makefile
 # has no rule of its own, so a build from an empty folder stopped there.
+# The flow tracks none of the top's hooks, and they source one another, so a
+# change in any of them, the settings, the constraints or the routed ECO
+# lays the revision out again from its floorplan.
+TOP_HOOKS = $(ROOT)/flow/efb_top/config.mk \
+  $(filter-out $(addprefix $(ROOT)/flow/efb_top/,flat_reference.tcl flat_timing.tcl image.tcl timing_views.tcl views.tcl), \
+    $(wildcard $(ROOT)/flow/efb_top/*.tcl)) \
+  $(filter-out $(addprefix $(COMMON)/,place_checks_case.tcl save_image.tcl stage_figures.tcl timing_groups.tcl write_def.tcl), \
+    $(wildcard $(COMMON)/*.tcl)) \
+  $(ROOT)/constraints/efb_top_func.sdc $(ECO_SCRIPT)
+
 $(addprefix top-floorplan-,$(TOP_VARIANTS)): top-floorplan-%: $(TOP_BUILD)/%/results/1_synth.odb
+	@$(call drop_changed,$(call top_results,$*)/2_1_floorplan.odb,$(TOP_HOOKS))
 	$(call top_orfs,$*) $(call top_results,$*)/2_1_floorplan.odb
 	$(call top_orfs,$*) floorplan
 	$(MAKE) -f $(ROOT)/flow/efb_top/top.mk $(call top_results,$*)/2_floorplan.def
