@@ -48,7 +48,8 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   OBJECTS_DIR=$(BUILD)/$(1)/objects \
   SYNTH_NETLIST_FILES=$(BUILD)/$(1)/synth.v \
   ASAP7_USE_VT="$(VT_LIST)" DONT_USE_CELLS="$(FLOW_DONT_USE)" $(ORFS_TOOL_VARS) \
-  -o $(call results,$(1))/1_2_yosys.v -o $(call results,$(1))/1_2_yosys.sdc
+  -o $(call results,$(1))/1_2_yosys.v -o $(call results,$(1))/1_2_yosys.sdc \
+  $(addprefix -o ,$(call DATED_HOOKS,$(1)))
 
 # The flow tracks none of its hooks, so each stage is removed when the
 # content of its hooks changes. The floorplan's list also takes the level's
@@ -56,6 +57,8 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 COMMON = $(ROOT)/flow/common
 HOOKS_2_1_floorplan = $(ROOT)/flow/$(1)/config.mk $(ROOT)/flow/$(1)/pins.tcl $(ROOT)/flow/$(1)/macros.tcl \
   $(COMMON)/pins.tcl $(COMMON)/dont_use.tcl $(COMMON)/scan_swap.tcl $(COMMON)/tapcell.tcl $(COMMON)/pdn.tcl
+# The stock flow dates the floorplan, macro, tap and grid hooks itself.
+DATED_HOOKS = $(ROOT)/flow/$(1)/pins.tcl $(ROOT)/flow/$(1)/macros.tcl $(COMMON)/tapcell.tcl $(COMMON)/pdn.tcl
 HOOKS_3_3_place_gp = $(COMMON)/global_place_post.tcl $(COMMON)/scan_stitch.tcl \
   $(COMMON)/place_checks.tcl $(ROOT)/constraints/$(1)_func.sdc
 HOOKS_3_5_place_dp = $(COMMON)/place_repair.tcl $(COMMON)/dont_use.tcl

@@ -20,21 +20,12 @@ endef
 # A stage of the stock flow whose hooks changed is removed, so that it and
 # the stages after it run again. The hooks' sums are kept beside the stage's
 # database, and written when the stage is about to be built. The stock flow
-# dates some hooks of its own (the floorplan's), so where the sums are
-# unchanged the level's results and logs are dated again, now and in their
-# present order, and a hook that is only newer redoes nothing.
+# dates the floorplan's hooks itself, so it is given them as old files (-o).
 # $(1) database, $(2) hooks under $(ROOT)
 define drop_changed
 sums="$$(cd $(ROOT) && sha256sum $(patsubst $(ROOT)/%,%,$(2)))" || exit 1; \
 if [ -f $(1) ] && [ "$$sums" != "$$(cat $(1).inputs 2> /dev/null)" ]; then \
-  echo "hooks of $(notdir $(1)) changed: redo it"; rm -f $(1); \
-elif [ -f $(1) ]; then \
-  now=$$(date +%s%N); step=0; \
-  for file in $$(ls -1trd $(dir $(1))* $(dir $(1))../logs/* 2> /dev/null); do \
-    step=$$((step + 1)); stamp=$$((now + step * 1000)); \
-    touch -d "@$${stamp%?????????}.$${stamp#??????????}" $$file || exit 1; \
-  done; \
-fi; \
+  echo "hooks of $(notdir $(1)) changed: redo it"; rm -f $(1); fi; \
 [ -f $(1) ] || printf '%s\n' "$$sums" > $(1).inputs
 endef
 

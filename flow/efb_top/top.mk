@@ -127,7 +127,8 @@ top_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   OBJECTS_DIR=$(TOP_BUILD)/$(1)/objects \
   SYNTH_NETLIST_FILES=$(TOP_BUILD)/synth.v \
   ASAP7_USE_VT="$(VT_LIST)" DONT_USE_CELLS="$(FLOW_DONT_USE)" $(ORFS_TOOL_VARS) \
-  -o $(call top_results,$(1))/1_2_yosys.v -o $(call top_results,$(1))/1_2_yosys.sdc
+  -o $(call top_results,$(1))/1_2_yosys.v -o $(call top_results,$(1))/1_2_yosys.sdc \
+  $(addprefix -o $(ROOT)/flow/efb_top/,pins.tcl partitions.tcl tapcell.tcl pdn.tcl)
 
 $(TOP_BUILD)/%/results/1_synth.odb: $(TOP_BUILD)/synth.v $(VIEWS_DIR)/efb_slice.lef $(VIEWS_DIR)/efb_resolve.lef
 	mkdir -p $(call top_results,$*)

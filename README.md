@@ -135,9 +135,6 @@ raise are not judged.
   covers every register; the flat check judges clock figures in func mode.
 - The abstract check and the views cover functional mode only, and the
   clock pins' own arcs are not compared with the layout.
-- The build redoes a stage when an input's date changes, not its content;
-  a clean build from an empty folder, as `make signoff` is run for a
-  release, is not affected.
 - The router's own timing is optimistic against sign-off in two places,
   which the routed ECO works round (`tools/README.rst`): it puts no edge on
   nets held by case analysis (the scan enable and test-mode trees), and it
@@ -190,7 +187,9 @@ in [doc/integration.rst](doc/integration.rst).
 | `make -f flow/efb_top/top.mk abstract-check-narrow` | The checks an integrator makes on an abstract (also `-base`, `-efb_slice`, `-efb_resolve`; `test-abstract-check` shows each part failing on a spoiled copy; `held-slews-VARIANT` reads the differing arcs in both timers) |
 
 `build/` may be a link to a folder outside the checkout; a clean checkout
-builds into a plain `build/` folder.
+builds into a plain `build/` folder. A stage is redone when the content of
+its inputs changes, not their dates (`flow/stamps.mk`), so a build folder
+stays valid across a fresh checkout of the same sources.
 
 ## Tools
 
