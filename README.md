@@ -172,7 +172,7 @@ in [doc/integration.rst](doc/integration.rst).
 
 | Command | What it does |
 |---|---|
-| `make ci` | What CI runs (through `.ci/run`), in three lanes side by side on 14 cores, each step's log in `build/ci/`: the lock check and the sign-off command's design and bench checks at every level, with coverage and mutants at the top, the reference model's tests, the slice through global placement with its floorplan, constraint and equivalence checks, the early sign-off of the resolve and the top, the top's floorplans of both revisions with their floorplan, pin-move and bump checks, and the bad cases of the bank-schedule check, the cell count, the pin tables, the IR budget and the overflow report. 555 s on an idle machine, about 13 minutes under load |
+| `make ci` | What CI runs (through `.ci/run`), in three lanes side by side on 14 cores, each step's log in `build/ci/`: the lock check and the sign-off command's design and bench checks at every level, with coverage and mutants at the top, the reference model's tests, the slice through global placement with its floorplan, constraint and equivalence checks, the early sign-off of the resolve and the top, the top's floorplans of both revisions with their floorplan, pin-move and bump checks, the two broken RTL copies that the bench must catch (a held bank enable, and the slave's request left standing through a core reset), and the bad cases of the cell count, the pin tables, the IR budget and the overflow report. 345 s at commit b02aec3 on an idle machine |
 | `make signoff` | Every level from the committed files to GDS, the whole sign-off of each level and revision (`--record`), and our own checks: floorplan targets, flat timing and clock over every sink, scan shift, four-state reset, cell classes and SLVT share, pins and bumps, the global-route overflow report and its maps, the partitions' view extraction against their sign-off runs', and the IR budget over the levels. It runs with four jobs at pinned thread counts on 15 cores. At b9cf52d (release 1.0.2): both partitions' layouts (8 and 6 threads, 2 minutes), sign-off's extraction of each (`--only parasitics`, 4 cores, 2 to 4 minutes) and their OpenSTA views (three sessions each), their whole sign-off (4 and 3 cores, 19 and 13 minutes) beside both tops' layouts (4 threads each, about 8 minutes after the views) and the own checks, then both tops' sign-off (7 cores each, 78 and 80 minutes, most of it in the DRC deck), then the flat check in OpenSTA on the tops' sign-off extraction (three sessions at a time, 7 to 9 minutes a revision): 1 h 41 min in all (release 1.0.1: 1 h 35 min; 1.0: 3 h 8 min) |
 | `make bench` | Every testbench run in Verilator, as the sign-off command runs it |
 | `make sim` | Every testbench run in the simulator |
