@@ -9,12 +9,15 @@ STAMPS_MK := 1
 .PHONY: FORCE_STAMP
 FORCE_STAMP:
 
+# Both top revisions' builds run side by side and read the same stamps, so
+# each writes a file of its own and renames it into place.
 # $(1) stamp file, $(2) sources under $(ROOT)
 define content_stamp
 $(1): FORCE_STAMP
 	@mkdir -p $$(dir $$@)
-	@cd $(ROOT) && sha256sum $(patsubst $(ROOT)/%,%,$(2)) > $$@.new || { rm -f $$@.new; exit 1; }
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "sources of $$(notdir $$@) changed"; fi
+	@new=$$$$(mktemp $$@.XXXXXX) && cd $(ROOT) && sha256sum $(patsubst $(ROOT)/%,%,$(2)) > $$$$new \
+	  || { rm -f $$$$new; exit 1; }; \
+	if cmp -s $$$$new $$@; then rm -f $$$$new; else mv -f $$$$new $$@; echo "sources of $$(notdir $$@) changed"; fi
 endef
 
 # A stage of the stock flow whose hooks changed is removed, so that it and

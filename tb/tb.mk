@@ -26,8 +26,8 @@ TB_VERILATE = verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-li
 FORCE_TB_STAMP:
 $(TB_BUILD)/sources.sha256: FORCE_TB_STAMP
 	@mkdir -p $(TB_BUILD)
-	@sha256sum $(TB_SOURCES) > $@.new || { rm -f $@.new; exit 1; }
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$$(mktemp $@.XXXXXX) && sha256sum $(TB_SOURCES) > $$new || { rm -f $$new; exit 1; }; \
+	if cmp -s $$new $@; then rm -f $$new; else mv -f $$new $@; fi
 
 $(TB_BINARY): $(TB_BUILD)/sources.sha256
 	mkdir -p $(TB_BUILD)
