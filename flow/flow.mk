@@ -116,7 +116,8 @@ $(addprefix route-,$(LEVELS)): route-%: global-route-%
 
 $(addprefix final-,$(LEVELS)): final-%: route-%
 	$(call orfs,$*) finish
-	cp $(call results,$*)/6_final.def $(call results,$*)/final.def
+	cmp -s $(call results,$*)/6_final.def $(call results,$*)/final.def \
+	  || cp $(call results,$*)/6_final.def $(call results,$*)/final.def
 
 # CHECKS
 # The placed design if there is one, else the globally placed one.

@@ -184,14 +184,16 @@ $(addprefix top-eco-,$(TOP_VARIANTS)): top-eco-%: top-route-%
 
 $(addprefix top-final-,$(TOP_VARIANTS)): top-final-%: top-eco-%
 	$(call top_orfs,$*) finish
-	cp $(call top_results,$*)/6_final.def $(call top_results,$*)/final.def
+	cmp -s $(call top_results,$*)/6_final.def $(call top_results,$*)/final.def \
+	  || cp $(call top_results,$*)/6_final.def $(call top_results,$*)/final.def
 
 # GDS OF A LAYOUT THAT DOES NOT EXTRACT
 # While the top routes with shorts, extraction refuses it and the final
 # report stops before the GDS. This merges the GDS from the final DEF alone.
 $(addprefix top-gds-,$(TOP_VARIANTS)): top-gds-%:
 	$(call top_orfs,$*) do-gds
-	cp $(call top_results,$*)/6_final.def $(call top_results,$*)/final.def
+	cmp -s $(call top_results,$*)/6_final.def $(call top_results,$*)/final.def \
+	  || cp $(call top_results,$*)/6_final.def $(call top_results,$*)/final.def
 
 include $(ROOT)/flow/handoff.mk
 
