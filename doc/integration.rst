@@ -64,7 +64,7 @@ The port budgets below count from the mean clock arrival at the block's
 registers, so the GPU must balance its interface registers to the block's
 insertion delay. Flat across the hierarchy, timed in OpenSTA on each
 level's sign-off extraction of the layouts of ``make signoff`` at commit
-b9cf52d (release 1.0.2), every sink of ``core_clk`` (flops and SRAM clock
+d4ffaf9 (release 1.0.3), every sink of ``core_clk`` (flops and SRAM clock
 pins) sees the clock 427.3 to 574.8 ps (base) and 424.7 to 578.0 ps
 (narrow) after the pin at the slow corner, with 83.2 ps and 91.0 ps of
 skew, and 263.8 to 394.0 ps and 263.5 to 390.5 ps at the fast corner,
@@ -296,7 +296,7 @@ corner.
    * - ``efb_slice``, each of four
      - 59.5
      - 85
-     - ``make signoff`` at b9cf52d (release 1.0.2)
+     - ``make signoff`` at d4ffaf9 (release 1.0.3)
    * - ``efb_resolve``
      - 14.0
      - 20
@@ -324,7 +324,7 @@ grid takes at most 2.0% of it and each partition's own grid 1.0%.
    * - top, base
      - 2.0%
      - 1.73% (VDD), 1.32% (VSS)
-     - ``make signoff`` at b9cf52d (release 1.0.2)
+     - ``make signoff`` at d4ffaf9 (release 1.0.3)
    * - top, narrow
      - 2.0%
      - 1.73% (VDD), 1.32% (VSS)
@@ -421,8 +421,8 @@ Hand-off views
      - one folder for each level and revision with its ``MANIFEST.txt``,
        written by ``make -f flow/efb_top/top.mk handoff`` from the routed
        layouts
-     - release 1.0.2: built from the signed-off ``make signoff`` at commit
-       b9cf52d, and not committed
+     - release 1.0.3: built from the signed-off ``make signoff`` at commit
+       d4ffaf9, and not committed
 
 Known weaknesses
 ----------------
@@ -432,7 +432,8 @@ these apply to both.
 
 - Slack at sign-off is small: setup +19.0 ps and hold +9.3 ps in the
   base, +18.9 ps and +10.0 ps in the narrow revision, over every mode and
-  corner (``make signoff`` at b9cf52d, release 1.0.2).
+  corner (``make signoff`` at d4ffaf9, release 1.0.3, as at release
+  1.0.2).
 - Skew over every sink of ``core_clk`` is 92.7 ps at the fast corner of
   the base revision in OpenSTA, 7.3 ps inside the bound of 100 ps; the
   slices' own trees spread their registers over 66 ps of it
@@ -488,7 +489,8 @@ clock driver, about 25 ps). The difference did not grow with the size of
 the arc, so there is no relative term.
 
 Results on the views built from the signed-off ``make signoff`` at commit
-b9cf52d (release 1.0.2, ``runs/abstract_check.rst``):
+d4ffaf9 (release 1.0.3, the same as release 1.0.2's,
+``runs/abstract_check.rst``):
 
 .. list-table::
    :header-rows: 1

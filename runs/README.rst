@@ -28,15 +28,20 @@ flow's final report for run 36, and the sign-off command's for runs 38 and
 39 and for the partitions' whole runs. ``top_base_trial_40`` was a trial in
 a build folder of its own and is not a layout of the project.
 
-``make_signoff.rst`` records the two ``make signoff`` runs from a clean
+``make_signoff.rst`` records the ``make signoff`` runs from a clean
 clone that signed the block off. Release 1.0 (commit b9dee46) rebuilt the
 layouts of ``slice_final_05``, ``resolve_final_06`` and
 ``top_*_final_40`` with the same checksums, so ``runs.csv`` has no rows of
 its own for it. Release 1.0.1 (commit 91908f7) built new tops, whose rows
 are ``top_*_release_101`` (sign-off's slack at every corner, and the
 global router's overflow); its partitions' figures equal release 1.0's.
-``abstract_check.rst`` records the hand-off views and the abstract checks
-built from both runs.
+Releases 1.0.2 (commit b9cf52d) and 1.0.3 (commit d4ffaf9) have rows
+``top_*_release_102`` and ``_103``; 1.0.3 rebuilt 1.0.2's layouts at every
+level with the same final DEF and netlist. ``abstract_check.rst`` records
+the hand-off views and the abstract checks built from each run.
+``efb_top_overflow.rst`` also records the trials ``top_*_strip_01`` and
+``slice_pins_01`` of the fourth attempt at the overflow, whose slack is the
+flat check's (tops) and the flow's final report (slice).
 
 ``ahb_fabric_reset.rst`` records the AHB-Lite crossing's mend, the bench
 case that fails without it, and the top's clock trunk trials that followed

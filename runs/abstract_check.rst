@@ -1,6 +1,28 @@
 Hand-off views and the abstract check
 =====================================
 
+Release 1.0.3
+-------------
+
+The hand-off views and the abstract checks of release 1.0.3 were built
+from the layouts of ``make signoff`` at commit d4ffaf9
+(``runs/make_signoff.rst``), in the same clean clone and build folder,
+after that run ended: ``make -f flow/efb_top/top.mk THREADS=2 handoff-base
+handoff-narrow`` by 08:54 UTC, the partitions' ``handoff-efb_slice`` and
+``handoff-efb_resolve`` by 09:15 (after their sign-off ran again; their
+extraction and views were written again because those layout targets at
+d4ffaf9 copied ``final.def`` anew, fixed in 5ff5d15, and every view file
+came out the same as before), then ``abstract-check-efb_slice``,
+``-efb_resolve``, ``-base`` and ``-narrow`` side by side from 09:16 to
+09:24. Every manifest names commit d4ffaf9 with a clean tree. The LEFs'
+SHA-256 begin ``bd72021e`` (slice), ``e2837317`` (resolve), ``98b5137e``
+(base) and ``8c4ea837`` (narrow), as at releases 1.0 to 1.0.2.
+
+Every part passed at every level, and every PASS line of the four checks
+equals release 1.0.2's below (largest Liberty difference 0.001 ps).
+``test-abstract-check`` then ran on this hand-off: the unspoiled views
+passed all four parts, and each of the 16 spoiled copies failed its part.
+
 Release 1.0.2
 -------------
 

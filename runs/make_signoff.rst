@@ -1,6 +1,64 @@
 The signed-off runs
 ===================
 
+Release 1.0.3
+-------------
+
+``make signoff`` ran from a clean clone of commit d4ffaf9, with
+``build/`` an empty link under ``/var/cache``, from 07:18 to 08:45 UTC on
+2026-12-23 (1 h 27 min, 15 cores), and make ended with status 0. It gave
+``SIGNOFF PASS`` at every level and in both revisions, and every own check
+passed. This is release 1.0.3. It adds the core-reset sweep to the bench,
+the overflow report and the build by content to release 1.0.2, and no
+design, constraint or layout script.
+
+Every level's final DEF and final netlist equal release 1.0.2's byte for
+byte (``sha256sum`` against that run's build); the GDS files differ only in
+their date records. Every figure of the four sign-off runs equals release
+1.0.2's but the bench's run time (``rtl_simulation_s`` 7.6 s in the base
+against 2.8 s, for the core-reset sweep), and so do the flat check's
+reports, the IR budget, the cell counts and the overflow (149 and 114
+tracks).
+
+The clone had no path to the locked limits when the partitions' runs
+started, so their lock check had nothing to judge (27 checks passed). Both
+partitions' whole sign-off ran again from the same build once it had,
+from 08:50 to 09:13, and passed 28 checks each; their layout targets redid
+no stage. The runs' own end times were not kept. The tops'
+runs checked the lock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Phase
+     - Threads
+     - Ended (UTC)
+   * - Both partitions to GDS, their extraction
+     - 8 and 6; 4 cores each
+     - 07:20
+   * - Both tops to GDS, through the routed ECO
+     - 4 each
+     - 07:32
+   * - Sign-off of ``efb_resolve`` and ``efb_slice``
+     - 3 and 4 cores
+     - before 07:42, both
+   * - Sign-off of both tops
+     - 7 cores each
+     - 08:36 (narrow) and 08:39 (base)
+   * - Flat timing and clock in OpenSTA, IR budget over the levels
+     - 3 sessions
+     - 08:45
+
+.. code-block:: text
+
+   SIGNOFF PASS efb_resolve: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS efb_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS efb_top-narrow: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS efb_top-base: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   efb_top-base with efb_slice: 2.24% of 3.0%
+   IR SHARE PASSED
+   FLAT TIMING PASSED                                              (base and narrow)
+
 Release 1.0.2
 -------------
 

@@ -130,3 +130,5 @@ top_narrow_release_102,efb_top,6_final,18.9,0,10.0,114,,7405.5,54290,make_signof
 top_base_strip_01,efb_top,6_final,-0.7,-0.7,7.5,46,,,,efb_top_overflow.rst
 top_narrow_strip_01,efb_top,6_final,5.8,0,7.5,43,,,,efb_top_overflow.rst
 slice_pins_01,efb_slice,6_final,0.7,,,85,,,,efb_top_overflow.rst
+top_base_release_103,efb_top,6_final,19.0,0,9.3,149,,7155.1,50582,make_signoff.rst
+top_narrow_release_103,efb_top,6_final,18.9,0,10.0,114,,7405.5,54290,make_signoff.rst
