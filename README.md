@@ -20,10 +20,10 @@ efb_top-narrow`, and every own check passed, in 1 h 27 min on 2026-12-23
 manifests and the abstract checks were built from the same run
 ([runs/abstract_check.rst](runs/abstract_check.rst)). Its layouts equal
 release 1.0.2's (commit b9cf52d): every level's final DEF and netlist are
-the same files, and so is every sign-off and flat-timing figure. Every
-figure below is from that run unless a row names another. The commits
-after d4ffaf9 change records and documents, and copy `final.def` only when
-it differs (commit 5ff5d15), which changes no result.
+the same files, and so is every sign-off and flat-timing figure but the
+bench's run time. Every figure below is from that run unless a row names
+another. The commits after d4ffaf9 change records and documents, and copy
+`final.def` only when it differs (commit 5ff5d15), which changes no result.
 
 What changed since release 1.0.2, each with its reason:
 
